@@ -56,6 +56,8 @@ IRQ_TIMER_BIT = 1 << 7
 IRQ_EXTERNAL_BIT = 1 << 11
 
 # trap causes
+CAUSE_FETCH_MISALIGNED = 0
+CAUSE_FETCH_FAULT = 1
 CAUSE_ILLEGAL = 2
 CAUSE_BREAKPOINT = 3
 CAUSE_LOAD_MISALIGNED = 4
@@ -88,12 +90,12 @@ def sign_extend(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def hex_digits(value, known, width=8, active=FULL):
-    # A nibble is x when any of its bits is unknown or lies in an idle byte lane.
+def hex_digits(value, known, width=8):
+    # A nibble is x when any of its bits is unknown.
     digits = []
     for index in reversed(range(width)):
         nibble_mask = 0xF << (4 * index)
-        if (known & active & nibble_mask) != nibble_mask:
+        if (known & nibble_mask) != nibble_mask:
             digits.append("x")
         else:
             digits.append(f"{(value >> (4 * index)) & 0xF:x}")
@@ -115,20 +117,19 @@ class Hart:
         self.touched = set()
         self.events = []
 
-        # registers are not reset
+        # registers and CSRs read 0 after reset, and MPP reads 3
         self.pc = IMEM_BASE
         self.values = [0] * 32
-        self.known = [0] * 32
-        self.known[0] = FULL
+        self.known = [FULL] * 32
 
         # CSRs, (value, known) pairs
         self.csr = {
-            MSTATUS: (0, FULL & ~MSTATUS_MPIE & ~MSTATUS_MPP),
-            MIE: (0, 0),
+            MSTATUS: (MSTATUS_MPP, FULL),
+            MIE: (0, FULL),
             MTVEC: (0, FULL),
-            MSCRATCH: (0, 0),
-            MEPC: (0, 0),
-            MCAUSE: (0, 0),
+            MSCRATCH: (0, FULL),
+            MEPC: (0, FULL),
+            MCAUSE: (0, FULL),
         }
 
         # data memory after the initial clear and the image load
@@ -142,10 +143,10 @@ class Hart:
         self.ahb = {}
 
         # uncore local registers
-        self.timecmp = (0, 0)
-        self.timer_pending = (0, 0)
+        self.timecmp = (FULL, FULL)
+        self.timer_pending = (0, 1)
         self.timer_armed = False
-        self.irq_enable = (0, 0)
+        self.irq_enable = (0, FULL)
         self.irq_pending = (0, FULL)
         self.irq_requested = 0
         self.bus_error = (0, FULL)
@@ -293,9 +294,7 @@ class Hart:
             known = int.from_bytes(self.dmem_known[offset:offset + size], "little")
         elif LOCAL_BASE <= address < LOCAL_BASE + LOCAL_BYTES:
             self.kernel_rule(False, "bus access")
-            if size != 4:
-                raise ModelError("a local register access smaller than a word is not specified")
-            value, known = self.local_read(address - LOCAL_BASE)
+            value, known = self.local_read(address - LOCAL_BASE, size)
         elif address >= AHB_BASE:
             self.kernel_rule(False, "bus access")
             value, known = self.ahb_read(address, size)
@@ -323,9 +322,7 @@ class Hart:
             self.dmem_known[offset:offset + size] = known.to_bytes(size, "little")
         elif LOCAL_BASE <= address < LOCAL_BASE + LOCAL_BYTES:
             self.kernel_rule(False, "bus access")
-            if size != 4:
-                raise ModelError("a local register access smaller than a word is not specified")
-            self.local_write(address - LOCAL_BASE, value, known)
+            self.local_write(address, size, value, known)
         elif address >= AHB_BASE:
             self.kernel_rule(False, "bus access")
             self.ahb_write(address, size, value, known)
@@ -333,9 +330,11 @@ class Hart:
             raise Trap(CAUSE_STORE_FAULT)
 
     def ahb_read(self, address, size):
-        if address in (AHB_ERROR_ADDRESS, AHB_DOORBELL_ADDRESS):
-            raise ModelError(f"a read of {address:#x} is not specified")
+        if address == AHB_DOORBELL_ADDRESS:
+            raise ModelError(f"a read of the doorbell {address:#x} is not defined")
         self.events.append(f"ahb_read {address:08x}")
+        if address == AHB_ERROR_ADDRESS:
+            raise Trap(CAUSE_LOAD_FAULT)
         value = 0
         known = 0
         for index in range(size):
@@ -348,20 +347,16 @@ class Hart:
         return value, known
 
     def ahb_write(self, address, size, value, known):
-        lane = address & 3
-        self.events.append(
-            f"ahb_write {address:08x} "
-            f"{hex_digits(value << 8 * lane, known << 8 * lane, active=((1 << 8 * size) - 1) << 8 * lane)} "
-            f"{size.bit_length() - 1}")
+        # HWDATA repeats a byte or halfword on every lane
+        lanes_value = value
+        lanes_known = known
+        for _ in range(4 // size - 1):
+            lanes_value = (lanes_value << 8 * size) | value
+            lanes_known = (lanes_known << 8 * size) | known
+        self.events.append(f"ahb_write {address:08x} {hex_digits(lanes_value, lanes_known)} "
+                           f"{size.bit_length() - 1}")
         if address == AHB_ERROR_ADDRESS:
-            self.touched.add(("bus_error",))
-            status, status_known = self.bus_error
-            if not status_known & 1 or status & 1:
-                raise ModelError("a second bus error before BUS_ERR is cleared is not specified")
-            self.bus_error = (1 | (self.hart_id << 4), FULL)
-            self.bus_error_address = (address, FULL)
-            pending, pending_known = self.irq_pending
-            self.irq_pending = (pending | 0x100, pending_known | 0x100)
+            self.record_bus_error(address)
             return
         if address == AHB_DOORBELL_ADDRESS:
             if known & 0xFF != 0xFF:
@@ -376,7 +371,21 @@ class Hart:
             self.touched.add(("ahb", address + index))
             self.ahb[address + index] = ((value >> 8 * index) & 0xFF, (known >> 8 * index) & 0xFF)
 
-    def local_read(self, offset):
+    def record_bus_error(self, address):
+        # BUS_ERR keeps the first failure until it is cleared.
+        self.touched.add(("bus_error",))
+        status, status_known = self.bus_error
+        if not status_known & 1:
+            return
+        if not status & 1:
+            self.bus_error = (1 | (self.hart_id << 4), FULL)
+            self.bus_error_address = (address, FULL)
+        pending, pending_known = self.irq_pending
+        self.irq_pending = (pending | 0x100, pending_known | 0x100)
+
+    def local_read(self, offset, size):
+        if size != 4:
+            raise Trap(CAUSE_LOAD_FAULT)
         if offset in (STIM_FREE, TIME):
             return 0, 0
         if offset == TIMECMP:
@@ -393,13 +402,18 @@ class Hart:
         if offset == BUS_ERR_ADDR:
             value, known = self.bus_error_address
             return (value, 0) if ("bus_error",) in self.foreign else (value, known)
-        raise ModelError(f"a read of local register {offset:#x} is not specified")
+        raise Trap(CAUSE_LOAD_FAULT)
 
-    def local_write(self, offset, value, known):
-        if offset == STIM_CMD:
+    def local_write(self, address, size, value, known):
+        offset = address - LOCAL_BASE
+        if size != 4:
+            self.record_bus_error(address)
+        elif offset == STIM_CMD:
             self.events.append(f"stim {hex_digits(value, known)}")
         elif offset == TIMECMP:
-            # A compare computed from TIME arms the timer, and a constant parks it far ahead.
+            # A compare computed from TIME arms the timer, and a constant from 0x8000_0000 up parks it.
+            if known == FULL and value < 0x8000_0000:
+                raise ModelError("a constant compare below 0x8000_0000 can be reached by TIME")
             self.timecmp = (value, known)
             self.timer_pending = (0, 1)
             self.timer_armed = known != FULL
@@ -422,7 +436,7 @@ class Hart:
                 pending, pending_known = self.irq_pending
                 self.irq_pending = (pending & ~0x100, pending_known)
         else:
-            raise ModelError(f"a write of local register {offset:#x} is not specified")
+            self.record_bus_error(address)
 
     # CSRs
     def csr_read(self, number):
@@ -451,7 +465,7 @@ class Hart:
             self.csr[number] = (value & known & ~3, known | 3)
         elif number in (MSCRATCH, MCAUSE):
             self.csr[number] = (value & known, known)
-        elif number == MIP:
+        elif number in (MIP, MCYCLE):
             pass
         else:
             raise ModelError(f"a write of CSR {number:#x} is not specified")
@@ -485,9 +499,14 @@ class Hart:
         self.write(rd, old, old_known)
 
     # execution
+    @staticmethod
+    def check_target(target):
+        if target & 3:
+            raise Trap(CAUSE_FETCH_MISALIGNED)
+
     def fetch(self):
-        if self.pc % 4 or not IMEM_BASE <= self.pc < IMEM_BASE + MEMORY_BYTES:
-            raise ModelError(f"fetch from {self.pc:#x} is not specified")
+        if not IMEM_BASE <= self.pc < IMEM_BASE + MEMORY_BYTES:
+            raise Trap(CAUSE_FETCH_FAULT)
         return self.words.get(self.pc, 0)
 
     def run(self):
@@ -500,9 +519,8 @@ class Hart:
                     return self.events
                 if self.take_interrupt():
                     continue
-                instruction = self.fetch()
                 try:
-                    self.execute(instruction)
+                    self.execute(self.fetch())
                 except Trap as trap:
                     self.kernel_rule(False, f"trap {trap.cause}")
                     self.enter_trap(trap.cause, pc)
@@ -531,11 +549,14 @@ class Hart:
                                  | (((instruction >> 20) & 1) << 11)
                                  | (((instruction >> 21) & 0x3FF) << 1), 21)
             self.kernel_rule(False, "jump")
+            target = (self.pc + offset) & FULL
+            self.check_target(target)
             self.write(rd, next_pc)
-            next_pc = (self.pc + offset) & FULL
+            next_pc = target
         elif opcode == 0x67 and funct3 == 0:
             self.kernel_rule(False, "jump")
             target = (self.exact(rs1, "jump target") + immediate_i) & FULL & ~1
+            self.check_target(target)
             self.write(rd, next_pc)
             next_pc = target
         elif opcode == 0x63 and funct3 not in (2, 3):
@@ -553,6 +574,7 @@ class Hart:
             if taken:
                 self.kernel_rule(False, "taken branch")
                 next_pc = (self.pc + offset) & FULL
+                self.check_target(next_pc)
         elif opcode == 0x03 and funct3 in (0, 1, 2, 4, 5):
             address = (self.exact(rs1, "load address") + immediate_i) & FULL
             self.kernel_step((rs1,), rd, "load", 0)
