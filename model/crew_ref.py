@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Crewkerne reference model
-
-Injected faults (replays, corrected errors, rollbacks) leave the architectural
-result unchanged, so the model predicts one trace for runs with and without them.
-"""
+"""Crewkerne reference model"""
 
 import argparse
 import os
@@ -743,7 +739,11 @@ def multiply_divide(funct3, left, right):
 
 
 def run_program(program, harts=HARTS):
-    """Return each hart's list of events, as "kind operands" strings."""
+    """Return each hart's list of events, as "kind operands" strings.
+
+    Injected faults (replays, corrected errors, rollbacks) leave the architectural result
+    unchanged, so one trace serves runs with and without them.
+    """
 
     # Each hart first runs alone, and then again with the shared state that others touch unknown.
     solo = [Hart(hart_id, program) for hart_id in range(harts)]
