@@ -289,7 +289,7 @@ transfer for the logic behind it.
    * - ``core_rst_n``
      - ``ahb_htrans`` is IDLE and ``stim_valid`` is low, so a command that was waiting for
        ``stim_ready`` is withdrawn and lost. ``irq_src`` edges are not latched. Every AXI4-Lite access
-       except to ``ID`` completes with SLVERR, reads return 0, and writes change nothing. ``mon_halted``
+       completes with SLVERR, reads return 0, and writes change nothing. ``mon_halted``
        is high for every present core, and the other ``mon_`` outputs are low. After the release, each
        core clears its data memory (``init_done`` low in ``STATUS``) and then waits halted with ``RUN``
        at 0. The first AHB-Lite address phase after the release waits for a cycle with ``ahb_hready``
@@ -331,7 +331,7 @@ An access completes with SLVERR, with read data 0 and no effect, when:
 * the address is not in the map below, or its bits 1:0 are not 0;
 * ``axi_wstrb`` is not ``4'hF``;
 * a write targets a read-only register;
-* the core domain is in reset (every register except ``ID``);
+* the core domain is in reset;
 * it is a ``LOAD_HI`` write that the core refuses.
 
 Write-only registers read as 0 with OKAY. Unused bits read 0 and ignore writes.
@@ -434,7 +434,7 @@ Register map
      - 0
      - Wake counter, in ``wake_clk`` periods.
 
-Every register except ``ID`` belongs to the core domain and is reset by ``core_rst_n``. The wake
+Every register except the constant ``ID`` belongs to the core domain and is reset by ``core_rst_n``. The wake
 counter behind ``TIME`` belongs to the wake domain, and the control domain holds only the slave's
 handshake state.
 
@@ -528,7 +528,7 @@ Stimulation stream
 
 ``stim_data`` carries one command per transfer, and the transfer completes on a ``core_clk`` edge at
 which ``stim_valid`` and ``stim_ready`` are both high. While ``stim_valid`` is high and ``stim_ready``
-low, ``stim_data`` and ``stim_valid`` hold. Commands come from an 8-entry FIFO that the cores fill by
+low, ``stim_data`` and ``stim_valid`` hold. Commands come from a 4-entry FIFO that the cores fill by
 writing their local ``STIM_CMD`` register. When several cores write it in the same cycle, the FIFO
 takes them in round-robin order, so the order between cores is free, and each core's own commands
 leave in the order it wrote them.
@@ -537,7 +537,8 @@ Interrupts and the wake timer
 -----------------------------
 
 ``irq_src`` is sampled on ``core_clk``. A rising edge, a 0 followed by a 1 on consecutive edges, sets
-the matching bit of ``IRQ_PENDING``. A pending bit is shared by the cores, and each core has its own
+the matching bit of ``IRQ_PENDING``. A line that is high when the core domain leaves reset sets
+nothing until it has been low. A pending bit is shared by the cores, and each core has its own
 ``IRQ_ENABLE`` mask. A core's external interrupt (``mip.MEIP``) is high while ``IRQ_PENDING`` and its
 ``IRQ_ENABLE`` share a set bit.
 
@@ -597,7 +598,7 @@ The local registers sit at ``0x40000000`` plus the offset. Each core reaches its
    * - ``0x04``
      - ``STIM_FREE``
      - R
-     - 8
+     - 4
      - Free FIFO entries.
    * - ``0x08``
      - ``TIME``

@@ -49,6 +49,553 @@ Levels and cells
 The estimates are replaced by the counts of the first synthesis of each level. No logic is added or
 removed to move a count. The sign-off cell limits of each level are twice these estimates.
 
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 20 26
+
+   * - Clock
+     - Source
+     - Period
+     - Used by
+   * - ``core_clk``
+     - input port, near the middle of the west edge
+     - 7.843 ns (127.5 MHz)
+     - cores, AHB-Lite master, stimulation stream, interrupts, ``mon_`` outputs, ``ctl_phase``
+   * - ``ctl_clk``
+     - ``core_clk`` divided by two in the uncore, synchronous
+     - 15.686 ns
+     - AXI4-Lite slave
+   * - ``wake_clk``
+     - input port, asynchronous
+     - 30,517.578 ns (32.768 kHz)
+     - wake counter
+   * - ``scan_clk``
+     - the ``core_clk`` port in shift mode
+     - 40 ns (25 MHz)
+     - every scan flop
+
+The divider is one flop behind a wrapper, and its output passes a test clock mux before it becomes
+``ctl_clk``. ``ctl_phase`` is a ``core_clk`` flop that is high in the ``core_clk`` cycle ending on a
+rising edge of ``ctl_clk``, so the system can tell the control edges of ``core_clk`` from the others.
+Both are reset only while ``core_rst_n`` and ``ctl_rst_n`` are low together, and their release is
+synchronised to ``core_clk``. Either reset alone therefore never cuts a pulse of ``ctl_clk``, and the
+AXI4-Lite logic, which a reset of the core domain does not clear, never sees a runt edge.
+
+Every signal between ``wake_clk`` and ``core_clk`` passes a two-flop synchroniser, or is a bus that is
+captured only after a synchronised flag shows it stable. The wake counter reaches the core domain
+this way: bit 0 of the counter is synchronised, and each change of it captures the whole count, which
+is then stable for a full ``wake_clk`` period. ``ctl_clk`` and ``core_clk`` share their source, so
+paths between them are ordinary synchronous paths. A signal from the core domain to the control
+domain is held until the next control edge.
+
+Resets
+------
+
+Each clock domain has its own reset input, asserted low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Reset
+     - Synchroniser
+     - What it does alone
+   * - ``core_rst_n``
+     - assertion and release on ``core_clk`` edges
+     - Resets the cores and every core-domain flop of the uncore: the host registers, the local
+       registers, the AHB-Lite master, the stimulation FIFO, the interrupt controller, the event
+       counters and the ``mon_`` registers. The cores then clear their data memories and wait halted.
+       The instruction memories keep their contents, and the control clock keeps running.
+   * - ``ctl_rst_n``
+     - asynchronous assertion, release on ``ctl_clk``
+     - Resets the AXI4-Lite slave's handshake state. The cores, the registers and the control clock
+       carry on.
+   * - ``wake_rst_n``
+     - asynchronous assertion, release on ``wake_clk``
+     - Clears the wake counter, and with it ``TIME`` as the cores see it. Nothing else changes.
+
+The core reset's assertion is synchronised too, so the flops that drive the SRAM address, enable and
+data pins change only just after a ``core_clk`` edge and meet the macros' setup and hold. An
+asynchronous assertion could select two rows or start a false write in the instruction memory, whose
+contents must survive the reset. The core reset reaches the core flops as a signal from a flop, and
+is timed as recovery and removal at their clear pins. What each reset shows at the ports is given in
+Crewkerne interface, section Resets at the ports.
+
+Each minimum length below covers every clock, pipeline and handshake that the reset has to clear. The
+testbench drives each reset at exactly this length.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum low time
+     - Derivation
+   * - ``core_rst_n``
+     - 8 ``core_clk`` periods (62.7 ns)
+     - Three periods carry the assertion through the synchroniser: one for the unknown phase of the
+       input and two for its stages. The reset net is then held across five more edges, one per
+       pipeline stage, so that every stage register, the root clock gate's latch and the core-domain
+       synchronisers are flushed before the release.
+   * - ``ctl_rst_n``
+     - 2 ``ctl_clk`` periods (4 ``core_clk`` periods, 31.4 ns)
+     - The slave is cleared at once. The reset is held across the two stages of its release
+       synchroniser. ``ctl_clk`` keeps running, because only both resets together stop the divider
+       (Design review, row S5).
+   * - ``wake_rst_n``
+     - 2 ``wake_clk`` periods (61.0 us)
+     - The wake domain is cleared at once. The reset is held across the two stages of its release
+       synchroniser, and the core side, which samples the wake reset through a synchroniser of its own
+       within three ``core_clk`` cycles, sees it long before it ends.
+
+At power-up, hold ``core_rst_n`` and ``ctl_rst_n`` low together for at least 8 ``core_clk`` periods
+with ``core_clk`` running. That resets the divider, whose release then follows the first of the two
+resets to rise by two ``core_clk`` edges. ``wake_rst_n`` may be released in any order against them.
+The host takes the control edges from ``ctl_phase`` and does not count them from the reset.
+
+Modes
+-----
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are low. In ``shift``, both are high:
+every clock gate is open, the test clock muxes replace ``ctl_clk`` and ``wake_clk`` by ``core_clk``,
+the three resets bypass their synchronisers so that the tester drives them directly, and the eight
+chains shift at 25 MHz. Capture is at functional speed in ``func``.
+
+The pipeline
+------------
+
+Each core has five stages. One 64-bit instruction-memory word holds two instructions, and bit 2 of
+the program counter selects one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - IF
+     - Next program counter, instruction-memory read. The 72-bit word (64 data and 8 check bits) is
+       captured in a flop at the macro's pins.
+   * - ID
+     - Decode from the raw bits while the syndrome is formed beside it. Register read with parity
+       check. JAL redirects here. Operand bypass selects.
+   * - EX
+     - Two copies, ``u_exec_a`` and ``u_exec_b``, each with its own bypass multiplexers, ALU, branch
+       unit, address adder, store-data alignment, the four 16x16 multiplier sub-products in
+       carry-save form, and a radix-2 divider. Branches and JALR resolve from ``u_exec_a``. The data
+       memory read address is driven from the address adder of ``u_exec_a`` at the end of EX.
+   * - MEM
+     - Compare of the registered results of both copies and commit decision. Data read captured in a
+       flop at the macro's pins. Multiplier reduction and final add in both copies.
+   * - WB
+     - Compare of the multiply results. SEC-DED check, correction and alignment of loaded data. The
+       merged word of a store is formed and written. Register write.
+
+Bypasses into EX come from the EX/MEM result, the MEM/WB result and the value that WB wrote in the
+previous cycle. Branches are predicted not taken.
+
+Commit and replay
+-----------------
+
+The compare in MEM reads the registered ALU result, branch decision and target, memory address, store
+data and access size of both copies. Its outcome gates, in the same cycle, every write that the
+instruction can make: the register write that travels on to WB, the store's data-memory write
+(through a registered commit flag used in WB), the undo-log write and the bus request. No write of an
+instruction happens before its compare, because none can be taken back.
+
+A multiply's product is complete only at the end of MEM, so both products are compared in WB. That
+compare gates the multiply's register write and, in the same cycle, every write of every younger
+instruction.
+
+A mismatch flushes the faulting instruction and everything younger, and fetches it again. It is back
+in EX three cycles after the cycle of the mismatch, within the five that the requirements allow. A
+bypassed value that later fails its compare does no harm, because the replay flushes every
+instruction that used it. A second mismatch on the same instruction, at the same program counter with
+nothing committed in between, is taken as a permanent fault and rolls the core back.
+
+A bus read starts only after the load's own compare and those of every older instruction, multiplies
+included, have passed. A replay therefore never repeats a bus read.
+
+Errors in fetched words act only when the instruction commits, so a fetch down a wrong path raises
+nothing. A correctable fetched word costs one stall while the corrected word is decoded, and is
+written back corrected when the instruction commits. A correctable loaded word is corrected in WB and
+written back in a free data-memory edge. The register file holds 32 bits and one even parity bit per
+register. The parity of loaded data is formed from the raw bytes beside the syndrome and corrected
+with them, which keeps it off the WB path. A parity error on an operand that an instruction uses, or
+an uncorrectable error in its fetched word or loaded data, rolls the core back when the instruction
+commits.
+
+Stores and forwarding
+---------------------
+
+The data memory has one port and takes one access per clock edge. A store reads the old 64-bit word
+on the edge that ends its EX stage (edge ``k``), merges the new bytes in WB and writes the merged
+word, with new check bits, on edge ``k+2``. The next memory instruction reads on edge ``k+1``. A memory
+instruction whose read would fall on a store's write edge waits one cycle in ID. A store therefore
+takes two cycles, also in a run of stores.
+
+A load or store that reads a word whose merged value an older store has not yet written takes that
+value from the store's register in WB instead of the memory's output. The memory's output flop is
+never multiplexed.
+
+Multiply and divide
+-------------------
+
+Each copy forms the four 16x16 sub-products of the reference paper on Vedic multipliers and multimode
+MAC blocks (Section IV) in carry-save form in EX, and reduces and adds them in MEM. An independent
+instruction issues right behind a multiply. A dependent one waits in ID for one cycle and takes the
+product from the MEM/WB register when the multiply is in WB.
+
+Division and remainder are iterative, one quotient bit per cycle, and hold EX for 33 cycles whatever
+the operands, division by zero and overflow included. Both copies divide, and their results are
+compared in MEM like any other result.
+
+Checkpoints
+-----------
+
+The checkpoint memory of each core holds two copies of the core's state and the undo log. Each word is
+64 bits: a 56-bit payload, zero-extended, with the eight (72,64) check bits of ``{8'h00, payload}`` in
+bits 63:56.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Words
+     - Contents
+   * - 0 to 39
+     - Copy 0: ``x1`` to ``x31``, the program counter, ``mstatus``, ``mie``, ``mtvec``, ``mepc``,
+       ``mcause``, ``mscratch``, and a header with a valid bit and a sequence number.
+   * - 40 to 79
+     - Copy 1, laid out as copy 0.
+   * - 80 to 255
+     - Undo log, 176 words.
+
+A checkpoint is taken:
+
+* when a core starts, once its data memory is cleared, and again each time it starts after a halt;
+* when ``CKPT_INTERVAL`` core cycles have passed since the last checkpoint completed, unless the
+  interval is 0;
+* when the undo log is full, before the next store commits;
+* before every bus write (every store through the bus port, to the local registers as well as to
+  AHB-Lite).
+
+A checkpoint writes the older copy, while the newer one stays valid. It first waits for the undo-log
+FIFO to drain, then writes the registers whose dirty bit for that copy is set, then the program
+counter and the six CSRs, and the header last. Each copy has a dirty bit per register. A register
+write sets the register's bit for both copies, and writing a register into a copy clears that copy's
+bit. Each copy therefore always holds the whole state at its own checkpoint. The header's sequence
+number is one more than the other copy's (modulo 4), and the newer valid copy is the one that the
+sequence shows as later. The header write empties the undo log.
+
+A checkpoint before a bus write records the state just after the store commits. The write is
+released only once the header is written, so a rollback can neither repeat it nor lose it.
+
+Undo log
+--------
+
+Every data-memory store logs the whole old 64-bit word it overwrites, as two checkpoint-memory words
+in the store's two cycles: the low half, then the high half. The log holds 176 words, which is 88
+stores. A store that finds no room waits while a checkpoint empties the log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Contents of an undo-log word
+   * - 31:0
+     - old data of one half
+   * - 40:32
+     - data-memory word address
+   * - 41
+     - half: 0 low, 1 high
+   * - 55:42
+     - zero
+   * - 63:56
+     - check bits
+
+A small FIFO in front of the checkpoint memory absorbs the log words while the port is busy. Logging
+the whole word lets a rollback write every logged word back whole, with new check bits, without
+reading the word in the data memory, whose other half may be the damaged one.
+
+Rollback and the fatal rule
+---------------------------
+
+A rollback is caused by an uncorrectable error in the instruction memory or the data memory, a
+register parity error, or a second mismatch on one instruction. It flushes the pipeline, drains the
+log FIFO, replays the undo log from its newest entry to its oldest into the data memory, restores the
+registers and CSRs from the newer valid copy, and resumes at that copy's program counter. The dirty
+bits of the restored copy are cleared, and those of the other copy are kept. ``mcycle`` and the
+uncore's registers are not rolled back.
+
+The core halts with ``fatal`` set instead of rolling back when:
+
+* the checkpoint memory returns an uncorrectable word during the rollback;
+* the rollback would return to the same checkpoint as the previous one, with no newer checkpoint in
+  between;
+* no copy is valid yet.
+
+The second rule ends the loop that a permanent execute fault, a bad instruction word or a damaged
+data word outside the undo log would otherwise cause. A fatal core stays halted until the core domain
+is reset.
+
+A single-bit error in a checkpoint-memory word is corrected when the word is read, but the word is
+not rewritten. It stays until that register is next written into that copy, and a second error in the
+same word makes a later rollback halt the core.
+
+Memory initialisation
+---------------------
+
+The SRAMs power up with random contents, and a random 72-bit word is uncorrectable about 70% of the
+time. After each core reset, each core therefore writes zero data with valid check bits into all 512
+data-memory words, one per cycle, and writes both checkpoint headers invalid in parallel. Until this
+is done, ``init_done`` is low, the core does not run and its load port refuses every word. The clear
+takes 514 ``core_clk`` cycles from the release of the core reset. The instruction memory keeps its
+contents across a reset: the load port writes only whole words with their check bits, and a bad
+fetched word acts only when its instruction commits.
+
+Penalties
+---------
+
+The table gives every cost that a program sees. A marker in the last column shows a value that the
+RTL does not hold yet. The bench runs that measure each value are given under Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 36 22
+
+   * - Event
+     - Cost
+     - State
+   * - Load followed by a dependent instruction
+     - 2 stall cycles
+     - in the RTL
+   * - Multiply followed by a dependent instruction
+     - 1 stall cycle
+     - in the RTL
+   * - CSR read followed by a dependent instruction
+     - 1 stall cycle
+     - in the RTL
+   * - Divide or remainder
+     - 33 cycles in EX, 32 beyond one
+     - awaits the RTL
+   * - Taken branch, JALR
+     - 2 bubbles
+     - in the RTL
+   * - Branch not taken
+     - 0
+     - in the RTL
+   * - JAL
+     - 1 bubble
+     - in the RTL
+   * - Store
+     - 2 cycles, also in a run
+     - in the RTL
+   * - Correctable error in a fetched word
+     - 1 stall cycle
+     - in the RTL
+   * - Correctable error in a loaded word
+     - at most 1 cycle, for the write-back edge
+     - awaits the RTL
+   * - Replay
+     - back in EX 3 cycles after the mismatch
+     - awaits the RTL
+   * - Checkpoint
+     - ``f + d + 8`` cycles
+     - awaits the RTL
+   * - Bus write
+     - a checkpoint plus the access (Crewkerne interface, section Bus writes)
+     - awaits the RTL
+   * - Rollback
+     - ``f + 2n + 40 + L`` cycles
+     - awaits the RTL
+   * - Memory initialisation
+     - 514 cycles
+     - awaits the RTL
+
+In these formulas ``f`` is the number of log words waiting in the FIFO when the checkpoint or rollback
+starts, ``d`` the number of registers whose dirty bit is set for the copy being written (0 to 31),
+and ``n`` the number of stores in the log (0 to 88). A checkpoint writes ``d`` registers, the
+program counter, six CSRs and the header. A rollback reads the two headers, two log words per store
+and 38 state words. ``L`` is the fixed latency of the rollback sequence, to be entered from the RTL.
+
+A halt request waits for the current instruction, checkpoint or rollback. A held ``INJ_EXEC`` flip
+raises ``mon_fatal`` within two replays and two rollbacks of the first mismatch.
+
+Throughput
+----------
+
+"Each core issues one instruction per cycle" is the issue rate without data hazards. A dependent ALU
+instruction issues right behind its producer through the bypass, and every other instruction issues
+one per cycle except for the penalties above. A store takes two cycles.
+
+The workload run measures this with a fixed straight-line kernel in each core, between two reads of
+``mcycle``. The kernel holds chains of dependent ALU instructions, runs of stores (some to one word),
+and loads and multiplies whose results are not used within their penalties. It holds no branch, no
+divide, no bus access, no CSR access besides the two reads and no more than 88 stores, and the interval checkpoint is off, so no
+checkpoint falls inside it. The figure is
+
+``kernel_stall_cycles`` = (difference of the two ``mcycle`` reads) - (instructions after the first
+read, the second read included) - (stores among them),
+
+which counts one cycle per instruction and two per store. The run prints ``FIGURE kernel_stall_cycles
+N`` with the largest value over the cores. The limit is 0.
+
+Clocking and idle power
+-----------------------
+
+When a core executes WFI and its pipeline and bus port are empty, the clock gate at the root of that
+core's tree closes and ``sleeping`` rises. A small block on the ungated clock opens the gate again on
+a pending interrupt whose ``mie`` bit is set, on a halt request and on a load-port request. The gate
+waits for the bus port because a released bus write must never stall on a stopped clock. Idle units
+of the uncore are clock gated too.
+
+With all cores in WFI, standard-cell power must be at most 15% of the full-load power. The workload
+run marks a full-load window and an all-WFI window with FIGURE lines, so that both powers come from
+one activity file.
+
+The insertion delay from the ``core_clk`` port to every register and SRAM clock pin, including the
+registers behind the divider, must be at most 3.0 ns at the slow corner. The top's trunk is given about
+0.9 ns and the partition's tree, root gate included, about 2.0 ns. The SRAM clock pins are tapped
+earlier in the tree than the flops that capture their outputs, which gives the read path the time
+that the early tap saves.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 20 18
+
+   * - Memory (per core)
+     - Kit macro
+     - Size (um)
+     - Word
+   * - Instruction memory
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 64 data bits
+   * - Instruction check bits
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - 8 check bits
+   * - Data memory
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 64 data bits
+   * - Data check bits
+     - ``RM_IHPSG13_1P_512x16_c2_bm_bist``
+     - 236.80 x 191.34
+     - 8 check bits
+   * - Checkpoint memory
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 56 payload and 8 check bits
+
+Every SRAM sits behind a wrapper that ties the BIST inputs off, ``A_DLY`` high and the bit mask to all
+ones. At the slow corner the 512x64 macro needs 6.45 ns from clock to data out, or 6.77 ns with the 5%
+derate, which leaves about 0.84 ns of the period for the wire, the setup and the skew. Every SRAM
+output therefore goes straight into a flop at the macro's pins, and the check and correction run in
+the next stage. The code is a Hsiao (72,64) code. Columns 0 to 55 of its check matrix are the 56
+bytes of weight three in ascending order, columns 56 to 63 are the eight rotations of ``8'h1F``, and
+the check bits are the unit columns.
+
+Floorplan
+---------
+
+The outline is a rectangle with its height 1.25 times its width, sized so that cells and SRAMs fill
+61% of the core area. The requirements' 3.4 mm\ :sup:`2` then gives a core area of 5.574
+mm\ :sup:`2`, which is 2,112 um wide and 2,640 um high. The die adds 20 um on the east and west and
+25 um on the north and south for pin access, which keeps its ratio at 1.25: 2,152 um by 2,690 um. The
+outline is fixed from the measured area when the RTL is frozen.
+
+The 15 macros take 1.452 mm\ :sup:`2` of the 3.4 mm\ :sup:`2`, which leaves 1.948 mm\ :sup:`2` for
+108,000 cells, or 18.0 um\ :sup:`2` per cell on average. That average sizes the partition and the
+west column below.
+
+The three partitions are stacked from south to north (``u_core0`` at the south), flush with the east
+edge of the core area, and take 3 x 770 = 2,310 um of the 2,640 um. The remaining 330 um gives two
+channels of 110 um between the partitions and 55 um at the south and north ends. The channels carry
+the stimulation stream from the uncore to the east edge, and the stimulation output registers sit at
+the east end of the channel between ``u_core0`` and ``u_core1``, beside the ``stim_`` pins. The end
+strips carry the wires from the south and north pins to the west column.
+
+The uncore fills a column along the west edge, 2,112 - 1,880 = 232 um wide, beside the AXI4-Lite and
+AHB-Lite pins and each partition's pins. Its 9,000 cells need about 0.16 mm\ :sup:`2` of the
+column's 0.61 mm\ :sup:`2`. The interrupt and wake logic sit at its south end, and the monitor
+registers at its north end. The ``core_clk`` pin is near the middle of the west edge, which keeps the
+trunk to every partition short.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is 1,880 um by 770 um, 1.448 mm\ :sup:`2`. Its five macros take 0.484 mm\ :sup:`2` and
+its 33,000 cells about 0.596 mm\ :sup:`2`, so it is filled to about 75%. The macros' pins lie along
+one long edge and their supply pins run upright on Metal4, so every macro keeps R0 or MX.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Row
+     - Macros, west to east
+     - Placement
+   * - North
+     - instruction memory, its check bits, checkpoint memory (784.48 + 236.80 + 784.48 = 1,805.76 um)
+     - R0, pins facing south, 10 um below the north edge
+   * - South
+     - data memory, its check bits (784.48 + 236.80 = 1,021.28 um)
+     - MX, pins facing north, 10 um above the south edge
+
+The north row leaves 1,880 - 1,805.76 = 74.24 um, spent as 12.4 um at each end and 24.7 um between
+neighbours. The south row uses the same west end and spacing, and its free east part, about 820 um
+long, holds standard cells. The band between the rows is 770 - 2 x 191.34 - 2 x 10 = 367.3 um high and holds
+the pipeline, the register file and the two execute copies, with fetch below the instruction memory,
+the memory stage above the data memory and the checkpoint engine below the checkpoint memory. Each
+data macro sits beside its check-bit macro, because the 72-bit word is captured and checked as one.
+
+The partition's 160 input and 87 output pins are on its west edge, within the band, on Metal3 at
+three tracks (1.26 um), which gives room for 291 pins in 367 um. The partition is sized to fit
+revision B's outline as it is, so revision B reuses it unchanged.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 and TopMetal1, and TopMetal2 belongs
+to the chip and carries nothing of this block.
+
+In the partition, the Metal1 rails of the rows connect by stacked vias to TopMetal1 straps that run
+north to south over the whole partition, macros included, one VDD and one VSS strap in every 75.6 um
+(20 rows). Metal5 straps run east to west and cross the SRAMs' Metal4 supply pins and the TopMetal1
+straps. The TopMetal1 straps are the partition's supply pins. At the top, TopMetal1 straps at the
+same pitch and offset run the full height of the core area, lie on the partitions' straps, and feed
+the uncore column and the channels through their own Metal5 straps and Metal1 rails.
+
+The static IR-drop limit of 3% per rail is split between the levels, since their drops add: 1.5% for
+the partition and 1.5% for the top. Both analyses take their supply at feed points where the chip's
+TopMetal2 straps cross the block's TopMetal1 straps. The chip's TopMetal2 is assumed to carry one VDD
+and one VSS strap, east to west, in every 300 um of height. The top's analysis draws each partition's
+current at its supply pins, and the partition's analysis places its sources at the same crossings.
+
+Scan
+----
+
+Every flop is a scan flop, in eight chains. Top-level chain ``k`` runs from ``scan_in[k]`` through the
+uncore's segment ``k``, then through chain ``k`` of ``u_core0``, ``u_core1`` and ``u_core2`` in turn,
+to ``scan_out[k]``. A lockup latch at the top ends each segment that crosses into a partition. The
+two flops on either side of the boundary sit on different branches of the clock tree, and the latch,
+open while the clock is low, holds the shifted bit for half a period so that skew between the branches
+cannot cause a hold failure. The
+segments are stitched by location after the first global placement, and the chains of each level are
+balanced to within one flop.
+
+No chain ends on the first stage of a synchroniser. That flop can go metastable when it captures, and
+it must feed at least one more scan flop before a chain output.
+
 Partition ports
 ---------------
 
@@ -302,3 +849,119 @@ the other 35% (2.745 ns), which leaves 2.51 ns after the setup uncertainty of 0.
      - ``shift``
      - 0 to 25% of 40 ns (10 ns)
      - 0 to 25% of 40 ns (10 ns)
+
+Timing constraints
+------------------
+
+The constraints exist for each mode and each level, at exactly the periods under Clocks, with a setup
+uncertainty of 0.235 ns, a hold uncertainty of 0.05 ns and 5% early and late derates on cells and
+nets. Every port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. They are arranged by clock and
+interface, and each exception carries its reason beside it. No multicycle path is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Clock or interface
+     - Intent in ``func``
+   * - ``core_clk``
+     - Defined on its port and propagated once the tree is built. Clock gating checks at every gate.
+   * - ``ctl_clk``
+     - Generated at the divider's output, divided by two from ``core_clk``, through the test clock
+       mux. Paths between ``ctl_clk`` and ``core_clk`` are timed as ordinary synchronous paths.
+   * - ``wake_clk``
+     - Defined on its port. Every path between it and ``core_clk`` ends at a synchroniser's first stage
+       or at a bus captured only once it is stable, and is bounded by ``set_max_delay
+       -ignore_clock_latency`` of 7.843 ns with its hold check removed.
+   * - Reset inputs
+     - Asynchronous. Each path from a reset port to its synchroniser is bounded like a crossing. The
+       synchronised reset nets are timed for recovery and removal.
+   * - AXI4-Lite ports
+     - Budgets against a virtual clock of 15.686 ns with no latency, whose rising edges are the control
+       edges of ``core_clk`` at its port. The divider's latency is then counted inside the block, as
+       it is in silicon, and not added to the host's launch and capture times. Hold on the AXI4-Lite
+       inputs must cover the whole ``ctl_clk`` insertion delay at the fast corner, so those inputs get
+       hold buffers. An output must arrive within 15.686 - 7.8 - 0.235 = 7.651 ns of the port edge.
+   * - ``ahb_*``, ``stim_*``, ``irq_*``, ``mon_*``, ``ctl_phase``
+     - Budgets under Port budgets, against ``core_clk`` at its mean arrival.
+   * - ``test_mode``, ``scan_en``
+     - Held at 0 by case analysis.
+
+In ``shift``, ``scan_clk`` of 40 ns is defined on the ``core_clk`` port, ``test_mode`` and ``scan_en``
+are held at 1 by case analysis, and the test clock muxes put every flop on it. The scan ports have
+the budgets under Port budgets, and the functional ports keep their delays against ``scan_clk``, so
+that no endpoint is left unconstrained and no exception is needed. The partition's constraints follow
+the same arrangement, with the partition port budgets.
+
+Verification
+------------
+
+The reference model predicts, for each core's program, the events that the testbench sees at the
+AHB-Lite master and the stimulation stream. The test programs and their expected events are generated
+from it. Two Murphi models check the checkpoint and undo-log protocol and the commit pipeline, and
+run by ``make model`` outside CI.
+
+One self-checking testbench of ``crewkerne``, written from this specification and Crewkerne
+interface, tests the top with the partition where it stands. It has at most twelve runs, which
+together take under 40 seconds in Verilator. Each run is selected by the plusarg ``test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Covers
+   * - ``test=isa``
+     - every RV32IM instruction, CSRs and traps, against the reference model
+   * - ``test=stores``
+     - stores and loads to one word and to neighbouring words in every order, runs of stores, the write
+       edge wait and forwarding
+   * - ``test=workload``
+     - all cores busy; ``FIGURE kernel_stall_cycles``; the full-load and all-WFI windows; stimulation
+       commands with the cycles per bus write; round-robin order on the AHB-Lite master and the
+       stimulation stream
+   * - ``test=faults``
+     - single execute flips (replay back in EX within 5 cycles, a multiply flipped in its second
+       stage), correctable errors in each memory and in register parity, write-back of corrected
+       words, the event counters
+   * - ``test=rollback``
+     - uncorrectable errors in each memory and register parity after a mix of ``sb``, ``sh`` and
+       ``sw``, interval and log-full checkpoints, repeated AHB-Lite reads after a rollback
+   * - ``test=fatal``
+     - a held execute flip, a damaged word outside the undo log, an uncorrectable checkpoint word; the
+       halt and ``mon_fatal``
+   * - ``test=bus``
+     - the AHB-Lite error response with a double-bit error in the handler, failed local accesses, a bus
+       read behind a mismatching multiply, the bus write costs
+   * - ``test=load``
+     - firmware load into halted, running, initialising and sleeping cores; AXI4-Lite ordering and
+       SLVERR
+   * - ``test=irq_wfi``
+     - interrupts, WFI and wake, the wake timer, a halt in WFI, an interrupt cleared before a rollback
+   * - ``test=resets``
+     - each reset alone at its minimum length in mid-traffic, an access in the first cycle after each
+       reset ends, the core reset at each cycle of a fetch, each reset in each cycle of a transfer
+       between clocks
+   * - ``test=reset_random``
+     - a random start state and random memory contents, the resets together at their minimum lengths,
+       then a boot that clears its data area
+
+The project's own scripts cover a scan shift simulation through every chain, a four-state simulation
+in which no control output is unknown after reset, flat timing across the hierarchy, insertion delay,
+utilisation, idle power, pin edges and revision B's pin positions.
+
+Revision B
+----------
+
+Revision B is built from the same frozen netlist as revision A. The die loses a strip one twentieth of
+its width, 2,152 / 20 = 107.6 um, along the whole east edge, which gives 2,044.4 um by 2,690 um and a
+core area 2,004.4 um wide. The partitions move 107.6 um west and are reused unchanged, so the west
+column narrows to 124.4 um, where the uncore fills about half of it. The top is placed, clocked and
+routed again.
+
+The cut alone raises the utilisation to 61 / 0.95, or 64.3%. The requirements quote about 66%, and the
+figure reported is the one measured on the placed design.
+
+North, south and west pins keep their coordinates, so no north or south pin of revision A may lie in
+the east 107.6 um of its die. East pins keep their order and their vertical positions on the new
+edge. Revision B has the top's sign-off limits, its own outline target and a table of what is frozen.

@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it and reported the faults they
+could show. A second review of the plan and the requirements followed. Every finding below held for
+the plan, and its fix is part of the Crewkerne specification and Crewkerne interface. Rows P1 to P11
+are the first review's findings, E1 to E3 the items it raised without a full failing case, and S1 to
+S6 the second review's cases. The last column names the bench run (``test=NAME``), model or sign-off
+run that shows the fault fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``sw a1,0(sp)`` then ``sw a2,4(sp)`` on the one-port data memory: the second store's read meets
+       the first one's write, or reads the word before it is written, and ``a1`` is lost.
+     - high
+     - The next memory instruction reads in the free edge between a store's read and write, a read that
+       would meet a write waits one cycle, and a read of a word with a pending merged value takes that
+       value.
+     - ``test=stores``; ``test=workload``; the commit pipeline model
+   * - P2
+     - The SRAMs power up random, so the first store after a firmware load reads an uncorrectable word
+       and, with no checkpoint yet, halts or resumes at a random address. Zero-filled simulation models
+       hide this.
+     - high
+     - After each core reset every data-memory word is cleared with valid check bits and both
+       checkpoint copies are marked invalid before any access. The load port writes whole words, so the
+       instruction memory keeps its firmware. A checkpoint is taken when a core starts.
+     - ``test=reset_random``
+   * - P3
+     - A host halts and loads a core that sleeps in WFI, the load port behind the closed clock gate
+       never answers, and ``axi_bvalid`` never comes.
+     - medium
+     - A halt request or a load-port request opens the root clock gate. The halt is acknowledged only
+       once the core's clock runs.
+     - ``test=load``; ``test=irq_wfi``
+   * - P4
+     - A load followed by a dependent add stalls, and an interval checkpoint inside the kernel adds
+       about 40 cycles, so ``kernel_stall_cycles`` cannot be 0.
+     - medium
+     - The kernel uses no result within its penalty and holds no checkpoint. The specification states
+       the penalties and reads "one instruction per cycle" as the issue rate without data hazards.
+     - ``test=workload``
+   * - P5
+     - An undo-log entry of the old 64-bit word, its address and check bits needs more than one
+       checkpoint-memory word, so a store needs three cycles.
+     - high
+     - Superseded by S1: a store logs its whole old word as two checkpoint-memory words, one in each of
+       its two cycles (88 stores a log).
+     - the checkpoint protocol model; ``test=rollback``
+   * - P6
+     - A stuck bit in one execute copy makes one instruction mismatch in every replay. Nothing retires,
+       no rollback happens and the fatal output stays low.
+     - high
+     - A second mismatch on one instruction rolls the core back, and the rule of P7 halts it.
+     - ``test=fatal``
+   * - P7
+     - A data word damaged before the last checkpoint, or a bad instruction word, fails again after
+       every rollback, and the instructions retired in between keep the core from halting.
+     - high
+     - A second rollback to the same checkpoint, with no newer checkpoint in between, halts the core
+       with its fatal output. Correctable errors are written back corrected.
+     - ``test=fatal``
+   * - P8
+     - With one shared second multiplier stage, a transient there reaches the register file with no
+       compare, and the stage as planned is too long for the period.
+     - high
+     - Both copies form the sub-products in carry-save form in EX and reduce and add them in MEM. The
+       products are compared in WB, which gates the register write and every younger write. A dependent
+       instruction waits for WB.
+     - ``test=faults``; slow-corner timing of one execute copy after the first synthesis
+   * - P9
+     - A checkpointed AHB-Lite write is released and answered with ERROR, and a rollback from the trap
+       handler returns to the checkpoint, where the failed write counts as done.
+     - medium
+     - The failure is latched, with core and address, in ``BUS_ERR``, which no rollback restores, and
+       raises an interrupt and ``mon_bus_error``.
+     - ``test=bus``
+   * - P10
+     - A checkpoint of about 39 words before each bus write stalls every AHB-Lite write and stimulation
+       command for about 41 cycles.
+     - medium
+     - Only the registers changed since the older copy was written are written. The specification
+       states the checkpoint length and the interface the cost of a bus write.
+     - ``test=workload``
+   * - P11
+     - Syndrome, correction, alignment, sign extension and a 32-bit parity tree before the register
+       write make the WB load path too long.
+     - medium
+     - The parity is formed from the raw bytes beside the syndrome and corrected with them. The
+       load-use penalty is two cycles.
+     - ``test=faults``; slow-corner timing of the WB path after the first synthesis
+   * - E1
+     - A rollback repeats the AHB-Lite reads made since the checkpoint, which a peripheral with side
+       effects can see.
+     - low
+     - Stated in the interface, with the way to avoid it.
+     - ``test=rollback``
+   * - E2
+     - A WFI that closes the clock gate while a released bus write is in flight stalls that write on a
+       stopped clock.
+     - medium
+     - The gate closes only once the pipeline and the bus port are empty.
+     - ``test=irq_wfi``
+   * - E3
+     - The cores could reach the timer, the interrupt controller and the stimulation port only through
+       the host.
+     - medium
+     - Each core reaches them through its bus port as local registers.
+     - ``test=irq_wfi``; ``test=workload``
+   * - S1
+     - After a checkpoint a store changes the low half of a word, and two bits of the high half then
+       flip. With only the low half logged, the undo must merge into the damaged word and seal the bad
+       high half under fresh check bits. Tests that flip only check bits leave the high half intact and
+       pass.
+     - high
+     - The whole old word is logged, and a rollback writes whole words back with new check bits without
+       reading the damaged word.
+     - the checkpoint protocol model, which damages data halves; ``test=rollback`` (the bench can flip
+       only check bits)
+   * - S2
+     - A woken core clears its interrupt in the interrupt controller, then rolls back to a checkpoint
+       taken before its WFI. The controller is not rolled back, so the core sleeps again and the event
+       is never served.
+     - high
+     - Every write through the bus port is a bus write and takes a checkpoint before it is released,
+       local registers included.
+     - ``test=irq_wfi``; the checkpoint protocol model
+   * - S3
+     - ``core_rst_n`` falls just before an SRAM clock edge during a fetch, the address and enables
+       change inside the macro's setup and hold window, and the instruction memory that must survive
+       the reset is damaged. Simulation and timing analysis do not show it.
+     - high
+     - The core reset is asserted as well as released on a ``core_clk`` edge, so the SRAM inputs
+       change only just after an edge.
+     - ``test=resets``; recovery and removal timing of the core reset net
+   * - S4
+     - The AXI4-Lite budgets count from ``ctl_clk``, whose latency through the divider is then added to
+       the host's launch time. An input with a 0 ns minimum delay is analysed as changing later than it
+       does, and a path signed off with zero hold slack fails.
+     - medium
+     - The budgets count from the control edge of ``core_clk`` at its port, through a virtual clock
+       with no latency.
+     - sign-off timing of the AXI4-Lite ports at the fast corner
+   * - S5
+     - ``core_rst_n`` alone clears the divider just after ``ctl_clk`` rises, and the cut pulse clocks
+       some AXI4-Lite flops and misses others, which are not in reset. The response may never come.
+     - high
+     - The divider is reset only while both ``core_rst_n`` and ``ctl_rst_n`` are low, with its release
+       synchronised to ``core_clk``. Both are required at power-up.
+     - ``test=resets``, with a check of every ``ctl_phase`` interval
+   * - S6
+     - A multiply followed by a load that pops a peripheral FIFO: the multiply mismatches in WB while
+       the load's bus read has started, and the replay pops the FIFO again. A load whose address copies
+       differ can read a wrong clear-on-read register.
+     - medium
+     - A bus read starts only after its own compare and those of all older instructions, multiplies
+       included, have passed.
+     - ``test=bus``; the commit pipeline model
+
+The first review also checked, by hand from the kit's Liberty and LEF files, and found closing: the
+outline at 61%, the partition stack with 330 um left for channels, the partition's north macro row,
+the west column in both revisions, the SRAM read paths and input setups, a first insertion delay
+estimate and the control clock's phase output. It did not reach hold in shift mode across the
+divided and wake domains, hold at the fast corner, resets of one domain alone, the switch between
+modes, the wake crossings, revision B's pins in detail, or CI time.
