@@ -289,7 +289,7 @@ transfer for the logic behind it.
    * - ``core_rst_n``
      - ``ahb_htrans`` is IDLE and ``stim_valid`` is low, so a command that was waiting for
        ``stim_ready`` is withdrawn and lost. ``irq_src`` edges are not latched. Every AXI4-Lite access
-       completes with SLVERR, reads return 0, and writes change nothing. ``mon_halted``
+       except a read of ``ID`` completes with SLVERR, reads return 0, and writes change nothing. ``mon_halted``
        is high for every present core, and the other ``mon_`` outputs are low. After the release, each
        core clears its data memory (``init_done`` low in ``STATUS``) and then waits halted with ``RUN``
        at 0. The first AHB-Lite address phase after the release waits for a cycle with ``ahb_hready``
@@ -331,7 +331,7 @@ An access completes with SLVERR, with read data 0 and no effect, when:
 * the address is not in the map below, or its bits 1:0 are not 0;
 * ``axi_wstrb`` is not ``4'hF``;
 * a write targets a read-only register;
-* the core domain is in reset;
+* the core domain is in reset, unless it is a read of ``ID``;
 * it is a ``LOAD_HI`` write that the core refuses.
 
 Write-only registers read as 0 with OKAY. Unused bits read 0 and ignore writes.
