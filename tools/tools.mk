@@ -1,0 +1,20 @@
+# Synthesis and layout tools
+
+TOOLS_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+LAYOUT_EXE = $(shell command -v laypnr)
+PD_THREADS ?= 8
+PD_CPUS ?= 0-7
+
+# Synthesize one level with gatesyn: $(1) level.
+define synthesize
+@echo "synthesis of $(1)"
+@mkdir -p $(PD_BUILD)/$(1)/synth
+@SYNTH_TOP=$(1) SYNTH_OUT=$(PD_BUILD)/$(1)/synth SYNTH_THREADS=$(PD_THREADS) \
+  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_FILES="$(RTL_FILES)" \
+  SYNTH_KEEP="$($(1)_KEEP)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_PARAMETERS="" \
+  SYNTH_SDC=$(PD_FLOW)/sdc/$(1)_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+  taskset -c $(PD_CPUS) gatesyn $(SYNTH_SCRIPT) >$(PD_BUILD)/$(1)/synth/log.txt 2>&1 \
+  || { tail -20 $(PD_BUILD)/$(1)/synth/log.txt; exit 1; }
+@grep -h "FLOW-040\|cells " $(PD_BUILD)/$(1)/synth/log.txt | head -3
+endef
