@@ -66,6 +66,12 @@ CAUSE_EXTERNAL = 0x8000_000B
 
 STEP_LIMIT = 2_000_000
 
+# stall cycles before a dependent instruction, and stores per undo log
+LOAD_USE_PENALTY = 2
+MULTIPLY_USE_PENALTY = 1
+CSR_USE_PENALTY = 1
+UNDO_LOG_STORES = 88
+
 
 class ModelError(Exception):
     pass
@@ -150,6 +156,7 @@ class Hart:
 
         # progress and throughput kernel
         self.retired = 0
+        self.logged_stores = 0
         self.sleeping = False
         self.kernel = None
 
@@ -239,7 +246,7 @@ class Hart:
             cause = CAUSE_TIMER
         else:
             return False
-        self.kernel_rule(False, "interrupt inside the kernel")
+        self.kernel_refuse("interrupt inside the kernel")
         self.enter_trap(cause, self.pc)
         return True
 
@@ -257,19 +264,19 @@ class Hart:
         self.pc = vector & ~3
 
     # throughput kernel
-    def kernel_rule(self, condition, message):
-        if self.kernel is not None and not condition:
+    def kernel_refuse(self, message):
+        if self.kernel is not None:
             raise ModelError(f"throughput kernel at {self.pc:#x}: {message}")
 
-    def kernel_step(self, sources, destination, latency_class, store):
-        # A load or multiply result may be used from the third instruction after it on.
+    def kernel_step(self, sources, destination, penalty, store):
+        # A result may be used once more instructions than its penalty lie between.
         if self.kernel is None:
             return
-        for distance, register in enumerate(self.kernel["recent"], 1):
-            if register and register in sources:
-                self.kernel_rule(False, f"load or multiply result used {distance} instruction(s) later")
-        waiting = destination if latency_class in ("load", "multiply") else 0
-        self.kernel["recent"] = [waiting] + self.kernel["recent"][:1]
+        for distance, (register, waiting) in enumerate(self.kernel["recent"], 1):
+            if register and register in sources and distance <= waiting:
+                self.kernel_refuse(f"x{register} used {distance} instruction(s) after it is loaded, "
+                                   f"multiplied or read from a CSR")
+        self.kernel["recent"] = [(destination, penalty)] + self.kernel["recent"][:1]
         self.kernel["stores"] += store
 
     def cycle_read(self):
@@ -289,10 +296,10 @@ class Hart:
             value = int.from_bytes(self.dmem[offset:offset + size], "little")
             known = int.from_bytes(self.dmem_known[offset:offset + size], "little")
         elif LOCAL_BASE <= address < LOCAL_BASE + LOCAL_BYTES:
-            self.kernel_rule(False, "bus access")
+            self.kernel_refuse("bus access")
             value, known = self.local_read(address - LOCAL_BASE, size)
         elif address >= AHB_BASE:
-            self.kernel_rule(False, "bus access")
+            self.kernel_refuse("bus access")
             value, known = self.ahb_read(address, size)
         else:
             raise Trap(CAUSE_LOAD_FAULT)
@@ -313,15 +320,21 @@ class Hart:
         known &= mask
         value &= known
         if DMEM_BASE <= address < DMEM_BASE + MEMORY_BYTES:
+            if self.logged_stores == UNDO_LOG_STORES:
+                self.kernel_refuse("the undo log fills, so a checkpoint falls inside")
+                self.logged_stores = 0
+            self.logged_stores += 1
             offset = address - DMEM_BASE
             self.dmem[offset:offset + size] = value.to_bytes(size, "little")
             self.dmem_known[offset:offset + size] = known.to_bytes(size, "little")
         elif LOCAL_BASE <= address < LOCAL_BASE + LOCAL_BYTES:
-            self.kernel_rule(False, "bus access")
+            self.kernel_refuse("bus access")
             self.local_write(address, size, value, known)
+            self.logged_stores = 0
         elif address >= AHB_BASE:
-            self.kernel_rule(False, "bus access")
+            self.kernel_refuse("bus access")
             self.ahb_write(address, size, value, known)
+            self.logged_stores = 0
         else:
             raise Trap(CAUSE_STORE_FAULT)
 
@@ -480,8 +493,9 @@ class Hart:
         if writes and (number >> 10) == 3:
             raise Trap(CAUSE_ILLEGAL)
         if number not in (CYCLE, MCYCLE):
-            self.kernel_rule(False, "CSR access")
+            self.kernel_refuse("CSR access")
         old, old_known = self.csr_read(number) if rd or operation != 1 else (0, FULL)
+        self.kernel_step(() if immediate_form else (rs1,), rd, CSR_USE_PENALTY, 0)
         if writes:
             if operation == 1:
                 new, new_known = source, source_known
@@ -510,7 +524,7 @@ class Hart:
             pc = self.pc
             try:
                 if self.sleeping:
-                    self.kernel_rule(False, "final wfi reached inside the kernel")
+                    self.kernel_refuse("final wfi reached inside the kernel")
                     self.events.append("end")
                     return self.events
                 if self.take_interrupt():
@@ -518,7 +532,7 @@ class Hart:
                 try:
                     self.execute(self.fetch())
                 except Trap as trap:
-                    self.kernel_rule(False, f"trap {trap.cause}")
+                    self.kernel_refuse(f"trap {trap.cause}")
                     self.enter_trap(trap.cause, pc)
             except ModelError as error:
                 raise ModelError(f"hart {self.hart_id} at {pc:#x}: {error}") from None
@@ -535,22 +549,22 @@ class Hart:
         next_pc = (self.pc + 4) & FULL
 
         if opcode == 0x37:
-            self.kernel_step((), rd, "alu", 0)
+            self.kernel_step((), rd, 0, 0)
             self.write(rd, instruction & 0xFFFF_F000)
         elif opcode == 0x17:
-            self.kernel_step((), rd, "alu", 0)
+            self.kernel_step((), rd, 0, 0)
             self.write(rd, (self.pc + (instruction & 0xFFFF_F000)) & FULL)
         elif opcode == 0x6F:
             offset = sign_extend(((instruction >> 31) << 20) | (((instruction >> 12) & 0xFF) << 12)
                                  | (((instruction >> 20) & 1) << 11)
                                  | (((instruction >> 21) & 0x3FF) << 1), 21)
-            self.kernel_rule(False, "jump")
+            self.kernel_refuse("jump")
             target = (self.pc + offset) & FULL
             self.check_target(target)
             self.write(rd, next_pc)
             next_pc = target
         elif opcode == 0x67 and funct3 == 0:
-            self.kernel_rule(False, "jump")
+            self.kernel_refuse("jump")
             target = (self.exact(rs1, "jump target") + immediate_i) & FULL & ~1
             self.check_target(target)
             self.write(rd, next_pc)
@@ -566,21 +580,20 @@ class Hart:
                 4: signed(left) < signed(right), 5: signed(left) >= signed(right),
                 6: left < right, 7: left >= right,
             }[funct3]
-            self.kernel_step((rs1, rs2), 0, None, 0)
+            self.kernel_refuse("branch")
             if taken:
-                self.kernel_rule(False, "taken branch")
                 next_pc = (self.pc + offset) & FULL
                 self.check_target(next_pc)
         elif opcode == 0x03 and funct3 in (0, 1, 2, 4, 5):
             address = (self.exact(rs1, "load address") + immediate_i) & FULL
-            self.kernel_step((rs1,), rd, "load", 0)
+            self.kernel_step((rs1,), rd, LOAD_USE_PENALTY, 0)
             size = 1 << (funct3 & 3)
             value, known = self.load(address, size, funct3 < 4)
             self.write(rd, value, known)
         elif opcode == 0x23 and funct3 in (0, 1, 2):
             offset = sign_extend(((instruction >> 25) << 5) | ((instruction >> 7) & 0x1F), 12)
             address = (self.exact(rs1, "store address") + offset) & FULL
-            self.kernel_step((rs1, rs2), 0, None, 1)
+            self.kernel_step((rs1, rs2), 0, 0, 1)
             value, known = self.read(rs2)
             self.store(address, 1 << funct3, value, known)
         elif opcode == 0x13:
@@ -588,7 +601,7 @@ class Hart:
         elif opcode == 0x33:
             self.operation_register(rd, funct3, rs1, rs2, funct7)
         elif opcode == 0x0F and funct3 == 0:
-            self.kernel_step((), 0, None, 0)
+            self.kernel_step((), 0, 0, 0)
         elif opcode == 0x73:
             next_pc = self.system(instruction, rd, funct3, rs1, next_pc)
         else:
@@ -602,7 +615,7 @@ class Hart:
         amount = (instruction >> 20) & 0x1F
         if funct3 == 1 and funct7 != 0 or funct3 == 5 and funct7 not in (0, 0x20):
             raise Trap(CAUSE_ILLEGAL)
-        self.kernel_step((rs1,), rd, "alu", 0)
+        self.kernel_step((rs1,), rd, 0, 0)
         if funct3 == 7:
             self.write(rd, value & constant, known | ~constant & FULL)
         elif funct3 == 6:
@@ -630,10 +643,11 @@ class Hart:
         if funct7 not in (0, 0x20, 0x01) or funct7 == 0x20 and funct3 not in (0, 5):
             raise Trap(CAUSE_ILLEGAL)
         if funct7 == 0x01:
-            self.kernel_rule(funct3 < 4, "divide")
-            self.kernel_step((rs1, rs2), rd, "multiply", 0)
+            if funct3 >= 4:
+                self.kernel_refuse("divide")
+            self.kernel_step((rs1, rs2), rd, MULTIPLY_USE_PENALTY, 0)
         else:
-            self.kernel_step((rs1, rs2), rd, "alu", 0)
+            self.kernel_step((rs1, rs2), rd, 0, 0)
 
         # bitwise operations keep known bits
         if funct7 == 0 and funct3 == 7:
@@ -675,7 +689,7 @@ class Hart:
             if instruction == crew_asm.FIXED["ebreak"]:
                 raise Trap(CAUSE_BREAKPOINT)
             if instruction == crew_asm.FIXED["mret"]:
-                self.kernel_rule(False, "mret")
+                self.kernel_refuse("mret")
                 status, status_known = self.csr[MSTATUS]
                 mpie = (status >> 7) & 1
                 status = (status & ~MSTATUS_MIE) | (mpie << 3) | MSTATUS_MPIE
@@ -687,7 +701,7 @@ class Hart:
                     raise ModelError("mepc is not modelled")
                 return target
             if instruction == crew_asm.FIXED["wfi"]:
-                self.kernel_rule(False, "wfi")
+                self.kernel_refuse("wfi")
                 self.wait_for_interrupt()
                 return next_pc
             raise Trap(CAUSE_ILLEGAL)
