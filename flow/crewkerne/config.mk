@@ -1,0 +1,17 @@
+# Top level crewkerne
+
+export DESIGN_NAME = crewkerne
+export DESIGN_NICKNAME = crewkerne
+LEVEL_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(LEVEL_DIR)/../ihp.mk
+export SDC_FILE = $(FLOW_DIR)/sdc/crewkerne_func.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# The partition's abstract and timing views, one corner each.
+PARTITION_VIEWS ?= $(LEVEL_DIR)/../../build/pd/crew_core/results/ihp-sg13g2/crew_core/base
+export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/crew_core.lef
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/crew_core_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/crew_core_fast.lib
+
+include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
+include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk

@@ -1,0 +1,130 @@
+# Flow stages of both levels
+
+PD_FLOW := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+PD_ROOT := $(realpath $(PD_FLOW)/..)
+PD_BUILD ?= $(PD_ROOT)/build/pd
+PD_STAMP = $(PD_FLOW)/stamp.sh
+PD_LEVELS = crew_core crewkerne
+RTL_FILES ?= $(PD_ROOT)/rtl/crew_pkg.sv \
+  $(filter-out %/crew_pkg.sv,$(sort $(wildcard $(PD_ROOT)/rtl/*.sv)))
+
+# kit views for synthesis
+PD_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+PD_SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+PD_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+SYNTH_LIBS = $(PD_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach sram,$(PD_SRAMS),$(PD_SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_LEFS = $(PD_KIT)/lef/sg13g2_tech.lef $(PD_KIT)/lef/sg13g2_stdcell.lef \
+  $(foreach sram,$(PD_SRAMS),$(PD_SRAM_VIEWS)/lef/$(sram).lef)
+
+# synthesis settings by level
+# The execute copies stay apart so that no logic is shared between them, and
+# the test clock muxes stay whole so that the constraints find their cells.
+crew_core_KEEP = crew_exec
+crew_core_BLACKBOXES =
+crew_core_LIBS = $(SYNTH_LIBS)
+crew_core_LEFS = $(SYNTH_LEFS)
+crewkerne_KEEP = crew_clk_mux
+crewkerne_BLACKBOXES = crew_core
+crewkerne_LIBS = $(SYNTH_LIBS) $(call pd_results,crew_core)/crew_core_slow.lib
+crewkerne_LEFS = $(SYNTH_LEFS) $(call pd_results,crew_core)/crew_core.lef
+
+# results of one level
+pd_results = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+
+# Run one or more steps of the stock flow on a level.
+define pd_orfs
+cd $(PD_ROOT) && MAKEFLAGS= taskset -c $(PD_CPUS) $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PD_FLOW)/$(1)/config.mk \
+  WORK_HOME=$(PD_BUILD)/$(1) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(PD_THREADS) \
+  SYNTH_NETLIST_FILES=$(PD_BUILD)/$(1)/synth/netlist.v PARTITION_VIEWS=$(call pd_results,crew_core) $(2)
+endef
+
+.PHONY: FORCE
+FORCE:
+.PRECIOUS: $(PD_BUILD)/%/stamps/synth $(PD_BUILD)/%/synth/netlist.v
+
+# synthesis
+$(PD_BUILD)/%/stamps/synth: FORCE
+	@$(PD_STAMP) $@ "$($*_KEEP) $($*_BLACKBOXES)" $(RTL_FILES) $(PD_FLOW)/sdc/$*_func.sdc \
+	  $(SYNTH_SCRIPT) $($*_LIBS) $($*_LEFS)
+
+# The top is built against the partition's timing view.
+$(PD_BUILD)/crewkerne/stamps/synth: $(call pd_results,crew_core)/crew_core_slow.lib
+
+$(PD_BUILD)/%/synth/netlist.v: $(PD_BUILD)/%/stamps/synth
+	$(call synthesize,$*)
+
+# One step of the stock flow: $(1) level, $(2) step, $(3) result of the step
+# before, $(4) files that the step reads, $(5) further targets of the flow.
+define pd_step
+$(PD_BUILD)/$(1)/stamps/$(2): $(3) FORCE
+	@$(PD_STAMP) $$@ "$(2)" $(3) $(4)
+
+$(call pd_results,$(1))/$(2).odb: $(PD_BUILD)/$(1)/stamps/$(2)
+	$(call pd_orfs,$(1),do-$(2) $(5))
+endef
+
+# stages of one level
+define pd_level
+pd_config_$(1) = $(PD_FLOW)/ihp.mk $(PD_FLOW)/$(1)/config.mk
+pd_floorplan_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/floorplan.mk $(PD_FLOW)/$(1)/floorplan.mk \
+  $(PD_FLOW)/tracks.tcl $(PD_FLOW)/fastroute.tcl $(PD_FLOW)/scan_swap.tcl
+pd_place_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/place.mk $(PD_FLOW)/$(1)/place.mk \
+  $(PD_FLOW)/$(1)/pins.tcl $(PD_FLOW)/bus_groups.tcl
+
+$(PD_BUILD)/$(1)/stamps/1_synth: $(PD_BUILD)/$(1)/synth/netlist.v FORCE
+	@$(PD_STAMP) $$@ "1_synth" $(PD_BUILD)/$(1)/synth/netlist.v \
+	  $(PD_FLOW)/sdc/$(1)_func.sdc $$(pd_config_$(1))
+
+$(call pd_results,$(1))/1_synth.odb: $(PD_BUILD)/$(1)/stamps/1_synth
+	mkdir -p $(call pd_results,$(1))
+	cp $(PD_BUILD)/$(1)/synth/netlist.v $(call pd_results,$(1))/1_2_yosys.v
+	cp $(PD_FLOW)/sdc/$(1)_func.sdc $(call pd_results,$(1))/1_2_yosys.sdc
+	$(call pd_orfs,$(1),do-1_synth)
+
+$(eval $(call pd_step,$(1),2_1_floorplan,$(call pd_results,$(1))/1_synth.odb,$$(pd_floorplan_$(1))))
+$(eval $(call pd_step,$(1),2_2_floorplan_macro,$(call pd_results,$(1))/2_1_floorplan.odb,$$(pd_floorplan_$(1)) $(PD_FLOW)/$(1)/macros.tcl))
+$(eval $(call pd_step,$(1),2_3_floorplan_tapcell,$(call pd_results,$(1))/2_2_floorplan_macro.odb,$$(pd_floorplan_$(1))))
+$(eval $(call pd_step,$(1),2_4_floorplan_pdn,$(call pd_results,$(1))/2_3_floorplan_tapcell.odb,$$(pd_floorplan_$(1)) $(PD_FLOW)/$(1)/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call pd_step,$(1),3_1_place_gp_skip_io,$(call pd_results,$(1))/2_4_floorplan_pdn.odb,$$(pd_place_$(1))))
+$(eval $(call pd_step,$(1),3_2_place_iop,$(call pd_results,$(1))/3_1_place_gp_skip_io.odb,$$(pd_place_$(1))))
+$(eval $(call pd_step,$(1),3_3_place_gp,$(call pd_results,$(1))/3_2_place_iop.odb,$$(pd_place_$(1))))
+$(eval $(call pd_step,$(1),3_4_place_resized,$(call pd_results,$(1))/3_3_place_gp.odb,$$(pd_place_$(1))))
+$(eval $(call pd_step,$(1),3_5_place_dp,$(call pd_results,$(1))/3_4_place_resized.odb,$$(pd_place_$(1)),do-3_place do-3_place.sdc))
+$(eval $(call pd_step,$(1),3_6_place_repair_timing,$(call pd_results,$(1))/3_5_place_dp.odb,$$(pd_place_$(1))))
+
+# judge placement
+$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures: \
+  $(call pd_results,$(1))/3_6_place_repair_timing.odb $(PD_FLOW)/report_stage.tcl
+	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/report_stage.tcl \
+	  STAGE=3_6_place_repair_timing STAGE_SDC=3_place.sdc STAGE_REPORT_DIR=$(PD_BUILD)/$(1)/judge)
+
+$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.png: $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures
+	PICTURE_LEFS="$($(1)_LEFS)" PICTURE_DEF=$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def \
+	  PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen taskset -c $(PD_CPUS) openroad -exit $(PD_FLOW)/picture.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-judge
+$(1)-synth: $(PD_BUILD)/$(1)/synth/netlist.v
+$(1)-floorplan: $(call pd_results,$(1))/2_4_floorplan_pdn.odb
+$(1)-place: $(call pd_results,$(1))/3_6_place_repair_timing.odb
+$(1)-judge: $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.png
+endef
+
+$(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
+
+# partition views for the top
+# Write each corner's timing view in a session of its own, since a session
+# with both corners gives the fast view the slow clock-to-output.
+PD_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+pd_views = $(call pd_results,crew_core)
+
+$(pd_views)/crew_core_%.lib: $(pd_views)/$(PD_ABSTRACT_SOURCE).odb $(PD_FLOW)/views.tcl
+	cp $(pd_views)/3_place.sdc $(pd_views)/$(PD_ABSTRACT_SOURCE).sdc
+	$(call pd_orfs,crew_core,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=$(PD_ABSTRACT_SOURCE) CORNERS=$*)
+
+$(pd_views)/crew_core.lef: $(pd_views)/crew_core_slow.lib
+
+.PHONY: crew_core-views
+crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib

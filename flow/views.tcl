@@ -1,0 +1,25 @@
+# Partition views
+
+# Writes the abstract and the timing view of one corner from a saved stage.
+# The constraints come without their driving cells, because the timing model
+# would count the port's driver into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(VIEW_SOURCE)
+set corner $::env(CORNERS)
+set constraints [open $::env(RESULTS_DIR)/$stage.sdc]
+set views [open $::env(RESULTS_DIR)/views.sdc w]
+foreach line [split [read $constraints] \n] {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $views $line
+  }
+}
+close $constraints
+close $views
+load_design $stage.odb views.sdc
+estimate_parasitics -placement
+
+# Count from the partition's clock pin, as the top's tree will reach it.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "views: $corner from $stage"
