@@ -11,7 +11,7 @@ define synthesize
 @echo "synthesis of $(1)"
 @mkdir -p $(PD_BUILD)/$(1)/synth
 @SYNTH_TOP=$(1) SYNTH_OUT=$(PD_BUILD)/$(1)/synth SYNTH_THREADS=$(PD_THREADS) \
-  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_FILES="$(RTL_FILES)" \
+  SYNTH_LIBS="$($(1)_LIBS)" SYNTH_LEFS="$($(1)_LEFS)" SYNTH_FILES="$(RTL_FILES)" \
   SYNTH_KEEP="$($(1)_KEEP)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_PARAMETERS="" \
   SYNTH_SDC=$(PD_FLOW)/sdc/$(1)_func.sdc SYNTH_SDC_DIR=/opt/signoff \
   taskset -c $(PD_CPUS) gatesyn $(SYNTH_SCRIPT) >$(PD_BUILD)/$(1)/synth/log.txt 2>&1 \
