@@ -17,3 +17,17 @@ check-floorplan-crewkerne: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.f
 	@mkdir -p $(CHECKS_BUILD)/crewkerne
 	set -o pipefail; scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) \
 	  $(call check_placed_def,crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne/floorplan.log
+
+# four-state reset check
+# The kit's SRAM models hold unknown words until written, as the macros do.
+include $(ROOT)/tools/checks.mk
+CHECK_SRAM_MODELS = $(foreach size,512x64_c2 512x16_c2 256x64_c2,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v) \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: check-reset-x
+check-reset-x:
+	@mkdir -p $(CHECKS_BUILD)/reset_x
+	@printf '%s\n' $(RTL_FILES) tb/cells/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS) \
+	  scripts/reset_x_tb.sv >$(CHECKS_BUILD)/reset_x/files.f
+	$(call simulate_four_state,reset_x_tb,$(CHECKS_BUILD)/reset_x/files.f,$(CHECKS_BUILD)/reset_x/rtl.log)
