@@ -147,8 +147,8 @@ run that shows the fault fixed.
        the host's launch time. An input with a 0 ns minimum delay is analysed as changing later than it
        does, and a path signed off with zero hold slack fails.
      - medium
-     - The budgets count from the control edge of ``core_clk`` at its port, through a virtual clock
-       with no latency.
+     - The budgets count from the control edge of ``core_clk`` at its port, so the divider's latency
+       is counted inside the block.
      - sign-off timing of the AXI4-Lite ports at the fast corner
    * - S5
      - ``core_rst_n`` alone clears the divider just after ``ctl_clk`` rises, and the cut pulse clocks

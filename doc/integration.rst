@@ -57,13 +57,14 @@ Outlines
      - Die (um)
      - Core area (um)
    * - A
-     - 2,152 x 2,690
-     - 2,112 x 2,640
+     - 2,113.92 x 2,646.00
+     - 2,112.00 x 2,638.44
    * - B
-     - 2,044.4 x 2,690
-     - 2,004.4 x 2,640
+     - about 2,008.2 x 2,646.00
+     - about 2,006.3 x 2,638.44
 
-Revision B is revision A without a strip of 107.6 um along the east edge. Its north, south and west
+Revision B is revision A without a strip of 105.70 um along the east edge, with its width snapped to
+the 0.48 um site grid. Its north, south and west
 pins are where revision A has them, and its east pins keep their order and their vertical positions
 on the new east edge. The origin is the south-west corner in both.
 

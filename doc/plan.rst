@@ -509,58 +509,59 @@ Floorplan
 
 The outline is a rectangle with its height 1.25 times its width, sized so that cells and SRAMs fill
 61% of the core area. The requirements' 3.4 mm\ :sup:`2` then gives a core area of 5.574
-mm\ :sup:`2`, which is 2,112 um wide and 2,640 um high. The die adds 20 um on the east and west and
-25 um on the north and south for pin access, which keeps its ratio at 1.25: 2,152 um by 2,690 um. The
+mm\ :sup:`2`, 2,112 um wide and 2,640 um high. On the site grid (0.48 um) and the row grid (3.78 um)
+the core area is 2,112.00 um by 2,638.44 um, with two sites on the east and west and one row on the
+north and south between it and the die for the pins. The die is then 2,113.92 um by 2,646.00 um. The
 outline is fixed from the measured area when the RTL is frozen.
 
 The 15 macros take 1.452 mm\ :sup:`2` of the 3.4 mm\ :sup:`2`, which leaves 1.948 mm\ :sup:`2` for
 108,000 cells, or 18.0 um\ :sup:`2` per cell on average. That average sizes the partition and the
 west column below.
 
-The three partitions are stacked from south to north (``u_core0`` at the south), flush with the east
-edge of the core area, and take 3 x 770 = 2,310 um of the 2,640 um. The remaining 330 um gives two
-channels of 110 um between the partitions and 55 um at the south and north ends. The channels carry
+The three partitions are stacked from south to north (``u_core0`` at the south), flush with the east,
+south and north edges of the core area. They take 3 x 771.12 = 2,313.36 um of the 2,638.44 um, and
+the remaining 325.08 um gives two channels of 162.54 um (43 rows) between them. The channels carry
 the stimulation stream from the uncore to the east edge, and the stimulation output registers sit at
-the east end of the channel between ``u_core0`` and ``u_core1``, beside the ``stim_`` pins. The end
-strips carry the wires from the south and north pins to the west column.
+the east end of the channel between ``u_core0`` and ``u_core1``, beside the ``stim_`` pins.
 
-The uncore fills a column along the west edge, 2,112 - 1,880 = 232 um wide, beside the AXI4-Lite and
-AHB-Lite pins and each partition's pins. Its 9,000 cells need about 0.16 mm\ :sup:`2` of the
-column's 0.61 mm\ :sup:`2`. The interrupt and wake logic sit at its south end, and the monitor
-registers at its north end. The ``core_clk`` pin is near the middle of the west edge, which keeps the
-trunk to every partition short.
+The uncore fills a column along the west edge, 2,112.00 - 1,880.64 = 231.36 um wide, beside the
+AXI4-Lite and AHB-Lite pins and each partition's pins. Its 9,000 cells need about 0.16 mm\ :sup:`2`
+of the column's 0.61 mm\ :sup:`2`. The interrupt and wake logic sit at its south end, and the
+monitor registers at its north end. The south and north pins lie over the column. The ``core_clk``
+pin is at the middle of the west edge, which keeps the trunk to every partition short.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
-The partition is 1,880 um by 770 um, 1.448 mm\ :sup:`2`. Its five macros take 0.484 mm\ :sup:`2` and
-its 33,000 cells about 0.596 mm\ :sup:`2`, so it is filled to about 75%. The macros' pins lie along
-one long edge and their supply pins run upright on Metal4, so every macro keeps R0 or MX.
+The partition's die is 1,880.64 um by 771.12 um (1.450 mm\ :sup:`2`), with a core area of 1,878.72
+um by 763.56 um inside it. Its five macros take 0.484 mm\ :sup:`2` and its 33,000 cells about 0.596
+mm\ :sup:`2`, so it is filled to about 75%. The macros' pins all lie along their bottom edge and
+their supply pins run upright on Metal4 over the whole macro, so every macro keeps R0 or MX.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 14 52 34
 
    * - Row
      - Macros, west to east
      - Placement
    * - North
-     - instruction memory, its check bits, checkpoint memory (784.48 + 236.80 + 784.48 = 1,805.76 um)
-     - R0, pins facing south, 10 um below the north edge
+     - instruction memory, 12 um, its check bits, about 61 um, checkpoint memory at the east end
+     - R0, pins facing south, against the north edge
    * - South
-     - data memory, its check bits (784.48 + 236.80 = 1,021.28 um)
-     - MX, pins facing north, 10 um above the south edge
+     - about 845 um left free, data check bits, 12 um, data memory at the east end
+     - MX, pins facing north, against the south edge
 
-The north row leaves 1,880 - 1,805.76 = 74.24 um, spent as 12.4 um at each end and 24.7 um between
-neighbours. The south row uses the same west end and spacing, and its free east part, about 820 um
-long, holds standard cells. The band between the rows is 770 - 2 x 191.34 - 2 x 10 = 367.3 um high and holds
-the pipeline, the register file and the two execute copies, with fetch below the instruction memory,
-the memory stage above the data memory and the checkpoint engine below the checkpoint memory. Each
-data macro sits beside its check-bit macro, because the 72-bit word is captured and checked as one.
+Each data macro sits beside its check-bit macro, because the 72-bit word is captured and checked as
+one. The checkpoint memory sits over the data memory, because the undo log and the rollback move
+words between the two. The band between the rows is 763.56 - 2 x 191.34 = 380.88 um high, of which
+10 um in front of each row of SRAM pins is kept free of cells so that every pin can be reached. The
+band holds the pipeline, the register file and the two execute copies. The free south-west corner
+holds the load port and the bus port, beside the partition's pins.
 
-The partition's 160 input and 87 output pins are on its west edge, within the band, on Metal3 at
-three tracks (1.26 um), which gives room for 291 pins in 367 um. The partition is sized to fit
-revision B's outline as it is, so revision B reuses it unchanged.
+The partition's 160 input and 87 output pins are on its west edge, below the north row, which gives
+them about 570 um of edge. The partition is sized to fit revision B's outline as it is, so revision B
+reuses it unchanged.
 
 Power grid
 ----------
@@ -568,12 +569,14 @@ Power grid
 Signals use Metal1 to Metal5. The grid uses Metal1 rails, Metal5 and TopMetal1, and TopMetal2 belongs
 to the chip and carries nothing of this block.
 
-In the partition, the Metal1 rails of the rows connect by stacked vias to TopMetal1 straps that run
-north to south over the whole partition, macros included, one VDD and one VSS strap in every 75.6 um
-(20 rows). Metal5 straps run east to west and cross the SRAMs' Metal4 supply pins and the TopMetal1
-straps. The TopMetal1 straps are the partition's supply pins. At the top, TopMetal1 straps at the
-same pitch and offset run the full height of the core area, lie on the partitions' straps, and feed
-the uncore column and the channels through their own Metal5 straps and Metal1 rails.
+Metal5 runs east to west, like the Metal1 rails, so it cannot feed them. In the partition the rails
+therefore connect by stacked vias to TopMetal1 straps that run north to south over the whole
+partition, macros included, one VDD and one VSS strap in every 75.6 um (20 rows), which leaves Metal2
+to Metal4 to the signals. Metal5 straps run east to west, cross the SRAMs' Metal4 supply pins and join
+the TopMetal1 straps. The TopMetal1 straps are the partition's supply pins. At the top, TopMetal1
+straps continue them over the full height of the core area at the same pitch, placed from the
+partitions' position so that they lie on the partitions' straps in both revisions, and feed the
+uncore column and the channels through Metal5 straps and Metal1 rails of the top's own.
 
 The static IR-drop limit of 3% per rail is split between the levels, since their drops add: 1.5% for
 the partition and 1.5% for the top. Both analyses take their supply at feed points where the chip's
@@ -877,9 +880,9 @@ interface, and each exception carries its reason beside it. No multicycle path i
      - Asynchronous. Each path from a reset port to its synchroniser is bounded like a crossing. The
        synchronised reset nets are timed for recovery and removal.
    * - AXI4-Lite ports
-     - Budgets against a virtual clock of 15.686 ns with no latency, whose rising edges are the control
-       edges of ``core_clk`` at its port. The divider's latency is then counted inside the block, as
-       it is in silicon, and not added to the host's launch and capture times. Hold on the AXI4-Lite
+     - Budgets counted from the control edge of ``core_clk`` at its port, the only clock edge that the
+       host sees. The latency from the port through the divider is then counted inside the block, as
+       it is in silicon, and is not added to the host's launch and capture times. Hold on the AXI4-Lite
        inputs must cover the whole ``ctl_clk`` insertion delay at the fast corner, so those inputs get
        hold buffers. An output must arrive within 15.686 - 7.8 - 0.235 = 7.651 ns of the port edge.
    * - ``ahb_*``, ``stim_*``, ``irq_*``, ``mon_*``, ``ctl_phase``
@@ -954,14 +957,14 @@ Revision B
 ----------
 
 Revision B is built from the same frozen netlist as revision A. The die loses a strip one twentieth of
-its width, 2,152 / 20 = 107.6 um, along the whole east edge, which gives 2,044.4 um by 2,690 um and a
-core area 2,004.4 um wide. The partitions move 107.6 um west and are reused unchanged, so the west
-column narrows to 124.4 um, where the uncore fills about half of it. The top is placed, clocked and
-routed again.
+its width, 2,113.92 / 20 = 105.70 um, along the whole east edge, which leaves a die about 2,008.2 um
+wide on the site grid and a core area about 2,006.3 um wide. The partitions move 105.70 um west and are
+reused unchanged, so the west column narrows to about 125.7 um, where the uncore fills about half of
+it. The top is placed, clocked and routed again.
 
-The cut alone raises the utilisation to 61 / 0.95, or 64.3%. The requirements quote about 66%, and the
+The cut alone raises the utilisation to 61 / 0.95, or 64.2%. The requirements quote about 66%, and the
 figure reported is the one measured on the placed design.
 
 North, south and west pins keep their coordinates, so no north or south pin of revision A may lie in
-the east 107.6 um of its die. East pins keep their order and their vertical positions on the new
+the east 105.70 um of its die. East pins keep their order and their vertical positions on the new
 edge. Revision B has the top's sign-off limits, its own outline target and a table of what is frozen.
