@@ -153,7 +153,8 @@ testbench drives each reset at exactly this length.
 
 At power-up, hold ``core_rst_n`` and ``ctl_rst_n`` low together for at least 8 ``core_clk`` periods
 with ``core_clk`` running. That resets the divider, whose release then follows the first of the two
-resets to rise by two ``core_clk`` edges. ``wake_rst_n`` may be released in any order against them.
+resets to rise by two ``core_clk`` edges. The control domain is held in reset until two more
+``core_clk`` edges after the divider starts, so that its flops see ``ctl_clk`` run while in reset. ``wake_rst_n`` may be released in any order against them.
 The host takes the control edges from ``ctl_phase`` and does not count them from the reset.
 
 Modes
