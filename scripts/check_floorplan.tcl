@@ -4,7 +4,6 @@ set level $::env(CHECK_LEVEL)
 set def_file $::env(CHECK_DEF)
 set config $::env(CHECK_CONFIG)
 set partition_def $::env(CHECK_PARTITION_DEF)
-set pending_file $::env(CHECK_PENDING)
 
 # Targets of the floorplan and of scan. The keep-out depths are the bands that
 # stay free of cells around each macro: a wider one before its row of pins.
@@ -27,61 +26,13 @@ set top_pin_sides {
 }
 set partition_pin_sides {* west}
 
-set results {}
-set misses 0
-set open 0
-
-# Record one judged figure and print its line.
-proc judge {item figure target ok} {
-  global level results misses open pending_rows
-  set key "floorplan/$level/$item"
-  set verdict [expr {$ok ? "pass" : "FAIL"}]
-  set listed 0
-  foreach row $pending_rows {
-    if {[string match [lindex $row 0] $key]} {
-      set listed 1
-    }
-  }
-  if {!$ok && $listed} {
-    set verdict "pending"
-    incr open
-  } elseif {!$ok} {
-    incr misses
-  } elseif {$listed} {
-    set verdict "FAIL (met, but still listed in pending)"
-    incr misses
-  }
-  puts [format "  %-22s %-34s %-24s %s" $item $figure $target $verdict]
-  lappend results [list $item $figure $target $verdict]
-}
-
-proc note {text} {
-  puts "floorplan: $text"
-}
-
-proc stop {text} {
-  puts "floorplan: ERROR: $text"
-  puts "FLOORPLAN FAIL"
-  exit 1
-}
+set check_name floorplan
+set key_prefix floorplan/$level
+source [file join [file dirname [info script]] verdict.tcl]
 
 proc microns {value} {
   global dbu
   expr {$value / double($dbu)}
-}
-
-# read pending rows of this check
-set pending_rows {}
-if {[file exists $pending_file]} {
-  set handle [open $pending_file]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    if {[string match "floorplan/*" [lindex $line 0]]} {
-      lappend pending_rows [list [lindex $line 0]]
-    }
-  }
-  close $handle
 }
 
 # read the flow's settings
@@ -152,8 +103,7 @@ foreach inst [$block getInsts] {
   }
 }
 note "[llength $cells] cells, [llength $macros] macros, $spacers fill cells left out"
-puts ""
-puts [format "  %-22s %-34s %-24s %s" item figure target verdict]
+header
 
 # settings: outline
 proc same_box {setting box} {
@@ -298,7 +248,7 @@ if {$level eq "crewkerne"} {
     [format "%.1f +- %.1f%%" $utilisation_target $utilisation_tolerance] \
     [expr {abs($utilisation - $utilisation_target) <= $utilisation_tolerance}]
 } else {
-  puts [format "  %-22s %-34s %-24s %s" utilisation $utilisation_text "none at this level" reported]
+  report_only utilisation $utilisation_text
 }
 
 # macro orientation
@@ -835,13 +785,4 @@ set stray [expr {[stray_pins $gates SCE test_mode] + [stray_pins $macros test_mo
 judge test_enable "$stray of [llength $gates] clock gates not from test_mode" "0" \
   [expr {$stray == 0}]
 
-# verdict
-puts ""
-if {$misses} {
-  puts "FLOORPLAN FAIL: $misses of [llength $results] items missed on $level"
-  exit 1
-} elseif {$open} {
-  puts "FLOORPLAN OPEN: $open of [llength $results] items missed on $level, each listed in pending"
-} else {
-  puts "FLOORPLAN PASS: [llength $results] items on $level"
-}
+verdict $level

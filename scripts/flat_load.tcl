@@ -1,0 +1,92 @@
+# Flat design of both levels at one corner and mode
+
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set partition_cell crew_core
+
+# Liberty of each corner: the standard cells' and the SRAMs' own names.
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corner_libraries $corner]} {
+  stop "no corner $corner: slow, typ or fast"
+}
+lassign [dict get $corner_libraries $corner] cell_library sram_corner
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Stop on a missing input, since a partial design would time too well.
+proc need {path} {
+  if {![file exists $path]} {
+    stop "missing input $path"
+  }
+  return $path
+}
+
+# libraries
+# A timer with a layout database needs the LEFs as well.
+if {[llength [info commands read_lef]]} {
+  read_lef [need $platform/lef/sg13g2_tech.lef]
+  read_lef [need $platform/lef/sg13g2_stdcell.lef]
+  foreach sram $srams {
+    read_lef [need $sram_views/lef/$sram.lef]
+  }
+}
+read_liberty [need $platform/lib/$cell_library.lib]
+foreach sram $srams {
+  read_liberty [need $sram_views/lib/${sram}_$sram_corner.lib]
+}
+
+# netlists
+# Read the partition's netlist last, so that its module replaces any empty
+# stand-in of it in the top's netlist.
+note "reading the netlists of both levels"
+read_verilog [need $::env(FLAT_TOP_NETLIST)]
+read_verilog [need $::env(FLAT_PARTITION_NETLIST)]
+# A timer with a layout database flattens the partitions unless told not to,
+# and then cannot read their parasitics by instance.
+if {[llength [info commands read_lef]]} {
+  link_design -hier crewkerne
+} else {
+  link_design crewkerne
+}
+
+# partitions
+# The partitions' instance names come from the top's netlist, since linking
+# flattens them into prefixes of their cells' names.
+set handle [open $::env(FLAT_TOP_NETLIST)]
+set partitions {}
+foreach {-> name} [regexp -all -inline -line "^\\s*$partition_cell\\s+\\\\?(\\S+)\\s*\\(" [read $handle]] {
+  lappend partitions $name
+}
+close $handle
+if {![llength $partitions]} {
+  stop "no instance of $partition_cell in $::env(FLAT_TOP_NETLIST)"
+}
+foreach partition $partitions {
+  if {![llength [get_cells -quiet $partition/*]]} {
+    stop "partition $partition has no cells after linking"
+  }
+}
+note "partitions: [join $partitions {, }]"
+
+# parasitics
+# Read the parasitics again after the constraints, since a load that the
+# constraints set is timed wrongly until then.
+proc read_parasitics {} {
+  global partitions
+  read_spef [need $::env(FLAT_TOP_SPEF)]
+  foreach partition $partitions {
+    read_spef -path $partition [need $::env(FLAT_PARTITION_SPEF)]
+  }
+}
+note "reading the parasitics of $corner"
+read_parasitics
+set ::clock_tree_built 1
+read_sdc [need $::env(FLAT_SDC)]
+set_propagated_clock [all_clocks]
+read_parasitics
