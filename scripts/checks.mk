@@ -1,9 +1,37 @@
 # Own checks of the layout, scan, clocks and power
 
 CHECKS_BUILD = $(ROOT)/build/checks
-check_placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
+include $(ROOT)/tools/checks.mk
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne
+# inputs
+# The final netlists and each corner's parasitics are the ones that sign-off
+# writes for each level.
+CHECK_SIGNOFF = $(ROOT)/build/signoff
+check_placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
+check_netlist = $(CHECK_SIGNOFF)/$(1)/layout/final.v
+check_spef = $(CHECK_SIGNOFF)/$(1)/parasitics/$(2).spef
+CHECK_FLAT_INPUTS = FLAT_TOP_NETLIST=$(call check_netlist,crewkerne) \
+  FLAT_PARTITION_NETLIST=$(call check_netlist,crew_core) \
+  $(foreach corner,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C,\
+    FLAT_TOP_SPEF_$(firstword $(subst :, ,$(corner)))=$(call check_spef,crewkerne,$(lastword $(subst :, ,$(corner)))) \
+    FLAT_PARTITION_SPEF_$(firstword $(subst :, ,$(corner)))=$(call check_spef,crew_core,$(lastword $(subst :, ,$(corner)))))
+CHECK_KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_SRAM_MODELS = $(foreach size,512x64_c2 512x16_c2 256x64_c2,\
+  $(CHECK_KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v) \
+  $(CHECK_KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_CELL_MODELS = $(CHECK_KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(CHECK_KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CHECK_NETLISTS = $(call check_netlist,crewkerne) $(call check_netlist,crew_core)
+
+# Write a simulation file list: $(1) list, $(2) files.
+define check_file_list
+@mkdir -p $(dir $(1))
+@printf '%s\n' $(2) >$(1)
+endef
+
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-reset-x \
+  check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
+  check-idle-power check-layout-own
 
 # floorplan and scan targets of each placed level
 check-floorplan: check-floorplan-crew_core check-floorplan-crewkerne
@@ -20,14 +48,51 @@ check-floorplan-crewkerne: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.f
 
 # four-state reset check
 # The kit's SRAM models hold unknown words until written, as the macros do.
-include $(ROOT)/tools/checks.mk
-CHECK_SRAM_MODELS = $(foreach size,512x64_c2 512x16_c2 256x64_c2,\
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v) \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-
-.PHONY: check-reset-x
 check-reset-x:
-	@mkdir -p $(CHECKS_BUILD)/reset_x
-	@printf '%s\n' $(RTL_FILES) tb/cells/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS) \
-	  scripts/reset_x_tb.sv >$(CHECKS_BUILD)/reset_x/files.f
-	$(call simulate_four_state,reset_x_tb,$(CHECKS_BUILD)/reset_x/files.f,$(CHECKS_BUILD)/reset_x/rtl.log)
+	$(call check_file_list,$(CHECKS_BUILD)/reset_x/rtl.f,$(RTL_FILES) tb/cells/sg13g2_slgcp_1.v \
+	  $(CHECK_SRAM_MODELS) scripts/reset_x_tb.sv)
+	$(call simulate_four_state,reset_x_tb,$(CHECKS_BUILD)/reset_x/rtl.f,$(CHECKS_BUILD)/reset_x/rtl.log)
+
+check-reset-x-netlist:
+	$(call check_file_list,$(CHECKS_BUILD)/reset_x/netlist.f,$(CHECK_NETLISTS) $(CHECK_CELL_MODELS) \
+	  $(CHECK_SRAM_MODELS) scripts/reset_x_tb.sv)
+	$(call simulate_netlist,reset_x_tb,$(CHECKS_BUILD)/reset_x/netlist.f,$(CHECKS_BUILD)/reset_x/netlist.log)
+
+# scan shift through every chain of the final netlists, the partition alone
+# and the top with its partitions
+check-scan-shift:
+	$(call check_file_list,$(CHECKS_BUILD)/scan/crew_core.f,$(call check_netlist,crew_core) \
+	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) scripts/scan_shift_tb.sv)
+	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crew_core.f,$(CHECKS_BUILD)/scan/crew_core.log,-DSCAN_PARTITION)
+	$(call check_file_list,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECK_NETLISTS) \
+	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) scripts/scan_shift_tb.sv)
+	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECKS_BUILD)/scan/crewkerne.log)
+
+# flat timing in every mode and corner, insertion delay and port skew
+check-flat-timing:
+	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_flat timing $(CHECKS_BUILD)/flat
+
+check-clock-latency:
+	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_flat latency $(CHECKS_BUILD)/flat
+
+# idle power
+# The workload runs on the RTL for its windows, then on the final netlists
+# with the design dumped inside those windows alone.
+check-idle-power:
+	$(call check_file_list,$(CHECKS_BUILD)/power/rtl.f,$(RTL_FILES) tb/cells/sg13g2_slgcp_1.v \
+	  $(CHECK_SRAM_MODELS))
+	@cat tb/files.f >>$(CHECKS_BUILD)/power/rtl.f
+	$(call simulate_four_state,crewkerne_tb,$(CHECKS_BUILD)/power/rtl.f,$(CHECKS_BUILD)/power/rtl.log,+test=workload)
+	$(call check_file_list,$(CHECKS_BUILD)/power/netlist.f,$(CHECK_NETLISTS) $(CHECK_CELL_MODELS) \
+	  $(CHECK_SRAM_MODELS) scripts/power_dump.sv)
+	@cat tb/files.f >>$(CHECKS_BUILD)/power/netlist.f
+	$(call simulate_netlist,crewkerne_tb,$(CHECKS_BUILD)/power/netlist.f,$(CHECKS_BUILD)/power/netlist.log,\
+	  --top power_dump +test=workload +dump=$(CHECKS_BUILD)/power/windows.vcd \
+	  $$(grep -E '^FIGURE (full_load|idle)_' $(CHECKS_BUILD)/power/rtl.log | awk '{print "+" $$2 "=" $$3}'))
+	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_idle_power \
+	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
+	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
+
+# every own check of the final layouts
+check-layout-own: check-scan-shift check-reset-x-netlist check-flat-timing check-clock-latency \
+  check-idle-power
