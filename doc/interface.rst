@@ -288,9 +288,10 @@ transfer for the logic behind it.
      - What you see
    * - ``core_rst_n``
      - ``ahb_htrans`` is IDLE and ``stim_valid`` is low, so a command that was waiting for
-       ``stim_ready`` is withdrawn and lost. ``irq_src`` edges are not latched. Every AXI4-Lite access
-       except a read of ``ID`` completes with SLVERR, reads return 0, and writes change nothing. ``mon_halted``
-       is high for every present core, and the other ``mon_`` outputs are low. After the release, each
+       ``stim_ready`` is withdrawn and lost. ``irq_src`` edges are not latched. Every AXI4-Lite
+       access except a read of ``ID`` completes with SLVERR, reads return 0, and writes change
+       nothing. ``mon_halted`` is high for every present core, and the other ``mon_`` outputs are
+       low. After the release, each
        core clears its data memory (``init_done`` low in ``STATUS``) and then waits halted with ``RUN``
        at 0. The first AHB-Lite address phase after the release waits for a cycle with ``ahb_hready``
        high, so a data phase that the reset cut short is let finish. ``ctl_phase`` and the control clock
@@ -434,9 +435,9 @@ Register map
      - 0
      - Wake counter, in ``wake_clk`` periods.
 
-Every register except the constant ``ID`` belongs to the core domain and is reset by ``core_rst_n``. The wake
-counter behind ``TIME`` belongs to the wake domain, and the control domain holds only the slave's
-handshake state.
+Every register except the constant ``ID`` belongs to the core domain and is reset by
+``core_rst_n``. The wake counter behind ``TIME`` belongs to the wake domain, and the control domain
+holds only the slave's handshake state.
 
 The event counters count the pulses of the matching ``mon_`` output and stop at ``0xFFFF``. In
 ``STATUS``, ``halted`` is 1 from a reset until the core first starts, and from the moment a halt
@@ -511,8 +512,9 @@ AHB-Lite master
 
 The master makes single transfers: an address phase with ``ahb_htrans`` NONSEQ, then a data phase that
 ends in a cycle with ``ahb_hready`` high. It never overlaps two transfers, so ``ahb_htrans`` is IDLE
-in every data phase. Writes put the data on every byte lane that the size covers, replicated from the
-addressed lane (a byte is repeated four times, a halfword twice). Addresses are aligned to the size.
+in every data phase. The data of a byte or halfword write is repeated across ``ahb_hwdata`` (a byte
+four times, a halfword twice), so the lanes that the address selects carry it. Addresses are aligned
+to the size.
 
 The three cores share the master. When more than one core has an access waiting, the master grants
 them in round-robin order, starting after the core that was granted last. The order between cores is
