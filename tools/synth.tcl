@@ -46,7 +46,9 @@ set_design_rules -same_polarity
 set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4 -max_bits 8
 
 # constraints
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+foreach sdc $::env(SYNTH_SDC) {
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
+}
 
 # build
 file mkdir $out

@@ -13,7 +13,7 @@ define synthesize
 @SYNTH_TOP=$(1) SYNTH_OUT=$(PD_BUILD)/$(1)/synth SYNTH_THREADS=$(PD_THREADS) \
   SYNTH_LIBS="$($(1)_LIBS)" SYNTH_LEFS="$($(1)_LEFS)" SYNTH_FILES="$(RTL_FILES)" \
   SYNTH_KEEP="$($(1)_KEEP)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_PARAMETERS="" \
-  SYNTH_SDC=$(PD_FLOW)/sdc/$(1)_func.sdc SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_SDC="$($(1)_SDCS)" SYNTH_SDC_DIR=/opt/signoff \
   taskset -c $(PD_CPUS) gatesyn $(SYNTH_SCRIPT) >$(PD_BUILD)/$(1)/synth/log.txt 2>&1 \
   || { tail -20 $(PD_BUILD)/$(1)/synth/log.txt; exit 1; }
 @grep -h "FLOW-040\|cells " $(PD_BUILD)/$(1)/synth/log.txt | head -3
