@@ -23,12 +23,16 @@ SYNTH_LEFS = $(PD_KIT)/lef/sg13g2_tech.lef $(PD_KIT)/lef/sg13g2_stdcell.lef \
 # the test clock muxes stay whole so that the constraints find their cells.
 crew_core_KEEP = crew_exec
 crew_core_BLACKBOXES =
+crew_core_SDCS = $(PD_FLOW)/sdc/crew_core_func.sdc
 crew_core_LIBS = $(SYNTH_LIBS)
 crew_core_LEFS = $(SYNTH_LEFS)
+crew_core_PICTURE_PIXELS = 240.0
 crewkerne_KEEP = crew_clk_mux
 crewkerne_BLACKBOXES = crew_core
+crewkerne_SDCS = $(PD_FLOW)/sdc/crewkerne_func.sdc $(PD_FLOW)/sdc/crewkerne_synth.sdc
 crewkerne_LIBS = $(SYNTH_LIBS) $(call pd_results,crew_core)/crew_core_slow.lib
 crewkerne_LEFS = $(SYNTH_LEFS) $(call pd_results,crew_core)/crew_core.lef
+crewkerne_PICTURE_PIXELS = 600.0
 
 # results of one level
 pd_results = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
@@ -47,7 +51,7 @@ FORCE:
 
 # synthesis
 $(PD_BUILD)/%/stamps/synth: FORCE
-	@$(PD_STAMP) $@ "$($*_KEEP) $($*_BLACKBOXES)" $(RTL_FILES) $(PD_FLOW)/sdc/$*_func.sdc \
+	@$(PD_STAMP) $@ "$($*_KEEP) $($*_BLACKBOXES)" $(RTL_FILES) $($*_SDCS) \
 	  $(SYNTH_SCRIPT) $($*_LIBS) $($*_LEFS)
 
 # The top is built against the partition's timing view.
@@ -103,7 +107,7 @@ $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures: \
 
 $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.png: $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures
 	PICTURE_LEFS="$($(1)_LEFS)" PICTURE_DEF=$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def \
-	  PICTURE_PNG=$$@ QT_QPA_PLATFORM=offscreen taskset -c $(PD_CPUS) openroad -exit $(PD_FLOW)/picture.tcl
+	  PICTURE_PNG=$$@ PICTURE_PIXELS=$($(1)_PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen taskset -c $(PD_CPUS) openroad -exit $(PD_FLOW)/picture.tcl
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-judge
 $(1)-synth: $(PD_BUILD)/$(1)/synth/netlist.v

@@ -36,3 +36,22 @@ foreach inst $partitions {
   puts [format "partition placement: %s at %.2f %.2f" [$inst getName] $x $y]
   set y [expr {$y + $height + $channel}]
 }
+
+# Keep the stimulation output registers at the east end of the first channel,
+# beside the stim_ pins, as a region that other cells may share.
+set dbu [$block getDbUnitsPerMicron]
+set low [[[lindex $partitions 0] getBBox] yMax]
+set high [[[lindex $partitions 1] getBBox] yMin]
+set east [expr {round($core_x1 * $dbu)}]
+set region [odb::dbRegion_create $block stim_output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {$east - round(40 * $dbu)}] $low $east $high
+set group [odb::dbGroup_create $region stim_output]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_stim\.stim_(data|valid)} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "partition placement: $members stimulation output registers at the east end of the first channel"

@@ -3,26 +3,19 @@
 # core clock
 create_clock -name core_clk -period 7.843 [get_ports core_clk]
 
-# Find the output of a test clock mux: the cell's pin after mapping, or the
-# wrapper's pin before it.
-proc clock_mux_output {name} {
-  set cells [get_cells -quiet $name/*]
-  if {![llength $cells]} {
-    set cells [get_cells $name]
-  }
-  return [get_pins -of_objects $cells -filter "direction == output"]
-}
-
 # control clock
 # Create the divided clock on the test clock mux after the divider, because a
-# clock on the divider's own output stops the tree builder.
+# clock on the divider's own output stops the tree builder. Before mapping,
+# the mux is still its wrapper, whose output pin stands in for the cell's.
+set ctl_mux [get_cells -quiet u_clocks.u_ctl_mux/*]
+if {![llength $ctl_mux]} {
+  set ctl_mux [get_cells u_clocks.u_ctl_mux]
+}
 create_generated_clock -name ctl_clk -source [get_ports core_clk] -divide_by 2 \
-  [clock_mux_output u_clocks.u_ctl_mux]
+  [get_pins -of_objects $ctl_mux -filter "direction == output"]
 
 # wake clock
-# Create the wake clock behind its test mux too, so that no register of the
-# wake domain sees core_clk, which the mux passes only in test mode.
-create_clock -name wake_clk -period 30517.578 [clock_mux_output u_clocks.u_wake_mux]
+create_clock -name wake_clk -period 30517.578 [get_ports wake_clk]
 
 # uncertainty
 set_clock_uncertainty -setup 0.235 [all_clocks]
