@@ -1,0 +1,29 @@
+Runs
+====
+
+Every run that decided something is listed in ``runs.csv``, one row a level, with the commit of
+the RTL that it built, the last stage that it reached and its figures. Slack is in ns at the slow
+corner with the 5% derates and the clock uncertainty of the constraints; hold is the worse of the
+slow and the fast corner. Synthesis slack is the synthesis tool's own estimate of the layout and is
+marked so. Overflow is the placer's density overflow until a level is routed, and DRC counts start
+with detailed routing. Utilisation is cells and SRAMs over the core area, flat across the levels for
+the top.
+
+Each row names its record, which gives the cause, the fix and the figures before and after.
+
+You can repeat a placed run from a checkout at its commit with ``make crew_core-judge`` and
+``make crewkerne-judge``; the figures, worst paths, DEF and picture land in
+``build/pd/LEVEL/judge/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - ``synthesis_wake_clock.rst``
+     - a synthesis-only cut of core_clk into the wake domain
+   * - ``synthesis_first.rst``
+     - the first cell counts of both levels, and ``NUM_CORES`` = 3
+   * - ``placement_first.rst``
+     - both levels placed within the period, and the stimulation output registers at the east end
+       of the first channel
