@@ -1,0 +1,47 @@
+# Core partition sign-off
+
+include = "signoff/crew_core.limits.toml"
+design = "designs/crew_core.json"
+patience = 3
+
+[files]
+synth = "build/pd/crew_core/synth/netlist.v"
+def = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.def"
+gds = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/crew_core_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/crew_core_shift.sdc"]
+
+# partition port budgets, derived in the specification from the top's
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 5.098]
+output_ns = [0.0, 5.098]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"

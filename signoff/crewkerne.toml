@@ -1,0 +1,44 @@
+# Top-level sign-off, revision A
+
+include = "signoff/crewkerne.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/pd/crewkerne/synth/netlist.v"
+def = "build/pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.def"
+gds = "build/pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "crew_core"
+lef = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core.lef"
+gds = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
+lib = { slow = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_slow.lib", fast = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/crewkerne_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/crewkerne_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
+
+[power]
+workload = "test=workload"
+from_ns = "full_load_start_ns"
+to_ns = "idle_end_ns"
