@@ -27,27 +27,33 @@ Levels and cells
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 20 20
+   :widths: 14 36 16 18 16
 
    * - Level
      - Contents
-     - Cells (estimate)
+     - Cells, estimate
+     - Cells, first synthesis
      - Macros
    * - ``crew_core``
      - one core, its five SRAM wrappers, its root clock gate
      - 33,000
+     - 34,680
      - 5 SRAMs
    * - ``crewkerne``
      - uncore, three ``crew_core`` instances
      - 9,000 of its own
+     - 5,297 of its own
      - 3 partitions
    * - all levels
      -
      - 108,000
+     - 109,337
      - 15 SRAMs
 
-The estimates are replaced by the counts of the first synthesis of each level. No logic is added or
-removed to move a count. The sign-off cell limits of each level are twice these estimates.
+The counts of the first synthesis are those of the run record First synthesis of both levels (run
+``synth-1``). Three cores come nearest 108,000 cells, so ``NUM_CORES`` stays 3. The uncore came in
+41% under its estimate, and the floorplan keeps the estimate's room for it. No logic is added or
+removed to move a count. The sign-off cell limits of each level are twice the estimates.
 
 Clocks
 ------
@@ -355,15 +361,16 @@ The SRAMs power up with random contents, and a random 72-bit word is uncorrectab
 time. After each core reset, each core therefore writes zero data with valid check bits into all 512
 data-memory words, one per cycle, and writes both checkpoint headers invalid in parallel. Until this
 is done, ``init_done`` is low, the core does not run and its load port refuses every word. The clear
-takes 514 ``core_clk`` cycles from the release of the core reset. The instruction memory keeps its
+takes 512 ``core_clk`` cycles from the release of the core reset. The instruction memory keeps its
 contents across a reset: the load port writes only whole words with their check bits, and a bad
 fetched word acts only when its instruction commits.
 
 Penalties
 ---------
 
-The table gives every cost that a program sees. A marker in the last column shows a value that the
-RTL does not hold yet. The bench runs that measure each value are given under Verification.
+The table gives every cost that a program sees. The last column shows whether the RTL holds the
+value, or which part of it the RTL has yet to fix. No value has been measured by a bench run yet.
+The runs that measure them are given under Verification.
 
 .. list-table::
    :header-rows: 1
@@ -404,19 +411,19 @@ RTL does not hold yet. The bench runs that measure each value are given under Ve
      - awaits the RTL
    * - Replay
      - back in EX 3 cycles after the mismatch
-     - awaits the RTL
+     - in the RTL
    * - Checkpoint
      - ``f + d + 8`` cycles
-     - awaits the RTL
+     - constant awaits the RTL
    * - Bus write
      - a checkpoint plus the access (Crewkerne interface, section Bus writes)
-     - awaits the RTL
+     - access awaits the RTL
    * - Rollback
      - ``f + 2n + 40 + L`` cycles
-     - awaits the RTL
+     - ``L`` awaits the RTL
    * - Memory initialisation
-     - 514 cycles
-     - awaits the RTL
+     - 512 cycles
+     - in the RTL
 
 In these formulas ``f`` is the number of log words waiting in the FIFO when the checkpoint or rollback
 starts, ``d`` the number of registers whose dirty bit is set for the copy being written (0 to 31),
