@@ -124,8 +124,8 @@ run that shows the fault fixed.
      - high
      - The whole old word is logged, and a rollback writes whole words back with new check bits without
        reading the damaged word.
-     - the checkpoint protocol model, which damages data halves; ``test=rollback`` (the bench can flip
-       only check bits)
+     - the checkpoint protocol model, which damages data halves and found the same fault in an undo
+       that wrote one half at a time; ``test=rollback`` (the bench can flip only check bits)
    * - S2
      - A woken core clears its interrupt in the interrupt controller, then rolls back to a checkpoint
        taken before its WFI. The controller is not rolled back, so the core sleeps again and the event

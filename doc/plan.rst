@@ -221,7 +221,13 @@ A mismatch flushes the faulting instruction and everything younger, and fetches 
 in EX three cycles after the cycle of the mismatch, within the five that the requirements allow. A
 bypassed value that later fails its compare does no harm, because the replay flushes every
 instruction that used it. A second mismatch on the same instruction, at the same program counter with
-nothing committed in between, is taken as a permanent fault and rolls the core back.
+nothing committed in between, is taken as a permanent fault and rolls the core back. The core keeps
+the program counter of the last mismatch for this test, and any commit clears it.
+
+A taken branch redirects fetch on the outcome of ``u_exec_a`` alone. A wrong redirect is caught by the
+compare in MEM and replayed from the branch. A committed store in WB always completes its write, even
+when a replay or a rollback starts in MEM in the same cycle. A multiply mismatch in WB flushes the
+multiply and everything younger, so no store is in WB behind it.
 
 A bus read starts only after the load's own compare and those of every older instruction, multiplies
 included, have passed. A replay therefore never repeats a bus read.
@@ -241,12 +247,13 @@ Stores and forwarding
 The data memory has one port and takes one access per clock edge. A store reads the old 64-bit word
 on the edge that ends its EX stage (edge ``k``), merges the new bytes in WB and writes the merged
 word, with new check bits, on edge ``k+2``. The next memory instruction reads on edge ``k+1``. A memory
-instruction whose read would fall on a store's write edge waits one cycle in ID. A store therefore
-takes two cycles, also in a run of stores.
+instruction waits one cycle for each store whose write would fall on its read edge, so behind two
+stores in a row it waits two cycles. A store therefore takes two cycles, also in a run of stores.
 
-A load or store that reads a word whose merged value an older store has not yet written takes that
-value from the store's register in WB instead of the memory's output. The memory's output flop is
-never multiplexed.
+The forwarding decision is made at the read edge. When the store just ahead, in MEM at that edge,
+uses the same word, the load or store that reads takes the word from the last-store register in WB
+instead of the memory's output, whose flop is never multiplexed. A store followed at once by a load
+of the same word therefore returns the stored value without a wait.
 
 Multiply and divide
 -------------------
@@ -290,13 +297,15 @@ A checkpoint is taken:
 * before every bus write (every store through the bus port, to the local registers as well as to
   AHB-Lite).
 
-A checkpoint writes the older copy, while the newer one stays valid. It first waits for the undo-log
-FIFO to drain, then writes the registers whose dirty bit for that copy is set, then the program
-counter and the six CSRs, and the header last. Each copy has a dirty bit per register. A register
+A checkpoint writes the copy that is not the newest valid one, or copy 0 when neither is valid, while
+the newest stays valid. Nothing commits from the checkpoint request until the header is written, so
+the engine reads the register file directly. It writes the registers whose dirty bit for that copy is
+set, then the program counter and the six CSRs, and the header last, once every changed register is
+written and the undo-log FIFO is empty. Each copy has a dirty bit per register. A register
 write sets the register's bit for both copies, and writing a register into a copy clears that copy's
-bit. Each copy therefore always holds the whole state at its own checkpoint. The header's sequence
-number is one more than the other copy's (modulo 4), and the newer valid copy is the one that the
-sequence shows as later. The header write empties the undo log.
+bit. Each copy therefore always holds the whole state at its own checkpoint. The header holds a
+valid bit and a 2-bit sequence number one above the other copy's, modulo 4, and the newest copy is
+the valid one whose number is one above the other's. The header write empties the undo log.
 
 A checkpoint before a bus write records the state just after the store commits. The write is
 released only once the header is written, so a rollback can neither repeat it nor lose it.
@@ -306,7 +315,8 @@ Undo log
 
 Every data-memory store logs the whole old 64-bit word it overwrites, as two checkpoint-memory words
 in the store's two cycles: the low half, then the high half. The log holds 176 words, which is 88
-stores. A store that finds no room waits while a checkpoint empties the log.
+stores. A store whose two words would not fit waits while a checkpoint empties the log. A store whose
+read of the old word is uncorrectable rolls the core back before it logs or writes anything.
 
 .. list-table::
    :header-rows: 1
@@ -334,25 +344,31 @@ Rollback and the fatal rule
 
 A rollback is caused by an uncorrectable error in the instruction memory or the data memory, a
 register parity error, or a second mismatch on one instruction. It flushes the pipeline, drains the
-log FIFO, replays the undo log from its newest entry to its oldest into the data memory, restores the
-registers and CSRs from the newer valid copy, and resumes at that copy's program counter. The dirty
-bits of the restored copy are cleared, and those of the other copy are kept. ``mcycle`` and the
+log FIFO and undoes the log newest store first. For each store it reads both log words and writes the
+data word once, both halves with new check bits, so it never writes half a word. It then restores the
+registers and CSRs from the newest valid copy and resumes at that copy's program counter. A rollback
+reads only the newest valid copy and never falls back to the older one, whose registers may be half
+rewritten. The dirty bits of the restored copy are cleared, and those of the other copy are kept,
+because they already cover every register in which the two copies differ. ``mcycle`` and the
 uncore's registers are not rolled back.
 
 The core halts with ``fatal`` set instead of rolling back when:
 
-* the checkpoint memory returns an uncorrectable word during the rollback;
+* a word that the rollback reads from the newest copy or from the log is uncorrectable;
 * the rollback would return to the same checkpoint as the previous one, with no newer checkpoint in
-  between;
+  between, whatever caused either rollback;
 * no copy is valid yet.
 
 The second rule ends the loop that a permanent execute fault, a bad instruction word or a damaged
-data word outside the undo log would otherwise cause. A fatal core stays halted until the core domain
-is reset.
+data word outside the undo log would otherwise cause. It also halts a core hit by two unrelated
+errors with no checkpoint between them. A fatal halt stops the checkpoint engine where it stands, and
+log words left in the FIFO stay there until the core reset. A fatal core stays halted until the core
+domain is reset.
 
-A single-bit error in a checkpoint-memory word is corrected when the word is read, but the word is
-not rewritten. It stays until that register is next written into that copy, and a second error in the
-same word makes a later rollback halt the core.
+A checkpoint rewrites only changed registers. A single-bit error in a checkpoint-memory word is
+corrected whenever the word is read, but the word is not rewritten until its register is next written
+into that copy. An uncorrectable error in an unchanged register of the older copy therefore survives
+the next checkpoint and halts the core at a later rollback to that copy.
 
 Memory initialisation
 ---------------------
@@ -909,8 +925,24 @@ Verification
 
 The reference model predicts, for each core's program, the events that the testbench sees at the
 AHB-Lite master and the stimulation stream. The test programs and their expected events are generated
-from it. Two Murphi models check the checkpoint and undo-log protocol and the commit pipeline, and
-run by ``make model`` outside CI.
+from it.
+
+Two Murphi models check the protocol rules above at the smallest size at which requests collide, and
+run by ``make model`` outside CI. The checkpoint model runs three instructions on two registers and two
+data words, with a log of two stores, a FIFO of two entries and one of each fault. It checks copy
+ownership, the data after a rollback, that no bus write is repeated or lost, the bus error latch and
+the halt rule, and found no error in 11.8 million states. The pipeline model steps the five stages
+cycle by cycle with ALU, load, store, multiply and branch instructions, two data words and two
+mismatches. It checks that no write precedes its compare, program order, one memory access per edge,
+forwarding and the replay distance, and found no error in 1.4 million states. Their earlier versions
+found two faults, which the rules above now exclude: an undo that wrote one half at a time sealed a
+damaged other half under new check bits, and a fatal halt with words left in the log FIFO left the
+engine stuck. The checkpoint model leaves out bus reads, correctable errors, header and FIFO errors, CSRs
+other than the program counter, the load port, interrupts and cycle counts, and allows only one
+interval checkpoint a run, because four instructions did not finish within 29 minutes. The pipeline
+model leaves out register dependences and the bypass, the load-use and multiply-use waits, the
+divider, JAL, correctable fetch errors, access sizes, bus accesses, interrupts and the undo-log write.
+The document Protocol models gives their sizes, checks and seeded bugs.
 
 One self-checking testbench of ``crewkerne``, written from this specification and Crewkerne
 interface, tests the top with the partition where it stands. It has at most twelve runs, which
@@ -926,21 +958,25 @@ together take under 40 seconds in Verilator. Each run is selected by the plusarg
      - every RV32IM instruction, CSRs and traps, against the reference model
    * - ``test=stores``
      - stores and loads to one word and to neighbouring words in every order, runs of stores, the write
-       edge wait and forwarding
+       edge wait and forwarding (store, ALU, load; a store pair, then loads; a store, then a load of
+       the same word)
    * - ``test=workload``
      - all cores busy; ``FIGURE kernel_stall_cycles``; the full-load and all-WFI windows; stimulation
        commands with the cycles per bus write; round-robin order on the AHB-Lite master and the
        stimulation stream
    * - ``test=faults``
-     - single execute flips (replay back in EX within 5 cycles, a multiply flipped in its second
-       stage), correctable errors in each memory and in register parity, write-back of corrected
-       words, the event counters
+     - single execute flips (replay back in EX three cycles after the mismatch, a multiply flipped in
+       its second stage and followed by a store, a flipped branch outcome of ``u_exec_a``),
+       correctable errors in each memory and in register parity, write-back of corrected words, the
+       event counters
    * - ``test=rollback``
      - uncorrectable errors in each memory and register parity after a mix of ``sb``, ``sh`` and
-       ``sw``, interval and log-full checkpoints, repeated AHB-Lite reads after a rollback
+       ``sw``, the undo of a whole word, interval and log-full checkpoints, a local write and a
+       stimulation command followed by a rollback, repeated AHB-Lite reads after a rollback
    * - ``test=fatal``
-     - a held execute flip, a damaged word outside the undo log, an uncorrectable checkpoint word; the
-       halt and ``mon_fatal``
+     - a held execute flip, a damaged word outside the undo log, a fatal halt with words in the log
+       FIFO and a clean run after the core reset, an uncorrectable checkpoint word; the halt and
+       ``mon_fatal``
    * - ``test=bus``
      - the AHB-Lite error response with a double-bit error in the handler, failed local accesses, a bus
        read behind a mismatching multiply, the bus write costs
