@@ -308,7 +308,9 @@ valid bit and a 2-bit sequence number one above the other copy's, modulo 4, and 
 the valid one whose number is one above the other's. The header write empties the undo log.
 
 A checkpoint before a bus write records the state just after the store commits. The write is
-released only once the header is written, so a rollback can neither repeat it nor lose it.
+released only once the header is written, so a rollback can neither repeat it nor lose it. A
+released write is never cancelled, by a rollback or by a fatal halt, and the core waits for it to
+complete before its next instruction.
 
 Undo log
 --------
