@@ -398,7 +398,8 @@ Register map
      - ``BUS_ERR``
      - R/W1C
      - 0
-     - Bit 0 valid, bits 5:4 core that issued the failed write. Writing 1 to bit 0 clears it.
+     - Bit 0 valid, bits 5:4 core that issued the failed write. Writing 1 to bit 0 clears the
+       whole record, so bit 0, the core field and ``BUS_ERR_ADDR`` read 0 afterwards.
    * - ``0x0034``
      - ``BUS_ERR_ADDR``
      - R
