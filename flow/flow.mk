@@ -54,8 +54,9 @@ $(PD_BUILD)/%/stamps/synth: FORCE
 	@$(PD_STAMP) $@ "$($*_KEEP) $($*_BLACKBOXES)" $(RTL_FILES) $($*_SDCS) \
 	  $(SYNTH_SCRIPT) $($*_LIBS) $($*_LEFS)
 
-# The top is built against the partition's timing view.
+# The top is built against the partition's timing view, and laid out with all three.
 $(PD_BUILD)/crewkerne/stamps/synth: $(call pd_results,crew_core)/crew_core_slow.lib
+$(PD_BUILD)/crewkerne/stamps/1_synth: $(foreach corner,slow fast typ,$(call pd_results,crew_core)/crew_core_$(corner).lib)
 
 $(PD_BUILD)/%/synth/netlist.v: $(PD_BUILD)/%/stamps/synth
 	$(call synthesize,$*)
@@ -131,4 +132,5 @@ $(pd_views)/crew_core_%.lib: $(pd_views)/$(PD_ABSTRACT_SOURCE).odb $(PD_FLOW)/vi
 $(pd_views)/crew_core.lef: $(pd_views)/crew_core_slow.lib
 
 .PHONY: crew_core-views
-crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib
+crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib \
+  $(pd_views)/crew_core_typ.lib

@@ -43,14 +43,16 @@ set core_edge [at_mean_arrival core_clk]
 set ctl_edge [at_mean_arrival ctl_clk]
 
 # AXI4-Lite slave
-# Count the budget from the control edge at the core_clk port, which is all
-# that the system sees, and not from the divider's output.
+# The budget counts from the mean arrival of ctl_clk at its registers. The
+# clock tree must hold that to the mean arrival of core_clk, so that the
+# budget counts from the control edge of core_clk, which is all the system
+# sees, and the divider's latency stays inside the block.
 set axi_inputs [get_ports axi_* -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
-set_input_delay {*}$ctl_edge -source_latency_included -max 7.8 $axi_inputs
-set_input_delay {*}$ctl_edge -source_latency_included -min 0 $axi_inputs
-set_output_delay {*}$ctl_edge -source_latency_included -max 7.8 $axi_outputs
-set_output_delay {*}$ctl_edge -source_latency_included -min 0 $axi_outputs
+set_input_delay {*}$ctl_edge -max 7.8 $axi_inputs
+set_input_delay {*}$ctl_edge -min 0 $axi_inputs
+set_output_delay {*}$ctl_edge -max 7.8 $axi_outputs
+set_output_delay {*}$ctl_edge -min 0 $axi_outputs
 set_output_delay {*}$core_edge -max 3.9 [get_ports ctl_phase]
 set_output_delay {*}$core_edge -min 0 [get_ports ctl_phase]
 
