@@ -24,6 +24,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - a synthesis-only cut of core_clk into the wake domain
    * - ``synthesis_first.rst``
      - the first cell counts of both levels, and ``NUM_CORES`` = 3
+   * - ``constraints_early.rst``
+     - AXI4-Lite budgets from the control registers' mean arrival, three partition views, and a
+       delay on every port in both modes
    * - ``placement_first.rst``
      - both levels placed within the period, and the stimulation output registers at the east end
        of the first channel

@@ -95,5 +95,5 @@ What was not run
 No clock tree was built, so every figure above is for ideal clocks; insertion delay, the early
 taps of the SRAM clock pins and the skew between the control and core clocks are still open. Scan
 chains are not stitched: each scan input reads its own flop's output. Neither level was routed, so
-there is no global-routing overflow and no DRC count. The sign-off command was not run on either
-level.
+there is no global-routing overflow and no DRC count. Of the sign-off command only the early run
+of the constraints was made (``constraints_early.rst``).

@@ -5,3 +5,5 @@ synth-0,crewkerne,bd605f5,synthesis,-0.99 (estimate),,not timed,not run,not run,
 place-1,crew_core,bd605f5,3_6_place_repair_timing,0.380,0.000,0.054,0.099 (placement density),not run,595459,0.752,placement_first.rst
 place-1,crewkerne,bd605f5,3_6_place_repair_timing,1.492,0.000,0.089,0.094 (placement density),not run,126683,0.604,placement_first.rst
 place-2,crewkerne,bd605f5,3_6_place_repair_timing,1.365,0.000,0.091,0.094 (placement density),not run,127561,0.604,placement_first.rst
+early-1,crewkerne,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,constraints_early.rst
+early-1,crew_core,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,constraints_early.rst
