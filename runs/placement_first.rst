@@ -83,6 +83,13 @@ holds them beside the ``stim_`` pins, as the plan places them. The top's worst s
      - +1.365 ns
      - 127,561 um2
 
+Later RTL
+---------
+
+The RTL of commit 8e8dbc3 was run through the same flow (place-3). The partition grew to 35,165
+cells and 4,193 registers in synthesis and to 606,066 um2 placed (76.0%); it places with +0.312 ns,
+and the top with +0.951 ns, both without negative slack. The top's flat utilisation is 61.0%.
+
 Pictures
 --------
 

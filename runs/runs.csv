@@ -7,3 +7,5 @@ place-1,crewkerne,bd605f5,3_6_place_repair_timing,1.492,0.000,0.089,0.094 (place
 place-2,crewkerne,bd605f5,3_6_place_repair_timing,1.365,0.000,0.091,0.094 (placement density),not run,127561,0.604,placement_first.rst
 early-1,crewkerne,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,constraints_early.rst
 early-1,crew_core,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,constraints_early.rst
+place-3,crew_core,8e8dbc3,3_6_place_repair_timing,0.312,0.000,0.058,0.099 (placement density),not run,606066,0.760,placement_first.rst
+place-3,crewkerne,8e8dbc3,3_6_place_repair_timing,0.951,0.000,0.078,0.099 (placement density),not run,126193,0.610,placement_first.rst
