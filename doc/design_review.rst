@@ -147,9 +147,11 @@ run that shows the fault fixed.
        the host's launch time. An input with a 0 ns minimum delay is analysed as changing later than it
        does, and a path signed off with zero hold slack fails.
      - medium
-     - The budgets count from the control edge of ``core_clk`` at its port, so the divider's latency
-       is counted inside the block.
-     - sign-off timing of the AXI4-Lite ports at the fast corner
+     - The budgets count from the control edge of ``core_clk``: they are set against the mean arrival
+       of ``ctl_clk``, and the clock tree holds that within 0.3 ns of the mean arrival of
+       ``core_clk``, so the divider's latency stays inside the block.
+     - sign-off timing of the AXI4-Lite ports at both corners, with the two mean arrivals compared
+       on the clock tree
    * - S5
      - ``core_rst_n`` alone clears the divider just after ``ctl_clk`` rises, and the cut pulse clocks
        some AXI4-Lite flops and misses others, which are not in reset. The response may never come.

@@ -11,7 +11,8 @@ Clocks and ``ctl_phase``
 Drive ``core_clk`` at 127.5 MHz and ``wake_clk`` at 32.768 kHz. The AXI4-Lite slave runs on a clock
 divided by two inside the block, which the chip never sees. Launch and capture AXI4-Lite signals on
 the control edges of ``core_clk``: the rising edges that end a cycle in which ``ctl_phase`` is high.
-The block's AXI4-Lite budgets count from that edge at the ``core_clk`` port. The insertion delay from
+The block's AXI4-Lite budgets count from that edge, with the same clock reference as its other
+``core_clk`` ports. The insertion delay from
 the ``core_clk`` port to the block's registers is at most 3.0 ns at the slow corner. In shift mode
 ``core_clk`` carries the 25 MHz scan clock.
 

@@ -810,10 +810,10 @@ port.
 Port budgets
 ------------
 
-Every budget of a ``core_clk`` or ``scan_clk`` port counts from the mean arrival of its clock at the
-port registers, and every port has a minimum delay of 0. The top's budgets are those of the requirements. Each ends at a flop in the uncore
-(the ``mon_`` and ``stim_`` outputs, and the AHB-Lite master, are registered there), so no top budget
-reaches a partition port.
+Every budget counts from the mean arrival of its clock at the port registers, and every port has a
+minimum delay of 0. The top's budgets are those of the requirements. Each ends at a flop in the
+uncore (the ``mon_`` and ``stim_`` outputs, and the AHB-Lite master, are registered there), so no top
+budget reaches a partition port.
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +848,11 @@ reaches a partition port.
      - 10 ns
      - 25% of 40 ns
 
-The AXI4-Lite budgets count from the control edge of ``core_clk`` at the ``core_clk`` port, not from
-the internal control clock (see Timing constraints).
+The system sees only ``core_clk``, so the AXI4-Lite budgets must count from a control edge of
+``core_clk``, with the latency of the divider kept inside the block (Design review, row S4). They are
+set against the mean arrival of ``ctl_clk`` at its registers, and the clock tree holds that arrival
+within 0.3 ns of the mean arrival of ``core_clk`` at its own port registers, at every corner. The
+AXI4-Lite budgets then count from the same reference as every other port.
 
 A path between the uncore and a partition runs from a flop to a flop within one ``core_clk`` period,
 and the period is split between the two levels. The top's part holds the uncore flop, its decode or
@@ -906,11 +909,10 @@ interface, and each exception carries its reason beside it. No multicycle path i
      - Asynchronous. Each path from a reset port to its synchroniser is bounded like a crossing. The
        synchronised reset nets are timed for recovery and removal.
    * - AXI4-Lite ports
-     - Budgets counted from the control edge of ``core_clk`` at its port, the only clock edge that the
-       host sees. The latency from the port through the divider is then counted inside the block, as
-       it is in silicon, and is not added to the host's launch and capture times. Hold on the AXI4-Lite
-       inputs must cover the whole ``ctl_clk`` insertion delay at the fast corner, so those inputs get
-       hold buffers. An output must arrive within 15.686 - 7.8 - 0.235 = 7.651 ns of the port edge.
+     - Budgets against the mean arrival of ``ctl_clk``, which the clock tree holds to that of
+       ``core_clk`` as Port budgets requires. The divider's latency is then spent inside the block,
+       where the tree builder shortens the ``ctl_clk`` branch to meet the balance, and is not added to
+       the host's launch and capture times.
    * - ``ahb_*``, ``stim_*``, ``irq_*``, ``mon_*``, ``ctl_phase``
      - Budgets under Port budgets, against ``core_clk`` at its mean arrival.
    * - ``test_mode``, ``scan_en``
