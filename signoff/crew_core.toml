@@ -28,7 +28,7 @@ sdc = ["flow/sdc/crew_core_shift.sdc"]
 
 # partition port budgets, derived in the specification from the top's
 [[timing.port]]
-name = "scan_*"
+name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]

@@ -22,7 +22,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "crew_core"
 lef = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core.lef"
 gds = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
-lib = { slow = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_slow.lib", fast = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_fast.lib" }
+lib = { slow = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_slow.lib", typical = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_typ.lib", fast = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -31,6 +31,19 @@ sdc = ["flow/sdc/crewkerne_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/crewkerne_shift.sdc"]
+
+# budgets of the ports in the modes that the specification's table leaves open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
