@@ -431,14 +431,15 @@ The runs that measure them are given under Verification.
      - back in EX 3 cycles after the mismatch
      - in the RTL
    * - Checkpoint
-     - ``f + d + 8`` cycles
-     - constant awaits the RTL
+     - ``f + d + 9`` cycles, after up to 3 cycles of drain, and 4 cycles more to the next
+       instruction in EX
+     - counted from the RTL
    * - Bus write
      - a checkpoint plus the access (Crewkerne interface, section Bus writes)
      - access awaits the RTL
    * - Rollback
-     - ``f + 2n + 40 + L`` cycles
-     - ``L`` awaits the RTL
+     - ``f + 2n + 45`` cycles, and 4 cycles more to the next instruction in EX
+     - counted from the RTL
    * - Memory initialisation
      - 512 cycles
      - in the RTL
@@ -447,7 +448,7 @@ In these formulas ``f`` is the number of log words waiting in the FIFO when the 
 starts, ``d`` the number of registers whose dirty bit is set for the copy being written (0 to 31),
 and ``n`` the number of stores in the log (0 to 88). A checkpoint writes ``d`` registers, the
 program counter, six CSRs and the header. A rollback reads the two headers, two log words per store
-and 38 state words. ``L`` is the fixed latency of the rollback sequence, to be entered from the RTL.
+and 38 state words.
 
 A halt request waits for the current instruction, checkpoint or rollback. A held ``INJ_EXEC`` flip
 raises ``mon_fatal`` within two replays and two rollbacks of the first mismatch.
