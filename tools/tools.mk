@@ -3,6 +3,7 @@
 TOOLS_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
 LAYOUT_EXE = $(shell command -v laypnr)
+LAYOUT_SETTINGS = $(TOOLS_DIR)/layout.mk
 PD_THREADS ?= 8
 PD_CPUS ?= 0-7
 
