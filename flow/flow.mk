@@ -42,7 +42,8 @@ define pd_orfs
 cd $(PD_ROOT) && MAKEFLAGS= taskset -c $(PD_CPUS) $(MAKE) --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PD_FLOW)/$(1)/config.mk \
   WORK_HOME=$(PD_BUILD)/$(1) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(PD_THREADS) \
-  SYNTH_NETLIST_FILES=$(PD_BUILD)/$(1)/synth/netlist.v PARTITION_VIEWS=$(call pd_results,crew_core) $(2)
+  SYNTH_NETLIST_FILES=$(PD_BUILD)/$(1)/synth/netlist.v PARTITION_VIEWS=$(call pd_results,crew_core) \
+  LAYOUT_TOOL_SETTINGS=$(LAYOUT_SETTINGS) $(2)
 endef
 
 .PHONY: FORCE
@@ -71,22 +72,38 @@ $(call pd_results,$(1))/$(2).odb: $(PD_BUILD)/$(1)/stamps/$(2)
 	$(call pd_orfs,$(1),do-$(2) $(5))
 endef
 
+# Judge a saved stage: $(1) level, $(2) stage, $(3) its constraints, $(4)
+# how its wires are found.
+define pd_judge
+$(PD_BUILD)/$(1)/judge/$(2).figures: $(call pd_results,$(1))/$(2).odb $(PD_FLOW)/report_stage.tcl
+	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/report_stage.tcl \
+	  STAGE=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) STAGE_REPORT_DIR=$(PD_BUILD)/$(1)/judge)
+
+$(PD_BUILD)/$(1)/judge/$(2).png: $(PD_BUILD)/$(1)/judge/$(2).figures
+	PICTURE_LEFS="$($(1)_LEFS)" PICTURE_DEF=$(PD_BUILD)/$(1)/judge/$(2).def \
+	  PICTURE_PNG=$$@ PICTURE_PIXELS=$($(1)_PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen \
+	  taskset -c $(PD_CPUS) openroad -exit $(PD_FLOW)/picture.tcl
+endef
+
 # stages of one level
 define pd_level
-pd_config_$(1) = $(PD_FLOW)/ihp.mk $(PD_FLOW)/$(1)/config.mk
+pd_config_$(1) = $(PD_FLOW)/ihp.mk $(PD_FLOW)/$(1)/config.mk $(PD_FLOW)/sdc/$(1)_func.sdc \
+  $(PD_FLOW)/sdc/$(1)_layout.sdc
 pd_floorplan_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/floorplan.mk $(PD_FLOW)/$(1)/floorplan.mk \
   $(PD_FLOW)/tracks.tcl $(PD_FLOW)/fastroute.tcl $(PD_FLOW)/scan_swap.tcl
 pd_place_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/place.mk $(PD_FLOW)/$(1)/place.mk \
-  $(PD_FLOW)/$(1)/pins.tcl $(PD_FLOW)/bus_groups.tcl
+  $(PD_FLOW)/$(1)/pins.tcl $(PD_FLOW)/bus_groups.tcl $(PD_FLOW)/scan_stitch.tcl
+pd_cts_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/cts.mk $(PD_FLOW)/post_cts.tcl $(LAYOUT_SETTINGS)
+pd_route_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/route.mk $(PD_FLOW)/fastroute.tcl $(wildcard $(PD_FLOW)/$(1)/route*.tcl)
 
 $(PD_BUILD)/$(1)/stamps/1_synth: $(PD_BUILD)/$(1)/synth/netlist.v FORCE
 	@$(PD_STAMP) $$@ "1_synth" $(PD_BUILD)/$(1)/synth/netlist.v \
-	  $(PD_FLOW)/sdc/$(1)_func.sdc $$(pd_config_$(1))
+	  $(PD_FLOW)/sdc/$(1)_func.sdc $(PD_FLOW)/sdc/$(1)_layout.sdc $$(pd_config_$(1))
 
 $(call pd_results,$(1))/1_synth.odb: $(PD_BUILD)/$(1)/stamps/1_synth
 	mkdir -p $(call pd_results,$(1))
 	cp $(PD_BUILD)/$(1)/synth/netlist.v $(call pd_results,$(1))/1_2_yosys.v
-	cp $(PD_FLOW)/sdc/$(1)_func.sdc $(call pd_results,$(1))/1_2_yosys.sdc
+	echo "source $(PD_FLOW)/sdc/$(1)_layout.sdc" >$(call pd_results,$(1))/1_2_yosys.sdc
 	$(call pd_orfs,$(1),do-1_synth)
 
 $(eval $(call pd_step,$(1),2_1_floorplan,$(call pd_results,$(1))/1_synth.odb,$$(pd_floorplan_$(1))))
@@ -100,21 +117,48 @@ $(eval $(call pd_step,$(1),3_4_place_resized,$(call pd_results,$(1))/3_3_place_g
 $(eval $(call pd_step,$(1),3_5_place_dp,$(call pd_results,$(1))/3_4_place_resized.odb,$$(pd_place_$(1)),do-3_place do-3_place.sdc))
 $(eval $(call pd_step,$(1),3_6_place_repair_timing,$(call pd_results,$(1))/3_5_place_dp.odb,$$(pd_place_$(1))))
 
-# judge placement
-$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures: \
-  $(call pd_results,$(1))/3_6_place_repair_timing.odb $(PD_FLOW)/report_stage.tcl
-	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/report_stage.tcl \
-	  STAGE=3_6_place_repair_timing STAGE_SDC=3_place.sdc STAGE_REPORT_DIR=$(PD_BUILD)/$(1)/judge)
+# clock tree
+# The tree step reads 3_place.odb, so the placement after its timing repair
+# takes that name first.
+$(PD_BUILD)/$(1)/stamps/4_1_cts: $(call pd_results,$(1))/3_6_place_repair_timing.odb FORCE
+	@$(PD_STAMP) $$@ "4_1_cts" $(call pd_results,$(1))/3_6_place_repair_timing.odb $$(pd_cts_$(1))
 
-$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.png: $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.figures
-	PICTURE_LEFS="$($(1)_LEFS)" PICTURE_DEF=$(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def \
-	  PICTURE_PNG=$$@ PICTURE_PIXELS=$($(1)_PICTURE_PIXELS) QT_QPA_PLATFORM=offscreen taskset -c $(PD_CPUS) openroad -exit $(PD_FLOW)/picture.tcl
+$(call pd_results,$(1))/4_1_cts.odb: $(PD_BUILD)/$(1)/stamps/4_1_cts
+	cp $(call pd_results,$(1))/3_6_place_repair_timing.odb $(call pd_results,$(1))/3_place.odb
+	$(call pd_orfs,$(1),do-4_1_cts do-4_cts)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-judge
+# routing
+$(eval $(call pd_step,$(1),5_1_grt,$(call pd_results,$(1))/4_1_cts.odb,$$(pd_route_$(1))))
+$(eval $(call pd_step,$(1),5_2_route,$(call pd_results,$(1))/5_1_grt.odb,$$(pd_route_$(1))))
+$(eval $(call pd_step,$(1),5_3_fillcell,$(call pd_results,$(1))/5_2_route.odb,$$(pd_route_$(1)),do-5_route do-5_route.sdc))
+
+# Repair what still fails on the routed layout, then write the final views.
+$(PD_BUILD)/$(1)/stamps/6_1_fill: $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl FORCE
+	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $$(pd_route_$(1))
+
+$(call pd_results,$(1))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/6_1_fill
+	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/eco.tcl)
+
+$(call pd_results,$(1))/6_final.odb: $(call pd_results,$(1))/6_1_fill.odb
+	$(call pd_orfs,$(1),do-6_report)
+
+$(call pd_results,$(1))/6_final.gds: $(call pd_results,$(1))/6_final.odb
+	$(call pd_orfs,$(1),do-gds)
+
+$(eval $(call pd_judge,$(1),3_6_place_repair_timing,3_place.sdc,placement))
+$(eval $(call pd_judge,$(1),4_1_cts,4_cts.sdc,placement))
+$(eval $(call pd_judge,$(1),5_1_grt,5_1_grt.sdc,global_routing))
+$(eval $(call pd_judge,$(1),6_final,6_final.sdc,extraction))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-judge $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-synth: $(PD_BUILD)/$(1)/synth/netlist.v
 $(1)-floorplan: $(call pd_results,$(1))/2_4_floorplan_pdn.odb
 $(1)-place: $(call pd_results,$(1))/3_6_place_repair_timing.odb
 $(1)-judge: $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.png
+$(1)-cts: $(PD_BUILD)/$(1)/judge/4_1_cts.figures
+$(1)-grt: $(PD_BUILD)/$(1)/judge/5_1_grt.figures
+$(1)-route: $(call pd_results,$(1))/5_3_fillcell.odb
+$(1)-final: $(call pd_results,$(1))/6_final.gds $(PD_BUILD)/$(1)/judge/6_final.png
 endef
 
 $(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
@@ -122,14 +166,16 @@ $(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
 # partition views for the top
 # Write each corner's timing view in a session of its own, since a session
 # with both corners gives the fast view the slow clock-to-output.
-PD_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+PD_ABSTRACT_SOURCE ?= 6_final
 pd_views = $(call pd_results,crew_core)
 
 $(pd_views)/crew_core_%.lib: $(pd_views)/$(PD_ABSTRACT_SOURCE).odb $(PD_FLOW)/views.tcl
-	cp $(pd_views)/3_place.sdc $(pd_views)/$(PD_ABSTRACT_SOURCE).sdc
 	$(call pd_orfs,crew_core,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=$(PD_ABSTRACT_SOURCE) CORNERS=$*)
 
 $(pd_views)/crew_core.lef: $(pd_views)/crew_core_slow.lib
+
+# The top is laid out with the partition's GDS as well.
+$(call pd_results,crewkerne)/6_final.gds: $(pd_views)/6_final.gds
 
 .PHONY: crew_core-views
 crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib \

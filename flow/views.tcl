@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(VIEW_SOURCE)
 set corner $::env(CORNERS)
 set constraints [open $::env(RESULTS_DIR)/$stage.sdc]
-set views [open $::env(RESULTS_DIR)/views.sdc w]
+set views [open $::env(RESULTS_DIR)/views_$corner.sdc w]
 foreach line [split [read $constraints] \n] {
   if {![string match "set_driving_cell*" $line]} {
     puts $views $line
@@ -15,8 +15,15 @@ foreach line [split [read $constraints] \n] {
 }
 close $constraints
 close $views
-load_design $stage.odb views.sdc
-estimate_parasitics -placement
+load_design $stage.odb views_$corner.sdc
+if {[string match 6_* $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
 
 # Count from the partition's clock pin, as the top's tree will reach it.
 set_clock_latency -source 0 [all_clocks]

@@ -4,8 +4,11 @@ export DESIGN_NAME = crew_core
 export DESIGN_NICKNAME = crew_core
 LEVEL_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../ihp.mk
-export SDC_FILE = $(FLOW_DIR)/sdc/crew_core_func.sdc
+export SDC_FILE = $(FLOW_DIR)/sdc/crew_core_layout.sdc
+export LAYOUT_SDC = $(FLOW_DIR)/sdc/$(DESIGN_NAME)_layout.sdc
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+-include $(LAYOUT_TOOL_SETTINGS)

@@ -4,7 +4,8 @@ export DESIGN_NAME = crewkerne
 export DESIGN_NICKNAME = crewkerne
 LEVEL_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(LEVEL_DIR)/../ihp.mk
-export SDC_FILE = $(FLOW_DIR)/sdc/crewkerne_func.sdc
+export SDC_FILE = $(FLOW_DIR)/sdc/crewkerne_layout.sdc
+export LAYOUT_SDC = $(FLOW_DIR)/sdc/$(DESIGN_NAME)_layout.sdc
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # The partition's abstract and timing views, one corner each.
@@ -12,6 +13,14 @@ PARTITION_VIEWS ?= $(LEVEL_DIR)/../../build/pd/crew_core/results/ihp-sg13g2/crew
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/crew_core.lef
 export SLOW_LIB_FILES += $(PARTITION_VIEWS)/crew_core_slow.lib
 export FAST_LIB_FILES += $(PARTITION_VIEWS)/crew_core_fast.lib
+export TYP_LIB_FILES += $(PARTITION_VIEWS)/crew_core_typ.lib
+export ADDITIONAL_GDS += $(PARTITION_VIEWS)/6_final.gds
+
+# Protect the nets into the partitions against antenna faults before global
+# routing.
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_antennas.tcl
 
 include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+-include $(LAYOUT_TOOL_SETTINGS)
