@@ -201,14 +201,19 @@ if {$level eq "crewkerne"} {
 proc contents_area {def_file} {
   set db [ord::get_db]
   set handle [open $def_file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {\nCOMPONENTS [0-9]+ ;(.*?)\nEND COMPONENTS} $text -> section]} {
-    stop "$def_file has no COMPONENTS section"
-  }
   set area 0.0
   set count 0
-  foreach {-> master} [regexp -all -inline {\n\s*-\s+\S+\s+(\S+)} $section] {
+  set inside 0
+  while {[gets $handle line] >= 0} {
+    if {!$inside} {
+      set inside [regexp {^COMPONENTS [0-9]+ ;} $line]
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      set inside 2
+      break
+    }
+    if {![regexp {^\s*-\s+\S+\s+(\S+)} $line -> master]} continue
     set lef_master [$db findMaster $master]
     if {$lef_master eq "NULL"} {
       stop "$def_file uses $master, which no LEF read here defines"
@@ -216,6 +221,10 @@ proc contents_area {def_file} {
     if {[$lef_master getType] eq "CORE_SPACER"} continue
     set area [expr {$area + [microns [$lef_master getWidth]] * [microns [$lef_master getHeight]]}]
     incr count
+  }
+  close $handle
+  if {$inside != 2 || !$count} {
+    stop "$def_file has no complete COMPONENTS section"
   }
   return [list $area $count]
 }
@@ -637,6 +646,7 @@ set on_chain [dict create]
 set lengths {}
 set broken {}
 set missing_lockups 0
+set lockups_checked 0
 set partition_visits 0
 for {set k 0} {$k < $chains} {incr k} {
   set out [$block findBTerm "scan_out\[$k\]"]
@@ -708,6 +718,7 @@ for {set k 0} {$k < $chains} {incr k} {
              [is_buffer [[$behind getInst] getMaster]]} {
         set behind [driver_of [[[$behind getInst] findITerm A] getNet]]
       }
+      incr lockups_checked
       if {$behind eq "" || [string match *dbBTerm* $behind] || \
           ![string match sg13g2_dl* [[[$behind getInst] getMaster] getName]]} {
         incr missing_lockups
@@ -733,14 +744,17 @@ if {[llength $lengths]} {
 if {$partitions} {
   judge scan_partitions "$partition_visits of [expr {$partitions * $chains}] partition chains passed" \
     "every chain through every partition" [expr {$partition_visits == $partitions * $chains}]
-  judge scan_lockups "$missing_lockups segments without a latch" "a latch into each partition" \
-    [expr {$missing_lockups == 0}]
+  judge scan_lockups "[expr {$lockups_checked - $missing_lockups}] of [expr {$partitions * $chains}] segments end in a latch" \
+    "a latch into each partition" \
+    [expr {$lockups_checked == $partitions * $chains && $missing_lockups == 0}]
 }
 
-# Trace a pin back through buffers to the port that drives it.
+# Trace a pin back through buffers and inverters to the port that drives it,
+# and name the port only where the inverters cancel out.
 proc source_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
+  set inverted 0
+  for {set depth 0} {$depth < 256} {incr depth} {
     if {$net eq "NULL"} {
       return ""
     }
@@ -749,13 +763,16 @@ proc source_port {iterm} {
       return ""
     }
     if {[string match *dbBTerm* $driver]} {
-      return [$driver getName]
+      return [expr {$inverted ? "" : [$driver getName]}]
     }
-    set inst [$driver getInst]
-    if {![is_buffer [$inst getMaster]] || [string match sg13g2_inv* [[$inst getMaster] getName]]} {
+    set master [[$driver getInst] getMaster]
+    if {![is_buffer $master]} {
       return ""
     }
-    set net [[$inst findITerm A] getNet]
+    if {[string match sg13g2_inv* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   return ""
 }
