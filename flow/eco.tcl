@@ -7,7 +7,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 
 proc eco_slacks {} {
   set slacks {}
@@ -52,10 +52,17 @@ if {[tcl::mathfunc::min {*}$before] < 0} {
   }
   puts "eco: [dict size $touched] nets to route again"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+
+  # Repair antennas on the new wires.
+  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
   puts "eco: after: [lmap slack [eco_slacks] {format %.3f $slack}]"
 } else {
   puts "eco: nothing to repair"

@@ -75,7 +75,8 @@ endef
 # Judge a saved stage: $(1) level, $(2) stage, $(3) its constraints, $(4)
 # how its wires are found.
 define pd_judge
-$(PD_BUILD)/$(1)/judge/$(2).figures: $(call pd_results,$(1))/$(2).odb $(PD_FLOW)/report_stage.tcl
+$(PD_BUILD)/$(1)/judge/$(2).figures: $(call pd_results,$(1))/$(2).odb $(PD_FLOW)/report_stage.tcl \
+  $(LAYOUT_SETTINGS)
 	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/report_stage.tcl \
 	  STAGE=$(2) STAGE_SDC=$(3) STAGE_PARASITICS=$(4) STAGE_REPORT_DIR=$(PD_BUILD)/$(1)/judge)
 
@@ -93,7 +94,8 @@ pd_floorplan_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/floorplan.mk $(PD_FLOW)/$(1)/f
   $(PD_FLOW)/tracks.tcl $(PD_FLOW)/fastroute.tcl $(PD_FLOW)/scan_swap.tcl
 pd_place_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/place.mk $(PD_FLOW)/$(1)/place.mk \
   $(PD_FLOW)/$(1)/pins.tcl $(PD_FLOW)/bus_groups.tcl $(PD_FLOW)/scan_stitch.tcl
-pd_cts_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/cts.mk $(PD_FLOW)/post_cts.tcl $(LAYOUT_SETTINGS)
+pd_cts_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/cts.mk $(PD_FLOW)/post_cts.tcl $(LAYOUT_SETTINGS) \
+  $(wildcard $(PD_FLOW)/$(1)/cts.tcl $(PD_FLOW)/$(1)/post_cts.tcl)
 pd_route_$(1) = $$(pd_config_$(1)) $(PD_FLOW)/route.mk $(PD_FLOW)/fastroute.tcl $(wildcard $(PD_FLOW)/$(1)/route*.tcl)
 
 $(PD_BUILD)/$(1)/stamps/1_synth: $(PD_BUILD)/$(1)/synth/netlist.v FORCE
@@ -134,13 +136,14 @@ $(eval $(call pd_step,$(1),5_3_fillcell,$(call pd_results,$(1))/5_2_route.odb,$$
 
 # Repair what still fails on the routed layout, then write the final views.
 $(PD_BUILD)/$(1)/stamps/6_1_fill: $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl FORCE
-	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $$(pd_route_$(1))
+	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $$(pd_route_$(1)) \
+	  $(LAYOUT_SETTINGS)
 
 $(call pd_results,$(1))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/6_1_fill
 	$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/eco.tcl)
 
 $(call pd_results,$(1))/6_final.odb: $(call pd_results,$(1))/6_1_fill.odb
-	$(call pd_orfs,$(1),do-6_report)
+	$(call pd_orfs,$(1),do-6_final.sdc do-6_report)
 
 $(call pd_results,$(1))/6_final.gds: $(call pd_results,$(1))/6_final.odb
 	$(call pd_orfs,$(1),do-gds)
@@ -169,7 +172,7 @@ $(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
 PD_ABSTRACT_SOURCE ?= 6_final
 pd_views = $(call pd_results,crew_core)
 
-$(pd_views)/crew_core_%.lib: $(pd_views)/$(PD_ABSTRACT_SOURCE).odb $(PD_FLOW)/views.tcl
+$(pd_views)/crew_core_%.lib: $(pd_views)/$(PD_ABSTRACT_SOURCE).odb $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
 	$(call pd_orfs,crew_core,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=$(PD_ABSTRACT_SOURCE) CORNERS=$*)
 
 $(pd_views)/crew_core.lef: $(pd_views)/crew_core_slow.lib

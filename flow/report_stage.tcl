@@ -15,7 +15,7 @@ if {$clocked} {
   set_propagated_clock [all_clocks]
 }
 switch $::env(STAGE_PARASITICS) {
-  extraction { extract_parasitics -ext_model_file $::env(RCX_RULES) }
+  extraction { extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES) }
   global_routing {
     read_guides $::env(RESULTS_DIR)/route.guide
     estimate_parasitics -global_routing

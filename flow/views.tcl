@@ -17,7 +17,7 @@ close $constraints
 close $views
 load_design $stage.odb views_$corner.sdc
 if {[string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }

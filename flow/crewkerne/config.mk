@@ -16,9 +16,11 @@ export FAST_LIB_FILES += $(PARTITION_VIEWS)/crew_core_fast.lib
 export TYP_LIB_FILES += $(PARTITION_VIEWS)/crew_core_typ.lib
 export ADDITIONAL_GDS += $(PARTITION_VIEWS)/6_final.gds
 
-# Protect the nets into the partitions against antenna faults before global
-# routing.
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_antennas.tcl
+# Build the trunk for the upper layers, and before global routing, route it
+# there and protect the nets into the partitions against antenna faults.
+export PRE_CTS_TCL = $(LEVEL_DIR)/cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 
 include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk

@@ -1,4 +1,11 @@
-# Partition pin antennas
+# Top-level routing
+
+# Route the trunk of the clock tree on Metal4 and Metal5, which the tree
+# builder counted on, because the trunk runs over a millimetre to the
+# partitions and the lower layers would add about half a nanosecond.
+set_routing_layers -clock Metal4-Metal5
+
+# partition pin antennas
 
 # The partition's abstract states no antenna areas, so a net into it can
 # break the antenna rule at the gates inside while the checker sees nothing.
