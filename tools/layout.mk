@@ -5,3 +5,6 @@
 # skew in the tree.
 export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) -repair_clock_nets -latency_as_skew
+
+# Extract the routed wires for timing in the flow's own sessions.
+export EXTRACT_ARGS = -for_timing
