@@ -11,11 +11,12 @@ include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
+include tools/equiv.mk
 
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 
-.PHONY: help setup check check-bench check-early check-flow signoff
+.PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts
 help:
 	@echo "make setup      install the Debian packages that the project uses"
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
@@ -32,12 +33,27 @@ check-bench:
 	signoff run signoff/crewkerne.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench
 	signoff run signoff/crew_core.toml --only lock,design --out $(SIGNOFF_OUT)/ci_core_design
 
-# flow at full size, as far as it goes
-check-flow: crew_core-judge crew_core-views crewkerne-judge
+# flow at full size through detailed routing at every level
+check-flow: crew_core-judge crew_core-route crew_core-views crewkerne-judge crewkerne-route
+
+# equivalence of each level's last netlist with the RTL
+check-equiv: check-flow
+	$(MAKE) equiv-crew_core equiv-crewkerne
 
 # constraints of each placed level
 check-early: check-flow
 	signoff run signoff/crew_core.toml --early $(call placed_def,crew_core) --out $(SIGNOFF_OUT)/ci_core_early
 	signoff run signoff/crewkerne.toml --early $(call placed_def,crewkerne) --out $(SIGNOFF_OUT)/ci_top_early
 
-check: check-bench check-flow check-early check-floorplan
+check: check-bench check-flow check-early check-equiv check-floorplan
+
+# every level to GDS, then sign-off of the partition and the top, and the
+# own checks of the final layouts
+signoff-layouts: crew_core-final crew_core-views crewkerne-final
+
+signoff: signoff-layouts
+	status=0; \
+	signoff run signoff/crew_core.toml --out $(SIGNOFF_OUT)/crew_core || status=1; \
+	signoff run signoff/crewkerne.toml --out $(SIGNOFF_OUT)/crewkerne || status=1; \
+	$(MAKE) check-layout-own || status=1; \
+	exit $$status
