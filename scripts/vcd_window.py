@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Cut a time window out of a VCD dump."""
+"""Cut time windows out of a VCD dump, each into a file of its own."""
 
 import argparse
+import itertools
 import re
 import sys
 
@@ -11,21 +12,20 @@ UNITS_NS = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3, "ms": 1e6, "s": 1e9}
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("dump", help="VCD file")
-    parser.add_argument("start", type=float, help="window start, ns")
-    parser.add_argument("end", type=float, help="window end, ns")
-    parser.add_argument("output", help="VCD file of the window")
+    parser.add_argument("windows", nargs="+", help="START_NS END_NS OUTPUT for each window, in order")
     arguments = parser.parse_args()
-    if arguments.end <= arguments.start:
-        sys.exit("vcd_window: the window ends before it starts")
+    if len(arguments.windows) % 3:
+        sys.exit("vcd_window: give START_NS END_NS OUTPUT for each window")
+    windows = []
+    for index in range(0, len(arguments.windows), 3):
+        start, end, output = arguments.windows[index:index + 3]
+        windows.append([float(start), float(end), output])
+    for (start, end, _), following in zip(windows, windows[1:] + [None]):
+        if end <= start or (following and following[0] < end):
+            sys.exit("vcd_window: the windows must be in order and must not overlap")
 
-    # Keep the header, then the value of every signal at the window's start
-    # and every change after it, with times counted from the start.
-    header = []
-    values = {}
-    changes = 0
-    now = 0
-    inside = False
-    with open(arguments.dump) as dump, open(arguments.output, "w") as output:
+    with open(arguments.dump) as dump:
+        header = []
         for line in dump:
             header.append(line)
             if line.startswith("$enddefinitions"):
@@ -34,13 +34,29 @@ def main():
         if not scale:
             sys.exit("vcd_window: the dump gives no timescale")
         step_ns = float(scale.group(1)) * UNITS_NS[scale.group(2)]
-        start = round(arguments.start / step_ns)
-        end = round(arguments.end / step_ns)
+        values = {}
+        pending = None
+        for start_ns, end_ns, output in windows:
+            pending = cut(dump, pending, header, values, round(start_ns / step_ns),
+                          round(end_ns / step_ns), output, step_ns)
 
-        for line in dump:
+
+# Write the header, the value of every signal at the window's start and every
+# change after it, with times counted from the start. Changes before the start
+# only update the values, so that each window starts from the true state. The
+# time line that ends a window is handed to the next one.
+def cut(dump, pending, header, values, start, end, output_name, step_ns):
+    changes = 0
+    inside = False
+    now = None
+    lines = dump if pending is None else itertools.chain([pending], dump)
+    pending = None
+    with open(output_name, "w") as output:
+        for line in lines:
             if line.startswith("#"):
                 now = int(line[1:])
                 if now > end:
+                    pending = line
                     break
                 if not inside and now > start:
                     write_start(output, header, values)
@@ -50,22 +66,23 @@ def main():
                 continue
             if line.startswith("$") or not line.strip():
                 continue
-            if inside:
-                output.write(line)
-                changes += 1
-            elif line[0] in "bBrR":
+            if line[0] in "bBrR":
                 value, code = line.split()
                 values[code] = value + " "
             else:
-                values[line[1:].strip()] = line[0]
+                code = line[1:].strip()
+                values[code] = line[0]
+            if inside:
+                output.write(line)
+                changes += 1
+        if now is None or now < end:
+            sys.exit("vcd_window: the dump ends before %.0f ns" % (end * step_ns))
         if not inside:
-            if now < start:
-                sys.exit("vcd_window: the dump ends at %.0f ns, before the window" % (now * step_ns))
             write_start(output, header, values)
         output.write("#%d\n" % (end - start))
-    if now < end:
-        sys.exit("vcd_window: the dump ends at %.0f ns, inside the window" % (now * step_ns))
-    print("vcd_window: %d changes from %.0f ns to %.0f ns" % (changes, arguments.start, arguments.end))
+    print("vcd_window: %d changes from %.0f ns to %.0f ns into %s"
+          % (changes, start * step_ns, end * step_ns, output_name))
+    return pending
 
 
 def write_start(output, header, values):
