@@ -635,6 +635,11 @@ proc driver_of {net} {
   return ""
 }
 
+# Latches are sg13g2_dl[hl]*; the delay cells sg13g2_dlygate* are buffers.
+proc is_latch {master} {
+  regexp {^sg13g2_dl[hl]} [$master getName]
+}
+
 proc is_buffer {master} {
   regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]
 }
@@ -701,7 +706,7 @@ for {set k 0} {$k < $chains} {incr k} {
       incr length
       set net [[$inst findITerm SCD] getNet]
       set entering_partition 0
-    } elseif {[string match sg13g2_dl* [$master getName]]} {
+    } elseif {[is_latch $master]} {
       set net [[$inst findITerm D] getNet]
       set entering_partition 0
     } elseif {[is_buffer $master]} {
@@ -720,7 +725,7 @@ for {set k 0} {$k < $chains} {incr k} {
       }
       incr lockups_checked
       if {$behind eq "" || [string match *dbBTerm* $behind] || \
-          ![string match sg13g2_dl* [[[$behind getInst] getMaster] getName]]} {
+          ![is_latch [[$behind getInst] getMaster]]} {
         incr missing_lockups
       }
       set entering_partition 0
