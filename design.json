@@ -80,7 +80,6 @@
  "bench": {
   "top": "crewkerne_tb",
   "files": [
-   "tb/cells/sg13g2_slgcp_1.v",
    "tb/crew_tb_pkg.sv",
    "tb/crew_tb_axi_master.sv",
    "tb/crew_tb_axi_checker.sv",

@@ -63,7 +63,6 @@
    "rtl/crew_sync.sv",
    "rtl/crew_wake_timer.sv",
    "rtl/crewkerne.sv",
-   "tb/cells/sg13g2_slgcp_1.v",
    "tb/crew_tb_pkg.sv",
    "tb/crew_tb_axi_master.sv",
    "tb/crew_tb_axi_checker.sv",
