@@ -14,7 +14,9 @@ The layouts are those of the flow at RTL 65fb713: the placed and routed DEFs of 
 ``build/pd/LEVEL/judge/``, and the routed netlists and parasitics in the flow's results. Sign-off had
 written the partition's final netlist and parasitics, and not yet the top's. Flat timing and the
 latency check therefore ran as a trial on the flow's own netlists and its single-corner
-parasitics, read as every corner, so their figures are estimates and not the checks' verdicts.
+parasitics, read as every corner, so their figures are estimates and not the checks' verdicts. The
+power trial took the top's flow parasitics and the partition's sign-off netlist and typical
+parasitics, and is an estimate for the same reason.
 
 Results
 -------
@@ -51,6 +53,10 @@ Results
      - 0 unknown samples in 9,787 cycles
      - none unknown
      - pass
+   * - reset, routed netlists
+     - 0 unknown samples in 9,787 cycles
+     - none unknown
+     - pass
    * - scan shift, partition (sign-off's final netlist)
      - eight chains of 528 to 529 flops, no bit wrong
      - every chain
@@ -75,6 +81,10 @@ Results
      - 0.611 of 70.8 mW (0.9%), every pin from the dump
      - 15%
      - mechanics only
+   * - idle power, trial on the routed netlists
+     - 3.552 of 67.8 mW (5.2%), every pin from the dump
+     - 15%
+     - pass, estimate
 
 Findings
 --------
@@ -99,6 +109,11 @@ has passed 34 buffers and inverters by 3.16 ns.
 The keep-out target is a band of 10 um before a macro's pins and 2 um on its other sides. The
 partition's SRAMs have it from their placement blockages, and the top's partitions have none.
 
+The routed partition's netlist names its cells with an escaped divider, such as
+``u_exec_a/_10107_``, and the dump carries those names unescaped. The power tools then read the
+slash as a level of hierarchy and left 50.2% of the pins without activity, which failed the
+activity items. The windows' dumps now escape it, and every pin takes its activity from the dump.
+
 Bad inputs
 ----------
 
@@ -115,5 +130,5 @@ Unrun
 
 Flat timing, insertion delay and port skew wait for the top's sign-off netlist and each corner's
 parasitics, and idle power for the same, since it needs the final netlists and the typical
-corner's parasitics. IR drop needs no check of the project's own, because each level's sign-off run
+corner's parasitics. The trial figures above stand until then. IR drop needs no check of the project's own, because each level's sign-off run
 judges its own drop against its 1.5% share. Revision B's pin positions have no check yet.

@@ -27,7 +27,7 @@ def main():
     with open(arguments.dump) as dump:
         header = []
         for line in dump:
-            header.append(line)
+            header.append(escape_divider(line))
             if line.startswith("$enddefinitions"):
                 break
         scale = re.search(r"\$timescale\s+([0-9.]+)\s*(fs|ps|ns|us|ms|s)\s+\$end", "".join(header))
@@ -83,6 +83,18 @@ def cut(dump, pending, header, values, start, end, output_name, step_ns):
     print("vcd_window: %d changes from %.0f ns to %.0f ns into %s"
           % (changes, start * step_ns, end * step_ns, output_name))
     return pending
+
+
+# A flattened netlist names cells such as u_exec_a/_10107_, and the power
+# tools read a bare '/' in a dumped name as a level of hierarchy. Escape it, as
+# the netlist does, or the pins of those cells get no activity.
+def escape_divider(line):
+    words = line.split(" ")
+    if line.startswith("$scope") and len(words) > 2:
+        words[2] = re.sub(r"(?<!\\)/", r"\\/", words[2])
+    elif line.startswith("$var") and len(words) > 4:
+        words[4] = re.sub(r"(?<!\\)/", r"\\/", words[4])
+    return " ".join(words)
 
 
 def write_start(output, header, values):
