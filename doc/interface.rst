@@ -271,7 +271,11 @@ is a rising edge of ``core_clk`` that ends a cycle in which ``ctl_phase`` is hig
        ``core_clk``. Low in functional mode.
 
 The ``mon_`` pulses and levels follow the core's own event by two ``core_clk`` cycles at most, since
-each passes one register in the core and one in the uncore.
+each passes one register in the core and one in the uncore. The exception is ``mon_corrected``: corrections of one core
+that fall in the same cycle are queued, and each pulse comes one cycle later for every correction of
+that core still waiting ahead of it. A correctable fetched word is counted once, when its corrected
+word is written back to the instruction memory. A correctable word fetched on a wrong path is neither
+written back nor counted.
 
 Resets at the ports
 -------------------

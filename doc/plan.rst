@@ -233,8 +233,10 @@ A bus read starts only after the load's own compare and those of every older ins
 included, have passed. A replay therefore never repeats a bus read.
 
 Errors in fetched words act only when the instruction commits, so a fetch down a wrong path raises
-nothing. A correctable fetched word costs one stall while the corrected word is decoded, and is
-written back corrected when the instruction commits. A correctable loaded word is corrected in WB and
+nothing. A fetched word with an error issues one cycle later from a corrected-word register, so the
+syndrome never reaches the next fetch address. A correctable fetched word therefore costs one stall,
+and is written back corrected when the instruction commits. An uncorrectable one issues as a no-op
+that carries its error to commit. A correctable loaded word is corrected in WB and
 written back in a free data-memory edge. The register file holds 32 bits and one even parity bit per
 register. The parity of loaded data is formed from the raw bytes beside the syndrome and corrected
 with them, which keeps it off the WB path. A parity error on an operand that an instruction uses, or
@@ -248,12 +250,16 @@ The data memory has one port and takes one access per clock edge. A store reads 
 on the edge that ends its EX stage (edge ``k``), merges the new bytes in WB and writes the merged
 word, with new check bits, on edge ``k+2``. The next memory instruction reads on edge ``k+1``. A memory
 instruction waits one cycle for each store whose write would fall on its read edge, so behind two
-stores in a row it waits two cycles. A store therefore takes two cycles, also in a run of stores.
+stores in a row it waits two cycles. A store therefore takes at most two cycles, and exactly two in a
+run of stores. Its second cycle is spent only when a memory instruction follows within two
+instructions.
 
 The forwarding decision is made at the read edge. When the store just ahead, in MEM at that edge,
 uses the same word, the load or store that reads takes the word from the last-store register in WB
 instead of the memory's output, whose flop is never multiplexed. A store followed at once by a load
-of the same word therefore returns the stored value without a wait.
+of the same word therefore returns the stored value without a wait. The last-store register is
+exposed for one cycle after each store and carries no check bits, like the other registers after the
+compare.
 
 Multiply and divide
 -------------------
@@ -317,7 +323,9 @@ Undo log
 
 Every data-memory store logs the whole old 64-bit word it overwrites, as two checkpoint-memory words
 in the store's two cycles: the low half, then the high half. The log holds 176 words, which is 88
-stores. A store whose two words would not fit waits while a checkpoint empties the log. A store whose
+stores. A store whose two words would not fit waits while a checkpoint empties the log. The log words
+pass a FIFO of three words on their way to the checkpoint memory. By the store rate the FIFO holds at
+most two words when a word arrives, so it never stalls a store. A store whose
 read of the old word is uncorrectable rolls the core back before it logs or writes anything.
 
 .. list-table::
@@ -408,7 +416,7 @@ The runs that measure them are given under Verification.
      - in the RTL
    * - Divide or remainder
      - 33 cycles in EX, 32 beyond one
-     - awaits the RTL
+     - in the RTL
    * - Taken branch, JALR
      - 2 bubbles
      - in the RTL
@@ -419,7 +427,7 @@ The runs that measure them are given under Verification.
      - 1 bubble
      - in the RTL
    * - Store
-     - 2 cycles, also in a run
+     - at most 2 cycles, exactly 2 in a run of stores
      - in the RTL
    * - Correctable error in a fetched word
      - 1 stall cycle
@@ -458,7 +466,7 @@ Throughput
 
 "Each core issues one instruction per cycle" is the issue rate without data hazards. A dependent ALU
 instruction issues right behind its producer through the bypass, and every other instruction issues
-one per cycle except for the penalties above. A store takes two cycles.
+one per cycle except for the penalties above. A store takes at most two cycles.
 
 The workload run measures this with a fixed straight-line kernel in each core, between two reads of
 ``mcycle``. The kernel holds chains of dependent ALU instructions, runs of stores (some to one word),
@@ -469,8 +477,10 @@ checkpoint falls inside it. The figure is
 ``kernel_stall_cycles`` = (difference of the two ``mcycle`` reads) - (instructions after the first
 read, the second read included) - (stores among them),
 
-which counts one cycle per instruction and two per store. The run prints ``FIGURE kernel_stall_cycles
-N`` with the largest value over the cores. The limit is 0.
+which counts one cycle per instruction and two per store. Because a store spends its second cycle only
+when a memory instruction follows within two instructions, the figure is 0 or negative when the core
+meets these rates. The run prints ``FIGURE kernel_stall_cycles N`` with the largest value over the
+cores. The limit is 0.
 
 Clocking and idle power
 -----------------------
@@ -665,7 +675,8 @@ split given under Port budgets. All partition pins are on its west edge.
    * - ``ld_valid``
      - in
      - 1
-     - Load-port request, held until ``ld_ack``.
+     - Load-port request, held until ``ld_ack``. It may stay high in the cycle after ``ld_ack`` only
+       for a new word.
    * - ``ld_dmem``
      - in
      - 1
