@@ -242,16 +242,24 @@ foreach inst [$scan::block getInsts] {
 set scan_partitions [lmap entry [lsort -integer -index 0 $scan_partitions] {lindex $entry 1}]
 puts "scan stitch: [llength $scan_flops] flops, [llength $scan_partitions] partitions"
 
-# Sort the flops by clock domain. The core clock's flops come last, so that
-# each uncore segment ends on the partitions' clock.
+# Sort the flops by clock domain: the wake clock's first, then the core
+# clock's, then the control clock's. Every lockup latch between domains then
+# launches into a path that the functional constraints bound or time as
+# synchronous (wake to core, core to control), and the segment's end meets
+# the partitions' clock as the control clock's synchronous partner.
 set scan_domains [dict create]
 foreach inst $scan_flops {
   dict lappend scan_domains [scan::clock_domain [$inst findITerm CLK]] $inst
 }
-set scan_domain_order [lsort [dict keys $scan_domains]]
-foreach last {core_clk clk} {
-  if {$last in $scan_domain_order} {
-    set scan_domain_order [concat [lsearch -all -inline -not $scan_domain_order $last] $last]
+set scan_domain_order {}
+foreach domain {wake_clk core_clk clk ctl_clk} {
+  if {[dict exists $scan_domains $domain]} {
+    lappend scan_domain_order $domain
+  }
+}
+foreach domain [lsort [dict keys $scan_domains]] {
+  if {$domain ni $scan_domain_order} {
+    lappend scan_domain_order $domain
   }
 }
 dict for {domain members} $scan_domains {

@@ -6,7 +6,3 @@
 source [file join [file dirname [info script]] crewkerne_func.sdc]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-
-# Cut the control clock's paths into the wake domain. Only the scan chains
-# join the two, through a lockup latch, and they shift on one clock.
-set_false_path -from [get_clocks ctl_clk] -to [get_clocks wake_clk]
