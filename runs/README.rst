@@ -30,3 +30,6 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``placement_first.rst``
      - both levels placed within the period, and the stimulation output registers at the east end
        of the first channel
+   * - ``routing_first.rst``
+     - scan chains, clock trees with the SRAM clocks 0.3 ns early and the control clock balanced,
+       both levels routed to GDS

@@ -9,3 +9,9 @@ early-1,crewkerne,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,cons
 early-1,crew_core,bd605f5,3_6_place_repair_timing (constraints only),,,,,,,,constraints_early.rst
 place-3,crew_core,8e8dbc3,3_6_place_repair_timing,0.312,0.000,0.058,0.099 (placement density),not run,606066,0.760,placement_first.rst
 place-3,crewkerne,8e8dbc3,3_6_place_repair_timing,0.951,0.000,0.078,0.099 (placement density),not run,126193,0.610,placement_first.rst
+cts-1,crew_core,8e8dbc3,4_1_cts (SRAM clocks 0.5 ns early),0.389 (placement wires),0.000,0.051,not run,not run,626627,0.774,routing_first.rst
+grt-1,crew_core,8e8dbc3,5_1_grt (SRAM clocks 0.3 ns early),0.582,0.000,0.052,15 (global route),not run,625983,0.774,routing_first.rst
+grt-1,crewkerne,8e8dbc3,5_1_grt (first tree),-4.323,-34.377,0.052,not read,not run,,,routing_first.rst
+grt-4,crewkerne,8e8dbc3,5_1_grt (trunk on Metal4 and Metal5; divider tapped early),0.667,0.000,0.051,850 (global route),not run,,,routing_first.rst
+route-2,crew_core,ef72724,6_final,0.143,0.000,0.050,33 (global route),0,,0.780,routing_first.rst
+route-2,crewkerne,ef72724,6_final,0.530,0.000,0.010,337 (global route),0,,,routing_first.rst
