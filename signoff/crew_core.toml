@@ -41,7 +41,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, which also joins the inferred clock gates' test enables to test_mode"

@@ -46,12 +46,17 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow"
+reason = "scan flops are swapped in and stitched by the layout flow, which also joins the inferred clock gates' test enables to test_mode and feeds the partitions' scan inputs from lockup latches"
 
 [power]
 workload = "test=workload"
 from_ns = "full_load_start_ns"
 to_ns = "idle_end_ns"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that the layout flow puts at each scan segment end that meets another clock domain or crosses into a partition"
