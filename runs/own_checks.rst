@@ -10,13 +10,11 @@ This record gives their first runs on the design, what they found, and what is s
 Inputs
 ------
 
-The layouts are those of the flow at RTL 65fb713: the placed and routed DEFs of both levels in
-``build/pd/LEVEL/judge/``, and the routed netlists and parasitics in the flow's results. Sign-off had
-written the partition's final netlist and parasitics, and not yet the top's. Flat timing and the
-latency check therefore ran as a trial on the flow's own netlists and its single-corner
-parasitics, read as every corner, so their figures are estimates and not the checks' verdicts. The
-power trial took the top's flow parasitics and the partition's sign-off netlist and typical
-parasitics, and is an estimate for the same reason.
+The floorplan check read the flow's placed and routed DEFs of both levels in
+``build/pd/LEVEL/judge/`` at RTL 65fb713. Every other check read the final netlists and each
+corner's parasitics that sign-off wrote for both levels in ``build/signoff/LEVEL/`` (the top's at
+10:00 on 24 December), with the workload's windows from its RTL run: full load from 66,650 to
+143,310 ns and all cores in WFI from 144,523 to 160,211 ns.
 
 Results
 -------
@@ -49,42 +47,39 @@ Results
      - 0 unknown samples in 9,787 cycles, ID 0x43524B31, STATUS 0x00030303
      - none unknown
      - pass
-   * - reset, synthesized netlists
+   * - reset, final netlists
      - 0 unknown samples in 9,787 cycles
      - none unknown
      - pass
-   * - reset, routed netlists
-     - 0 unknown samples in 9,787 cycles
-     - none unknown
-     - pass
-   * - scan shift, partition (sign-off's final netlist)
+   * - scan shift, partition
      - eight chains of 528 to 529 flops, no bit wrong
      - every chain
      - pass
-   * - scan shift, top (flow's routed netlists)
+   * - scan shift, top
      - chains 3 and 5 pass no stream, the other six 1,735 to 1,739 flops with no bit wrong
      - every chain
      - fail
-   * - insertion delay, trial
-     - 4.013 ns (4.214 ns derated), latest at ``scan_lockup_4_0/GATE_N``
+   * - insertion delay
+     - 4.194 ns (4.404 ns derated) at ``u_axi.axi_rdata[7]``; partition flops 3.666 to 3.858 ns,
+       SRAMs 3.394 to 3.470 ns
      - 3.0 ns
      - fail
-   * - port register skew, trial
-     - 4 to 106 ps about the mean in each group, partitions 151 to 178 ps before the top's
+   * - port register skew
+     - 6 to 105 ps about the mean in each group, partitions 56 to 95 ps before the top's
      - 300 ps
      - pass
-   * - flat timing, trial
-     - func setup -4.025 ns at slow, -1.535 ns at fast, hold met; shift met
+   * - flat timing, func
+     - setup -4.209 ns at slow and -1.528 ns at fast, 8 ends each; hold 0.171 and 0.025 ns
      - 0 ns
      - fail
-   * - idle power, synthesized netlists without parasitics
-     - 0.611 of 70.8 mW (0.9%), every pin from the dump
+   * - flat timing, shift
+     - setup 17.118 and 18.836 ns, hold 0.153 and 0.009 ns
+     - 0 ns
+     - pass
+   * - idle power
+     - cells 3.265 of 66.3 mW (4.9%), SRAMs 0.015 and 48.3 mW, every pin from the dump
      - 15%
-     - mechanics only
-   * - idle power, trial on the routed netlists
-     - 3.552 of 67.8 mW (5.2%), every pin from the dump
-     - 15%
-     - pass, estimate
+     - pass
 
 Findings
 --------
@@ -98,18 +93,23 @@ A dump of the top shows chain 3 toggling 1,465 times up to ``u_axi.axi_bresp[1]`
 the synchroniser. The fix belongs in ``crew_resets``: take those two resets from the pins while
 ``test_mode`` is high.
 
-The eight failing setup paths of the flat trial run from ``scan_lockup_4_0`` (on ``ctl_clk``) to
-``u_wake.count`` flops (on ``wake_clk``) through their scan inputs, which no exception bounds in
-``func``. They lie in the top alone, so the top's own sign-off run will show them too.
+The eight failing setup paths of flat timing run from ``scan_lockup_4_0`` and ``scan_lockup_5_0``
+(on ``ctl_clk``) to ``u_wake.count`` flops (on ``wake_clk``) through their scan inputs, which no
+exception bounds in ``func``. They lie in the top alone, and the top's sign-off run reads the same
+-4.210 ns. Flat hold is 54 ps tighter than the top's own figure at the fast corner (0.025 against
+0.079 ns in func, 0.009 against 0.063 ns in shift). The worst flat hold paths end at output ports
+(``mon_rollback[2]`` in func, ``axi_arready`` in shift), and why they read tighter flat has not been
+traced.
 
-The top's insertion delay in the trial is about 4.0 ns to the control clock's registers and the
-lockup latches, against a limit of 3.0 ns. On its way to the core reset synchroniser the clock
-has passed 34 buffers and inverters by 3.16 ns.
+The insertion delay is over its limit everywhere: 1,212 of the top's 1,213 clock pins, every one
+of the partitions' 12,675 and all 15 SRAMs lie past 3.0 ns. On its way to the core reset
+synchroniser the clock has passed 34 buffers and inverters by 3.16 ns, so the trunk alone uses
+the budget.
 
 The keep-out target is a band of 10 um before a macro's pins and 2 um on its other sides. The
 partition's SRAMs have it from their placement blockages, and the top's partitions have none.
 
-The routed partition's netlist names its cells with an escaped divider, such as
+The final partition netlist names its cells with an escaped divider, such as
 ``u_exec_a/_10107_``, and the dump carries those names unescaped. The power tools then read the
 slash as a level of hierarchy and left 50.2% of the pins without activity, which failed the
 activity items. The windows' dumps now escape it, and every pin takes its activity from the dump.
@@ -128,7 +128,5 @@ dump).
 Unrun
 -----
 
-Flat timing, insertion delay and port skew wait for the top's sign-off netlist and each corner's
-parasitics, and idle power for the same, since it needs the final netlists and the typical
-corner's parasitics. The trial figures above stand until then. IR drop needs no check of the project's own, because each level's sign-off run
-judges its own drop against its 1.5% share. Revision B's pin positions have no check yet.
+Every check has run on the design. IR drop needs no check of the project's own, because each
+level's sign-off run judges its own drop against its 1.5% share. Revision B's pin positions have no check yet.
