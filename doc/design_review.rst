@@ -149,7 +149,7 @@ run that shows the fault fixed.
      - medium
      - The budgets count from the control edge of ``core_clk``: they are set against the mean arrival
        of ``ctl_clk``, and the clock tree holds that within 0.3 ns of the mean arrival of
-       ``core_clk``, so the divider's latency stays inside the block.
+       ``core_clk`` (0.14 ns in run route-2), so the divider's latency stays inside the block.
      - sign-off timing of the AXI4-Lite ports at both corners, with the two mean arrivals compared
        on the clock tree
    * - S5
@@ -166,7 +166,8 @@ run that shows the fault fixed.
      - medium
      - A bus read starts only after its own compare and those of all older instructions, multiplies
        included, have passed.
-     - ``test=bus``; the commit pipeline model
+     - not yet shown: ``test=bus`` issues bus reads right behind multiplies with no mismatch, and
+       the commit pipeline model leaves bus accesses out
 
 The first review also checked, by hand from the kit's Liberty and LEF files, and found closing: the
 outline at 61%, the partition stack with 330 um left for channels, the partition's north macro row,
