@@ -97,7 +97,8 @@ set_false_path -hold -from $reset_ports
 set_max_delay 7.843 -ignore_clock_latency -from [get_clocks wake_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks wake_clk] -to [get_clocks core_clk]
 
-# Cut core_clk's paths into the wake domain. The wake registers take no data
-# from core_clk, and the only such paths are the scan chains' entry into the
-# wake registers' scan inputs, which carry nothing while scan_en is low.
-set_false_path -from [get_clocks core_clk] -to [get_clocks wake_clk]
+# Bound core_clk's paths into the wake domain like a crossing. The wake
+# registers take no data from core_clk; the only such paths end at the wake
+# registers' scan inputs, which carry nothing while scan_en is low.
+set_max_delay 7.843 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks wake_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks wake_clk]
