@@ -33,3 +33,14 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``routing_first.rst``
      - scan chains, clock trees with the SRAM clocks 0.3 ns early and the control clock balanced,
        both levels routed to GDS
+
+Continuous integration
+----------------------
+
+``make check`` ran from a clean clone of commit ``461ea54``, then again with the constraints fix
+below. The bench step ended SIGNOFF OPEN (the ``test=load`` miss is listed), the flow reached
+detailed routing at both levels, equivalence proved both levels' netlists equal to the RTL, and the
+floorplan check passed the partition. Two steps failed and were mended before landing: the top's
+early constraints check wanted a bound on core_clk's scan paths into the wake domain in place of a
+false path, and the top's floorplan check missed the keep-out bands round the partitions, which are
+now listed as open. The flow and checks after the bench took under three minutes on 12 threads.
