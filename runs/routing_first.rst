@@ -97,6 +97,57 @@ The partition's sign-off figures (crew_core run on the layout before the stitchi
 were clock latency 2.14 ns, IR drop 0.063%, utilisation 77.95%, no router violation, and DRC and
 LVS clean.
 
+Sign-off
+--------
+
+The whole sign-off ran on ``crew_core`` twice and on ``crewkerne`` twice. The last partition run
+and the last top run (route-2) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``crew_core``
+     - ``crewkerne``
+   * - Setup slack, slow / typical / fast (func)
+     - -0.136 / +1.108 / +1.560 ns
+     - +0.541 / +1.764 / +2.461 ns
+   * - Hold slack, worst of both modes and corners
+     - +0.050 ns (fast)
+     - +0.037 ns
+   * - Clock latency, skew (own registers)
+     - 2.36 ns, 0.14 ns
+     - 3.36 ns, 1.41 ns
+   * - IR drop
+     - 0.047%
+     - 0.135%
+   * - Router violations, DRC, LVS, antenna
+     - 0, clean, clean, clean
+     - 0, clean, clean, clean
+   * - Verdict
+     - FAIL: bench, slack; open rows as listed
+     - FAIL: bench, equiv, rtl, constrained; open rows as listed
+
+The partition misses setup at the slow corner by 0.136 ns on 12 endpoints
+(``ex_rs2_value[3]`` to ``u_fetch.if_pc[11]``), where the flow's own nominal extraction read
++0.143 ns. Sign-off times the slow corner with the extraction's capacitance times 1.12, so the
+repair on the routed layout needs a setup margin for that corner.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.13583 ns (at least 0), ex_rs2_value[3]$_DFFE_PP_/Q
+        to u_fetch.if_pc[11]$_DFF_PN0_/D; 12 of 9193 endpoints miss, by 0.7432 ns in all
+
+The first top run failed setup by 4.2 ns on the lockup latches between the control and wake
+domains, and its equivalence on the inferred clock gates, whose test enables the layout joins to
+``test_mode``. The chains now run wake, core, control, the sign-off configurations hold
+``test_mode`` low, and ``core_clk``'s paths into the wake domain are bounded like the other
+crossings. The top was then rebuilt and checked in part (``--only
+constrained,slack,equiv,rtl,crossings``): slack and constraints pass (setup +0.072 ns slow, hold
++0.017 ns in shift at the fast corner), and equiv and rtl fail only on the partitions' scan inputs,
+which the layout feeds from lockup latches. DRC, LVS and the other layout checks were not run again
+on that rebuild.
+
 What failed or was not checked
 ------------------------------
 
@@ -104,9 +155,7 @@ The flat insertion delay from ``core_clk`` to the partitions' registers is about
 plus 2.1 ns inside the partition, over the 3.0 ns limit; the flat check of the project was not run
 on these layouts. The top's global routing overflows by 337 tracks in the uncore column beside the
 partition pins, which detailed routing cleared. The top's hold at the fast corner is +0.010 ns,
-under the flow's margin of 0.05 ns. The first whole sign-off of each level ran on an earlier
-layout; its failures are in the sign-off pending list, and a second pair of runs is on the layout
-of route-2.
+under the flow's margin of 0.05 ns. Every failure of the sign-off runs is in the sign-off pending list.
 
 Pictures
 --------
