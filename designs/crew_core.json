@@ -40,7 +40,7 @@
  "reset": {
   "port": "rst_n",
   "active": "low",
-  "sync": true
+  "sync": false
  },
  "bench": {
   "top": "crewkerne_tb",

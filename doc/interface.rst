@@ -7,9 +7,9 @@ valid/ready command stream, interrupt sources, and a safety monitor that reads t
 This document gives what you can see at those ports and in the registers, which is what a testbench
 checks. The design behind it is described in the Crewkerne specification.
 
-The top level is ``crewkerne``, with the parameter ``NUM_CORES`` (2 or 3, default 3). Bit ``k`` or
-byte ``k`` of a per-core field belongs to core ``k`` (instance ``u_core<k>``). Where a core is absent,
-its bits read 0, ignore writes and never change.
+The top level is ``crewkerne``, with three cores. Bit ``k`` or byte ``k`` of a per-core field
+belongs to core ``k`` (instance ``u_core<k>``). Bits of a per-core field above core 2 read 0,
+ignore writes and never change.
 
 Ports
 -----

@@ -19,8 +19,8 @@ monitor.
 
 One core with its five SRAMs is hardened once as the partition ``crew_core``, and the top level
 ``crewkerne`` instantiates it three times (``u_core0``, ``u_core1``, ``u_core2``) beside the uncore. The
-parameter ``NUM_CORES`` of ``crewkerne`` (2 or 3, default 3) is the sizing parameter. What the ports
-and registers do is given in Crewkerne interface.
+core count was the sizing parameter until the first synthesis, and is now fixed at three
+(``NUM_CORES`` in ``crewkerne``). What the ports and registers do is given in Crewkerne interface.
 
 Levels and cells
 ----------------
@@ -51,7 +51,7 @@ Levels and cells
      - 15 SRAMs
 
 The counts of the first synthesis are those of the run record First synthesis of both levels (run
-``synth-1``). Three cores come nearest 108,000 cells, so ``NUM_CORES`` stays 3. The uncore came in
+``synth-1``). Three cores come nearest 108,000 cells, so the design keeps three. The uncore came in
 41% under its estimate, and the floorplan keeps the estimate's room for it. No logic is added or
 removed to move a count. The sign-off cell limits of each level are twice the estimates.
 
@@ -659,7 +659,8 @@ split given under Port budgets. All partition pins are on its west edge.
    * - ``rst_n``
      - in
      - 1
-     - Core reset from the uncore, asserted and released on a ``core_clk`` edge.
+     - Core reset from the uncore, asserted and released on a ``core_clk`` edge. The partition's
+       registers take it on their asynchronous clears, so it is timed for recovery and removal.
    * - ``hart_id``
      - in
      - 2
