@@ -4,10 +4,13 @@ include = "signoff/crew_core.limits.toml"
 design = "designs/crew_core.json"
 patience = 3
 
+[vars]
+pd = "build/pd"
+
 [files]
-synth = "build/pd/crew_core/synth/netlist.v"
-def = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.def"
-gds = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
+synth = "$pd/crew_core/synth/netlist.v"
+def = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.def"
+gds = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

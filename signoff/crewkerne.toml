@@ -4,10 +4,13 @@ include = "signoff/crewkerne.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+pd = "build/pd"
+
 [files]
-synth = "build/pd/crewkerne/synth/netlist.v"
-def = "build/pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.def"
-gds = "build/pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.gds"
+synth = "$pd/crewkerne/synth/netlist.v"
+def = "$pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.def"
+gds = "$pd/crewkerne/results/ihp-sg13g2/crewkerne/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -20,9 +23,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "crew_core"
-lef = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core.lef"
-gds = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
-lib = { slow = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_slow.lib", typical = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_typ.lib", fast = "build/pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_fast.lib" }
+lef = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core.lef"
+gds = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/6_final.gds"
+lib = { slow = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_slow.lib", typical = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_typ.lib", fast = "$pd/crew_core/results/ihp-sg13g2/crew_core/base/crew_core_fast.lib" }
 
 [[mode]]
 name = "func"
