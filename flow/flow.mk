@@ -166,6 +166,9 @@ endef
 
 $(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
 
+# revision B of the top, laid out from the same netlist in the narrower outline
+-include $(PD_FLOW)/revision_b.mk
+
 # partition views for the top
 # Write each corner's timing view in a session of its own, since a session
 # with both corners gives the fast view the slow clock-to-output.
