@@ -1,0 +1,180 @@
+Scan shift and resets after the reset synchroniser change
+=========================================================
+
+``crew_resets`` now clears ``u_ctl_sync`` and ``u_start_sync`` from the reset pins while
+``test_mode`` is high. Before, their reset nets came from the outputs of other synchronisers, which
+are scan flops in shift mode, so every shifted zero cleared them and two top chains lost their data
+in the uncore. This record gives the scan shift, four-state reset and shift-mode reset pin checks
+on both levels after that change, against the final netlists from before it.
+
+Inputs
+------
+
+Both levels were laid out again from the RTL of commit ``6a85c25``, which ``223a540`` leaves
+unchanged, into ``build/pd_scan``::
+
+    make crew_core-final crew_core-views crewkerne-final PD_BUILD=$PWD/build/pd_scan \
+      PD_CPUS=12-13 PD_THREADS=2
+
+Sign-off's structure group wrote each level's final netlist, and the checks read them through a
+folder that links both, given to make as ``CHECK_SIGNOFF``::
+
+    signoff run signoff/LEVEL.toml -D pd=build/pd_scan --only structure -j 2 \
+      --out build/signoff/h5_LEVEL
+    make check-scan-shift check-reset-x-netlist check-reset-x \
+      CHECK_SIGNOFF=$PWD/build/checks_scan/signoff CHECKS_BUILD=$PWD/build/checks_scan \
+      CHECK_SIM_THREADS=2
+
+Both structure groups passed (6 of 6 items on the partition, 7 of 7 on the top, with the 40
+listed lockup latches). The partition's netlist is the same, byte for byte, as the one of the
+earlier sign-off run, because the change lies in the uncore. The "before" figures below come from
+the final netlists that sign-off wrote before the change, in ``build/signoff/LEVEL/layout/``, read
+by the same scripts at this commit.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - Before the change
+     - After the change
+   * - scan shift, partition
+     - eight chains of 528 to 529 flops, no bit wrong
+     - the same netlist and result, pass
+   * - scan shift, top
+     - chains 2 and 5 corrupt 3,457 and 3,498 bits, the other six pass
+     - every chain passes, 1,735 to 1,739 flops
+   * - reset, RTL
+     - not run
+     - 0 unknown samples in 9,787 cycles, ID 0x43524B31, STATUS 0x00030303, pass
+   * - reset, final netlists
+     - not run
+     - 0 unknown samples in 9,787 cycles, the same register values, pass
+   * - reset pins in shift mode, partition
+     - 4,227 pins: 2,746 tied high, 1,481 from ``rst_n``, none from a sequential output
+     - the same netlist and result, pass
+   * - reset pins in shift mode, top
+     - 4 pins reached from a sequential output, fail
+     - 1,258 pins: 335 tied high, 923 from ``core_rst_n``, ``ctl_rst_n`` and ``wake_rst_n``, none
+       from a sequential output, pass
+
+The scan shift check flushes 8,192 zeros, then shifts each chain's own pseudo-random stream of
+8,704 bits at 40 ns, and compares every bit that leaves the chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Chain
+     - Partition flops
+     - Bits compared, wrong
+     - Top flops, through all partitions
+     - Bits compared, wrong
+   * - 0
+     - 529
+     - 8,175, 0
+     - 1,739
+     - 6,965, 0
+   * - 1
+     - 529
+     - 8,175, 0
+     - 1,739
+     - 6,965, 0
+   * - 2
+     - 529
+     - 8,174, 0
+     - 1,739
+     - 6,964, 0
+   * - 3
+     - 528
+     - 8,176, 0
+     - 1,736
+     - 6,968, 0
+   * - 4
+     - 528
+     - 8,176, 0
+     - 1,736
+     - 6,968, 0
+   * - 5
+     - 528
+     - 8,176, 0
+     - 1,736
+     - 6,968, 0
+   * - 6
+     - 528
+     - 8,175, 0
+     - 1,736
+     - 6,967, 0
+   * - 7
+     - 528
+     - 8,176, 0
+     - 1,735
+     - 6,969, 0
+
+Each top chain holds 152 of the top's own flops (151 on chain 7) and one partition chain of each
+core, as the stitch log gives them.
+
+Cause of the old failures
+-------------------------
+
+In the top netlist from before the change, ``u_resets.u_ctl_sync`` lies on chain 2 and
+``u_resets.u_start_sync`` on chain 5, which are the two chains that failed. (The first record of
+the own checks named chains 3 and 5 on an older top netlist, whose stitch put ``u_ctl_sync`` on
+chain 3.) The reset pin check names the same four flops on that netlist::
+
+    u_resets.u_ctl_sync.stage[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1) on _04087_:
+      _08095_/X <- u_resets.u_start_sync.stage[1]$_DFF_PN0_/Q
+    u_resets.u_start_sync.stage[0]$_DFF_PN0_/RESET_B (sg13g2_sdfrbpq_1) on u_resets.u_divider_sync.stage[1]:
+      u_resets.u_divider_sync.stage[1]$_DFF_PP0_/Q
+
+and the same for both ``stage[1]`` flops. In the new netlist, ``u_ctl_sync`` moved to chain 3 and
+``u_start_sync`` stays on chain 5, and both chains shift.
+
+Reset pins in shift mode
+------------------------
+
+``scripts/check_async_resets`` reads the kit's Liberty files and the final netlists, the partition
+first. It holds ``test_mode`` and ``scan_en`` at 1, carries constants through the combinational
+cells, and then follows every output of a flop, latch, clock gate or SRAM forward through each cell
+input on which the cell's output still depends. It fails when that reaches a reset or set pin of a
+flop or latch, or a partition pin that reaches one inside the partition, and prints the path. It
+also fails on an undriven reset pin, a net with two drivers, a cell without a model, a netlist line
+that it cannot parse, a missing ``test_mode`` or ``scan_en`` port, and a partition whose
+``test_mode`` or ``scan_en`` pin is not held at 1 by the top. It ends with ``ASYNC RESET PASS``
+or ``ASYNC RESET FAIL`` and exits 1 on a failure. Both levels take about 7 s.
+
+The rule is in ``scripts/async_reset.mk``. That file is not yet included by ``scripts/checks.mk``,
+so ``make check-layout-own`` does not run it. Until it is, you run it with::
+
+    make -f Makefile -f scripts/async_reset.mk check-async-reset CHECK_SIGNOFF=FOLDER
+
+Apart from the netlist from before the change, the check was run on hand-made netlists in
+``build/checks_scan/async_reset_tests/``, which are not kept in the repository. It passed a reset
+mux with ``test_mode`` on its select and a gate network that ``test_mode`` and ``scan_en`` reduce
+to the pin, and a top that drives a partition's reset from its own pin. It failed, as it must, on a
+flop reaching a reset pin through an AND gate, through a mux whose ``test_mode`` side is the flop,
+through an inverter to ``SET_B`` of ``sg13g2_sdfbbp_1``, through a buffer to a lockup latch's
+``RESET_B``, from an SRAM output through a gate, and through an ``assign``, and on an undriven
+reset pin, an unknown cell, a netlist without ``test_mode``, a truncated netlist, a top that drives
+a partition's ``rst_n`` from a flop, a top that drives a flop's reset from a partition output, and a
+top that drives a partition's ``test_mode`` from a data input. One fault of the check's own was
+found on reading it over and mended before the runs above: SRAM output bits were not taken as
+sequential outputs, and the SRAM case passed without the mend.
+
+Limits and what was not run
+---------------------------
+
+- The scan shift check measures each chain's length but does not compare it with the number of
+  flops that the netlist puts on that chain, so a chain that skipped flops would still pass. The
+  lengths above agree with the stitch log.
+- The scan shift check runs at zero delay with every reset held high. It shows the connections and
+  the shift through the lockup latches, not shift timing, which sign-off's ``shift`` mode covers.
+- The reset pin check judges each cell by itself, so logic that reconverges and cancels a flop's
+  output would still be reported. It would fail, never pass, on such a case. Flop outputs are never
+  taken as constant. Capture (``test_mode`` high, ``scan_en`` low) is not checked.
+- The top's reset pin check relies on the partition netlist given in the same run.
+- The four-state reset check was not run on the netlists from before the change, and no check here
+  was run on revision B.
