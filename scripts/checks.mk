@@ -94,5 +94,7 @@ check-idle-power:
 	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
 
 # every own check of the final layouts
-check-layout-own: check-scan-shift check-reset-x-netlist check-flat-timing check-clock-latency \
-  check-idle-power
+check-layout-own: check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
+  check-clock-latency check-idle-power
+
+include $(ROOT)/scripts/async_reset.mk
