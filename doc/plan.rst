@@ -475,11 +475,11 @@ divide, no bus access, no CSR access besides the two reads and no more than 88 s
 checkpoint falls inside it. The figure is
 
 ``kernel_stall_cycles`` = (difference of the two ``mcycle`` reads) - (instructions after the first
-read, the second read included) - (stores among them),
+read, the second read included) - (cycles that the kernel's memory instructions wait for store
+writes, by the rule under Stores and forwarding).
 
-which counts one cycle per instruction and two per store. Because a store spends its second cycle only
-when a memory instruction follows within two instructions, the figure is 0 or negative when the core
-meets these rates. The run prints ``FIGURE kernel_stall_cycles N`` with the largest value over the
+The last term is counted from the kernel's code, store by store, so the fault-free kernel reads
+exactly 0 and every cycle of stall adds one. The run prints ``FIGURE kernel_stall_cycles N`` with the largest value over the
 cores. The limit is 0.
 
 Clocking and idle power
