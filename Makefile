@@ -22,6 +22,7 @@ help:
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the own checks"
 	@echo "make model      the protocol models (outside CI)"
+	@echo "make handoff    the views for chip integration, after make signoff"
 
 # Debian packages
 setup:
@@ -56,4 +57,5 @@ signoff: signoff-layouts
 	signoff run signoff/crew_core.toml --out $(SIGNOFF_OUT)/crew_core || status=1; \
 	signoff run signoff/crewkerne.toml --out $(SIGNOFF_OUT)/crewkerne || status=1; \
 	$(MAKE) check-layout-own || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status

@@ -186,3 +186,5 @@ $(call pd_results,crewkerne)/6_final.gds: $(pd_views)/6_final.gds
 .PHONY: crew_core-views
 crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib \
   $(pd_views)/crew_core_typ.lib
+
+include $(PD_FLOW)/handoff.mk

@@ -1,0 +1,40 @@
+# Hand-off views of every level
+
+HANDOFF = $(PD_ROOT)/build/handoff
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SIGNOFF = $(PD_ROOT)/build/signoff
+
+# The top's abstract and timing views, written like the partition's, one
+# corner in a session of its own.
+$(call pd_results,crewkerne)/crewkerne_%.lib: $(call pd_results,crewkerne)/6_final.odb \
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+	$(call pd_orfs,crewkerne,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=6_final CORNERS=$*)
+
+$(call pd_results,crewkerne)/crewkerne.lef: $(call pd_results,crewkerne)/crewkerne_slow.lib
+
+# Collect one level's views: $(1) name of the hand-off folder, $(2) layout
+# level, $(3) design name, $(4) sign-off configuration name, $(5) level
+# whose constraints it uses.
+define handoff_level
+.PHONY: handoff-$(1)
+handoff-$(1): $(call pd_results,$(2))/6_final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call pd_results,$(2))/$(3)_$(corner).lib)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call pd_results,$(2))/6_final.gds $(HANDOFF)/$(1)/$(3).gds
+	cp $(call pd_results,$(2))/6_final.v $(HANDOFF)/$(1)/$(3).v
+	cp $(call pd_results,$(2))/$(3).lef $(HANDOFF)/$(1)/$(3).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(call pd_results,$(2))/$(3)_$(corner).lib $(HANDOFF)/$(1)/;)
+	$(foreach mode,func shift,cp $(PD_FLOW)/sdc/$(5)_$(mode).sdc $(HANDOFF)/$(1)/$(3)_$(mode).sdc;)
+	test -d $(HANDOFF_SIGNOFF)/$(4)/parasitics || \
+	  { echo "handoff: no sign-off extraction of $(4); run make signoff first"; exit 1; }
+	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/*.spef $(HANDOFF)/$(1)/
+	cd $(HANDOFF)/$(1) && sha256sum * >SHA256SUMS
+	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
+endef
+
+$(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,crew_core))
+$(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,crewkerne))
+
+.PHONY: handoff
+handoff: handoff-crew_core handoff-crewkerne
