@@ -124,8 +124,10 @@ run that shows the fault fixed.
      - high
      - The whole old word is logged, and a rollback writes whole words back with new check bits without
        reading the damaged word.
-     - the checkpoint protocol model, which damages data halves and found the same fault in an undo
-       that wrote one half at a time; ``test=rollback`` (the bench can flip only check bits)
+     - ``test=bus``, in which check-bit masks equal to the code's columns for two high-half data
+       bits make the corrected reads of later stores flip those bits after a store to the low half,
+       and the undo must restore the whole word; the checkpoint protocol model, which damages data
+       halves and found the same fault in an undo that wrote one half at a time; ``test=rollback``
    * - S2
      - A woken core clears its interrupt in the interrupt controller, then rolls back to a checkpoint
        taken before its WFI. The controller is not rolled back, so the core sleeps again and the event
@@ -166,8 +168,10 @@ run that shows the fault fixed.
      - medium
      - A bus read starts only after its own compare and those of all older instructions, multiplies
        included, have passed.
-     - not yet shown: ``test=bus`` issues bus reads right behind multiplies with no mismatch, and
-       the commit pipeline model leaves bus accesses out
+     - ``test=bus``: a clear-on-read register read right behind a multiply whose product copy
+       mismatches, and one read at a flipped product's address, whose copies differ in EX, each
+       read exactly once and the wrong address never. A load whose copies still differ in MEM
+       cannot be made at the ports, and the commit pipeline model leaves bus accesses out
 
 The first review also checked, by hand from the kit's Liberty and LEF files, and found closing: the
 outline at 61%, the partition stack with 330 um left for channels, the partition's north macro row,
