@@ -93,3 +93,7 @@ foreach inst [list $imem_data $imem_check $ckpt $dmem_data $dmem_check] {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
+
+# Drop the rows in the 12 um gaps between the SRAMs of a row. No pair of
+# supply straps crosses a gap that narrow, so their rails would float.
+cut_rows -row_min_width 20
