@@ -11,4 +11,12 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+
+# clock tree
+# The tree starts at the root gate beside the west pin and reaches 1,850 um
+# east. A buffer every 151 um strung a dozen repeaters along that reach and
+# made the tree 22 to 27 cells deep, so the buffers are spaced by load and
+# slew instead, up to 700 um apart.
+export CTS_BUF_DISTANCE = 700
+
 -include $(LAYOUT_TOOL_SETTINGS)

@@ -11,5 +11,30 @@ foreach inst [$block getInsts] {
     set highest [expr {min($highest, [[$inst getBBox] yMin] / $dbu - 15)}]
   }
 }
-set_io_pin_constraint -pin_names [get_ports *] -region left:10-[expr {int($highest)}]
+set_io_pin_constraint -pin_names [delete_from_list [get_ports *] [get_ports clk]] \
+  -region left:10-[expr {int($highest)}]
 source [file join [file dirname [info script]] .. bus_groups.tcl]
+
+# clock pin and root gate
+# Fix the clock pin at the middle of the west edge, level with the middle of
+# the band of logic, and fix the root clock gate on the row beside it. The
+# tree then starts at the pin, and no clock wire runs from the pin to a gate
+# that the placer would pull to the middle of the partition.
+set clock_y 385.56
+place_pin -pin_name clk -layer Metal3 -location [list 0.36 $clock_y] -pin_size {0.72 0.2}
+set root_gate [$block findInst u_wake.u_root_gate.u_cell]
+if {$root_gate eq "NULL"} {
+  utl::error FLW 912 "clock root: no root clock gate u_wake.u_root_gate.u_cell"
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] <= 2 * $dbu && [$box yMin] <= $clock_y * $dbu && [$box yMax] > $clock_y * $dbu} {
+    $root_gate setOrient [$row getOrient]
+    $root_gate setLocation [expr {[$box xMin] + 4 * [$row getSpacing]}] [$box yMin]
+    $root_gate setPlacementStatus FIRM
+    puts "clock root: [$root_gate getName] at [ord::dbu_to_microns [$box yMin]] um beside the clock pin"
+  }
+}
+if {[$root_gate getPlacementStatus] ne "FIRM"} {
+  utl::error FLW 913 "clock root: no row beside the clock pin at $clock_y um"
+}
