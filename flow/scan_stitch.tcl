@@ -242,17 +242,19 @@ foreach inst [$scan::block getInsts] {
 set scan_partitions [lmap entry [lsort -integer -index 0 $scan_partitions] {lindex $entry 1}]
 puts "scan stitch: [llength $scan_flops] flops, [llength $scan_partitions] partitions"
 
-# Sort the flops by clock domain: the wake clock's first, then the core
-# clock's, then the control clock's. Every lockup latch between domains then
-# launches into a path that the functional constraints bound or time as
-# synchronous (wake to core, core to control), and the segment's end meets
-# the partitions' clock as the control clock's synchronous partner.
+# Sort the flops by clock domain: the control clock's first, then the wake
+# clock's, then the core clock's. The chain then enters on a register that
+# is synchronous with scan_in, meets the wake domain only at the two lockup
+# latches around its wake registers, and enters the partitions from a
+# core_clk register. The functional constraints bound the paths from the
+# control latch into the first wake register and from the wake latch into
+# the next core_clk register, and time every other step as synchronous.
 set scan_domains [dict create]
 foreach inst $scan_flops {
   dict lappend scan_domains [scan::clock_domain [$inst findITerm CLK]] $inst
 }
 set scan_domain_order {}
-foreach domain {wake_clk core_clk clk ctl_clk} {
+foreach domain {ctl_clk wake_clk core_clk clk} {
   if {[dict exists $scan_domains $domain]} {
     lappend scan_domain_order $domain
   }

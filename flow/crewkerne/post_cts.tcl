@@ -1,5 +1,13 @@
 # Top-level repair after the clock tree
 
+# Buffer each scan input port, which the flow's port buffering leaves without
+# one at this level, and keep the buffer through the repairs.
+foreach port [get_ports scan_in*] {
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets -of_objects $port] \
+    -buffer_name scan_input -net_name scan_input]
+  set_dont_touch $buffer
+}
+
 source [file join [file dirname [info script]] .. post_cts.tcl]
 
 # Pad the divider's data paths by hand, because hold repair leaves alone a

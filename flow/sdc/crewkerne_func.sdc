@@ -93,12 +93,16 @@ set_false_path -hold -from $reset_ports
 # wake crossings
 # Bit 0 of the wake count and the wake reset pass synchronisers into core_clk,
 # and the whole count is taken only once bit 0 has settled, so bound these
-# paths to one core_clk period and leave out hold.
+# paths to one core_clk period and leave out hold. The same bound covers the
+# scan path from the lockup latch after each chain's wake registers to the
+# next core_clk register's scan input, which carries nothing while scan_en
+# is low.
 set_max_delay 7.843 -ignore_clock_latency -from [get_clocks wake_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks wake_clk] -to [get_clocks core_clk]
 
-# Bound core_clk's paths into the wake domain like a crossing. The wake
-# registers take no data from core_clk; the only such paths end at the wake
-# registers' scan inputs, which carry nothing while scan_en is low.
-set_max_delay 7.843 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks wake_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks wake_clk]
+# Bound ctl_clk's paths into the wake domain like a crossing. The wake
+# registers take no data from ctl_clk; the only such paths run from the
+# lockup latch that ends each chain's control segment to the first wake
+# register's scan input, which carries nothing while scan_en is low.
+set_max_delay 7.843 -ignore_clock_latency -from [get_clocks ctl_clk] -to [get_clocks wake_clk]
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks wake_clk]
