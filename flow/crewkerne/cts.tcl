@@ -4,9 +4,128 @@
 # trunk, so that the builder spaces its buffers for those layers.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# Tap the divider's clock pin 1.2 ns before the core registers, so that the
-# control registers' mean arrival, which follows the divider, meets the core
-# registers' mean arrival. The tree builder builds this ideal latency as
-# skew. It is set here and not in the constraints, because the scan swap
-# makes the divider anew after the constraints are read.
-set_clock_latency -1.2 [get_pins u_clocks.u_divider.clk_out*/CLK]
+# register latency
+# The builder balances the top's registers against the partitions' own
+# insertion delay, and at the partitions' present tree that puts them at
+# about 3.0 ns, on the insertion delay limit. Ask for every register of the
+# top 0.2 ns earlier, which it builds as skew against the partitions, so
+# that the top's registers stay under the limit. Tap the divider's clock pin
+# a further 1.2 ns early, so that the control registers' mean arrival, which
+# follows the divider, meets the core registers'. These latencies are set
+# here and not in the constraints, because the scan swap makes the registers
+# anew after they are read.
+set register_advance 0.2
+foreach pin [all_registers -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    set_clock_latency -$register_advance $pin
+  }
+}
+set_clock_latency [expr {-1.2 - $register_advance}] [get_pins u_clocks.u_divider.clk_out*/CLK]
+
+# trunk to the partitions
+# Two root buffers sit at the core_clk pin: one for the trunk and one for
+# the tree of the top's own registers. The trunk root drives a branch point
+# in the uncore column level with the middle partition pin. From there each
+# partition clock pin gets its own branch of two buffers, and every branch
+# has the same length of wire: a branch whose pin lies nearer the branch
+# point runs out past it and turns back. The builder then builds the tree of
+# the top's own registers under the other root, and balances it against the
+# trunk and the partitions' own insertion delay.
+global block dbu trunk_cell
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell [[ord::get_db] findMaster sg13g2_buf_16]
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+
+proc box_centre {box} {
+  global dbu
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Place a trunk buffer, driven by net input, and return the net it drives.
+proc trunk_buffer {name input x y} {
+  global block dbu trunk_cell
+  set inst [odb::dbInst_create $block $trunk_cell $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  puts [format "clock trunk: %s at %.1f %.1f" $name $x $y]
+  return $output
+}
+
+# find the clock pin and the partition clock pins
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+lassign [box_centre [$clock_port getBBox]] - pin_y
+set partition_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[$iterm getInst] isBlock]} {
+    lassign [box_centre [$iterm getBBox]] x y
+    lappend partition_pins [list $y $x $iterm]
+  }
+}
+set partition_pins [lsort -real -index 0 $partition_pins]
+if {[llength $partition_pins] < 2} {
+  utl::error FLW 941 "clock trunk: [llength $partition_pins] partition clock pins on core_clk"
+}
+
+# Run the branches 50 um west of the partitions' edge, and end each one with
+# a buffer whose east side lies 24 um before its pin, clear of the keep-out
+# band. Places are the buffers' lower left corners.
+set buffer_width [ord::dbu_to_microns [$trunk_cell getWidth]]
+set column_x [expr {[lindex $partition_pins 0 1] - 50.0 - $buffer_width}]
+set end_x [expr {[lindex $partition_pins 0 1] - 24.0 - $buffer_width}]
+set lowest [lindex $partition_pins 0 0]
+set highest [lindex $partition_pins end 0]
+set branch_y [expr {($lowest + $highest) / 2.0}]
+set reach [expr {($highest - $lowest) / 2.0}]
+
+# Move the top's own sinks behind their root buffer.
+set sinks [$clock_net getITerms]
+set root_net [trunk_buffer clock_register_root $clock_net [expr {$core_x0 + 4.0}] $pin_y]
+set trunk_net [trunk_buffer clock_trunk_root $clock_net [expr {$core_x0 + 4.0}] \
+  [expr {$pin_y + ($branch_y > $pin_y ? 3.78 : -3.78)}]]
+foreach iterm $sinks {
+  $iterm disconnect
+  if {![[$iterm getInst] isBlock]} {
+    $iterm connect $root_net
+  }
+}
+set branch_net [trunk_buffer clock_trunk_branch $trunk_net $column_x $branch_y]
+
+# Build one branch a partition. A far pin gets its middle buffer halfway; a
+# near one gets it beyond the pin, so that the way out and back makes up the
+# length of the far branches.
+set trunk_cells {clock_register_root clock_trunk_root clock_trunk_branch}
+set trunk_nets [list $clock_net $trunk_net $branch_net]
+foreach entry $partition_pins {
+  lassign $entry y x iterm
+  set name [[$iterm getInst] getName]
+  set offset [expr {$y - $branch_y}]
+  set direction [expr {$offset < 0 ? -1.0 : 1.0}]
+  if {abs($offset) >= $reach - 1.0} {
+    set middle_y [expr {$branch_y + $offset / 2.0}]
+  } else {
+    set middle_y [expr {$branch_y + $direction * ($reach + abs($offset)) / 2.0}]
+  }
+  set middle_net [trunk_buffer clock_trunk_${name}_middle $branch_net $column_x $middle_y]
+  set end_net [trunk_buffer clock_trunk_${name}_end $middle_net $end_x $y]
+  $iterm connect $end_net
+  lappend trunk_cells clock_trunk_${name}_middle clock_trunk_${name}_end
+  lappend trunk_nets $middle_net $end_net
+  set wire [expr {abs($middle_y - $branch_y) + abs($y - $middle_y) + $end_x - $column_x + $x - $end_x}]
+  puts [format "clock trunk: %s branch of %.0f um" $name $wire]
+}
+
+# Keep the trunk as built through the tree, repair and routing. The register
+# root's net stays free, since the tree of the top's registers is built on it.
+foreach name $trunk_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
