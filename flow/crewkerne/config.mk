@@ -25,4 +25,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route.tcl
 include $(FLOW_DIR)/floorplan.mk $(LEVEL_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk $(LEVEL_DIR)/place.mk
 include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
+
+# Repair the top's hold to 0.1 ns. Sign-off reads fast-corner hold up to
+# 40 ps tighter than the flow, with its minimum RC and with the scan clock
+# reaching the control registers through the test clock mux, which the
+# flow does not time, and it must still find the 0.05 ns margin.
+export HOLD_SLACK_MARGIN = 0.1
 -include $(LAYOUT_TOOL_SETTINGS)
