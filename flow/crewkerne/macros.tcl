@@ -55,3 +55,54 @@ foreach inst [$block getInsts] {
   }
 }
 puts "partition placement: $members stimulation output registers at the east end of the first channel"
+
+# keep-out bands
+# Keep cells out of a band round each partition, 2 um deep on its plain
+# sides and 20 um on the side that holds its pins. The floorplan asks for
+# 10 um there, and global routing still overflowed by a track on a dozen
+# Metal4 edges just before the middle partition's pins until the band was
+# doubled. Bands are clipped to the core area.
+set core_box [list [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
+set bands 0
+foreach inst $partitions {
+  set box [$inst getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+
+  # find the pin side
+  set touches {west 0 east 0 south 0 north 0}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMin] - $x0 < $dbu} { dict incr touches west }
+    if {$x1 - [$pin xMax] < $dbu} { dict incr touches east }
+    if {[$pin yMin] - $y0 < $dbu} { dict incr touches south }
+    if {$y1 - [$pin yMax] < $dbu} { dict incr touches north }
+  }
+  set pin_side [lindex [lsort -stride 2 -index 1 -integer -decreasing $touches] 0]
+
+  # block each band
+  foreach side {west east south north} {
+    set depth [expr {round(($side eq $pin_side ? 20.0 : 2.0) * $dbu)}]
+    switch $side {
+      west  { set band [list [expr {$x0 - $depth}] $y0 $x0 $y1] }
+      east  { set band [list $x1 $y0 [expr {$x1 + $depth}] $y1] }
+      south { set band [list $x0 [expr {$y0 - $depth}] $x1 $y0] }
+      north { set band [list $x0 $y1 $x1 [expr {$y1 + $depth}]] }
+    }
+    lassign $band b0 c0 b1 c1
+    lassign $core_box k0 l0 k1 l1
+    set b0 [expr {max($b0, $k0)}]
+    set c0 [expr {max($c0, $l0)}]
+    set b1 [expr {min($b1, $k1)}]
+    set c1 [expr {min($c1, $l1)}]
+    if {$b1 <= $b0 || $c1 <= $c0} continue
+    odb::dbBlockage_create $block $b0 $c0 $b1 $c1
+    incr bands
+  }
+  puts "partition placement: [$inst getName] pins on its $pin_side side"
+}
+puts "partition placement: $bands keep-out bands"

@@ -5,6 +5,14 @@
 # partitions and the lower layers would add about half a nanosecond.
 set_routing_layers -clock Metal4-Metal5
 
+# Reserve less of the upright layers in the top than in the partition. The
+# buses from the uncore to the outer partitions run upright through the west
+# column, where Metal2 and Metal4 are the only upright layers, and at the
+# partition's reserve they overflowed there while Metal3 and Metal5 stood
+# mostly free.
+set_global_routing_layer_adjustment Metal2 0.40
+set_global_routing_layer_adjustment Metal4 0.10
+
 # partition pin antennas
 
 # The partition's abstract states no antenna areas, so a net into it can
