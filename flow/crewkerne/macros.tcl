@@ -59,9 +59,10 @@ puts "partition placement: $members stimulation output registers at the east end
 # keep-out bands
 # Keep cells out of a band round each partition, 2 um deep on its plain
 # sides and 20 um on the side that holds its pins. The floorplan asks for
-# 10 um there, and global routing still overflowed by a track on a dozen
-# Metal4 edges just before the middle partition's pins until the band was
-# doubled. Bands are clipped to the core area.
+# 10 um there, but with 10 um the repair buffers crowded the middle
+# partition's pin approach, where global routing then overflowed on Metal4
+# edges by 11 tracks, against 5 with 20 um. Bands are clipped to the core
+# area.
 set core_box [list [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
   [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 set bands 0
