@@ -487,7 +487,10 @@ core back. Held, the flip makes every instruction mismatch, so the core rolls ba
 
 ``INJ_ECC`` makes the next write to the chosen memory of the chosen core store its check bits XORed
 with the mask. The arm bit clears itself once the flip has been applied. One mask bit gives a
-correctable error when the word is next read, and two give an uncorrectable one.
+correctable error when the word is next read, and two give an uncorrectable one. A mask equal to the
+check-bit column of a data bit makes the decoder take that data bit as the one in error, so the
+corrected read flips it. A store that follows writes the flipped bit back with fresh check bits, which
+is how a test damages stored data from the ports.
 
 .. list-table::
    :header-rows: 1
