@@ -59,8 +59,8 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # partitions
 # Metal5 supply pins are joined by every TopMetal1 strap that crosses them.
-# TopMetal1 supply pins meet the top's straps end to end at the partition's
-# edges, and need no connection of their own.
+# TopMetal1 supply pins get no macro grid: the grid stops the top's straps
+# at their edges, and the step after it runs those straps on over them.
 if {$partition_layer eq "Metal5"} {
   define_pdn_grid -name partitions -macro -cells {crew_core} -voltage_domains CORE
   add_pdn_connect -grid partitions -layers {Metal5 TopMetal1}
