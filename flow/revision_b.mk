@@ -105,6 +105,11 @@ $(revb_views)/crew_core.lef $(revb_views)/crew_core_fast.lib $(revb_views)/crew_
   $(revb_views)/crew_core_slow.lib
 $(revb_pins): $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.figures
 
+# Place revision A before the pins of revision B are taken from it, because
+# a stage's inputs only enter its stamp.
+$(foreach stage,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+  3_6_place_repair_timing,$(PD_BUILD)/$(revb_top)/stamps/$(stage)): $(revb_pins)
+
 .PHONY: crewkerne_b-judge crewkerne_b-grt crewkerne_b-route crewkerne_b-final crewkerne_b-core
 crewkerne_b-core: $(foreach corner,slow fast typ,$(revb_views)/crew_core_$(corner).lib) \
   $(PD_BUILD)/$(revb_core)/judge/6_final.png
