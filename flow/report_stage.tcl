@@ -1,8 +1,8 @@
 # Stage report
 
-# Reads one saved stage, times it at both corners,
-# and writes the figures of the run table, the worst paths and a DEF for the
-# pictures. STAGE names the stage's result, such as 3_6_place_repair_timing,
+# Reads one saved stage, times it at both corners, and writes the figures of
+# the run table, the worst paths and a DEF for the pictures and for sign-off's
+# extraction. STAGE names the stage's result, such as 3_6_place_repair_timing,
 # and STAGE_PARASITICS how to get its wires: placement, global_routing or
 # extraction.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -10,6 +10,9 @@ set stage $::env(STAGE)
 set out $::env(STAGE_REPORT_DIR)
 file mkdir $out
 load_design $stage.odb $::env(STAGE_SDC)
+
+# Write the DEF before extraction, which drops the router's patches.
+write_def $out/$stage.def
 set clocked [expr {[string index $stage 0] >= 4}]
 if {$clocked} {
   set_propagated_clock [all_clocks]
@@ -98,4 +101,3 @@ dict for {key value} $figures {
   puts "stage report: $key $value"
 }
 close $channel
-write_def $out/$stage.def

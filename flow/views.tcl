@@ -16,7 +16,21 @@ foreach line [split [read $constraints] \n] {
 close $constraints
 close $views
 load_design $stage.odb views_$corner.sdc
-if {[string match 6_* $stage]} {
+
+# Take the corner's wires from sign-off's extraction where VIEW_PARASITICS
+# names it, with maximum RC at the slow corner and minimum RC at the fast one.
+# The flow's own extraction reads the partition's clock tree faster at every
+# corner, so its fast view asks up to 0.09 ns less hold at the inputs than
+# sign-off's parasitics do, which hides hold misses at the top.
+if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) ne ""} {
+  set spef [glob -nocomplain $::env(VIEW_PARASITICS)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    utl::error FLW 931 "views: [llength $spef] $corner parasitics files in $::env(VIEW_PARASITICS), expected 1"
+  }
+  read_spef [lindex $spef 0]
+  puts "views: $corner wires from [lindex $spef 0]"
+} elseif {[string match 6_* $stage]} {
+  utl::warn FLW 932 "views: no sign-off parasitics given (VIEW_PARASITICS), so the $corner view takes the flow's extraction"
   extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement

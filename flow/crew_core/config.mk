@@ -19,4 +19,10 @@ include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk
 # slew instead, up to 700 um apart.
 export CTS_BUF_DISTANCE = 700
 
+# hold
+# Keep 0.1 ns of hold in hand at both corners, because flat timing at the top
+# reads hold tighter than the partition alone does. The repair on the routed
+# layout takes that margin too.
+export HOLD_SLACK_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.1
 -include $(LAYOUT_TOOL_SETTINGS)
