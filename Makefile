@@ -29,10 +29,13 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench and design of every level
+# bench, design and mutants of every level
+SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
-	signoff run signoff/crewkerne.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bench
-	signoff run signoff/crew_core.toml --only lock,design --out $(SIGNOFF_OUT)/ci_core_design
+	signoff run signoff/crewkerne.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench
+	signoff run signoff/crew_core.toml --only lock,design,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_core_design
 
 # flow at full size through detailed routing at every level
 check-flow: crew_core-judge crew_core-route crew_core-views crewkerne-judge crewkerne-route
