@@ -39,7 +39,7 @@ the same floorplan:
    * - Run
      - Change
      - Global-route overflow (tracks)
-     - Worst area (% of what detailed routing can fill)
+     - Worst area, routable capacity in use (%)
    * - ``revb-1``
      - none
      - 19,086
@@ -103,27 +103,27 @@ and the column widens to 179.52 um.
    * - Setup WNS at placement, slow (ns)
      - +0.983
      - +0.699
-     - +0.981
+     - +1.133
    * - Setup WNS / TNS at global route, slow (ns)
      - +0.571 / 0
      - not timed, routing stopped
-     - +0.783 / 0
+     - +0.611 / 0
    * - Hold WNS at global route, fast (ns)
      - +0.105
      - not timed
-     - +0.104
+     - +0.106
    * - Global-route overflow (tracks)
      - 0
      - 12,445
-     - 44
-   * - Worst area (% of what detailed routing can fill)
+     - 20
+   * - Worst area, routable capacity in use (%)
      - 114
      - 162
-     - 114
+     - 115
    * - Share of the die over 100%
      - 0.7%
      - 2.3%
-     - 0.7%
+     - 0.8%
    * - Router violations after detailed routing
      - 0
      - not routed
@@ -150,9 +150,10 @@ from its frozen netlist, 1,826.40 um by 793.80 um, with a 180 um column. The spe
 statement that revision B reuses the partition unchanged no longer holds and must be corrected.
 
 The south and north pins are still open. Revision A places them anywhere over its own column, up to
-x = 221.28 um, and in revision B 35 of them lie over ``u_core0`` or ``u_core2`` (from x = 180.48 um
-on). Revision B keeps their coordinates, as the requirements ask, so their wires leave through the
-3.78 um rim between the die and the partitions. The router cleared them in both ``revb-7`` and
+x = 221.28 um, and in revision B 25 of them lie over ``u_core0`` or ``u_core2`` (from x = 180.48 um
+on, in ``revb-11``), against 36 over the reused partition in ``revb-10``. Revision B keeps their
+coordinates, as the requirements ask, so their wires leave through the 3.78 um rim between the die
+and the partitions. The router cleared them in both ``revb-7`` and
 ``revb-11``, but the margin is thin. Revision A's pin placement should keep the south and north
 pins to x of at most about 170 um, over both columns. That is a change to revision A's pins, which
 revision B then takes up unchanged.
