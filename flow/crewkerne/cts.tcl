@@ -4,23 +4,12 @@
 # trunk, so that the builder spaces its buffers for those layers.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# register latency
-# The builder balances the top's registers against the partitions' own
-# insertion delay, and at the partitions' present tree that puts them at
-# about 3.0 ns, on the insertion delay limit. Ask for every register of the
-# top 0.2 ns earlier, which it builds as skew against the partitions, so
-# that the top's registers stay under the limit. Tap the divider's clock pin
-# a further 1.2 ns early, so that the control registers' mean arrival, which
-# follows the divider, meets the core registers'. These latencies are set
-# here and not in the constraints, because the scan swap makes the registers
-# anew after they are read.
-set register_advance 0.2
-foreach pin [all_registers -clock_pins] {
-  if {![get_property [get_cells -of_objects $pin] is_macro]} {
-    set_clock_latency -$register_advance $pin
-  }
-}
-set_clock_latency [expr {-1.2 - $register_advance}] [get_pins u_clocks.u_divider.clk_out*/CLK]
+# Tap the divider's clock pin 1.2 ns before the core registers, so that the
+# control registers' mean arrival, which follows the divider, meets the core
+# registers' mean arrival. The tree builder builds this ideal latency as
+# skew. It is set here and not in the constraints, because the scan swap
+# makes the divider anew after the constraints are read.
+set_clock_latency -1.2 [get_pins u_clocks.u_divider.clk_out*/CLK]
 
 # trunk to the partitions
 # Two root buffers sit at the core_clk pin: one for the trunk and one for
@@ -121,8 +110,46 @@ foreach entry $partition_pins {
   puts [format "clock trunk: %s branch of %.0f um" $name $wire]
 }
 
-# Keep the trunk as built through the tree, repair and routing. The register
-# root's net stays free, since the tree of the top's registers is built on it.
+# channel branch
+# The stimulation FIFO and its output registers sit in the first channel,
+# up to 2 mm east of the clock pin, and the builder's own way there set the
+# earliest arrival at which it could balance the top's registers. Give every
+# sink of the top that lies east of the partitions' west edge a branch of
+# its own from the trunk root, along the column and then the channel, with
+# a buffer every 500 um, and leave the builder the tree below its last one.
+set partition_x [lindex $partition_pins 0 1]
+set far {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [box_centre [[$iterm getInst] getBBox]] x y
+  if {$x > $partition_x} {
+    lappend far [list $x $y $iterm]
+  }
+}
+if {[llength $far]} {
+  set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]] / [llength $far]}]
+  set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
+  set corner_y [expr {round($far_y / 3.78) * 3.78}]
+  set net [trunk_buffer clock_channel_0 $trunk_net $column_x $corner_y]
+  lappend trunk_cells clock_channel_0
+  set steps [expr {max(1, int(ceil(($far_x - $column_x) / 500.0)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    lappend trunk_nets $net
+    set x [expr {$column_x + ($far_x - $column_x) * $step / $steps}]
+    set net [trunk_buffer clock_channel_$step $net $x $corner_y]
+    lappend trunk_cells clock_channel_$step
+  }
+  foreach sink $far {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock trunk: [llength $far] sinks east of the partitions' edge on a branch of [expr {$steps + 1}] buffers"
+}
+
+# Keep the trunk as built through the tree, repair and routing. The nets of
+# the register root and of the channel branch's last buffer stay free, since
+# the builder builds the trees of the top's registers on them.
 foreach name $trunk_cells {
   set_dont_touch [get_cells $name]
 }
