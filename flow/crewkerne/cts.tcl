@@ -4,12 +4,16 @@
 # trunk, so that the builder spaces its buffers for those layers.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# Tap the divider's clock pin 1.2 ns before the core registers, so that the
-# control registers' mean arrival, which follows the divider, meets the core
+# Tap the divider's clock pin early, so that the control registers' mean
+# arrival, which follows the divider by about 1.2 ns through its
+# clock-to-output, the test clock mux and the clock gates, meets the core
 # registers' mean arrival. The tree builder builds this ideal latency as
-# skew. It is set here and not in the constraints, because the scan swap
-# makes the divider anew after the constraints are read.
-set_clock_latency -1.2 [get_pins u_clocks.u_divider.clk_out*/CLK]
+# skew, counted from its own first estimate of the tree: 1.2 ns brought the
+# control registers 0.3 ns before the core registers once the partition's
+# tree became shorter, and 0.95 ns brings them within 0.1 ns. It is set here
+# and not in the constraints, because the scan swap makes the divider anew
+# after the constraints are read.
+set_clock_latency -0.95 [get_pins u_clocks.u_divider.clk_out*/CLK]
 
 # trunk to the partitions
 # Two root buffers sit at the core_clk pin: one for the trunk and one for
