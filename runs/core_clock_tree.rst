@@ -13,12 +13,13 @@ Cause
 The clock pin lies on the west edge, but nothing held the root clock gate (``u_wake.u_root_gate``)
 there. Its gated clock reaches 933 loads before the tree is built, so the placer pulled it to their
 middle, 820 um east of the pin. The tree then ran eight inverters (0.55 ns) from the pin to the gate.
-The builder was also asked for a buffer at least every 151 um, and strung a dozen repeaters along
-each reach of up to 1,850 um, so paths were 22 to 27 cells deep:
+The flow also asked for a buffer at most every 100 um, which the tree builder took as 151 um, and
+it strung a dozen repeaters along each reach of up to 1,850 um, so paths were 22 to 27 cells deep
+and the tree had 1,602 buffers:
 
 .. code-block:: text
 
-   route-2, tree step: Path depth 22 - 27, Latency 1870.1 - 2234.9 ps, 1602 clock buffers
+   route-2, routed, flow's extraction, slow corner: the clock path to one register
        0.55 ^ clkbuf_leaf_0_clk/Y (sg13g2_inv_1)            eight inverters from the pin
        0.81 ^ u_wake.u_root_gate.u_cell/GCLK (sg13g2_slgcp_1)
        2.01 ^ clkbuf_leaf_43__00822_/X (sg13g2_buf_2)        thirteen more levels
@@ -39,8 +40,8 @@ east of it, and the far end 1,850 um. At the slow corner a tree buffer or invert
 Trials
 ------
 
-Each trial built the tree alone on the same placement (the route-2 placement rebuilt at this
-commit), with wires estimated from the placement. The arrivals are the slow corner's, with the 5%
+Each trial built the tree alone on the same placement (the route-2 placement rebuilt from RTL
+6a85c25), with wires estimated from the placement. The arrivals are the slow corner's, with the 5%
 late derate.
 
 .. list-table::

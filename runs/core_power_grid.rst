@@ -47,18 +47,14 @@ the 56 um row channel between the instruction check-bit SRAM and the checkpoint 
 Cause and fix of the cut rails
 ------------------------------
 
-No pair of straps can cross the 12 um gaps between the SRAMs of a row. The grid builder's first try
-left the rails of 26 rows in those gaps cut off and then laid extra TopMetal1 straps off the pitch
-along the gaps:
-
-.. code-block:: text
-
-   [WARNING PSM-9098] Cut off from the main part of net VSS: 26 part(s) with 0 cell and 0 block pins.
-   [INFO PDN-0254] With straps laid along the lanes between blocks, the grid is whole.
+No pair of straps can cross the 12 um gaps between the SRAMs of a row. On the first try the grid
+builder found the rails of 26 rows in those gaps cut off from the rest of their net, and then laid
+extra TopMetal1 straps off the pitch along the gaps to join them.
 
 The macro placement script now cuts the rows round the SRAMs itself and drops any row piece under
 20 um, so the gaps hold no rows, no cells and no rails. That takes 1,612 sites (about 2,900 um2) out
-of the rows. The grid then builds on the pitch alone, and both nets are whole (PSM-0040).
+of the rows. The grid then builds on the pitch alone, and the grid builder's connectivity check
+finds both nets whole.
 
 Results
 -------
@@ -102,6 +98,7 @@ What was not checked
 --------------------
 
 Current density in the vias and straps is not judged by sign-off and was not measured. The
-TopMetal1 straps cover about 6% of the area, which lies under the layer's minimum density in the
-technology LEF; the sign-off DRC run of core-2 is the check of that (see ``core_routed_repair.rst``).
+TopMetal1 straps cover about 6% of the area, under the layer's minimum density of 25% in the
+technology LEF. The sign-off DRC runs of core-2 and core-3 passed but did not check density, so that
+is unjudged at this level.
 The top has not yet been built on this grid, so the joint drop of both levels was not measured.

@@ -124,6 +124,14 @@ The kit's DRC deck ran on the core-2 GDS in a sign-off run of its own (``--only 
 and passed its 3 items. It takes the SRAMs as the kit's black boxes and did not check density, so the
 minimum density of TopMetal1 is still unjudged.
 
+Run core-3 rebuilt the partition from RTL 47b7e79, whose only change since 6a85c25 is the reset
+flag of an assertion in the checkpoint logic, through the make rule below. The repair read the same
+figures as in core-2, and the last sign-off run (``--only
+slack,clocks,electrical,grid,ir,placement,routing,antenna,drc``) gave core-2's figures to the
+picosecond: setup +0.046 ns, hold +0.140 ns, mean clock arrival 1.486 ns, drop 0.081%, no router or
+DRC violation. Every check passed but slack, which fails only on the pending row of the old setup
+miss.
+
 Make rule
 ---------
 
@@ -159,11 +167,11 @@ Revision B's partition needs the same with its own folders:
 What failed or was not checked
 ------------------------------
 
-Every check of the core-2 run passed but for one item: slack fails only because the pending row of
-the old setup miss now covers nothing and must be removed. In core-1 and core-2 the repair took
-``ECO_PARASITICS`` from the command line. The rule above was then run once from a make file read
-after the project's own: it ran both sign-off extractions, the repair read the same figures as in
-core-2, and the three views read sign-off's parasitics. The setup slack after the hold repair
+Every check of the core-2 and core-3 runs passed but for one item: slack fails only because the
+pending row of the old setup miss now covers nothing and must be removed. In core-1 and core-2 the repair took
+``ECO_PARASITICS`` from the command line. The rule above was then run once, in core-3, from a make
+file read after the project's own: it ran both sign-off extractions, the repair read the same figures
+as in core-2, and the three views read sign-off's parasitics. The setup slack after the hold repair
 fell 12 ps, to +0.046 ns, because the rerouted nets move their neighbours, which the repair does not
 foresee. Flat timing across both levels was not run, since the top has not been laid out again with
 this partition.
