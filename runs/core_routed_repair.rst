@@ -124,9 +124,10 @@ The kit's DRC deck ran on the core-2 GDS in a sign-off run of its own (``--only 
 and passed its 3 items. It takes the SRAMs as the kit's black boxes and did not check density, so the
 minimum density of TopMetal1 is still unjudged.
 
-Run core-3 rebuilt the partition from RTL 47b7e79, whose only change since 6a85c25 is the reset
-flag of an assertion in the checkpoint logic, through the make rule below. The repair read the same
-figures as in core-2, and the last sign-off run (``--only
+Run core-3 synthesised RTL 47b7e79, whose only change since 6a85c25 is the reset flag of an
+assertion in the checkpoint logic. The netlist came out the same, so the layout stages stood, and
+the repair on the routed layout, the final stage and the views were made again through the make rule
+below. The repair read the same figures as in core-2, and the last sign-off run (``--only
 slack,clocks,electrical,grid,ir,placement,routing,antenna,drc``) gave core-2's figures to the
 picosecond: setup +0.046 ns, hold +0.140 ns, mean clock arrival 1.486 ns, drop 0.081%, no router or
 DRC violation. Every check passed but slack, which fails only on the pending row of the old setup
