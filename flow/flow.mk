@@ -166,6 +166,21 @@ endef
 
 $(foreach level,$(PD_LEVELS),$(eval $(call pd_level,$(level))))
 
+# sign-off's extraction for the partition's routed repair and its views
+# The routed repair and the timing views read the parasitics that sign-off
+# extracts at each corner, so that the repair sees the corners sign-off
+# judges.
+pd_core_parasitics = $(PD_BUILD)/crew_core/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
+define pd_core_extraction
+cd $(PD_ROOT) && taskset -c $(PD_CPUS) signoff run signoff/crew_core.toml -D pd=$(PD_BUILD) \
+  -D def=$(1) --only parasitics -j $(PD_THREADS) --out $(PD_BUILD)/crew_core/$(2)_parasitics
+endef
+$(eval $(call pd_judge,crew_core,5_3_fillcell,5_route.sdc,extraction))
+$(call pd_core_parasitics,eco): $(PD_BUILD)/crew_core/judge/5_3_fillcell.figures
+	$(call pd_core_extraction,judge/5_3_fillcell.def,eco)
+$(PD_BUILD)/crew_core/stamps/6_1_fill: $(call pd_core_parasitics,eco)
+$(call pd_results,crew_core)/6_1_fill.odb: export ECO_PARASITICS = $(dir $(call pd_core_parasitics,eco))
+
 # revision B of the top, laid out from the same netlist in the narrower outline
 -include $(PD_FLOW)/revision_b.mk
 
@@ -182,6 +197,11 @@ $(pd_views)/crew_core.lef: $(pd_views)/crew_core_slow.lib
 
 # The top is laid out with the partition's GDS as well.
 $(call pd_results,crewkerne)/6_final.gds: $(pd_views)/6_final.gds
+
+$(call pd_core_parasitics,view): $(pd_views)/6_final.odb
+	$(call pd_core_extraction,results/ihp-sg13g2/crew_core/base/6_final.def,view)
+$(foreach corner,slow fast typ,$(pd_views)/crew_core_$(corner).lib): $(call pd_core_parasitics,view)
+$(pd_views)/crew_core_%.lib: export VIEW_PARASITICS = $(dir $(call pd_core_parasitics,view))
 
 .PHONY: crew_core-views
 crew_core-views: $(pd_views)/crew_core_slow.lib $(pd_views)/crew_core_fast.lib \
