@@ -1,7 +1,11 @@
 Revision B routing and sign-off
 ===============================
 
-Revision B was routed to GDS from the netlists of RTL commit ``4e69ef6``, with the narrowed
+With the scripts of commit ``4f7655d`` revision B reaches GDS and passes every sign-off check that
+was run except the ``logic`` item of its ``[frozen]`` table (run ``h6_revb_top4``, see Latest
+scripts). The runs that led there follow in order.
+
+Revision B was first routed to GDS from the netlists of RTL commit ``4e69ef6``, with the narrowed
 partition (1,826.40 um by 793.80 um) and the revision A scripts of that commit (run ``revb-7`` of
 the floorplan record). Both levels routed with no router violation, and the flow's own figures on
 the extracted layout were:
@@ -34,8 +38,8 @@ the extracted layout were:
      - 66.4%
      -
 
-Sign-off of the top
--------------------
+Sign-off of the top at commit 4e69ef6
+-------------------------------------
 
 The run ``h6_revb_top1`` judged that layout with
 ``--only placement,macros,routing,slack,clocks,electrical,frozen,grid,ir``. Seven checks passed and
@@ -138,6 +142,93 @@ TopMetal1 straps that end 3.56 um inside the partition's edge, and the top's gri
 places its straps in line with them, counts on the two meeting end to end at that edge. Revision B
 takes the fix from revision A's grid script when it comes. Until then the top of revision B has no
 final layout at this commit, and its sign-off was not run there.
+
+Latest scripts
+--------------
+
+Commit ``a4cffa9`` runs the top's TopMetal1 straps over the partitions, and with it both revisions
+reached GDS again at commit ``4150552`` (``reva-3``, ``revb-12``). Commits ``ab8363f`` and
+``4f7655d`` then rebuilt the top's clock tree, and both tops were laid out once more at commit
+``4f7655d`` (``reva-4``, ``revb-13``). The partition of revision B is the same in both. These runs
+take the RTL of commit ``47b7e79``, which adds only an explicit hold branch to one register of the
+checkpoint unit. Revision B's global route overflowed by 1,073 tracks in ``revb-13`` (887 in
+``revb-12``, 1 in revision A), and detailed routing left no signal violation in any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, slow corner)
+     - ``crewkerne`` (``reva-4``)
+     - ``crewkerne_b`` (``revb-13``)
+     - partition, revision B
+   * - Setup WNS (ns)
+     - +1.003
+     - +0.563
+     - +0.519
+   * - Hold WNS, slow / fast (ns)
+     - +0.322 / +0.067
+     - +0.247 / +0.089
+     - +0.388 / +0.137
+   * - Latest register clock arrival (ns)
+     - 2.26
+     - 2.05
+     - 1.61
+   * - Mean arrival, core_clk / ctl_clk (ns)
+     - 2.11 / 2.03
+     - 1.76 / 2.03
+     -
+   * - Utilisation, routed, without fill
+     - 62.5%
+     - 66.1%
+     -
+
+The control registers of revision B come 0.27 ns after the core registers, against 0.08 ns in
+revision A, because the divider is tapped by the same fixed 0.95 ns for both trees. The own check
+of the control clock's offset was not run on revision B.
+
+The router's own report lists 144 shorts in revision B and 150 in revision A, every one between a
+TopMetal1 supply strap of the top and a partition, along each partition strap. Sign-off's routing
+check, which runs the router's checker afresh, found none. The kit's DRC deck was not run, so the
+GDS was not checked for them.
+
+The top's sign-off ``h6_revb_top4`` (``revb-13``) ran the same checks and ``goals``, as
+``h6_revb_top3`` did on ``revb-12`` with the same outcome. Every check passed but ``frozen`` and
+``goals``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures (``h6_revb_top4``)
+   * - placement, macros, grid, electrical
+     - pass
+     - die 2,007.84 um by 2,646.00 um
+   * - routing
+     - pass
+     - no violation, 1,100,268 um of signal wire
+   * - slack
+     - pass, 42 items
+     - setup +0.263 ns, hold +0.074 ns (+0.384 and +0.079 in ``h6_revb_top3``)
+   * - clocks
+     - pass
+     - latency 1.97 ns, skew 1.52 ns (the top's own registers)
+   * - ir
+     - pass
+     - 0.071% (0.85 mV), over the TopMetal1 supply pins
+   * - frozen
+     - fail, 1 of 3 items
+     - ``ports`` and ``pin_order`` pass, ``logic`` 1,128 changes
+   * - goals
+     - error, 5 of 6 items
+     - die width, height and area pass; ``bench_kernel_stall_cycles`` not measured, the bench was
+       not run
+
+The partition's run ``h6_revb_core3`` at commit ``4150552`` passed every check but ``frozen``:
+setup slack +0.274 ns, hold +0.122 ns, clock latency 1.57 ns, skew 0.22 ns, IR drop 0.069% at the
+assumed TopMetal2 crossings, no router violation, and 4,045 changes under ``logic``.
+
+The pin check passed on the placed and on the final DEFs of ``revb-12`` and ``revb-13``.
 
 Pin check
 ---------

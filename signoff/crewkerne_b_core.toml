@@ -6,10 +6,13 @@ patience = 3
 
 [vars]
 pd = "build/pd"
+def = "results/ihp-sg13g2/crewkerne_b/crew_core/base/6_final.def"
 
+# The repair on the routed layout takes the parasitics of a run with
+# -D def=judge/5_3_fillcell.def, the routed layout before that repair.
 [files]
 synth = "$pd/crew_core/synth/netlist.v"
-def = "$pd/crewkerne_b/crew_core/results/ihp-sg13g2/crewkerne_b/crew_core/base/6_final.def"
+def = "$pd/crewkerne_b/crew_core/$def"
 gds = "$pd/crewkerne_b/crew_core/results/ihp-sg13g2/crewkerne_b/crew_core/base/6_final.gds"
 
 [[macro]]
