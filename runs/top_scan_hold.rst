@@ -2,7 +2,7 @@ Top scan order, crossings, equivalence and hold
 ===============================================
 
 These runs took the top's sign-off from an open list of misses in scan timing, crossings,
-equivalence and hold to the partial run below, on the layout of ``top_clock_trunk.rst``.
+equivalence and hold to the partial run below, on the layouts of ``top_clock_trunk.rst``.
 
 Scan order
 ----------
@@ -90,16 +90,22 @@ from a reference pin inside a partition:
 
 The constraints place every port budget at the register nearest the mean clock arrival. The top's
 sign-off takes that mean over the top's registers, and leaves the partitions out. A flat session
-sees the partitions' 12,675 registers as well, and its mean moves to theirs, which arrive later
-than the top's. The flat output hold at the fast corner is then short of the top's own by that gap:
-54 ps with the old tree, about 0.26 ns with the top's registers asked 0.35 ns early, and 0.21 ns now
-(``mon_corrected[2]``: +0.150 ns in the top's sign-off, -0.060 ns flat). With the reference pins
-that the top's sign-off chose (its effective constraints of the functional mode at the fast corner)
-read into the flat session, flat hold came to +0.050 ns against +0.058 ns in the top alone, which
-leaves about 8 ps for the partition views' boundary arcs and the flat parasitics at the partition
-pins. That session's setup figures came out wrong by tens of nanoseconds and were not used. The
-flat check itself still counts from the partitions' registers, and reads -0.060 ns (func) and
--0.059 ns (shift) at the fast corner on the final layout.
+sees the partitions' 12,675 registers as well, and its mean moves towards theirs. Where the
+partitions' registers arrive later than the top's, flat hold at the output ports is short of the
+top's own by the gap; where they arrive earlier, flat hold at the input ports is. The gap at the
+fast corner was 54 ps with the old tree, about 0.26 ns on the first partition with the top's
+registers asked 0.35 ns early, 0.21 ns with 0.2 ns (``mon_corrected[2]``: +0.150 ns in the top's
+sign-off, -0.060 ns flat), and is 0.23 ns on the final layout (``ahb_htrans[0]``: +0.131 ns against
+-0.100 ns, reference pin ``u_core1/u_exec_a/mem_address[21]$_DFFE_PP_/CLK``). On the second
+partition, whose registers came earlier than the top's, flat hold failed instead at inputs at the
+slow corner (``irq_src[2]`` to ``u_irq.previous[2]``, -0.014 ns).
+
+With the reference pins that the top's sign-off chose (its effective constraints of the functional
+mode at the fast corner) read into the flat session of the first partition's layout, flat hold came
+to +0.050 ns against +0.058 ns in the top alone, which leaves about 8 ps for the partition views'
+boundary arcs and the flat parasitics at the partition pins. That session's setup figures came out
+wrong by tens of nanoseconds and were not used. The flat check itself still counts from all
+registers, and reads -0.100 ns (func) and -0.098 ns (shift) at the fast corner on the final layout.
 
 The top's hold repair now aims at 0.1 ns, because sign-off reads fast-corner hold up to 40 ps
 tighter than the flow, with its minimum RC and with the scan clock reaching the control registers
@@ -117,16 +123,19 @@ Results
      - Final layout
    * - Setup WNS, slow (flow)
      - -0.476 ns, TNS -3.750 ns
-     - +0.719 ns
+     - +1.003 ns
    * - Hold WNS, slow / fast (flow)
      - +0.246 / +0.072 ns
-     - +0.259 / +0.066 ns
+     - +0.322 / +0.067 ns
    * - Sign-off setup, slow
      - not run
-     - +0.650 ns
-   * - Sign-off hold, worst of modes, fast
+     - +0.867 ns
+   * - Sign-off hold, fast, func / shift
      - not run
-     - +0.055 ns (``stim_ready`` to ``u_stim.stim_valid``, shift)
+     - +0.065 / +0.061 ns (``stim_ready`` to ``u_stim.stim_valid``)
+   * - Flat setup, slow, func
+     - not run
+     - +0.057 ns
    * - Crossings without an entry
      - 43
      - 0
@@ -136,13 +145,12 @@ Results
 
 The partial sign-off run on the final layout (``--only slack,clocks,electrical,crossings,equiv,rtl,
 placement,routing,grid,ir``) passed every check but ``crossings``, which fails only because its
-pending row has nothing left under it. It read an IR drop of 0.066%, port register skew of 66 ps and
-a clock slew of at most 55 ps at the typical corner.
+pending row has nothing left under it. It read an IR drop of 0.124% (VSS), port register skew of
+131 ps and a clock slew of at most 62 ps at the typical corner.
 
 What was not run or still fails
 -------------------------------
 
-Flat setup fails by 0.178 ns inside the partitions (``ex_rs2_value[3]`` to ``u_fetch.if_pc[11]``),
-the partition's own miss. Flat hold fails at the output ports as traced above. The scan shift
-simulation, the four-state reset check, ``drc``, ``lvs``, ``antenna``, ``power`` and the bench were
-not run on this layout.
+Flat hold fails at the output ports at the fast corner, as traced above. The scan shift simulation,
+the four-state reset check, ``drc``, ``lvs``, ``antenna``, ``power`` and the bench were not run on
+this layout.
