@@ -33,6 +33,7 @@
   "rtl/crew_mul_reduce.sv",
   "rtl/crew_regfile.sv",
   "rtl/crew_regs.sv",
+  "rtl/crew_reset_seen.sv",
   "rtl/crew_reset_sync.sv",
   "rtl/crew_resets.sv",
   "rtl/crew_rr_arbiter.sv",

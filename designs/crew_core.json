@@ -22,6 +22,7 @@
   "rtl/crew_mul_csa.sv",
   "rtl/crew_mul_reduce.sv",
   "rtl/crew_regfile.sv",
+  "rtl/crew_reset_seen.sv",
   "rtl/crew_secded_dec.sv",
   "rtl/crew_secded_enc.sv",
   "rtl/crew_sram_256x64.sv",
