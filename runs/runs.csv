@@ -15,3 +15,7 @@ grt-1,crewkerne,8e8dbc3,5_1_grt (first tree),-4.323,-34.377,0.052,not read,not r
 grt-4,crewkerne,8e8dbc3,5_1_grt (trunk on Metal4 and Metal5; divider tapped early),0.667,0.000,0.051,850 (global route),not run,,,routing_first.rst
 route-2,crew_core,ef72724,6_final,0.143,0.000,0.050,33 (global route),0,,0.780,routing_first.rst
 route-2,crewkerne,ef72724,6_final,0.530,0.000,0.010,337 (global route),0,,,routing_first.rst
+cts-core,crew_core,6a85c25,4_1_cts (tree step trials on one placement),,,,,,,,core_clock_tree.rst
+core-1,crew_core,6a85c25,6_final (TopMetal1 grid; root gate beside the clock pin; routed repair on sign-off parasitics),0.058 (sign-off),0.000,0.052 (sign-off),24 (global route),0,,,core_routed_repair.rst
+core-2,crew_core,6a85c25,6_final (routed repair keeps 0.1 ns of hold),0.046 (sign-off),0.000,0.140 (sign-off),24 (global route),0,631743,0.778,core_routed_repair.rst
+core-3,crew_core,47b7e79,6_final (core-2 remade through the sign-off extraction rule),0.046 (sign-off),0.000,0.140 (sign-off),24 (global route),0,631743,0.778,core_routed_repair.rst
