@@ -2,8 +2,8 @@ Top clock trunk and insertion delay
 ===================================
 
 The insertion delay from the ``core_clk`` pin to every register must be at most 3.0 ns at the slow
-corner. The flat check of ``own_checks.rst`` read 4.19 ns, and the top's tree passed 34 buffers and
-inverters on its way to the core reset synchroniser. The tree builder had built the whole tree from
+corner. The flat check in the record Own checks: first runs read 4.19 ns, and the top's tree passed
+34 buffers and inverters on its way to the core reset synchroniser. The tree builder had built the whole tree from
 the pin, the branches to the partition clock pins included, and had tapped the partitions at about
 1.0 ns and then delayed the top's registers to match the partitions' own insertion delay.
 

@@ -21,7 +21,7 @@ The pin-side band is 20 um deep (see below). The floorplan check passes every ba
 
 The keep-out item fails only on its pending row, which must now be removed. The routed layout reads
 62.53% utilisation, over the band; placed, the figure that the target counts, is 61.10% (final
-layout, third partition of ``top_clock_trunk.rst``).
+layout, third partition of the record Top clock trunk and insertion delay).
 
 Congestion
 ----------

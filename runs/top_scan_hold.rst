@@ -2,7 +2,7 @@ Top scan order, crossings, equivalence and hold
 ===============================================
 
 These runs took the top's sign-off from an open list of misses in scan timing, crossings,
-equivalence and hold to the partial run below, on the layouts of ``top_clock_trunk.rst``.
+equivalence and hold to the partial run below, on the layouts of the record Top clock trunk and insertion delay.
 
 Scan order
 ----------
@@ -77,9 +77,9 @@ check covers.
 Hold
 ----
 
-The top's own hold was +0.010 ns at the fast corner in the earlier routing record, and flat timing
-read it 54 ps tighter. The worst flat hold paths end at output ports, and their required time counts
-from a reference pin inside a partition:
+The top's own hold was +0.010 ns at the fast corner in the record First routing of both levels,
+and flat timing read it 54 ps tighter. The worst flat hold paths end at output ports, and their
+required time counts from a reference pin inside a partition:
 
 .. code-block:: text
 
