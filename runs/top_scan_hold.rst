@@ -151,6 +151,7 @@ pending row has nothing left under it. It read an IR drop of 0.124% (VSS), port 
 What was not run or still fails
 -------------------------------
 
-Flat hold fails at the output ports at the fast corner, as traced above. The scan shift simulation,
-the four-state reset check, ``drc``, ``lvs``, ``antenna``, ``power`` and the bench were not run on
-this layout.
+The scan shift simulation ran on both levels' final netlists: every chain of the top shifts through
+the three partitions (1,735 to 1,739 flops) with no bit wrong. Flat hold fails at the output ports
+at the fast corner, as traced above. The four-state reset check, ``drc``, ``lvs``, ``antenna``,
+``power`` and the bench were not run on this layout.
