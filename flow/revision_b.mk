@@ -100,6 +100,24 @@ $(eval $(call revb_level,$(revb_top),crewkerne,$(foreach view,crew_core.lef crew
 $(revb_views)/crew_core_%.lib: $(revb_views)/6_final.odb $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
 	$(call pd_orfs,$(revb_core),run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=6_final CORNERS=$*)
 
+# sign-off's extraction for the partition's routed repair and its views
+# As for revision A's partition, the routed repair and the timing views read
+# the parasitics that sign-off extracts at each corner.
+revb_parasitics = $(PD_BUILD)/$(revb_core)/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
+define revb_extraction
+cd $(PD_ROOT) && taskset -c $(PD_CPUS) signoff run signoff/crewkerne_b_core.toml -D pd=$(PD_BUILD) \
+  -D def=$(1) --only parasitics -j $(PD_THREADS) --out $(PD_BUILD)/$(revb_core)/$(2)_parasitics
+endef
+$(eval $(call pd_judge,$(revb_core),5_3_fillcell,5_route.sdc,extraction))
+$(call revb_parasitics,eco): $(PD_BUILD)/$(revb_core)/judge/5_3_fillcell.figures
+	$(call revb_extraction,judge/5_3_fillcell.def,eco)
+$(PD_BUILD)/$(revb_core)/stamps/6_1_fill: $(call revb_parasitics,eco)
+$(call pd_results,$(revb_core))/6_1_fill.odb: export ECO_PARASITICS = $(dir $(call revb_parasitics,eco))
+$(call revb_parasitics,view): $(revb_views)/6_final.odb
+	$(call revb_extraction,results/ihp-sg13g2/crewkerne_b/crew_core/base/6_final.def,view)
+$(foreach corner,slow fast typ,$(revb_views)/crew_core_$(corner).lib): $(call revb_parasitics,view)
+$(revb_views)/crew_core_%.lib: export VIEW_PARASITICS = $(dir $(call revb_parasitics,view))
+
 $(call pd_results,$(revb_top))/6_final.gds: $(revb_views)/6_final.gds
 $(revb_views)/crew_core.lef $(revb_views)/crew_core_fast.lib $(revb_views)/crew_core_typ.lib: \
   $(revb_views)/crew_core_slow.lib
