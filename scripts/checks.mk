@@ -14,7 +14,8 @@ CHECK_FLAT_INPUTS = FLAT_TOP_NETLIST=$(call check_netlist,crewkerne) \
   FLAT_PARTITION_NETLIST=$(call check_netlist,crew_core) \
   $(foreach corner,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C,\
     FLAT_TOP_SPEF_$(firstword $(subst :, ,$(corner)))=$(call check_spef,crewkerne,$(lastword $(subst :, ,$(corner)))) \
-    FLAT_PARTITION_SPEF_$(firstword $(subst :, ,$(corner)))=$(call check_spef,crew_core,$(lastword $(subst :, ,$(corner)))))
+    FLAT_PARTITION_SPEF_$(firstword $(subst :, ,$(corner)))=$(call check_spef,crew_core,$(lastword $(subst :, ,$(corner))))) \
+  FLAT_PORT_SDC_DIR=$(CHECK_SIGNOFF)/crewkerne/timing
 CHECK_KIT_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM_MODELS = $(foreach size,512x64_c2 512x16_c2 256x64_c2,\
   $(CHECK_KIT_VIEWS)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_bm_bist.v) \
@@ -31,7 +32,7 @@ endef
 
 .PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
-  check-idle-power check-layout-own
+  check-clock-offset check-idle-power check-layout-own
 
 # floorplan and scan targets of each placed level
 check-floorplan: check-floorplan-crew_core check-floorplan-crewkerne
@@ -75,6 +76,9 @@ check-flat-timing:
 check-clock-latency:
 	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_flat latency $(CHECKS_BUILD)/flat
 
+check-clock-offset:
+	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_flat offset $(CHECKS_BUILD)/flat
+
 # idle power
 # The workload runs on the RTL for its windows, then on the final netlists
 # with the design dumped inside those windows alone.
@@ -95,6 +99,6 @@ check-idle-power:
 
 # every own check of the final layouts
 check-layout-own: check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
-  check-clock-latency check-idle-power
+  check-clock-latency check-clock-offset check-idle-power
 
 include $(ROOT)/scripts/async_reset.mk

@@ -89,4 +89,26 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc [need $::env(FLAT_SDC)]
 set_propagated_clock [all_clocks]
+
+# port budgets
+# The constraints count each port's budget from the mean clock arrival at
+# the top's own registers. In a flat session that mean would take in the
+# partitions' registers as well, so the budgets are set again from the
+# reference pins that the top's sign-off resolved for this mode and corner.
+if {[info exists ::env(FLAT_PORT_SDC_DIR)] && $::env(FLAT_PORT_SDC_DIR) ne ""} {
+  set port_sdc [need $::env(FLAT_PORT_SDC_DIR)/$mode/[string map {sg13g2_stdcell_ {}} $cell_library]/effective.sdc]
+  set handle [open $port_sdc]
+  set port_lines 0
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_(input|output)_delay } $line]} {
+      eval [string map {" -add_delay" ""} $line]
+      incr port_lines
+    }
+  }
+  close $handle
+  if {!$port_lines} {
+    stop "no port delays in $port_sdc"
+  }
+  note "port budgets: $port_lines delays from the top's sign-off"
+}
 read_parasitics
