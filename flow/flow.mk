@@ -111,7 +111,7 @@ $(call pd_results,$(1))/1_synth.odb: $(PD_BUILD)/$(1)/stamps/1_synth
 $(eval $(call pd_step,$(1),2_1_floorplan,$(call pd_results,$(1))/1_synth.odb,$$(pd_floorplan_$(1))))
 $(eval $(call pd_step,$(1),2_2_floorplan_macro,$(call pd_results,$(1))/2_1_floorplan.odb,$$(pd_floorplan_$(1)) $(PD_FLOW)/$(1)/macros.tcl))
 $(eval $(call pd_step,$(1),2_3_floorplan_tapcell,$(call pd_results,$(1))/2_2_floorplan_macro.odb,$$(pd_floorplan_$(1))))
-$(eval $(call pd_step,$(1),2_4_floorplan_pdn,$(call pd_results,$(1))/2_3_floorplan_tapcell.odb,$$(pd_floorplan_$(1)) $(PD_FLOW)/$(1)/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call pd_step,$(1),2_4_floorplan_pdn,$(call pd_results,$(1))/2_3_floorplan_tapcell.odb,$$(pd_floorplan_$(1)) $(PD_FLOW)/$(1)/pdn.tcl $(wildcard $(PD_FLOW)/$(1)/partition_straps.tcl),do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call pd_step,$(1),3_1_place_gp_skip_io,$(call pd_results,$(1))/2_4_floorplan_pdn.odb,$$(pd_place_$(1))))
 $(eval $(call pd_step,$(1),3_2_place_iop,$(call pd_results,$(1))/3_1_place_gp_skip_io.odb,$$(pd_place_$(1))))
 $(eval $(call pd_step,$(1),3_3_place_gp,$(call pd_results,$(1))/3_2_place_iop.odb,$$(pd_place_$(1))))

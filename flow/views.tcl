@@ -42,5 +42,32 @@ if {[string index $stage 0] >= 4} {
 # Count from the partition's clock pin, as the top's tree will reach it.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set abstract $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+write_abstract_lef -bloat_occupied_layers $abstract
+
+# Drop the TopMetal1 blockage from the abstract. Only the supply straps, which
+# are the block's pins, lie on TopMetal1, and the top's straps of the same
+# nets must land on them.
+set handle [open $abstract]
+set lines [split [read $handle] \n]
+close $handle
+set kept {}
+set in_blockage 0
+set skipping 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_blockage 1
+  } elseif {$in_blockage && [regexp {^\s*END\s*$} $line]} {
+    set in_blockage 0
+    set skipping 0
+  } elseif {$in_blockage && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skipping [expr {$layer eq "TopMetal1"}]
+  }
+  if {!$skipping} {
+    lappend kept $line
+  }
+}
+set handle [open $abstract w]
+puts -nonewline $handle [join $kept \n]
+close $handle
 puts "views: $corner from $stage"
