@@ -49,7 +49,7 @@ check-early: check-flow
 	signoff run signoff/crew_core.toml --early $(call placed_def,crew_core) --out $(SIGNOFF_OUT)/ci_core_early
 	signoff run signoff/crewkerne.toml --early $(call placed_def,crewkerne) --out $(SIGNOFF_OUT)/ci_top_early
 
-check: check-bench check-flow check-early check-equiv check-floorplan
+check: check-bench check-flow check-routed check-early check-equiv check-floorplan
 
 # every level to GDS, then sign-off of the partition and the top, and the
 # own checks of the final layouts

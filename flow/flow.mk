@@ -176,6 +176,7 @@ cd $(PD_ROOT) && taskset -c $(PD_CPUS) signoff run signoff/crew_core.toml -D pd=
   -D def=$(1) --only parasitics -j $(PD_THREADS) --out $(PD_BUILD)/crew_core/$(2)_parasitics
 endef
 $(eval $(call pd_judge,crew_core,5_3_fillcell,5_route.sdc,extraction))
+$(eval $(call pd_judge,crewkerne,5_3_fillcell,5_route.sdc,extraction))
 $(call pd_core_parasitics,eco): $(PD_BUILD)/crew_core/judge/5_3_fillcell.figures
 	$(call pd_core_extraction,judge/5_3_fillcell.def,eco)
 $(PD_BUILD)/crew_core/stamps/6_1_fill: $(call pd_core_parasitics,eco)

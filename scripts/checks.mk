@@ -30,7 +30,7 @@ define check_file_list
 @printf '%s\n' $(2) >$(1)
 endef
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-reset-x \
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
   check-clock-offset check-idle-power check-layout-own
 
@@ -46,6 +46,14 @@ check-floorplan-crewkerne: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.f
 	@mkdir -p $(CHECKS_BUILD)/crewkerne
 	set -o pipefail; scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) \
 	  $(call check_placed_def,crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne/floorplan.log
+
+# router violations and slack of each routed level
+check-routed: check-routed-crew_core check-routed-crewkerne
+
+check-routed-%: $(PD_BUILD)/%/judge/5_3_fillcell.figures
+	@mkdir -p $(CHECKS_BUILD)/$*
+	set -o pipefail; scripts/check_routed $* $< \
+	  $(PD_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt 2>&1 | tee $(CHECKS_BUILD)/$*/routed.log
 
 # four-state reset check
 # The kit's SRAM models hold unknown words until written, as the macros do.
