@@ -496,10 +496,37 @@ run marks a full-load window and an all-WFI window with FIGURE lines, so that bo
 one activity file.
 
 The insertion delay from the ``core_clk`` port to every register and SRAM clock pin, including the
-registers behind the divider, must be at most 3.0 ns at the slow corner. The top's trunk is given about
-0.9 ns and the partition's tree, root gate included, about 2.0 ns. The SRAM clock pins are tapped
-earlier in the tree than the flops that capture their outputs, which gives the read path the time
-that the early tap saves.
+registers behind the divider, must be at most 3.0 ns at the slow corner. The budget is split as below, measured flat at the slow corner
+with maximum RC and no derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 40
+
+   * - Part
+     - Budget
+     - Measured (runs ``route-4`` and ``core-2``)
+   * - Trunk, ``core_clk`` pin to each partition's ``clk`` pin
+     - 0.9 ns
+     - 0.684 to 0.727 ns
+   * - Partition tree, ``clk`` pin through the root gate to its flops
+     - 2.0 ns
+     - 1.46 ns mean at the port registers, 1.55 ns latest
+   * - Margin
+     - 0.1 ns
+     - 0.73 ns left, 2.272 ns latest in all
+   * - Top's own registers
+     - balanced to the partitions' port registers
+     - 2.265 ns latest, within 0.1 ns of the partitions
+
+The trunk is built as a structure. A root buffer at the ``core_clk`` pin drives a branch point in the
+uncore column, from which three branches of equal wire, two strong buffers each, reach the three
+partition clock pins. A second root buffer drives the tree of the top's own registers, and a third
+branch runs along the first channel to the stimulation registers east of the partitions. The
+partition's tree has three levels of buffers below its root gate, which the fanout limit of 8 sets
+for its 933 sinks (518 clock gates, 410 flops and 5 SRAMs), and four more carry the clock about 900
+um into the logic. The SRAM clock pins are tapped earlier in the tree than the flops that capture
+their outputs, which gives the read path the time that the early tap saves.
 
 Memories
 --------
@@ -564,7 +591,9 @@ the east end of the channel between ``u_core0`` and ``u_core1``, beside the ``st
 The uncore fills a column along the west edge, 2,112.00 - 1,880.64 = 231.36 um wide, beside the
 AXI4-Lite and AHB-Lite pins and each partition's pins. Its 9,000 cells need about 0.16 mm\ :sup:`2`
 of the column's 0.61 mm\ :sup:`2`. The interrupt and wake logic sit at its south end, and the
-monitor registers at its north end. The south and north pins lie over the column. The ``core_clk``
+monitor registers at its north end. The south and north pins lie over the column. Cells are kept
+out of a band 20 um deep in front of each partition's pin edge and 2 um deep along its other edges,
+so that every partition pin can be reached and the column's routes can turn in to it. The ``core_clk``
 pin is at the middle of the west edge, which keeps the trunk to every partition short.
 
 Partition floorplan
@@ -863,9 +892,12 @@ budget reaches a partition port.
 
 The system sees only ``core_clk``, so the AXI4-Lite budgets must count from a control edge of
 ``core_clk``, with the latency of the divider kept inside the block (Design review, row S4). They are
-set against the mean arrival of ``ctl_clk`` at its registers, and the clock tree holds that arrival
-within 0.3 ns of the mean arrival of ``core_clk`` at its own port registers, at every corner. The
-AXI4-Lite budgets then count from the same reference as every other port.
+set against the mean arrival of ``ctl_clk`` at its registers. Every port register may lie 0.300 ns
+from the mean arrival that its budget counts from, so an AXI4-Lite port register stays within 0.300
+ns of ``core_clk``'s mean only if the two means are at most 0.300 ns less the spread of the AXI4-Lite
+port registers about their own mean apart. The clock tree holds that at every corner, and the
+AXI4-Lite budgets then count from the same reference as every other port. The own flat check of the
+offset measures it at each corner.
 
 A path between the uncore and a partition runs from a flop to a flop within one ``core_clk`` period,
 and the period is split between the two levels. The top's part holds the uncore flop, its decode or
