@@ -57,8 +57,8 @@ signoff-layouts: crew_core-final crew_core-views crewkerne-final
 
 signoff: signoff-layouts
 	status=0; \
-	signoff run signoff/crew_core.toml --out $(SIGNOFF_OUT)/crew_core || status=1; \
-	signoff run signoff/crewkerne.toml --out $(SIGNOFF_OUT)/crewkerne || status=1; \
+	signoff run signoff/crew_core.toml --record --out $(SIGNOFF_OUT)/crew_core || status=1; \
+	signoff run signoff/crewkerne.toml --record --out $(SIGNOFF_OUT)/crewkerne || status=1; \
 	$(MAKE) check-layout-own || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
