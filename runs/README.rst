@@ -33,6 +33,30 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``routing_first.rst``
      - scan chains, clock trees with the SRAM clocks 0.3 ns early and the control clock balanced,
        both levels routed to GDS
+   * - ``scan_checks.rst``
+     - synchronisers cleared from the reset pins in test mode: every chain of both levels shifts,
+       and only ports reach a reset pin in shift mode
+   * - ``core_power_grid.rst``
+     - the partition's grid on Metal1 rails, Metal5 straps over the SRAMs and TopMetal1 straps as
+       its supply pins
+   * - ``core_clock_tree.rst``
+     - the root gate beside the partition's clock pin and long buffer spacing: 1.49 ns mean
+       register arrival in place of 2.36 ns, and what sets the tree's levels
+   * - ``core_routed_repair.rst``
+     - the routed repair reads sign-off's parasitics of each corner and keeps 0.1 ns of hold
+   * - ``top_clock_trunk.rst``
+     - the top's trunk built by script with equal branches to the partition pins: flat insertion
+       delay 2.27 ns in place of 4.19 ns
+   * - ``top_column_routing.rst``
+     - keep-out bands round the partitions and a lower routing reserve on Metal2 and Metal4: no
+       overflow at the first global route
+   * - ``top_scan_hold.rst``
+     - the uncore's scan order, the crossings entries, equivalence with the partitions' scan
+       inputs held, and the top's hold margin
+   * - ``revb_floorplan.rst``
+     - revision B's partition laid out again narrower, since the reused one overflows the column
+   * - ``revb_signoff.rst``
+     - revision B routed and judged by sign-off checks
 
 Continuous integration
 ----------------------

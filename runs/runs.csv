@@ -19,3 +19,8 @@ cts-core,crew_core,6a85c25,4_1_cts (tree step trials on one placement),,,,,,,,co
 core-1,crew_core,6a85c25,6_final (TopMetal1 grid; root gate beside the clock pin; routed repair on sign-off parasitics),0.058 (sign-off),0.000,0.052 (sign-off),24 (global route),0,,,core_routed_repair.rst
 core-2,crew_core,6a85c25,6_final (routed repair keeps 0.1 ns of hold),0.046 (sign-off),0.000,0.140 (sign-off),24 (global route),0,631743,0.778,core_routed_repair.rst
 core-3,crew_core,47b7e79,6_final (core-2 remade through the sign-off extraction rule),0.046 (sign-off),0.000,0.140 (sign-off),24 (global route),0,631743,0.778,core_routed_repair.rst
+top-base,crewkerne,6a85c25,6_final (scripts of 223a540),-0.476,-3.750,0.072,911 (global route),not read,,,top_scan_hold.rst
+grt-5,crewkerne,6a85c25,5_1_grt (own trunk; 10 um bands),0.404,0.000,0.051,886 (global route),not run,,,top_clock_trunk.rst
+grt-6,crewkerne,6a85c25,5_1_grt (Metal2 0.40 Metal4 0.10; 20 um pin band),0.310,0.000,0.050,0 (global route; 7 after repair),not run,,,top_column_routing.rst
+route-3,crewkerne,6a85c25,6_final (scan order; partition 223a540),0.719,0.000,0.066,0 (4 after repair),0,143770,0.612,top_scan_hold.rst
+route-4,crewkerne,6a85c25,6_final (channel branch; divider 0.95; partition 6ba5295),1.003,0.000,0.067,1 (5 after repair),150 (straps on partition TopMetal1; sign-off 0),141812,0.611,top_clock_trunk.rst
