@@ -1,8 +1,8 @@
 Revision B routing and sign-off
 ===============================
 
-With the scripts of commit ``4f7655d`` revision B reaches GDS and passes every sign-off check that
-was run except the ``logic`` item of its ``[frozen]`` table (run ``h6_revb_top4``, see Latest
+With the scripts of commit ``13e2bec`` revision B reaches GDS and passes every sign-off check that
+was run except the ``logic`` item of its ``[frozen]`` table (run ``h6_revb_top5``, see Latest
 scripts). The runs that led there follow in order.
 
 Revision B was first routed to GDS from the netlists of RTL commit ``4e69ef6``, with the narrowed
@@ -148,87 +148,101 @@ Latest scripts
 
 Commit ``a4cffa9`` runs the top's TopMetal1 straps over the partitions, and with it both revisions
 reached GDS again at commit ``4150552`` (``reva-3``, ``revb-12``). Commits ``ab8363f`` and
-``4f7655d`` then rebuilt the top's clock tree, and both tops were laid out once more at commit
-``4f7655d`` (``reva-4``, ``revb-13``). The partition of revision B is the same in both. These runs
-take the RTL of commit ``47b7e79``, which adds only an explicit hold branch to one register of the
-checkpoint unit. Revision B's global route overflowed by 1,073 tracks in ``revb-13`` (887 in
-``revb-12``, 1 in revision A), and detailed routing left no signal violation in any of them.
+``4f7655d`` then rebuilt the top's clock tree (``reva-4``, ``revb-13``), and commit ``e6eaa05``
+made the partition's routed repair and timing views read sign-off's own extraction, which
+revision B's partition takes up from commit ``13e2bec`` (``reva-5``, ``revb-14``). These runs take
+the RTL of commit ``47b7e79``, which adds only an explicit hold branch to one register of the
+checkpoint unit. Revision B's global route overflowed by 2,276 tracks in ``revb-14`` (887 in
+``revb-12``, 1,073 in ``revb-13``, and at most 1 in revision A), and detailed routing left no
+signal violation in any of them.
+
+In ``revb-14`` the partition's routed repair read sign-off's extraction, which gave +0.274 ns of
+setup and +0.065 ns of hold at the fast corner, and padded hold to +0.141 ns, the partition's 0.1 ns
+margin. A rule that feeds the repair only through a prerequisite of its stamp does not redo the
+repair on a build whose stamp is unchanged, in revision A's rules as in revision B's, so the stamp
+of revision B's routed repair was removed by hand to make it run. Revision A's partition in this
+build kept its earlier routed repair.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure (flow, slow corner)
-     - ``crewkerne`` (``reva-4``)
-     - ``crewkerne_b`` (``revb-13``)
+     - ``crewkerne`` (``reva-5``)
+     - ``crewkerne_b`` (``revb-14``)
      - partition, revision B
    * - Setup WNS (ns)
-     - +1.003
-     - +0.563
+     - +0.625
+     - +0.436
      - +0.519
    * - Hold WNS, slow / fast (ns)
-     - +0.322 / +0.067
-     - +0.247 / +0.089
+     - +0.283 / +0.104
+     - +0.214 / +0.077
      - +0.388 / +0.137
    * - Latest register clock arrival (ns)
-     - 2.26
-     - 2.05
+     - 2.56
+     - 2.35
      - 1.61
    * - Mean arrival, core_clk / ctl_clk (ns)
-     - 2.11 / 2.03
-     - 1.76 / 2.03
+     - 2.34 / 2.55
+     - 1.87 / 2.28
      -
    * - Utilisation, routed, without fill
      - 62.5%
-     - 66.1%
+     - 66.3%
      -
 
-The control registers of revision B come 0.27 ns after the core registers, against 0.08 ns in
+The control registers of revision B come 0.41 ns after the core registers, against 0.20 ns in
 revision A, because the divider is tapped by the same fixed 0.95 ns for both trees. The own check
-of the control clock's offset was not run on revision B.
+of the control clock's offset was not run on revision B, and is likely to fail there.
 
 The router's own report lists 144 shorts in revision B and 150 in revision A, every one between a
 TopMetal1 supply strap of the top and a partition, along each partition strap. Sign-off's routing
 check, which runs the router's checker afresh, found none. The kit's DRC deck was not run, so the
 GDS was not checked for them.
 
-The top's sign-off ``h6_revb_top4`` (``revb-13``) ran the same checks and ``goals``, as
-``h6_revb_top3`` did on ``revb-12`` with the same outcome. Every check passed but ``frozen`` and
-``goals``:
+The top's sign-off ``h6_revb_top5`` (``revb-14``) ran the same checks and ``goals``, as
+``h6_revb_top3`` and ``h6_revb_top4`` did on ``revb-12`` and ``revb-13`` with the same outcome.
+Every check passed but ``frozen`` and ``goals``:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Figures (``h6_revb_top4``)
+     - Figures (``h6_revb_top5``)
    * - placement, macros, grid, electrical
      - pass
      - die 2,007.84 um by 2,646.00 um
    * - routing
      - pass
-     - no violation, 1,100,268 um of signal wire
+     - no violation, 1,140,639 um of signal wire
    * - slack
      - pass, 42 items
-     - setup +0.263 ns, hold +0.074 ns (+0.384 and +0.079 in ``h6_revb_top3``)
+     - setup +0.296 ns (func, slow), hold +0.047 ns (shift, fast)
    * - clocks
      - pass
-     - latency 1.97 ns, skew 1.52 ns (the top's own registers)
+     - latency 2.27 ns, skew 1.88 ns (the top's own registers)
    * - ir
      - pass
-     - 0.071% (0.85 mV), over the TopMetal1 supply pins
+     - 0.085% (1.0 mV), over the TopMetal1 supply pins
    * - frozen
      - fail, 1 of 3 items
-     - ``ports`` and ``pin_order`` pass, ``logic`` 1,128 changes
+     - ``ports`` and ``pin_order`` pass, ``logic`` 1,153 changes
    * - goals
      - error, 5 of 6 items
      - die width, height and area pass; ``bench_kernel_stall_cycles`` not measured, the bench was
        not run
 
-The partition's run ``h6_revb_core3`` at commit ``4150552`` passed every check but ``frozen``:
-setup slack +0.274 ns, hold +0.122 ns, clock latency 1.57 ns, skew 0.22 ns, IR drop 0.069% at the
-assumed TopMetal2 crossings, no router violation, and 4,045 changes under ``logic``.
+The hold slack of +0.047 ns passes sign-off but lies under the 0.05 ns that revision A's top keeps
+in hand there. The partition's run ``h6_revb_core3`` at commit ``4150552`` passed every check but
+``frozen``: setup slack +0.274 ns, hold +0.122 ns, clock latency 1.57 ns, skew 0.22 ns, IR drop
+0.069% at the assumed TopMetal2 crossings, no router violation, and 4,045 changes under ``logic``.
+Its run ``h6_revb_core4`` on the partition of ``revb-14`` passed every check but ``frozen`` too:
+setup slack +0.277 ns, hold +0.141 ns, clock latency 1.57 ns, skew 0.22 ns, IR drop 0.069%, no
+router violation, and 4,045 changes under ``logic``.
 
-The pin check passed on the placed and on the final DEFs of ``revb-12`` and ``revb-13``.
+The pin check passed on the placed and on the final DEFs of ``revb-12``, ``revb-13`` and
+``revb-14``.
 
 Pin check
 ---------
