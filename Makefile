@@ -29,16 +29,17 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench, design and mutants of every level
+# bench, design, coverage and mutants of every level
 SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
-	signoff run signoff/crewkerne.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/crewkerne.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench
-	signoff run signoff/crew_core.toml --only lock,design,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/crew_core.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_core_design
 
 # flow at full size through detailed routing at every level
-check-flow: crew_core-judge crew_core-route crew_core-views crewkerne-judge crewkerne-route
+check-flow: crew_core-judge crew_core-route crew_core-views crewkerne-judge crewkerne-route \
+  crewkerne_b-core crewkerne_b-judge crewkerne_b-route
 
 # equivalence of each level's last netlist with the RTL
 check-equiv: check-flow
@@ -51,14 +52,15 @@ check-early: check-flow
 
 check: check-bench check-flow check-routed check-early check-equiv check-floorplan
 
-# every level to GDS, then sign-off of the partition and the top, and the
-# own checks of the final layouts
-signoff-layouts: crew_core-final crew_core-views crewkerne-final
+# every level of both revisions to GDS, then sign-off of each partition and
+# top, the own checks of the final layouts, and the hand-off views
+signoff-layouts: crew_core-final crew_core-views crewkerne-final crewkerne_b-core crewkerne_b-final
 
 signoff: signoff-layouts
 	status=0; \
-	signoff run signoff/crew_core.toml --record --out $(SIGNOFF_OUT)/crew_core || status=1; \
-	signoff run signoff/crewkerne.toml --record --out $(SIGNOFF_OUT)/crewkerne || status=1; \
+	for config in crew_core crewkerne crewkerne_b_core crewkerne_b; do \
+	  signoff run signoff/$$config.toml --record --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; \
 	$(MAKE) check-layout-own || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status

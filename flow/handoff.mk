@@ -12,6 +12,10 @@ $(call pd_results,crewkerne)/crewkerne_%.lib: $(call pd_results,crewkerne)/6_fin
 
 $(call pd_results,crewkerne)/crewkerne.lef: $(call pd_results,crewkerne)/crewkerne_slow.lib
 
+$(call pd_results,crewkerne_b)/crewkerne_%.lib: $(call pd_results,crewkerne_b)/6_final.odb \
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+	$(call pd_orfs,crewkerne_b,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=6_final CORNERS=$*)
+
 # Collect one level's views: $(1) name of the hand-off folder, $(2) layout
 # level, $(3) design name, $(4) sign-off configuration name, $(5) level
 # whose constraints it uses.
@@ -35,6 +39,8 @@ endef
 
 $(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,crew_core))
 $(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,crewkerne))
+$(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,crewkerne_b_core,crew_core))
+$(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,crewkerne))
 
 .PHONY: handoff
-handoff: handoff-crew_core handoff-crewkerne
+handoff: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b

@@ -30,7 +30,7 @@ define check_file_list
 @printf '%s\n' $(2) >$(1)
 endef
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-reset-x \
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-pins-b check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
   check-clock-offset check-idle-power check-layout-own
 
@@ -54,6 +54,16 @@ check-routed-%: $(PD_BUILD)/%/judge/5_3_fillcell.figures
 	@mkdir -p $(CHECKS_BUILD)/$*
 	set -o pipefail; scripts/check_routed $* $< \
 	  $(PD_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt 2>&1 | tee $(CHECKS_BUILD)/$*/routed.log
+
+# revision B's pins against revision A's, placed and final
+check-pins-b: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.figures \
+  $(PD_BUILD)/crewkerne_b/judge/3_6_place_repair_timing.figures \
+  $(call pd_results,crewkerne)/6_final.odb $(call pd_results,crewkerne_b)/6_final.odb
+	@mkdir -p $(CHECKS_BUILD)/crewkerne_b
+	set -o pipefail; scripts/check_pins_b $(call check_placed_def,crewkerne) \
+	  $(call check_placed_def,crewkerne_b) 2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/pins_placed.log
+	set -o pipefail; scripts/check_pins_b $(call pd_results,crewkerne)/6_final.def \
+	  $(call pd_results,crewkerne_b)/6_final.def 2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/pins_final.log
 
 # four-state reset check
 # The kit's SRAM models hold unknown words until written, as the macros do.
@@ -107,6 +117,6 @@ check-idle-power:
 
 # every own check of the final layouts
 check-layout-own: check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
-  check-clock-latency check-clock-offset check-idle-power
+  check-clock-latency check-clock-offset check-idle-power check-pins-b
 
 include $(ROOT)/scripts/async_reset.mk
