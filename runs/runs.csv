@@ -24,3 +24,10 @@ grt-5,crewkerne,6a85c25,5_1_grt (own trunk; 10 um bands),0.404,0.000,0.051,886 (
 grt-6,crewkerne,6a85c25,5_1_grt (Metal2 0.40 Metal4 0.10; 20 um pin band),0.310,0.000,0.050,0 (global route; 7 after repair),not run,,,top_column_routing.rst
 route-3,crewkerne,6a85c25,6_final (scan order; partition 223a540),0.719,0.000,0.066,0 (4 after repair),0,143770,0.612,top_scan_hold.rst
 route-4,crewkerne,6a85c25,6_final (channel branch; divider 0.95; partition 6ba5295),1.003,0.000,0.067,1 (5 after repair),150 (straps on partition TopMetal1; sign-off 0),141812,0.611,top_clock_trunk.rst
+revb-1,crewkerne_b,4e69ef6,5_1_grt (partition reused; global route stopped),+0.981 (placement),0.000 (placement),not timed,19086 (global route),not run,128663,0.644,revb_floorplan.rst
+revb-4,crewkerne_b,4e69ef6,5_1_grt (partition reused; Metal2 adjustment 0.3 trial),not timed,,not timed,9729 (global route),not run,,,revb_floorplan.rst
+revb-7,crewkerne_b,4e69ef6,6_final (partition 1826.40 x 793.80),0.093,0.000,0.070,2835 (global route),0,151883 (routed),0.664 (routed),revb_signoff.rst
+revb-10,crewkerne_b,4e69ef6 (scripts 77677e2),5_1_grt (partition reused; global route stopped),+0.699 (placement),0.000 (placement),not timed,12445 (global route),not run,129978,0.644,revb_floorplan.rst
+revb-11,crewkerne_b,4e69ef6 (scripts 77677e2),5_3_fillcell (final report stopped on partition supply pins),0.611 (global route),0.000,0.106 (global route),20 (global route),0,128784 (placement),0.645 (placement),revb_floorplan.rst
+revb-14,crewkerne_b,47b7e79 (scripts 13e2bec),6_final,0.436,0.000,0.077,2276 (global route),0 (144 supply shorts with partitions in the router's report),146690,0.663 (routed),revb_signoff.rst
+core-b4,crewkerne_b/crew_core,47b7e79 (scripts 13e2bec),6_final,0.519,0.000,0.137,42 (global route),0,,,revb_signoff.rst
