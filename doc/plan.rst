@@ -626,8 +626,8 @@ band holds the pipeline, the register file and the two execute copies. The free 
 holds the load port and the bus port, beside the partition's pins.
 
 The partition's 160 input and 87 output pins are on its west edge, below the north row, which gives
-them about 570 um of edge. The partition is sized to fit revision B's outline as it is, so revision B
-reuses it unchanged.
+them about 570 um of edge. Revision B lays the partition out again in a narrower shape, given under
+Revision B.
 
 Power grid
 ----------
@@ -1049,15 +1049,23 @@ utilisation, idle power, pin edges and revision B's pin positions.
 Revision B
 ----------
 
-Revision B is built from the same frozen netlist as revision A. The die loses a strip one twentieth of
-its width, 2,113.92 / 20 = 105.70 um, along the whole east edge, which leaves a die about 2,008.2 um
-wide on the site grid and a core area about 2,006.3 um wide. The partitions move 105.70 um west and are
-reused unchanged, so the west column narrows to about 125.7 um, where the uncore fills about half of
-it. The top is placed, clocked and routed again.
+Revision B is built from the same frozen netlists as revision A, with no new synthesis. The die loses
+a strip one twentieth of its width along the whole east edge: 2,113.92 / 20 = 105.70 um, or 106.08 um
+on the 0.48 um site grid, which leaves a die of 2,007.84 um by 2,646.00 um and a core area of 2,005.92
+um by 2,638.44 um (5,292,500 um\ :sup:`2`, 0.9498 of revision A's).
 
-The cut alone raises the utilisation to 61 / 0.95, or 64.2%. The requirements quote about 66%, and the
-figure reported is the one measured on the placed design.
+Reused as it is, the partition would leave a west column 125.28 um wide. Global routing then overflows
+by 12,445 tracks there (run ``revb-10``), because every west pin of the block and the buses of all
+three partitions pass the column beside ``u_core1``. The partition is therefore laid out again from its
+frozen netlist at 1,826.40 um by 793.80 um, the narrowest that its north row of SRAMs (1,817.76 um)
+allows, at revision A's area within 0.03%. The column widens to 179.52 um and the channels narrow to
+128.52 um. Macros, placement, the clock trees and routing of both levels are built again.
+
+The cut alone raises the utilisation to 61.1 / 0.9498, or 64.3%. Measured as placed, cells and SRAMs
+take 64.5% of revision B's core area (run ``revb-11``) against 61.1% for revision A, and 66.3% once
+routed (``revb-14``, against 62.5%), because the trees, repairs and antenna diodes add about two points.
+The requirements' 66% is therefore the routed figure.
 
 North, south and west pins keep their coordinates, so no north or south pin of revision A may lie in
-the east 105.70 um of its die. East pins keep their order and their vertical positions on the new
-edge. Revision B has the top's sign-off limits, its own outline target and a table of what is frozen.
+the east 106.08 um of its die. East pins move by 106.08 um west and keep their order and their vertical
+positions on the new edge. Revision B has the top's sign-off limits, its own outline target and a table of what is frozen.
