@@ -12,8 +12,13 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # control registers 0.3 ns before the core registers once the partition's
 # tree became shorter, and 0.95 ns brings them within 0.1 ns. It is set here
 # and not in the constraints, because the scan swap makes the divider anew
-# after the constraints are read.
-set_clock_latency -0.95 [get_pins u_clocks.u_divider.clk_out*/CLK]
+# after the constraints are read. A level whose trees differ sets its own
+# tap in CONTROL_CLOCK_TAP.
+set control_tap 0.95
+if {[info exists ::env(CONTROL_CLOCK_TAP)]} {
+  set control_tap $::env(CONTROL_CLOCK_TAP)
+}
+set_clock_latency -$control_tap [get_pins u_clocks.u_divider.clk_out*/CLK]
 
 # trunk to the partitions
 # Two root buffers sit at the core_clk pin: one for the trunk and one for
