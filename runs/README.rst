@@ -57,6 +57,8 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - revision B's partition laid out again narrower, since the reused one overflows the column
    * - ``revb_signoff.rst``
      - revision B routed and judged by sign-off checks
+   * - ``signoff_clean.rst``
+     - ``make signoff`` from a clean clone after the RTL freeze, with every own check
 
 Continuous integration
 ----------------------

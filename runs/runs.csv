@@ -31,3 +31,4 @@ revb-10,crewkerne_b,4e69ef6 (scripts 77677e2),5_1_grt (partition reused; global 
 revb-11,crewkerne_b,4e69ef6 (scripts 77677e2),5_3_fillcell (final report stopped on partition supply pins),0.611 (global route),0.000,0.106 (global route),20 (global route),0,128784 (placement),0.645 (placement),revb_floorplan.rst
 revb-14,crewkerne_b,47b7e79 (scripts 13e2bec),6_final,0.436,0.000,0.077,2276 (global route),0 (144 supply shorts with partitions in the router's report),146690,0.663 (routed),revb_signoff.rst
 core-b4,crewkerne_b/crew_core,47b7e79 (scripts 13e2bec),6_final,0.519,0.000,0.137,42 (global route),0,,,revb_signoff.rst
+signoff-1,both,3eda206 (commit 0aba08a),6_final and sign-off,+0.046 / +0.519,0.000,+0.140 / +0.109,,0 (sign-off drc),631743 / 140638,0.778 / 0.611,signoff_clean.rst

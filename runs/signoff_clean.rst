@@ -1,0 +1,79 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff`` rebuilds every level from a clean clone to GDS, runs the sign-off command on each with
+``--record``, then the own checks of the final layouts and the hand-off views. This record gives the
+first such run after the RTL freeze.
+
+Run ``signoff-1``: commit ``0aba08a``, revision A
+--------------------------------------------------
+
+The clone was made under ``/var/cache`` with an empty home folder, and ``make signoff PD_CPUS=0-7
+PD_THREADS=8`` took 56 minutes from nothing to the hand-off views. At this commit ``make signoff``
+covered revision A only.
+
+Both levels failed, on rows of the pending list that the run showed to be stale, and the top on its
+mutant draw:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/run: nothing fails under the pending row crew_core:record:run: remove the row
+   SIGNOFF FAIL crew_core (not signed off): 27 passed; failed: record; not applicable: lock, frozen,
+     rebuilt, levels, goals, faults
+
+   FAIL  gatesim      22 of 23 items passed, 338 s
+           fail pending/*: nothing fails under the pending row crewkerne:gatesim:*: remove the row
+   FAIL  mutants      1 of 3 items passed, 895 s
+           fail pending/control: nothing fails under the pending row crewkerne:mutants:control: remove the row
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   SIGNOFF FAIL crewkerne (not signed off): 26 passed; failed: mutants, gatesim, record; open: levels
+
+Every other check passed at both levels, DRC and LVS included. The lock check had nothing to compare
+from the clone, which holds only the repository. The record, netlist-run, control-mutant and levels
+rows were dropped after this run. The top's mutant row stays, at 25 of 30 against a bar of 26; the five
+survivors and why no short test at the ports reaches them are listed in the testbench's README,
+section Limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off)
+     - ``crew_core``
+     - ``crewkerne``
+   * - Setup slack, worst corner and mode
+     - +0.046 ns
+     - +0.519 ns
+   * - Hold slack, worst corner and mode
+     - +0.140 ns
+     - +0.109 ns
+   * - Static IR drop, worst rail
+     - 0.081%
+     - 0.241%
+   * - Mean register clock arrival, slow corner
+     - 1.486 ns
+     - 1.769 ns
+   * - Lines and branches covered
+     - 98.4% and 98.1%
+     - 98.4% and 96.3%
+   * - Mutants caught (all, control)
+     - 29 of 30, 20 of 20
+     - 25 of 30, 16 of 20
+   * - Utilisation, cells and SRAMs over the core area
+     - 77.8%
+     - 61.1% placed (own floorplan check)
+
+The own checks of the final layouts all passed:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS                         (partition alone, then the top through all three cores)
+   RESET X PASS
+   ASYNC RESET PASS
+   FLAT timing PASS: 4 sessions            (setup +0.046 ns func slow; hold +0.096 ns shift fast)
+     insertion_delay   2.266 ns (2.379 derated)       3.0 ns or less   pass
+     offset            +0.057 / +0.033 / +0.017 ns    0.285 ns or less pass
+     idle_ratio        4.1% (2.554 of 62.900 mW)      15% or less      pass
+
+Not run in this record: revision B, which ``make signoff`` builds from the next commits on.
