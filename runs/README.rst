@@ -60,6 +60,14 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``signoff_clean.rst``
      - ``make signoff`` from a clean clone after the RTL freeze, with every own check
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3eda206``, after the reset synchroniser change for scan, the uniform
+core names and the assertions' reset flag. From then on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit message. The first ``make signoff`` after the freeze
+is recorded in ``signoff_clean.rst``.
+
 Continuous integration
 ----------------------
 
