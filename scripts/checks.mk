@@ -30,7 +30,7 @@ define check_file_list
 @printf '%s\n' $(2) >$(1)
 endef
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-pins-b check-reset-x \
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-pins-b check-revision-b check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
   check-clock-offset check-idle-power check-layout-own
 
@@ -115,8 +115,19 @@ check-idle-power:
 	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
 	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
 
+# Revision B's flat checks and idle power, on its own sign-off outputs under
+# the names that the checks read.
+CHECKS_REVB = $(CHECKS_BUILD)/revision_b
+check-revision-b:
+	@mkdir -p $(CHECKS_REVB)/signoff
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b $(CHECKS_REVB)/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core $(CHECKS_REVB)/signoff/crew_core
+	env CHECK_REVISION=revision_b $(MAKE) -k check-flat-timing check-clock-latency check-clock-offset \
+	  check-idle-power \
+	  CHECK_SIGNOFF=$(CHECKS_REVB)/signoff CHECKS_BUILD=$(CHECKS_REVB)
+
 # every own check of the final layouts
 check-layout-own: check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
-  check-clock-latency check-clock-offset check-idle-power check-pins-b
+  check-clock-latency check-clock-offset check-idle-power check-pins-b check-revision-b
 
 include $(ROOT)/scripts/async_reset.mk

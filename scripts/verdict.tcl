@@ -17,6 +17,11 @@ if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
   close $handle
 }
 
+# A check of revision B keeps its rows apart from revision A's.
+if {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) ne ""} {
+  regsub "^$check_name" $key_prefix "$check_name/$::env(CHECK_REVISION)" key_prefix
+}
+
 # Record one judged figure and print its line. A miss that the pending list
 # names leaves the check open, and a row under an item that passes fails it.
 proc judge {item figure target ok} {
