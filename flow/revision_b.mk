@@ -1,9 +1,9 @@
 # Revision B of the top
 
-# Revision B lays out revision A's synthesised netlists again, with revision
-# A's settings and hooks and only its own outlines and pins, so that every
-# change to revision A's scripts reaches it. The partition is laid out again
-# in a narrower shape, and the top in the narrower outline around it.
+# Revision B lays out revision A's final netlists again, with revision A's
+# settings and hooks and only its own outlines and pins, so that every change
+# to revision A's scripts reaches it. The partition is laid out again in a
+# narrower shape, and the top in the narrower outline around it.
 revb_top = crewkerne_b
 revb_core = crewkerne_b/crew_core
 revb_pins = $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.def
@@ -26,7 +26,6 @@ revb_stages = \
   3_3_place_gp:3_2_place_iop:place: \
   3_4_place_resized:3_3_place_gp:place: \
   3_5_place_dp:3_4_place_resized:place:dp \
-  3_6_place_repair_timing:3_5_place_dp:place: \
   5_1_grt:4_1_cts:route: \
   5_2_route:5_1_grt:route: \
   5_3_fillcell:5_2_route:route:fill
@@ -34,6 +33,8 @@ revb_extra_pdn = do-2_floorplan do-2_floorplan.sdc
 revb_extra_dp = do-3_place do-3_place.sdc
 revb_extra_fill = do-5_route do-5_route.sdc
 revb_field = $(word $(2),$(subst :, ,$(1)))
+revb_start_script = $(PD_FLOW)/crewkerne_b/start_netlist.tcl
+revb_place_repair = $(PD_FLOW)/crewkerne_b/place_repair.tcl
 
 # Lay out one level of revision B from revision A's netlist of that level:
 # $(1) level of revision B, $(2) level of revision A, $(3) further inputs
@@ -45,9 +46,13 @@ pd_place_$(1) = $(pd_place_$(2)) $(PD_FLOW)/$(1)/config.mk $(4)
 pd_cts_$(1) = $(pd_cts_$(2)) $(PD_FLOW)/$(1)/config.mk
 pd_route_$(1) = $(pd_route_$(2)) $(PD_FLOW)/$(1)/config.mk
 
-$(PD_BUILD)/$(1)/synth/netlist.v: $(PD_BUILD)/$(2)/synth/netlist.v
+# Start from revision A's final netlist of the level without its buffers,
+# clock trees, fill and antenna diodes, so that the logic and the scan chains
+# stay revision A's.
+$(PD_BUILD)/$(1)/synth/netlist.v: $(call pd_results,$(2))/6_final.odb $(revb_start_script)
 	mkdir -p $$(@D)
-	cp $$< $$@
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(revb_start_script) RUN_LOG_NAME_STEM=start_netlist \
+	  START_LAYOUT=$$< START_NETLIST=$$@)
 
 $(PD_BUILD)/$(1)/stamps/1_synth: $(PD_BUILD)/$(1)/synth/netlist.v $(3) FORCE
 	@$(PD_STAMP) $$@ "1_synth" $(PD_BUILD)/$(1)/synth/netlist.v $(3) \
@@ -62,6 +67,14 @@ $(call pd_results,$(1))/1_synth.odb: $(PD_BUILD)/$(1)/stamps/1_synth
 $$(foreach stage,$(revb_stages),$$(eval $$(call pd_step,$(1),$$(call revb_field,$$(stage),1),\
   $(call pd_results,$(1))/$$(call revb_field,$$(stage),2).odb,$$(pd_$$(call revb_field,$$(stage),3)_$(1)),\
   $$(revb_extra_$$(call revb_field,$$(stage),4)))))
+
+# Repair after placement with revision B's own step, which rebuilds no logic.
+$(PD_BUILD)/$(1)/stamps/3_6_place_repair_timing: $(call pd_results,$(1))/3_5_place_dp.odb FORCE
+	@$(PD_STAMP) $$@ "3_6_place_repair_timing" $(call pd_results,$(1))/3_5_place_dp.odb \
+	  $$(pd_place_$(1)) $(revb_place_repair)
+
+$(call pd_results,$(1))/3_6_place_repair_timing.odb: $(PD_BUILD)/$(1)/stamps/3_6_place_repair_timing
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(revb_place_repair) RUN_LOG_NAME_STEM=3_6_place_repair_timing)
 
 $(PD_BUILD)/$(1)/stamps/4_1_cts: $(call pd_results,$(1))/3_6_place_repair_timing.odb FORCE
 	@$(PD_STAMP) $$@ "4_1_cts" $(call pd_results,$(1))/3_6_place_repair_timing.odb $$(pd_cts_$(1))
@@ -135,3 +148,6 @@ crewkerne_b-judge: $(PD_BUILD)/$(revb_top)/judge/3_6_place_repair_timing.png
 crewkerne_b-grt: $(PD_BUILD)/$(revb_top)/judge/5_1_grt.figures
 crewkerne_b-route: $(call pd_results,$(revb_top))/5_3_fillcell.odb
 crewkerne_b-final: $(call pd_results,$(revb_top))/6_final.gds $(PD_BUILD)/$(revb_top)/judge/6_final.png
+
+# The top's start netlist is read with revision B's partition view.
+$(PD_BUILD)/$(revb_top)/synth/netlist.v: $(foreach corner,slow fast typ,$(revb_views)/crew_core_$(corner).lib)

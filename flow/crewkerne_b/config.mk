@@ -22,3 +22,28 @@ export CORE_AREA = 0.96 3.78 2006.88 2642.22
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL =
 export PRE_IO_PLACEMENT_TCL = $(REVISION_B_DIR)/pins.tcl
 export REVISION_A_PINS ?= $(WORK_HOME)/../crewkerne/judge/3_6_place_repair_timing.def
+
+# scan
+# The start netlist holds revision A's chains and lockup latches, so the
+# chains are not stitched again.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+
+# repair
+# Repairs swap no pins and rebuild no logic, so that revision B differs from
+# revision A's final netlist only in sizes and buffers.
+export SKIP_PIN_SWAP = 1
+
+# Keep a fifth of each slew limit in hand while buffering, because sign-off's
+# extraction read the long test_mode branch to u_core2 5% over its limit at
+# the slow corner where the flow had met it.
+export SLEW_MARGIN = 20
+
+# clock tree
+# The control registers came 0.41 ns after the core registers with revision
+# A's tap of 0.95 ns, so the divider is tapped earlier here.
+export CONTROL_CLOCK_TAP = 1.15
+
+# hold
+# Repair hold on the routed layout to the 0.1 ns margin as well, because
+# the repair before routing left 0.077 ns at the fast corner.
+export ECO_HOLD_MARGIN = 0.1

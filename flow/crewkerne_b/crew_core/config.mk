@@ -10,3 +10,12 @@ export DESIGN_NICKNAME = crewkerne_b/crew_core
 # revision A's area. That widens the top's uncore column from 125 to 180 um.
 export DIE_AREA = 0 0 1826.40 793.80
 export CORE_AREA = 0.96 3.78 1825.44 790.02
+
+# scan
+# The start netlist holds revision A's chains, so they are not stitched again.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+
+# repair
+# Repairs swap no pins and rebuild no logic, so that revision B differs from
+# revision A's final netlist only in sizes and buffers.
+export SKIP_PIN_SWAP = 1
