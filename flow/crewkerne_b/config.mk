@@ -33,10 +33,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 # revision A's final netlist only in sizes and buffers.
 export SKIP_PIN_SWAP = 1
 
-# Keep a fifth of each slew limit in hand while buffering, because sign-off's
+# Keep a third of each slew limit in hand while buffering, because sign-off's
 # extraction read the long test_mode branch to u_core2 5% over its limit at
 # the slow corner where the flow had met it.
-export SLEW_MARGIN = 20
+export SLEW_MARGIN = 35
 
 # clock tree
 # The control registers came 0.41 ns after the core registers with revision
