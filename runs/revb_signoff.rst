@@ -281,3 +281,196 @@ The top's sign-off left out ``lock``, ``design``, ``bench``, ``coverage``, ``mut
 assumed TopMetal2 crossings. The partition's runs left out the same checks. The project's own checks (flat timing, insertion delay, idle power,
 scan shift and the four-state reset check) were not run on revision B, so its insertion delay
 against the 3.0 ns limit and its idle power are not measured.
+
+Revision B from revision A's final netlists
+-------------------------------------------
+
+The ``logic`` item of the ``[frozen]`` table failed at both levels because revision B started from
+revision A's synthesised netlists. Its chains were stitched again by location, so nearly every
+scan flop of the partition (4,045 changes) and many at the top had another scan input than in
+revision A. The timing repair also rebuilt cones of logic in both revisions, so the two layouts
+held different ``remap`` gates. Turning pin swaps off in revision B alone could not help, since
+revision A's own rebuilt cones stay in the netlist that the check starts from.
+
+Revision B now starts from revision A's final netlist of each level. The layout's start script
+(``flow/crewkerne_b/start_netlist.tcl``) reads revision A's final database, removes fill and
+antenna diodes, takes out the clock trees from their root nets down, and removes every other
+buffer. What is left keeps revision A's logic, its rebuilt cones, its scan chains and lockup
+latches, and its register names. The chains are then not stitched again, and every repair of
+revision B runs with pin swaps off, which also stops it rebuilding logic. The flow's own repair
+after detailed placement swaps pins and rebuilds cones whatever the settings say, even where setup
+is met (19 swaps and 4 rebuilt cones at the top in the first trial), so revision B replaces that step with
+its own (``flow/crewkerne_b/place_repair.tcl``), which sizes and buffers only. Both levels then
+pass ``logic`` with no change:
+
+.. code-block:: text
+
+   h8_revb_core2  frozen  ports: 0 changes; logic: 0 changes
+   h8_revb_top4   frozen  ports: 0 changes; logic: 0 changes; pin_order: 0 changes
+
+The first trial (``h8_revb_top1``), with the flow's own repair after placement, left 23 changes
+at the top. The five that sign-off prints lie behind ``remap3116``, a cone that this repair had
+rebuilt (``its logic differs from remap3116.Y on``), and the layout holds five such gates that
+revision A's does not. The partition of that trial (``h8_revb_core1``) already passed, with two
+pin swaps from the same step.
+
+Revision A's chain order costs little wire in revision B's outline. ``flow/crewkerne_b/scan_length.tcl``
+sums the Manhattan distance from each scan input to the cell that drives it, through repeaters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains stitched in revision B (``revb-14``)
+     - Revision A's chains (``revb-18``)
+     - Revision A's own layout
+   * - Partition, 4,227 hops
+     - 112,289 um
+     - 121,031 um
+     - 119,923 um
+   * - Top, 1,255 hops
+     - 80,634 um
+     - 78,939 um
+     - 75,062 um
+
+The partition's chains are 8% longer in the narrower outline, and the top's are no longer.
+
+Control clock tap and hold
+--------------------------
+
+The top's tree script takes its tap of the divider's clock pin from ``CONTROL_CLOCK_TAP``, with
+revision A's 0.95 ns as the default. Revision A's tree step gave a byte-identical database with
+the old and the new script. Revision B taps the divider at 1.15 ns. With revision A's tap the
+control registers came 0.41 ns after the core registers in ``revb-14``. The own offset check
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Offset, ``h8_revb_top1``
+     - Offset, ``h8_revb_top4``
+     - Limit
+   * - slow
+     - +0.093 ns
+     - -0.130 ns
+     - 0.28 to 0.30 ns, less the port registers' spread
+   * - typical
+     - +0.047 ns
+     - -0.095 ns
+     -
+   * - fast
+     - +0.011 ns
+     - -0.088 ns
+     -
+
+The offset moves by up to 0.22 ns between layouts with the same tap (+0.093 ns in
+``h8_revb_top1``, +0.001 ns in ``h8_revb_top3`` and -0.130 ns in ``h8_revb_top4``, all at the
+slow corner), so the tap of 1.15 ns keeps it inside the limit with about 0.15 ns to spare, not
+more.
+
+Revision B's top held only +0.047 ns of hold at sign-off in ``h6_revb_top5``, because the repair
+before routing had left +0.077 ns at the fast corner and the repair on the routed layout then
+only mended negative slack. Revision B's top now repairs the routed layout to the 0.1 ns margin as
+well. Its worst hold at sign-off is +0.053 ns (``h8_revb_top4``).
+
+The second layout (``h8_revb_top2``) failed ``electrical`` at the slow corner on the net from
+``test_mode`` into ``u_core2``: 2.624 ns against a limit of 2.507 ns. That net is driven by an
+inverter of revision A's repair that now serves two partitions, and the partition antenna diodes
+are added after the last buffering. A slew margin of 20% left 2.511 ns (``h8_revb_top3``), and
+35% passes.
+
+The worst hold at the top, +0.053 ns from ``stim_ready`` into ``u_stim.stim_valid`` at the fast
+corner, keeps revision A's 0.05 ns by only 3 ps. The flow read that path at +0.102 ns on its own
+extraction and so left it alone. The flat check reads hold in shift mode at the fast corner as
++0.049 ns, under 0.05 ns. A larger routed hold margin for the top (0.15 ns) was not tried.
+
+Sign-off of the final layouts
+-----------------------------
+
+Both levels were judged with ``--only
+placement,macros,routing,slack,clocks,electrical,frozen,grid,ir,crossings,equiv``, from the
+scripts of commit ``3598a7e`` on the RTL of commit ``3eda206``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition, ``h6_revb_core4``
+     - Partition, ``h8_revb_core2``
+     - Top, ``h6_revb_top5``
+     - Top, ``h8_revb_top4``
+   * - Setup slack, func, slow (ns)
+     - +0.277
+     - +0.019
+     - +0.296
+     - +0.655
+   * - Hold slack, worst (ns)
+     - +0.141
+     - +0.139
+     - +0.047
+     - +0.053
+   * - Clock latency / skew (ns)
+     - 1.57 / 0.22
+     - 1.46 / 0.17
+     - 2.27 / 1.88
+     - 2.26 / 1.41
+   * - IR drop
+     - 0.069%
+     - 0.070%
+     - 0.085%
+     - 0.084%
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Global-route overflow (tracks)
+     - 42
+     - 84
+     - 2,276
+     - 1,094
+   * - ``frozen`` ``logic``
+     - 4,045 changes
+     - 0 changes
+     - 1,153 changes
+     - 0 changes
+   * - ``equiv``, ``crossings``
+     - not run
+     - pass
+     - not run
+     - pass
+
+Every judged item passes at both levels. Each ``frozen`` check still fails on one item, because
+``signoff/pending`` keeps the rows ``crewkerne_b:frozen:logic`` and
+``crewkerne_b_core:frozen:logic`` for a miss that is gone, and sign-off fails a row under which
+nothing fails. Those rows must be removed. The partition's setup slack fell from +0.277 ns to
++0.019 ns, most likely because its repairs may no longer swap pins or rebuild logic. This was
+not tried apart from the other changes.
+
+The project's own checks on these layouts (``h8_revb_top4`` with ``h8_revb_core2``, through a
+folder of links under the names that the checks read) gave:
+
+.. code-block:: text
+
+   flat timing    func slow: setup +0.019 ns, hold +0.313 ns     func fast: setup +2.470 ns, hold +0.054 ns
+                  shift slow: setup +17.189 ns, hold +0.306 ns   shift fast: setup +18.761 ns, hold +0.049 ns
+                  FLAT timing PASS: 4 sessions
+   latency        insertion delay 2.341 ns (2.458 derated) against 3.0 ns; the top's port registers lie
+                  within 74 ps (core_clk) and 15 ps (ctl_clk) of their means, against 300 ps;
+                  FLAT latency PASS
+   offset         -0.130 ns (slow), -0.095 ns (typical), -0.088 ns (fast); FLAT offset PASS
+   scan shift     partition: 8 chains of 528 or 529 flops, 0 bits wrong; top: 8 chains of 1,735 to
+                  1,739 flops through the three partitions, 0 bits wrong; SCAN SHIFT PASS
+
+The pin check passed on the placed and the final DEFs of ``revb-18``.
+
+Not run
+-------
+
+The top's and the partition's sign-off left out ``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``size``, ``rtl``, ``structure``, ``antenna``, ``power``, ``drc``,
+``lvs``, ``corners``, ``parasitics``, ``sdc``, ``constrained``, ``exceptions``, ``rebuilt``,
+``levels``, ``goals``, ``faults`` and ``record``. The idle power and the four-state reset check
+were not run on these layouts. Revision A was laid out again with the same scripts in the same
+build (``reva-6``), but was not judged by sign-off here.
