@@ -44,6 +44,7 @@ export SLEW_MARGIN = 35
 export CONTROL_CLOCK_TAP = 1.15
 
 # hold
-# Repair hold on the routed layout to the 0.1 ns margin as well, because
-# the repair before routing left 0.077 ns at the fast corner.
-export ECO_HOLD_MARGIN = 0.1
+# Repair hold on the routed layout to 0.15 ns by the flow's extraction,
+# because sign-off read the stimulation handshake's hold 0.05 ns tighter and
+# must still find the 0.05 ns margin.
+export ECO_HOLD_MARGIN = 0.15
