@@ -292,21 +292,25 @@ revision A. The timing repair also rebuilt cones of logic in both revisions, so 
 held different ``remap`` gates. Turning pin swaps off in revision B alone could not help, since
 revision A's own rebuilt cones stay in the netlist that the check starts from.
 
-Revision B now starts from revision A's final netlist of each level. The layout's start script
+Revision B now starts from revision A's final netlist of each level. The top was laid out six
+times this way (``revb-15`` to ``revb-20``, judged in ``h8_revb_top1`` to ``h8_revb_top5`` but for
+``revb-16``) and the partition twice (``core-b5`` and ``core-b6``, in ``h8_revb_core1`` and ``h8_revb_core2``), all in
+one build with revision A laid out beside them (``reva-6``). The layout's start script
 (``flow/crewkerne_b/start_netlist.tcl``) reads revision A's final database, removes fill and
 antenna diodes, takes out the clock trees from their root nets down, and removes every other
 buffer. What is left keeps revision A's logic, its rebuilt cones, its scan chains and lockup
 latches, and its register names. The chains are then not stitched again, and every repair of
 revision B runs with pin swaps off, which also stops it rebuilding logic. The flow's own repair
 after detailed placement swaps pins and rebuilds cones whatever the settings say, even where setup
-is met (19 swaps and 4 rebuilt cones at the top in the first trial), so revision B replaces that step with
+is met (19 swaps and 4 rebuilt cones at the top in ``revb-15``, and 11 swaps and 5 rebuilt cones
+in ``revb-16``, where setup had been repaired ahead of it), so revision B replaces that step with
 its own (``flow/crewkerne_b/place_repair.tcl``), which sizes and buffers only. Both levels then
 pass ``logic`` with no change:
 
 .. code-block:: text
 
    h8_revb_core2  frozen  ports: 0 changes; logic: 0 changes
-   h8_revb_top4   frozen  ports: 0 changes; logic: 0 changes; pin_order: 0 changes
+   h8_revb_top5   frozen  ports: 0 changes; logic: 0 changes; pin_order: 0 changes
 
 The first trial (``h8_revb_top1``), with the flow's own repair after placement, left 23 changes
 at the top. The five that sign-off prints lie behind ``remap3116``, a cone that this repair had
@@ -322,7 +326,7 @@ sums the Manhattan distance from each scan input to the cell that drives it, thr
 
    * - Level
      - Chains stitched in revision B (``revb-14``)
-     - Revision A's chains (``revb-18``)
+     - Revision A's chains (``core-b6``, ``revb-19``)
      - Revision A's own layout
    * - Partition, 4,227 hops
      - 112,289 um
@@ -349,7 +353,7 @@ gives:
 
    * - Corner
      - Offset, ``h8_revb_top1``
-     - Offset, ``h8_revb_top4``
+     - Offset, ``h8_revb_top5``
      - Limit
    * - slow
      - +0.093 ns
@@ -365,32 +369,36 @@ gives:
      -
 
 The offset moves by up to 0.22 ns between layouts with the same tap (+0.093 ns in
-``h8_revb_top1``, +0.001 ns in ``h8_revb_top3`` and -0.130 ns in ``h8_revb_top4``, all at the
+``h8_revb_top1``, +0.001 ns in ``h8_revb_top3`` and -0.130 ns in ``h8_revb_top5``, all at the
 slow corner), so the tap of 1.15 ns keeps it inside the limit with about 0.15 ns to spare, not
 more.
 
 Revision B's top held only +0.047 ns of hold at sign-off in ``h6_revb_top5``, because the repair
 before routing had left +0.077 ns at the fast corner and the repair on the routed layout then
-only mended negative slack. Revision B's top now repairs the routed layout to the 0.1 ns margin as
-well. Its worst hold at sign-off is +0.053 ns (``h8_revb_top4``).
+only mended negative slack. With the routed repair set to the top's 0.1 ns margin as well, the
+worst hold at sign-off was +0.053 ns (``h8_revb_top4``), from ``stim_ready`` into
+``u_stim.stim_valid`` at the fast corner, which the flow read at +0.102 ns on its own extraction
+and so left alone. The routed repair of revision B's top now aims at 0.15 ns by the flow's
+extraction. It reached +0.115 ns there, and sign-off's worst hold is +0.125 ns
+(``h8_revb_top5``), from ``u_resets.u_ctl_sync.stage[1]`` into a scan input.
 
-The second layout (``h8_revb_top2``) failed ``electrical`` at the slow corner on the net from
+The layout ``revb-17`` (``h8_revb_top2``) failed ``electrical`` at the slow corner on the net from
 ``test_mode`` into ``u_core2``: 2.624 ns against a limit of 2.507 ns. That net is driven by an
 inverter of revision A's repair that now serves two partitions, and the partition antenna diodes
 are added after the last buffering. A slew margin of 20% left 2.511 ns (``h8_revb_top3``), and
 35% passes.
 
-The worst hold at the top, +0.053 ns from ``stim_ready`` into ``u_stim.stim_valid`` at the fast
-corner, keeps revision A's 0.05 ns by only 3 ps. The flow read that path at +0.102 ns on its own
-extraction and so left it alone. The flat check reads hold in shift mode at the fast corner as
-+0.049 ns, under 0.05 ns. A larger routed hold margin for the top (0.15 ns) was not tried.
+The flat check still reads hold in shift mode at the fast corner as +0.049 ns, under 0.05 ns, on
+the output port ``axi_rdata[26]``, which the top's sign-off reads at +0.126 ns, since the flat
+check counts the port budgets from the top's own registers.
 
 Sign-off of the final layouts
 -----------------------------
 
 Both levels were judged with ``--only
 placement,macros,routing,slack,clocks,electrical,frozen,grid,ir,crossings,equiv``, from the
-scripts of commit ``3598a7e`` on the RTL of commit ``3eda206``:
+scripts of commit ``dbc65f6`` on the RTL of commit ``3eda206`` (the partition with those of
+``16128ee``, which are the same for it):
 
 .. list-table::
    :header-rows: 1
@@ -399,17 +407,17 @@ scripts of commit ``3598a7e`` on the RTL of commit ``3eda206``:
      - Partition, ``h6_revb_core4``
      - Partition, ``h8_revb_core2``
      - Top, ``h6_revb_top5``
-     - Top, ``h8_revb_top4``
+     - Top, ``h8_revb_top5``
    * - Setup slack, func, slow (ns)
      - +0.277
      - +0.019
      - +0.296
-     - +0.655
+     - +0.662
    * - Hold slack, worst (ns)
      - +0.141
      - +0.139
      - +0.047
-     - +0.053
+     - +0.125
    * - Clock latency / skew (ns)
      - 1.57 / 0.22
      - 1.46 / 0.17
@@ -448,12 +456,12 @@ nothing fails. Those rows must be removed. The partition's setup slack fell from
 +0.019 ns, most likely because its repairs may no longer swap pins or rebuild logic. This was
 not tried apart from the other changes.
 
-The project's own checks on these layouts (``h8_revb_top4`` with ``h8_revb_core2``, through a
+The project's own checks on these layouts (``h8_revb_top5`` with ``h8_revb_core2``, through a
 folder of links under the names that the checks read) gave:
 
 .. code-block:: text
 
-   flat timing    func slow: setup +0.019 ns, hold +0.313 ns     func fast: setup +2.470 ns, hold +0.054 ns
+   flat timing    func slow: setup +0.019 ns, hold +0.361 ns     func fast: setup +2.470 ns, hold +0.114 ns
                   shift slow: setup +17.189 ns, hold +0.306 ns   shift fast: setup +18.761 ns, hold +0.049 ns
                   FLAT timing PASS: 4 sessions
    latency        insertion delay 2.341 ns (2.458 derated) against 3.0 ns; the top's port registers lie
@@ -463,7 +471,10 @@ folder of links under the names that the checks read) gave:
    scan shift     partition: 8 chains of 528 or 529 flops, 0 bits wrong; top: 8 chains of 1,735 to
                   1,739 flops through the three partitions, 0 bits wrong; SCAN SHIFT PASS
 
-The pin check passed on the placed and the final DEFs of ``revb-18``.
+The pin check passed on the placed and the final DEFs of ``revb-15``, ``revb-17``, ``revb-19`` and
+``revb-20``. The own
+checks gave the same figures on ``h8_revb_top4``, but for flat hold in func mode (+0.313 ns at
+the slow corner, +0.054 ns at the fast one).
 
 Not run
 -------
