@@ -32,3 +32,6 @@ revb-11,crewkerne_b,4e69ef6 (scripts 77677e2),5_3_fillcell (final report stopped
 revb-14,crewkerne_b,47b7e79 (scripts 13e2bec),6_final,0.436,0.000,0.077,2276 (global route),0 (144 supply shorts with partitions in the router's report),146690,0.663 (routed),revb_signoff.rst
 core-b4,crewkerne_b/crew_core,47b7e79 (scripts 13e2bec),6_final,0.519,0.000,0.137,42 (global route),0,,,revb_signoff.rst
 signoff-1,both,3eda206 (commit 0aba08a),6_final and sign-off,+0.046 / +0.519,0.000,+0.140 / +0.109,,0 (sign-off drc),631743 / 140638,0.778 / 0.611,signoff_clean.rst
+signoff-2,both,3eda206 (commit ce280c3),6_final and sign-off (revision A),+0.046 / +0.519,0.000,+0.140 / +0.109,,0 (sign-off drc),631743 / 140638,0.778 / 0.611,signoff_clean.rst
+revb-20,crewkerne_b,3eda206 (scripts dbc65f6),6_final (from revision A's final netlist),0.819,0.000,0.115,1094 (global route),0,146233 (sign-off),0.849 (sign-off),revb_signoff.rst
+core-b6,crewkerne_b/crew_core,3eda206 (scripts 16128ee),6_final (from revision A's final netlist),0.271,0.000,0.142,84 (global route),0,630925 (sign-off),0.924 (sign-off),revb_signoff.rst
