@@ -76,4 +76,28 @@ The own checks of the final layouts all passed:
      offset            +0.057 / +0.033 / +0.017 ns    0.285 ns or less pass
      idle_ratio        4.1% (2.554 of 62.900 mW)      15% or less      pass
 
-Not run in this record: revision B, which ``make signoff`` builds from the next commits on.
+Run ``signoff-2``: commit ``ce280c3``, both revisions
+-----------------------------------------------------
+
+The same command from a clean clone of commit ``ce280c3``, with the stale rows dropped and the
+partition's abstract open on TopMetal1, built both revisions. Revision A's figures equal those of
+``signoff-1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS crew_core: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+   OPEN  mutants      1 of 2 items passed, 1132 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught ... [open: 25 of 30 drawn mutants caught ...]
+   SIGNOFF OPEN crewkerne (not signed off): 28 passed; open: mutants; not applicable: lock, frozen,
+     rebuilt, faults, record
+   SIGNOFF OPEN crewkerne_b_core (not signed off): 28 passed; open: frozen
+
+``runs/signoff.csv`` holds the recorded figures of both levels of revision A from this run. The run
+was stopped during revision B's top, because revision B's layout had meanwhile been rebuilt from
+revision A's final netlists (record Revision B routing and sign-off), which made its results
+obsolete; its partition's rows were left out of ``runs/signoff.csv`` for that reason.
+
+After this run a test of the checkpoint copy choice (``test=rollback``) brought the top's mutant draw
+to 26 of 30 and 16 of 20 (``signoff run --only mutants``, run ``h9_mut``), which meets both bars, and
+revision B's frozen logic passed at both levels (runs ``h8_revb_top5`` and ``h8_revb_core2``). No
+whole ``make signoff`` has been run since those two changes.

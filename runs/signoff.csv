@@ -1,0 +1,46 @@
+name,figure,value
+crew_core,bench_bus_write_ahb_cycles,23
+crew_core,bench_bus_write_cycles,51
+crew_core,bench_bus_write_stim_cycles,30
+crew_core,bench_cycles,20561
+crew_core,bench_full_load_end_ns,143326
+crew_core,bench_full_load_start_ns,66666
+crew_core,bench_idle_end_ns,160226
+crew_core,bench_idle_start_ns,144538
+crew_core,bench_kernel_stall_cycles,0
+crew_core,bench_replay_return_cycles,3
+crew_core,cell_area_um2,631743
+crew_core,core_area_um2,1.43452e+06
+crew_core,die_area_um2,1.4502e+06
+crew_core,excepted_endpoints,0
+crew_core,exceptions,5
+crew_core,hold_slack_ns,0.140438
+crew_core,period_ns,7.843
+crew_core,power_mw,23.3328
+crew_core,setup_slack_ns,0.045987
+crew_core,synth_cells,35431
+crew_core,timed_endpoints,20041
+crew_core,wire_length_um,2.22602e+06
+crewkerne,bench_bus_write_ahb_cycles,23
+crewkerne,bench_bus_write_cycles,51
+crewkerne,bench_bus_write_stim_cycles,30
+crewkerne,bench_cycles,20561
+crewkerne,bench_full_load_end_ns,143326
+crewkerne,bench_full_load_start_ns,66666
+crewkerne,bench_idle_end_ns,160226
+crewkerne,bench_idle_start_ns,144538
+crewkerne,bench_kernel_stall_cycles,0
+crewkerne,bench_replay_return_cycles,3
+crewkerne,cell_area_um2,140638
+crewkerne,core_area_um2,5.57239e+06
+crewkerne,die_area_um2,5.59343e+06
+crewkerne,excepted_endpoints,124
+crewkerne,exceptions,11
+crewkerne,hold_slack_ns,0.109237
+crewkerne,max_delays_ns,7.843
+crewkerne,period_ns,7.843
+crewkerne,power_mw,72.6638
+crewkerne,setup_slack_ns,0.51887
+crewkerne,synth_cells,5239
+crewkerne,timed_endpoints,7170
+crewkerne,wire_length_um,1.04633e+06
