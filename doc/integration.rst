@@ -36,7 +36,9 @@ Views
        from the mean clock arrival at the port registers through the sign-off tool's helper, which
        they source, so read them as the record of the budgets below rather than as chip constraints.
 
-The folder ``crew_core`` holds the same views for the partition. Revision B's folders hold its own.
+The folder ``crew_core`` holds the same views for the partition. Revision B's folders,
+``crewkerne_b`` and ``crewkerne_b_core``, hold its own; its partition is laid out again from the same
+netlist in a narrower shape, so its views differ from revision A's partition views.
 
 Clocks and ``ctl_phase``
 ------------------------
@@ -174,7 +176,8 @@ The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its gri
 to the chip, and the block draws nothing on it. The block's supply pins are TopMetal1 straps, 2.2 um
 wide, that run north to south over the whole height of the core area, one VDD and one VSS strap in
 every 75.6 um. In revision A the VSS straps are centred at x = 257.28 + 75.6 k um and the VDD straps
-at x = 295.08 + 75.6 k um, over the partitions and the uncore column alike. Connect them from
+at x = 295.08 + 75.6 k um, over the partitions and the uncore column alike. Revision B's straps keep the pitch and follow its
+own partitions, which are laid out again narrower, so take their places from its abstract. Connect them from
 TopMetal2 straps running east to west, with TopVia2 at the crossings.
 
 The kit requires 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
