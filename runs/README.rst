@@ -71,10 +71,10 @@ is recorded in ``signoff_clean.rst``.
 Continuous integration
 ----------------------
 
-``make check`` ran from a clean clone of commit ``461ea54``, then again with the constraints fix
-below. The bench step ended SIGNOFF OPEN (the ``test=load`` miss is listed), the flow reached
-detailed routing at both levels, equivalence proved both levels' netlists equal to the RTL, and the
-floorplan check passed the partition. Two steps failed and were mended before landing: the top's
-early constraints check wanted a bound on core_clk's scan paths into the wake domain in place of a
-false path, and the top's floorplan check missed the keep-out bands round the partitions, which are
-now listed as open. The flow and checks after the bench took under three minutes on 12 threads.
+``make check`` ran from a clean clone of commit ``dbe45a9`` with an empty home folder, on 12 threads,
+and passed every step in 17.7 minutes: the bench, coverage and mutants at both levels (the top's
+draw 26 of 30 and 16 of 20), the flow through detailed routing for both levels of both revisions, the
+routed check of revision A's levels (no router violation, no negative slack), the early constraints
+checks, equivalence of both levels (EQUIVALENT, exit 0) and the floorplan check. The commits after it
+change documents and run records only. An earlier clean clone of commit ``2c326f3`` passed on 3 to 4
+threads in 33.6 minutes.
