@@ -42,8 +42,13 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 set names {DESIGN_NAME DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H
   IO_PLACER_V PDN_TCL FASTROUTE_TCL TECH_LEF SC_LEF ADDITIONAL_LEFS}
+# A flow whose views lie in its build folder names it in FLOORPLAN_WORK_HOME.
+set work_home /tmp
+if {[info exists ::env(FLOORPLAN_WORK_HOME)] && $::env(FLOORPLAN_WORK_HOME) ne ""} {
+  set work_home $::env(FLOORPLAN_WORK_HOME)
+}
 if {[catch {exec make -s --no-print-directory -f $::env(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=[file normalize $config] WORK_HOME=/tmp \
+    DESIGN_CONFIG=[file normalize $config] WORK_HOME=$work_home \
     {*}[lmap name $names {string cat print- $name}] 2>@1} printed]} {
   stop "the flow's settings could not be read: $printed"
 }
@@ -82,7 +87,17 @@ if {[$block getName] ne $level} {
   stop "$def_file holds [$block getName], not $level"
 }
 set die [$block getDieArea]
+
+# The database's core area is the rows' bounding box, which loses the rows
+# that a macro covers from edge to edge, so count the macros in too.
 set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set core [odb::new_Rect [expr {min([$core xMin], [$box xMin])}] [expr {min([$core yMin], [$box yMin])}] \
+      [expr {max([$core xMax], [$box xMax])}] [expr {max([$core yMax], [$box yMax])}]]
+  }
+}
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 
 # sort instances
@@ -186,7 +201,25 @@ judge settings_grid "$chip_lines lines name [join $chip_layers ,]" "none" \
   [expr {$chip_lines == 0}]
 
 # outline
-if {$level eq "crewkerne"} {
+# Revision B keeps revision A's height and south-west corner and gives up the
+# east twentieth of its width, rounded up to the site.
+set revision_b [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "revision_b"}]
+if {$level eq "crewkerne" && $revision_b} {
+  set config_a flow/crewkerne/config.mk
+  if {[catch {exec make -s --no-print-directory -f $::env(FLOW_HOME)/Makefile \
+      DESIGN_CONFIG=[file normalize $config_a] WORK_HOME=/tmp print-DIE_AREA 2>@1} printed] || \
+      ![regexp {DIE_AREA: ?(\S+) (\S+) (\S+) (\S+)} $printed -> a0 b0 a1 b1]} {
+    stop "revision A's outline could not be read from $config_a"
+  }
+  set strip [expr {ceil(($a1 - $a0) * $east_strip / 0.48 - 1e-6) * 0.48}]
+  set wanted_width [expr {$a1 - $a0 - $strip}]
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  judge outline_strip [format "die %.2f x %.2f" $width $height] \
+    [format "%.2f x %.2f" $wanted_width [expr {$b1 - $b0}]] \
+    [expr {abs($width - $wanted_width) < 0.01 && abs($height - ($b1 - $b0)) < 0.01 && \
+           abs([microns [$die xMin]] - $a0) < 0.01 && abs([microns [$die yMin]] - $b0) < 0.01}]
+} elseif {$level eq "crewkerne"} {
   set die_ratio [expr {double([$die dy]) / [$die dx]}]
   set core_ratio [expr {double([$core dy]) / [$core dx]}]
   judge outline_ratio [format "die %.4f, core %.4f" $die_ratio $core_ratio] \
@@ -252,7 +285,9 @@ foreach inst $macros {
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilisation_text [format "%.2f%% (%.0f of %.0f um2)" $utilisation \
   [expr {$cell_area + $macro_area}] $core_area]
-if {$level eq "crewkerne"} {
+if {$level eq "crewkerne" && $revision_b} {
+  report_only utilisation $utilisation_text
+} elseif {$level eq "crewkerne"} {
   judge utilisation $utilisation_text \
     [format "%.1f +- %.1f%%" $utilisation_target $utilisation_tolerance] \
     [expr {abs($utilisation - $utilisation_target) <= $utilisation_tolerance}]
@@ -474,12 +509,14 @@ judge pin_sides "[llength $wrong] of $signal_pins misplaced" "floorplan's edges"
 foreach entry [lrange $wrong 0 9] {
   note "  misplaced: $entry"
 }
-if {$level eq "crewkerne"} {
+if {$level eq "crewkerne" && !$revision_b} {
   judge pin_east_strip "[llength $in_strip] north or south pins" \
     [format "none east of x %.2f" $strip_start] [expr {[llength $in_strip] == 0}]
   foreach entry [lrange $in_strip 0 9] {
     note "  in the strip: $entry"
   }
+}
+if {$level eq "crewkerne"} {
   set clock_pin [$block findBTerm core_clk]
   if {$clock_pin ne "NULL" && [llength [$clock_pin getBPins]]} {
     lassign [box_of [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]] -> low -> high

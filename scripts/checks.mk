@@ -30,7 +30,7 @@ define check_file_list
 @printf '%s\n' $(2) >$(1)
 endef
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-routed check-pins-b check-revision-b check-reset-x \
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-floorplan-b check-routed check-pins-b check-revision-b check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
   check-clock-offset check-idle-power check-layout-own
 
@@ -46,6 +46,18 @@ check-floorplan-crewkerne: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.f
 	@mkdir -p $(CHECKS_BUILD)/crewkerne
 	set -o pipefail; scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) \
 	  $(call check_placed_def,crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne/floorplan.log
+
+# revision B's placed levels, under their own flow settings
+check-floorplan-b: $(PD_BUILD)/crewkerne_b/crew_core/judge/3_6_place_repair_timing.figures \
+  $(PD_BUILD)/crewkerne_b/judge/3_6_place_repair_timing.figures
+	@mkdir -p $(CHECKS_BUILD)/crewkerne_b
+	set -o pipefail; CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	  scripts/check_floorplan crew_core $(call check_placed_def,crewkerne_b/crew_core) \
+	  2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/floorplan_core.log
+	set -o pipefail; CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b \
+	  scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne_b) \
+	  $(call check_placed_def,crewkerne_b/crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/floorplan.log
 
 # router violations and slack of each routed level
 check-routed: check-routed-crew_core check-routed-crewkerne
@@ -115,19 +127,25 @@ check-idle-power:
 	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
 	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
 
-# Revision B's flat checks and idle power, on its own sign-off outputs under
-# the names that the checks read.
+# Revision B's netlist, flat and power checks, on its own sign-off outputs
+# under the names that the checks read.
 CHECKS_REVB = $(CHECKS_BUILD)/revision_b
 check-revision-b:
 	@mkdir -p $(CHECKS_REVB)/signoff
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b $(CHECKS_REVB)/signoff/crewkerne
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core $(CHECKS_REVB)/signoff/crew_core
-	env CHECK_REVISION=revision_b $(MAKE) -k check-flat-timing check-clock-latency check-clock-offset \
-	  check-idle-power \
+	env CHECK_REVISION=revision_b $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset \
+	  check-flat-timing check-clock-latency check-clock-offset check-idle-power \
 	  CHECK_SIGNOFF=$(CHECKS_REVB)/signoff CHECKS_BUILD=$(CHECKS_REVB)
 
+# hand-off constraints of one level, read back without the sign-off helper
+# and timed against the sign-off constraints on the same layout
+check-handoff-sdc-%:
+	$(HANDOFF_SDC_ENV_$*) $(ROOT)/scripts/handoff_sdc check $(HANDOFF)/$*
+
 # every own check of the final layouts
-check-layout-own: check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
-  check-clock-latency check-clock-offset check-idle-power check-pins-b check-revision-b
+check-layout-own: check-floorplan check-floorplan-b check-pins-b check-scan-shift \
+  check-reset-x-netlist check-async-reset check-flat-timing check-clock-latency check-clock-offset \
+  check-idle-power check-revision-b
 
 include $(ROOT)/scripts/async_reset.mk
