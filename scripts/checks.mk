@@ -30,7 +30,9 @@ define check_file_list
 @printf '%s\n' $(2) >$(1)
 endef
 
-.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-floorplan-b check-routed check-pins-b check-revision-b check-reset-x \
+.PHONY: check-floorplan check-floorplan-crew_core check-floorplan-crewkerne check-floorplan-b check-routed \
+  check-routed-crew_core check-routed-crewkerne check-routed-crewkerne_b_core check-routed-crewkerne_b \
+  check-pins-b check-revision-b check-reset-x \
   check-reset-x-netlist check-scan-shift check-flat-timing check-clock-latency \
   check-clock-offset check-idle-power check-layout-own
 
@@ -59,13 +61,25 @@ check-floorplan-b: $(PD_BUILD)/crewkerne_b/crew_core/judge/3_6_place_repair_timi
 	  scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne_b) \
 	  $(call check_placed_def,crewkerne_b/crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/floorplan.log
 
-# router violations and slack of each routed level
-check-routed: check-routed-crew_core check-routed-crewkerne
+# router violations and slack of each routed level of both revisions
+check-routed: check-routed-crew_core check-routed-crewkerne check-routed-crewkerne_b_core \
+  check-routed-crewkerne_b
 
-check-routed-%: $(PD_BUILD)/%/judge/5_3_fillcell.figures
-	@mkdir -p $(CHECKS_BUILD)/$*
-	set -o pipefail; scripts/check_routed $* $< \
-	  $(PD_BUILD)/$*/reports/ihp-sg13g2/$*/base/5_route_drc.rpt 2>&1 | tee $(CHECKS_BUILD)/$*/routed.log
+# Judge one routed level: $(1) name of the check and of its pending keys,
+# $(2) the level's folder in the build.
+define check_routed_level
+check-routed-$(1): $(PD_BUILD)/$(2)/judge/5_3_fillcell.figures
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	set -o pipefail; scripts/check_routed $(1) $$< \
+	  $(PD_BUILD)/$(2)/reports/ihp-sg13g2/$(2)/base/5_route_drc.rpt 2>&1 | tee $(CHECKS_BUILD)/$(1)/routed.log
+endef
+$(eval $(call check_routed_level,crew_core,crew_core))
+$(eval $(call check_routed_level,crewkerne,crewkerne))
+$(eval $(call check_routed_level,crewkerne_b_core,crewkerne_b/crew_core))
+$(eval $(call check_routed_level,crewkerne_b,crewkerne_b))
+
+# Revision B's top is judged after routing only for this check.
+$(eval $(call pd_judge,crewkerne_b,5_3_fillcell,5_route.sdc,extraction))
 
 # revision B's pins against revision A's, placed and final
 check-pins-b: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.figures \
