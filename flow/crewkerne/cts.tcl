@@ -4,21 +4,14 @@
 # trunk, so that the builder spaces its buffers for those layers.
 set_wire_rc -clock -layers {Metal4 Metal5}
 
-# Tap the divider's clock pin early, so that the control registers' mean
-# arrival, which follows the divider by about 1.2 ns through its
-# clock-to-output, the test clock mux and the clock gates, meets the core
-# registers' mean arrival. The tree builder builds this ideal latency as
-# skew, counted from its own first estimate of the tree: 1.2 ns brought the
-# control registers 0.3 ns before the core registers once the partition's
-# tree became shorter, and 0.95 ns brings them within 0.1 ns. It is set here
-# and not in the constraints, because the scan swap makes the divider anew
-# after the constraints are read. A level whose trees differ sets its own
-# tap in CONTROL_CLOCK_TAP.
-set control_tap 0.95
-if {[info exists ::env(CONTROL_CLOCK_TAP)]} {
-  set control_tap $::env(CONTROL_CLOCK_TAP)
-}
-set_clock_latency -$control_tap [get_pins u_clocks.u_divider.clk_out*/CLK]
+# Tap the divider's clock pin early, by more than either revision needs, so
+# that the control registers come before the core registers once the tree is
+# built. The tree builder counts this tap from its own first estimate of the
+# tree, so where it lands moves from layout to layout. The hook after the
+# tree measures both means and delays the divider's clock to meet them. The
+# tap is set here and not in the constraints, because the scan swap makes the
+# divider anew after the constraints are read.
+set_clock_latency -1.5 [get_pins u_clocks.u_divider.clk_out*/CLK]
 
 # trunk to the partitions
 # Two root buffers sit at the core_clk pin: one for the trunk and one for

@@ -38,11 +38,6 @@ export SKIP_PIN_SWAP = 1
 # the slow corner where the flow had met it.
 export SLEW_MARGIN = 35
 
-# clock tree
-# The control registers came 0.41 ns after the core registers with revision
-# A's tap of 0.95 ns, so the divider is tapped earlier here.
-export CONTROL_CLOCK_TAP = 1.15
-
 # hold
 # Repair hold on the routed layout to 0.15 ns by the flow's extraction,
 # because sign-off read the stimulation handshake's hold 0.05 ns tighter and
