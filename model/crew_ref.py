@@ -72,6 +72,13 @@ MULTIPLY_USE_PENALTY = 1
 CSR_USE_PENALTY = 1
 UNDO_LOG_STORES = 88
 
+# labels on the mcycle reads that bound the throughput kernel and a sleep window
+KERNEL_START = "kernel_start"
+KERNEL_END = "kernel_end"
+SLEEP_START = "sleep_start"
+SLEEP_END = "sleep_end"
+MARKERS = (KERNEL_START, KERNEL_END, SLEEP_START, SLEEP_END)
+
 
 class ModelError(Exception):
     pass
@@ -115,6 +122,7 @@ class Hart:
     def __init__(self, hart_id, program, foreign=frozenset()):
         self.hart_id = hart_id
         self.words = program.words()
+        self.markers = {program.symbols[name]: name for name in MARKERS if name in program.symbols}
         self.foreign = foreign
         self.touched = set()
         self.events = []
@@ -159,6 +167,7 @@ class Hart:
         self.logged_stores = 0
         self.sleeping = False
         self.kernel = None
+        self.sleep_window = None
 
     # register access
     def read(self, index):
@@ -280,12 +289,26 @@ class Hart:
         self.kernel["stores"] += store
 
     def cycle_read(self):
-        if self.kernel is None:
+        marker = self.markers.get(self.pc)
+        if marker == KERNEL_START:
+            self.kernel_refuse("a second kernel start")
             self.kernel = {"start": self.retired, "stores": 0, "recent": []}
-            return
-        budget = self.retired - self.kernel["start"] + self.kernel["stores"]
-        self.kernel = None
-        self.events.append(f"kernel_budget {budget}")
+        elif marker == KERNEL_END:
+            if self.kernel is None:
+                raise ModelError("kernel end without its start")
+            budget = self.retired - self.kernel["start"] + self.kernel["stores"]
+            self.kernel = None
+            self.events.append(f"kernel_budget {budget}")
+        elif marker == SLEEP_START:
+            self.kernel_refuse("sleep window")
+            self.sleep_window = {"slept": False}
+        elif marker == SLEEP_END:
+            if self.sleep_window is None or not self.sleep_window["slept"]:
+                raise ModelError("sleep window end without its start and a WFI that waits")
+            self.sleep_window = None
+            self.events.append("sleep_window")
+        else:
+            self.kernel_refuse("CSR access")
 
     # memory system
     def load(self, address, size, signed_load):
@@ -716,6 +739,8 @@ class Hart:
             return
         if not decided:
             raise ModelError("wfi wake-up depends on a value that is not modelled")
+        if self.sleep_window is not None:
+            self.sleep_window["slept"] = True
         self.deliver_waiting_events()
         active, decided = self.enabled_interrupts()
         if not decided:
