@@ -106,7 +106,8 @@
    "+test=fatal",
    "+test=bus",
    "+test=load",
-   "+test=irq_wfi",
+   "+test=irq_wfi +verilator+seed+101",
+   "+test=irq_wfi +verilator+seed+105",
    "+test=resets",
    "+test=reset_random +verilator+rand+reset+2"
   ]
