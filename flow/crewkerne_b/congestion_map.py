@@ -10,6 +10,7 @@ USAGE = "usage: congestion_map.py CONGESTION_REPORT DEF PARTITION_LEF PNG [UM_PE
 BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PARTITION = (200, 200, 200)
+CELL = (150, 190, 240)
 # Gcells one track over are yellow, three or more are red.
 OVER = [(240, 200, 0), (240, 120, 0), (220, 0, 0)]
 
@@ -62,6 +63,9 @@ def main(argv):
         r"^\s*- \S+ crew_core \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) N ;", design, re.M)]
     if not partitions:
         fail(f"no crew_core instance placed in R0 in {def_path}")
+    cell_origins = [(int(x) / units, int(y) / units) for x, y in re.findall(
+        r"^\s*- \S+ sg13g2_\S+ (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)",
+        design, re.M)]
     cells = []
     text = read_text(report)
     for capacity, usage, low, high in re.findall(
@@ -72,7 +76,8 @@ def main(argv):
         cells.append((int(usage) - int(capacity), x0, y0, x1, y1))
     if text.count("violation type:") != len(cells):
         fail(f"read {len(cells)} of {text.count('violation type:')} entries in {report}")
-    print(f"congestion map: {len(cells)} gcells over capacity, {len(partitions)} partitions")
+    print(f"congestion map: {len(cells)} gcells over capacity, {len(partitions)} partitions, "
+          f"{len(cell_origins)} standard cells")
 
     # draw
     width = int(die_width / scale) + 1
@@ -87,6 +92,8 @@ def main(argv):
 
     for x, y in partitions:
         fill(x, y, x + part_width, y + part_height, PARTITION)
+    for x, y in cell_origins:
+        fill(x, y, x, y, CELL)
     for over, x0, y0, x1, y1 in sorted(cells):
         fill(x0, y0, x1, y1, OVER[min(max(over, 1), 3) - 1])
     for row in (0, height - 1):
