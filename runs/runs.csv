@@ -35,3 +35,13 @@ signoff-1,both,3eda206 (commit 0aba08a),6_final and sign-off,+0.046 / +0.519,0.0
 signoff-2,both,3eda206 (commit ce280c3),6_final and sign-off (revision A),+0.046 / +0.519,0.000,+0.140 / +0.109,,0 (sign-off drc),631743 / 140638,0.778 / 0.611,signoff_clean.rst
 revb-20,crewkerne_b,3eda206 (scripts dbc65f6),6_final (from revision A's final netlist),0.819,0.000,0.115,1094 (global route),0,146233 (sign-off),0.849 (sign-off),revb_signoff.rst
 core-b6,crewkerne_b/crew_core,3eda206 (scripts 16128ee),6_final (from revision A's final netlist),0.271,0.000,0.142,84 (global route),0,630925 (sign-off),0.924 (sign-off),revb_signoff.rst
+cong-a0,crewkerne,3eda206 (scripts c64d65a),6_final,0.654,0.000,0.103,4 (global route; 11 after repair),0,140066 (global route),,top_congestion.rst
+cong-b0,crewkerne_b,3eda206 (scripts c64d65a),6_final,0.819,0.000,0.115,1094 (global route; 1077 after repair),0,143858 (global route),,top_congestion.rst
+cong-a1,crewkerne,3eda206 (scripts ac1fe98),6_final,0.470,0.000,0.102,0 (global route; 0 after repair),0,142421 (global route),,top_congestion.rst
+cong-b1,crewkerne_b,3eda206 (scripts ac1fe98),6_final,0.601,0.000,0.122,842 (global route; 819 after repair),0,142452 (global route),,top_congestion.rst
+cong-a2,crewkerne,3eda206 (scripts ac1fe98; pin diodes fixed in the band; not kept),6_final,0.601,0.000,0.102,0 (global route; 6 after repair),0,142481 (global route),,top_congestion.rst
+cong-b2,crewkerne_b,3eda206 (scripts ac1fe98; pin diodes fixed in the band; not kept),6_final,0.660,0.000,0.116,1026 (global route; 1053 after repair),0,141679 (global route),,top_congestion.rst
+cong-a3,crewkerne,3eda206 (scripts c64d65a; timing-driven placement off; not kept),5_1_grt,0.263 (global route),0.000,0.100,0 (global route; 0 after repair),not run,142915 (global route),,top_congestion.rst
+cong-b3,crewkerne_b,3eda206 (scripts c64d65a; timing-driven placement off; not kept),5_1_grt,0.437 (global route),0.000,0.098,2159 (global route; 2107 after repair),not run,149514 (global route),,top_congestion.rst
+cong-a4,crewkerne,3eda206 (scripts ac1fe98; column rails fed from the westmost straps; trial),6_final,0.442,0.000,0.102,1 (global route; 3 after repair),0,142516 (global route),,top_congestion.rst
+cong-b4,crewkerne_b,3eda206 (scripts ac1fe98; column rails fed from the westmost straps; trial),6_final,0.697,0.000,0.125,240 (global route; 254 after repair),0,145235 (global route),,top_congestion.rst
