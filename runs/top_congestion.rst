@@ -127,8 +127,8 @@ buffered more (149,514 um2 of cells in place of 143,858) and revision B doubled.
 or a partial blockage spread the uncore further along the column, which lengthens its upright
 wires.
 
-These results are deterministic, and the flow gives the same layout twice, but it answers small
-changes with large moves. The clock tree step of commit ``0e85702``, which changes only the
+A rerun of the same scripts gave the same figures (``seed2``), but the flow answers small changes
+with large moves. The clock tree step of commit ``0e85702``, which changes only the
 clock tree, took revision A from 4 and 11 tracks to none and revision B from 1,094 to 842.
 Revision B moved from 1,094 to 1,345 when only revision A's layout, and with it the gate sizes
 of revision B's start netlist, changed. A single run's difference smaller than about 300 tracks
@@ -188,7 +188,8 @@ Maps
 .. image:: top_congestion_a.png
 
 *Revision A,* ``cong-a0``\ *: gcells one (yellow), two (orange) and three or more (red) tracks
-over capacity after the repairs, placed cells in blue, partitions in grey.*
+over capacity after the repairs, placed cells in blue, TopMetal1 supply straps outside the
+partitions in dark grey, partitions in light grey.*
 
 .. image:: top_congestion_b.png
 
@@ -196,7 +197,8 @@ over capacity after the repairs, placed cells in blue, partitions in grey.*
 
 .. image:: top_congestion_b_straps.png
 
-*Revision B,* ``cong-b4``\ *, with the column's rails fed from the westmost straps only.*
+*Revision B,* ``cong-b4``\ *, with the column's rails fed from the westmost straps only. The
+other straps are still drawn, but carry no via stacks beside the partitions.*
 
 The maps are drawn by ``flow/crewkerne_b/congestion_map.py`` from the router's last congestion
 report of the stage (``congestion_post_recover_power.rpt``), the stage's DEF and the partition's

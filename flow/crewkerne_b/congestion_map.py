@@ -11,6 +11,7 @@ BACKGROUND = (255, 255, 255)
 OUTLINE = (0, 0, 0)
 PARTITION = (200, 200, 200)
 CELL = (150, 190, 240)
+STRAP = (90, 90, 90)
 # Gcells one track over are yellow, three or more are red.
 OVER = [(240, 200, 0), (240, 120, 0), (220, 0, 0)]
 
@@ -66,6 +67,8 @@ def main(argv):
     cell_origins = [(int(x) / units, int(y) / units) for x, y in re.findall(
         r"^\s*- \S+ sg13g2_\S+ (?:\+ SOURCE \S+ )?\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \)",
         design, re.M)]
+    straps = [(int(x) / units, int(low) / units, int(high) / units) for x, low, high in re.findall(
+        r"TopMetal1 \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( \1 (-?\d+) \)", design)]
     cells = []
     text = read_text(report)
     for capacity, usage, low, high in re.findall(
@@ -77,7 +80,7 @@ def main(argv):
     if text.count("violation type:") != len(cells):
         fail(f"read {len(cells)} of {text.count('violation type:')} entries in {report}")
     print(f"congestion map: {len(cells)} gcells over capacity, {len(partitions)} partitions, "
-          f"{len(cell_origins)} standard cells")
+          f"{len(cell_origins)} standard cells, {len(straps)} TopMetal1 strap pieces")
 
     # draw
     width = int(die_width / scale) + 1
@@ -92,6 +95,14 @@ def main(argv):
 
     for x, y in partitions:
         fill(x, y, x + part_width, y + part_height, PARTITION)
+    # Draw the supply straps outside the partitions only, since their via
+    # stacks down to the rails are what takes routing tracks.
+    for x, low, high in straps:
+        column = int(x / scale)
+        for row in range(max(0, int(low / scale)), min(height, int(high / scale) + 1)):
+            line = pixels[height - 1 - row]
+            if 0 <= column < width and line[column] != PARTITION:
+                line[column] = STRAP
     for x, y in cell_origins:
         fill(x, y, x, y, CELL)
     for over, x0, y0, x1, y1 in sorted(cells):
