@@ -3,6 +3,7 @@
 HANDOFF = $(PD_ROOT)/build/handoff
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SIGNOFF = $(PD_ROOT)/build/signoff
+HANDOFF_WORK = $(PD_ROOT)/build/handoff_work
 
 # The top's abstract and timing views, written like the partition's, one
 # corner in a session of its own.
@@ -17,9 +18,14 @@ $(call pd_results,crewkerne_b)/crewkerne_%.lib: $(call pd_results,crewkerne_b)/6
 	$(call pd_orfs,crewkerne_b,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=6_final CORNERS=$*)
 
 # Collect one level's views: $(1) name of the hand-off folder, $(2) layout
-# level, $(3) design name, $(4) sign-off configuration name, $(5) level
-# whose constraints it uses.
+# level, $(3) design name, $(4) sign-off configuration name, $(5) folder of
+# the partition's timing views (empty for a partition), $(6) revision.
+# The constraints of each mode and corner are written from the sign-off
+# run's final netlist and parasitics, then read back without the helper.
 define handoff_level
+HANDOFF_SDC_ENV_$(1) = HANDOFF_TOP=$(3) HANDOFF_LAYOUT=$(HANDOFF_SIGNOFF)/$(4) \
+  HANDOFF_PARTITION_VIEWS=$(5) HANDOFF_REVISION="$(6)" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
+
 .PHONY: handoff-$(1)
 handoff-$(1): $(call pd_results,$(2))/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),$(call pd_results,$(2))/$(3)_$(corner).lib)
@@ -29,18 +35,27 @@ handoff-$(1): $(call pd_results,$(2))/6_final.gds \
 	cp $(call pd_results,$(2))/6_final.v $(HANDOFF)/$(1)/$(3).v
 	cp $(call pd_results,$(2))/$(3).lef $(HANDOFF)/$(1)/$(3).lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call pd_results,$(2))/$(3)_$(corner).lib $(HANDOFF)/$(1)/;)
-	$(foreach mode,func shift,cp $(PD_FLOW)/sdc/$(5)_$(mode).sdc $(HANDOFF)/$(1)/$(3)_$(mode).sdc;)
 	test -d $(HANDOFF_SIGNOFF)/$(4)/parasitics || \
 	  { echo "handoff: no sign-off extraction of $(4); run make signoff first"; exit 1; }
 	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/*.spef $(HANDOFF)/$(1)/
+	$$(HANDOFF_SDC_ENV_$(1)) $(PD_ROOT)/scripts/handoff_sdc generate $(HANDOFF)/$(1)
+	$(MAKE) --no-print-directory check-handoff-sdc-$(1)
 	cd $(HANDOFF)/$(1) && sha256sum * >SHA256SUMS
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"
 endef
 
-$(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,crew_core))
-$(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,crewkerne))
-$(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,crewkerne_b_core,crew_core))
-$(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,crewkerne))
+$(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,,revision A))
+$(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,$(call pd_results,crew_core),revision A))
+$(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,crewkerne_b_core,,revision B))
+$(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,$(call pd_results,crewkerne_b/crew_core),revision B))
 
 .PHONY: handoff
 handoff: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b
+
+# metal density of both revisions' final layouts, partitions merged
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: handoff-density
+handoff-density: $(call pd_results,crewkerne)/6_final.gds $(call pd_results,crewkerne_b)/6_final.gds
+	mkdir -p $(HANDOFF)
+	$(HANDOFF_PYTHON) $(PD_ROOT)/scripts/metal_density.py A=$(word 1,$^) B=$(word 2,$^) \
+	  --csv $(HANDOFF)/metal_density.csv
