@@ -31,14 +31,75 @@ Views
    * - ``slow_1p08V_125C.spef``, ``typ_1p20V_25C.spef``, ``fast_1p32V_m40C.spef``
      - parasitics of the final layout as sign-off extracted them (maximum RC at the slow corner,
        minimum at the fast one)
-   * - ``crewkerne_func.sdc``, ``crewkerne_shift.sdc``
-     - the block's constraints in the functional and scan shift modes. They take each port's budget
-       from the mean clock arrival at the port registers through the sign-off tool's helper, which
-       they source, so read them as the record of the budgets below rather than as chip constraints.
+   * - ``crewkerne_func_slow.sdc``, ``crewkerne_func_typ.sdc``, ``crewkerne_func_fast.sdc``,
+       and ``crewkerne_shift_*.sdc`` alike
+     - the block's constraints in the functional and scan shift modes, one file for each corner,
+       described below
 
 The folder ``crew_core`` holds the same views for the partition. Revision B's folders,
 ``crewkerne_b`` and ``crewkerne_b_core``, hold its own; its partition is laid out again from the same
 netlist in a narrower shape, so its views differ from revision A's partition views.
+
+The block's own constraints count each port budget from the mean clock arrival at its registers,
+which a helper of the sign-off tool finds on the layout. The hand-off constraints hold those
+arrivals as numbers instead, so they need nothing but your timer. ``make handoff`` writes them with
+``scripts/handoff_sdc.tcl`` from the sign-off run's final netlist and parasitics, one file for each
+mode and corner, because the tree's arrival changes with the corner (``core_clk`` in revision A
+arrives at about 1.77 ns at the slow corner, 1.12 ns at the typical one and 0.74 ns at the fast one).
+Each file begins with the layout that it was written from (level, revision, sign-off folder and
+commit) and the early and late arrival of each clock at the register nearest its mean, as the
+sign-off tool's helper picks it in the open timer. An input's maximum delay is its budget plus the
+late arrival, and its minimum delay adds the early arrival. An output's maximum and minimum delays
+subtract the late and the early arrival from the budget. The control clock counts from its own
+source pin (the test clock mux after the divider), where the timer starts the generated clock, so
+its arrivals exclude the latency up to that pin. Read each file with the netlist and parasitics of
+the same corner. It sets every clock propagated. The numbers belong to one layout, so take the
+constraints together with the layout that they name.
+
+``make handoff`` also reads every file back into the timer with any ``source`` refused, checks that
+each port has the same delays (clock and side) as with the helper, and compares the worst slack of
+all paths, of the paths from the inputs and of the paths to the outputs, clock by clock. On run
+``signoff-2`` (commit ce280c3) all 24 files, both levels of both revisions in both modes at the three
+corners, read clean and matched the helper's slack within 0.1 ps. The table gives the worst port
+slack of the top at the slow and fast corners in functional mode. Sign-off's own session picks its
+reference registers from its own delays, a few picoseconds apart from the open timer's, so its worst
+setup slack on input paths reads up to 5.6 ps less (revision B, slow corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Level
+     - Corner
+     - Setup, helper (ns)
+     - Setup, numbers (ns)
+     - Hold, helper (ns)
+     - Hold, numbers (ns)
+   * - ``crewkerne`` A
+     - slow
+     - 0.5214
+     - 0.5214
+     - 0.3947
+     - 0.3948
+   * - ``crewkerne`` A
+     - fast
+     - 2.4792
+     - 2.4792
+     - 0.1134
+     - 0.1134
+   * - ``crewkerne`` B
+     - slow
+     - 0.7878
+     - 0.7878
+     - 0.4085
+     - 0.4085
+   * - ``crewkerne`` B
+     - fast
+     - 2.5179
+     - 2.5179
+     - 0.0766
+     - 0.0765
+
 
 Clocks and ``ctl_phase``
 ------------------------
@@ -187,6 +248,85 @@ The block's IR-drop figure assumes one VDD and one VSS TopMetal2 strap in every 
 the supply ideal at each crossing. The block takes 3% per rail from those points, 1.5% for the top
 and 1.5% for the partitions, and measures well under that (sign-off's ``ir`` check). The chip's
 TopMetal2 grid and its feed must hold their own drop on top of the block's 3%.
+
+Metal density
+-------------
+
+The block draws no metal fill, and leaves fill on every metal to the chip. The table gives the
+density that its final GDS holds, with the partitions merged as in the hand-off GDS, over the whole
+block and over the 800 um windows of the window rule, stepped by 400 um. It was measured by
+``scripts/metal_density.py`` (``make handoff-density``) on the layouts of run ``signoff-2`` (commit
+ce280c3). The limits are those of the SG13G2 Layout Rules, sections 5.16 (Metal1), 5.17
+(Metal2 to Metal5), 5.18 (metal coverage in any window), 5.22 (TopMetal1) and 5.25 (TopMetal2), and
+the script reads them from the kit's density deck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 14 16 12 16
+
+   * - Layer
+     - Global limits
+     - Window limits
+     - A, global
+     - A, windows
+     - B, global
+     - B, windows
+   * - Metal1
+     - 35% to 60%
+     - 25% to 75%
+     - 29.0%
+     - 24.6% to 33.3%
+     - 30.0%
+     - 26.9% to 33.5%
+   * - Metal2
+     - 35% to 60%
+     - 25% to 75%
+     - 15.7%
+     - 10.9% to 19.9%
+     - 16.6%
+     - 12.5% to 20.1%
+   * - Metal3
+     - 35% to 60%
+     - 25% to 75%
+     - 19.7%
+     - 12.3% to 25.9%
+     - 20.6%
+     - 14.5% to 26.5%
+   * - Metal4
+     - 35% to 60%
+     - 25% to 75%
+     - 18.5%
+     - 12.0% to 23.8%
+     - 19.2%
+     - 13.1% to 24.1%
+   * - Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - 11.9%
+     - 7.9% to 16.8%
+     - 12.1%
+     - 9.1% to 16.5%
+   * - TopMetal1
+     - 25% to 70%
+     - none
+     - 5.8%
+     -
+     - 5.8%
+     -
+   * - TopMetal2
+     - 25% to 70%
+     - none
+     - 0
+     -
+     - 0
+     -
+
+Every metal of the block is under its global minimum, and every metal but revision B's Metal1 is
+under the window minimum in some windows, so your chip-level fill must run over the block on Metal1
+to Metal5 and TopMetal1. TopMetal1 holds only the block's supply straps, two 2.2 um straps in every
+75.6 um, which cover about 6% against the 25% minimum, and the block does not fill that layer
+itself. TopMetal2 is the chip's. The block's parasitics and timing views were extracted without
+fill, so fill over the block adds capacitance that they do not include.
 
 What is not signed off
 ----------------------
