@@ -30,9 +30,10 @@ The router's closing table of the first global route gives the layers. In revisi
 
 The overflow is on Metal2 and Metal4, the only upright signal layers. After the repairs, all but
 two of its 819 tracks lie in the column beside ``u_core1``, between 900 um and 1,500 um from the
-south edge, 598 on Metal2 and 205 on Metal4, and half of them between 1,100 um and 1,200 um. Revision A's eleven single tracks after the repairs
-(``cong-a0``) lay in the same stretch, 993 um to 1,411 um up, eight on Metal2 and three on
-Metal4, all within 52 um of the partition's pin edge. The place of each track on each layer was
+south edge, 598 on Metal2 and 205 on Metal4, and half of them between 1,100 um and 1,200 um.
+Revision A's eleven single tracks after the repairs (``cong-a0``) lay in the same stretch, 993 um
+to 1,411 um up, eight on Metal2 and three on Metal4, all within 52 um of the partition's pin
+edge. The place of each track on each layer was
 read from the global-route grid of ``5_1_grt.odb`` (odb's ``dbGCellGrid`` capacity and usage of
 every gcell and layer). That query is not part of the flow and is not kept.
 
@@ -138,14 +139,17 @@ above beats that.
 Supply via stacks
 -----------------
 
-Two probes on the grid, made by deleting supply vias in the routing hook of a copy of the
-scripts, show that the via stacks are the lever. Deleting every stack beside ``u_core1`` in the
+Probes on the grid, made by deleting supply vias in the routing hook of a copy of the scripts of
+commit ``ac1fe98``, show that the via stacks are the lever. Deleting every stack beside ``u_core1`` in the
 column, which leaves those rails unfed and is no layout, took revision B alone from 842 to 43
 tracks (``b_colvias``). Feeding each rail beside the partitions only from the westmost strap of
 its net (VDD at 16.4 um and VSS at 54.2 um in revision B, 68.3 um and 30.5 um in revision A), and
 keeping the other straps' stacks only in the channels, took revision B alone to 201
 (``b_westvias``) and both revisions together (``cong-a4`` and ``cong-b4``, folder
-``exp/westvias2``) to:
+``exp/westvias2``) to the figures below. Thinning the stacks instead, so that each rail keeps one
+stack and the straps take turns (``rotvias``), gained nothing (revision A 0 and 6 tracks,
+revision B 820 and 814): the tracks under a strap come free only where no stack is left along
+the column.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +180,34 @@ keeping the other straps' stacks only in the channels, took revision B alone to 
      - 0
      - 0
 
-Both layouts passed the flow's supply connectivity check, and sign-off's ``grid`` check passed on
-revision B's (run ``h_cong_westvias_crewkerne_b``). The grid belongs to the top's grid script,
-so the change was not made in the flow. A grid that feeds the column's rails from fewer straps,
+Both layouts passed the flow's supply connectivity check, and sign-off's ``grid`` and ``ir``
+checks passed on both. The static drop rose, but stays far under the top's 1.5% share:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off run (``build/signoff/``)
+     - Layout
+     - Drop on VDD
+     - Drop on VSS
+   * - ``h_cong_base_crewkerne_b``
+     - ``cong-b1``
+     - 0.042%
+     - 0.076%
+   * - ``h_cong_westvias_crewkerne_b``
+     - ``cong-b4``
+     - 0.228%
+     - 0.144%
+   * - ``h_cong_base_crewkerne``
+     - ``cong-a1``
+     - 0.104%
+     - 0.064%
+   * - ``h_cong_westvias_crewkerne``
+     - ``cong-a4``
+     - 0.171%
+     - 0.219%
+
+The grid belongs to the top's grid script, so the change was not made in the flow. A grid that feeds the column's rails from fewer straps,
 and joins the others to it only in the channels, should be built there and judged by sign-off's
 ``grid`` and ``ir`` checks at both revisions.
 
@@ -212,8 +241,8 @@ both upright layers together. You can draw one for another run with:
 Not checked
 -----------
 
-Sign-off's ``ir`` check was not finished on the via-stack trial at the time of this record, and
-no sign-off check other than ``grid`` was run on any of these layouts. The kit's DRC deck was not
+Sign-off ran only ``grid`` and ``ir``, on the layouts named above, with the supplies taken over
+the top's TopMetal1 pins, not at assumed TopMetal2 crossings. The kit's DRC deck was not
 run. The trials were judged at global routing, and only ``cong-a0`` to ``cong-b2``, ``cong-a4``
 and ``cong-b4`` were taken to a final layout. Each trial was run once, and the spread given above
 rests on the runs listed here, not on a set of placements drawn for the purpose.
