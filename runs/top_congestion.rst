@@ -68,8 +68,8 @@ uncore's own nets. Metal5 keeps about half of its capacity free there.
 
 Every TopMetal1 supply strap that runs over the column joins each Metal1 rail that it crosses
 through a stack of vias, one every 7.56 um and about 2 um wide on each layer. The column holds
-five such straps in revision B (VDD at 16.4, 92.0 and 167.6 um, VSS at 54.2 and 129.8 um) and six in
-revision A, and the stacks take the upright tracks under each strap for the whole height of the
+five such straps in revision B (VDD at 16.4, 92.0 and 167.6 um, VSS at 54.2 and 129.8 um) and
+six in revision A, and the stacks take the upright tracks under each strap for the whole height of the
 column. In ``cong-b1``, 405 of the 819 tracks over capacity lie in the five gcell columns under
 these straps, 149 of the 205 on Metal4. In ``cong-a0``, eight of the eleven lie under the VDD
 strap at 219.48 um, which falls inside the 20 um keep-out band in front of the partition's pins,
@@ -129,8 +129,8 @@ or a partial blockage spread the uncore further along the column, which lengthen
 wires.
 
 A rerun of the same scripts gave the same figures (``seed2``), but the flow answers small changes
-with large moves. The clock tree step of commit ``0e85702``, which changes only the
-clock tree, took revision A from 4 and 11 tracks to none and revision B from 1,094 to 842.
+with large moves. The clock tree step of commit ``0e85702``, which changes only the clock tree,
+took revision A from 4 and 11 tracks to none and revision B from 1,094 to 842.
 Revision B moved from 1,094 to 1,345 when only revision A's layout, and with it the gate sizes
 of revision B's start netlist, changed. A single run's difference smaller than about 300 tracks
 in revision B, or 15 in revision A, is therefore not credited to a change, and none of the trials
@@ -140,16 +140,16 @@ Supply via stacks
 -----------------
 
 Probes on the grid, made by deleting supply vias in the routing hook of a copy of the scripts of
-commit ``ac1fe98``, show that the via stacks are the lever. Deleting every stack beside ``u_core1`` in the
-column, which leaves those rails unfed and is no layout, took revision B alone from 842 to 43
+commit ``ac1fe98``, show that the via stacks are the lever. Deleting every stack beside
+``u_core1`` in the column, which leaves those rails unfed and is no layout, took revision B alone from 842 to 43
 tracks (``b_colvias``). Feeding each rail beside the partitions only from the westmost strap of
 its net (VDD at 16.4 um and VSS at 54.2 um in revision B, 68.3 um and 30.5 um in revision A), and
 keeping the other straps' stacks only in the channels, took revision B alone to 201
 (``b_westvias``) and both revisions together (``cong-a4`` and ``cong-b4``, folder
 ``exp/westvias2``) to the figures below. Thinning the stacks instead, so that each rail keeps one
 stack and the straps take turns (``rotvias``), gained nothing (revision A 0 and 6 tracks,
-revision B 820 and 814): the tracks under a strap come free only where no stack is left along
-the column.
+revision B 820 and 814), nor did removing the stacks inside the pin bands alone (``bandvias``),
+so the tracks under a strap appear to come free only where no stack is left along the column.
 
 .. list-table::
    :header-rows: 1
