@@ -1,24 +1,24 @@
 Global-route congestion at both tops
 ====================================
 
-Both tops route every signal of the uncore through the column along the west edge, beside the
-three stacked partitions. Revision A's global route ended a few single tracks over the adjusted
-capacity after the repairs' incremental routing, and revision B's about a thousand, and in both
-the detailed router cleared them. These runs find where the overflow lies and why, and try the
-placement, blockage and pin causes that the top's own scripts control. No change to the flow
-came out of them: every change that the top's scripts can make moved the overflow less than
-unrelated changes do, and the one lever that works lies in the top's power grid.
+Both tops route every signal of the uncore through the column along the west edge, beside the three
+stacked partitions. Revision A's global route ended a few single tracks over the adjusted capacity
+after the repairs' incremental routing, and revision B's about a thousand, and in both the detailed
+router cleared them. These runs find where the overflow lies and why, and try the placement,
+blockage and pin causes that the top's own scripts control. No change to the flow came out of them:
+every change that the top's scripts can make moved the overflow less than unrelated changes do, and
+the one lever that works lies in the top's power grid.
 
-Every run below lays out the RTL of commit ``3eda206``. The first runs use the scripts of
-commit ``c64d65a``, and the later ones those of commit ``ac1fe98``, which rebuilt the top's
-clock tree step and is the current flow. Each run is judged at global routing by the
-router's own report, and a run taken to the final layout by the flow's stage report.
+Every run below lays out the RTL of commit ``3eda206``. The first runs use the scripts of commit
+``c64d65a``, and the later ones those of commit ``ac1fe98``, which rebuilt the top's clock tree
+step and is the current flow. Each run is judged at global routing by the router's own report, and
+a run taken to the final layout by the flow's stage report.
 
 Where the overflow lies
 -----------------------
 
-The router's closing table of the first global route gives the layers. In revision B
-(``cong-b1``) it reads:
+The router's closing table of the first global route gives the layers. In revision B (``cong-b1``)
+it reads:
 
 .. code-block:: text
 
@@ -32,10 +32,10 @@ The overflow is on Metal2 and Metal4, the only upright signal layers. After the 
 two of its 819 tracks lie in the column beside ``u_core1``, between 900 um and 1,500 um from the
 south edge, 598 on Metal2 and 205 on Metal4, and half of them between 1,100 um and 1,200 um.
 Revision A's eleven single tracks after the repairs (``cong-a0``) lay in the same stretch, 993 um
-to 1,411 um up, eight on Metal2 and three on Metal4, all within 52 um of the partition's pin
-edge. The place of each track on each layer was
-read from the global-route grid of ``5_1_grt.odb`` (odb's ``dbGCellGrid`` capacity and usage of
-every gcell and layer). That query is not part of the flow and is not kept.
+to 1,411 um up, eight on Metal2 and three on Metal4, all within 52 um of the partition's pin edge.
+The place of each track on each layer was read from the global-route grid of ``5_1_grt.odb`` (odb's
+``dbGCellGrid`` capacity and usage of every gcell and layer). That query is not part of the flow
+and is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -60,20 +60,20 @@ The maps show why the column beside ``u_core1`` is where it overflows. The uncor
 placer's target density of 0.60 in the middle third of the column, beside the west pins (1,127 um
 to 1,556 um) and ``u_core1``'s pins, and the column beside ``u_core0`` and ``u_core2`` holds only
 the partition antenna diodes and repeaters near their pins. Across a horizontal cut at 1,101.6 um
-the global routes of ``cong-b1`` cross the column on 516 upright tracks, against about 560 that
-the column's 25 gcells offer after the reserves (0.40 on Metal2 and 0.10 on Metal4), before the
-supply via stacks below take their share. About 275 of them belong to nets that span 400 um or
-more, among them the buses to ``u_core0`` and their repeaters, and most of the rest to the
-uncore's own nets. Metal5 keeps about half of its capacity free there.
+the global routes of ``cong-b1`` cross the column on 516 upright tracks, against about 560 that the
+column's 25 gcells offer after the reserves (0.40 on Metal2 and 0.10 on Metal4), before the supply
+via stacks below take their share. About 275 of them belong to nets that span 400 um or more, among
+them the buses to ``u_core0`` and their repeaters, and most of the rest to the uncore's own nets.
+Metal5 keeps about half of its capacity free there.
 
 Every TopMetal1 supply strap that runs over the column joins each Metal1 rail that it crosses
-through a stack of vias, one every 7.56 um and about 2 um wide on each layer. The column holds
-five such straps in revision B (VDD at 16.4, 92.0 and 167.6 um, VSS at 54.2 and 129.8 um) and
-six in revision A, and the stacks take the upright tracks under each strap for the whole height of the
+through a stack of vias, one every 7.56 um and about 2 um wide on each layer. The column holds five
+such straps in revision B (VDD at 16.4, 92.0 and 167.6 um, VSS at 54.2 and 129.8 um) and six in
+revision A, and the stacks take the upright tracks under each strap for the whole height of the
 column. In ``cong-b1``, 405 of the 819 tracks over capacity lie in the five gcell columns under
-these straps, 149 of the 205 on Metal4. In ``cong-a0``, eight of the eleven lie under the VDD
-strap at 219.48 um, which falls inside the 20 um keep-out band in front of the partition's pins,
-or under the VSS strap at 181.68 um.
+these straps, 149 of the 205 on Metal4. In ``cong-a0``, eight of the eleven lie under the VDD strap
+at 219.48 um, which falls inside the 20 um keep-out band in front of the partition's pins, or under
+the VSS strap at 181.68 um.
 
 Trials
 ------
@@ -124,32 +124,30 @@ the scripts of commit ``c64d65a``, but for ``bandvias`` and those with ``ac1fe98
 The pin-side diodes were a real crowd in front of each partition's pins, but taking them away
 altogether changed revision B by 4 tracks when revision A stayed as it was. The cells that
 timing-driven placement adds do not cause the crowding either: without them the later repairs
-buffered more (149,514 um2 of cells in place of 143,858) and revision B doubled. A lower density
-or a partial blockage spread the uncore further along the column, which lengthens its upright
-wires.
+buffered more (149,514 um2 of cells in place of 143,858) and revision B doubled. A lower density or
+a partial blockage spread the uncore further along the column, which lengthens its upright wires.
 
 A rerun of the same scripts gave the same figures (``seed2``), but the flow answers small changes
 with large moves. The clock tree step of commit ``0e85702``, which changes only the clock tree,
-took revision A from 4 and 11 tracks to none and revision B from 1,094 to 842.
-Revision B moved from 1,094 to 1,345 when only revision A's layout, and with it the gate sizes
-of revision B's start netlist, changed. A single run's difference smaller than about 300 tracks
-in revision B, or 15 in revision A, is therefore not credited to a change, and none of the trials
-above beats that.
+took revision A from 4 and 11 tracks to none and revision B from 1,094 to 842. Revision B moved
+from 1,094 to 1,345 when only revision A's layout, and with it the gate sizes of revision B's start
+netlist, changed. A single run's difference smaller than about 300 tracks in revision B, or 15 in
+revision A, is therefore not credited to a change, and none of the trials above beats that.
 
 Supply via stacks
 -----------------
 
 Probes on the grid, made by deleting supply vias in the routing hook of a copy of the scripts of
-commit ``ac1fe98``, show that the via stacks are the lever. Deleting every stack beside
-``u_core1`` in the column, which leaves those rails unfed and is no layout, took revision B alone from 842 to 43
-tracks (``b_colvias``). Feeding each rail beside the partitions only from the westmost strap of
+commit ``ac1fe98``, show that the via stacks are the lever. Deleting every stack beside ``u_core1``
+in the column, which leaves those rails unfed and is no layout, took revision B alone from 842 to
+43 tracks (``b_colvias``). Feeding each rail beside the partitions only from the westmost strap of
 its net (VDD at 16.4 um and VSS at 54.2 um in revision B, 68.3 um and 30.5 um in revision A), and
 keeping the other straps' stacks only in the channels, took revision B alone to 201
 (``b_westvias``) and both revisions together (``cong-a4`` and ``cong-b4``, folder
 ``exp/westvias2``) to the figures below. Thinning the stacks instead, so that each rail keeps one
-stack and the straps take turns (``rotvias``), gained nothing (revision A 0 and 6 tracks,
-revision B 820 and 814), nor did removing the stacks inside the pin bands alone (``bandvias``),
-so the tracks under a strap appear to come free only where no stack is left along the column.
+stack and the straps take turns (``rotvias``), gained nothing (revision A 0 and 6 tracks, revision
+B 820 and 814), nor did removing the stacks inside the pin bands alone (``bandvias``), so the
+tracks under a strap appear to come free only where no stack is left along the column.
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +178,8 @@ so the tracks under a strap appear to come free only where no stack is left alon
      - 0
      - 0
 
-Both layouts passed the flow's supply connectivity check, and sign-off's ``grid`` and ``ir``
-checks passed on both. The static drop rose, but stays far under the top's 1.5% share:
+Both layouts passed the flow's supply connectivity check, and sign-off's ``grid`` and ``ir`` checks
+passed on both. The static drop rose, but stays far under the top's 1.5% share:
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +205,9 @@ checks passed on both. The static drop rose, but stays far under the top's 1.5% 
      - 0.171%
      - 0.219%
 
-The grid belongs to the top's grid script, so the change was not made in the flow. A grid that feeds the column's rails from fewer straps,
-and joins the others to it only in the channels, should be built there and judged by sign-off's
-``grid`` and ``ir`` checks at both revisions.
+The grid belongs to the top's grid script, so the change was not made in the flow. A grid that
+feeds the column's rails from fewer straps, and joins the others to it only in the channels, should
+be built there and judged by sign-off's ``grid`` and ``ir`` checks at both revisions.
 
 Maps
 ----
@@ -231,8 +229,8 @@ other straps are still drawn, but carry no via stacks beside the partitions.*
 
 The maps are drawn by ``flow/crewkerne_b/congestion_map.py`` from the router's last congestion
 report of the stage (``congestion_post_recover_power.rpt``), the stage's DEF and the partition's
-LEF, at 4 um a pixel. They show only the gcells that the report lists, and their colour counts
-both upright layers together. You can draw one for another run with:
+LEF, at 4 um a pixel. They show only the gcells that the report lists, and their colour counts both
+upright layers together. You can draw one for another run with:
 
 .. code-block:: text
 
@@ -241,8 +239,8 @@ both upright layers together. You can draw one for another run with:
 Not checked
 -----------
 
-Sign-off ran only ``grid`` and ``ir``, on the layouts named above, with the supplies taken over
-the top's TopMetal1 pins, not at assumed TopMetal2 crossings. The kit's DRC deck was not
-run. The trials were judged at global routing, and only ``cong-a0`` to ``cong-b2``, ``cong-a4``
-and ``cong-b4`` were taken to a final layout. Each trial was run once, and the spread given above
-rests on the runs listed here, not on a set of placements drawn for the purpose.
+Sign-off ran only ``grid`` and ``ir``, on the layouts named above, with the supplies taken over the
+top's TopMetal1 pins, not at assumed TopMetal2 crossings. The kit's DRC deck was not run. The
+trials were judged at global routing, and only ``cong-a0`` to ``cong-b2``, ``cong-a4`` and
+``cong-b4`` were taken to a final layout. Each trial was run once, and the spread given above rests
+on the runs listed here, not on a set of placements drawn for the purpose.
