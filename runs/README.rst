@@ -59,6 +59,10 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - revision B routed and judged by sign-off checks
    * - ``signoff_clean.rst``
      - ``make signoff`` from a clean clone after the RTL freeze, with every own check
+   * - ``control_clock_offset.rst``
+     - the control clock's offset corrected on the built tree by a measured delay chain
+   * - ``top_congestion.rst``
+     - where the tops' global routes overflow, and the column's supply via stacks thinned
 
 RTL freeze
 ----------

@@ -45,3 +45,5 @@ cong-a3,crewkerne,3eda206 (scripts c64d65a; timing-driven placement off; not kep
 cong-b3,crewkerne_b,3eda206 (scripts c64d65a; timing-driven placement off; not kept),5_1_grt,0.437 (global route),0.000,0.098,2159 (global route; 2107 after repair),not run,149514 (global route),,top_congestion.rst
 cong-a4,crewkerne,3eda206 (scripts ac1fe98; column rails fed from the westmost straps; trial),6_final,0.442,0.000,0.102,1 (global route; 3 after repair),0,142516 (global route),,top_congestion.rst
 cong-b4,crewkerne_b,3eda206 (scripts ac1fe98; column rails fed from the westmost straps; trial),6_final,0.697,0.000,0.125,240 (global route; 254 after repair),0,145235 (global route),,top_congestion.rst
+colvias-a,crewkerne,3eda206 (scripts of the column via stack change),6_final,0.592 (sign-off),0.000,0.102 (sign-off),1 (global route),0,142153 (global route),,top_congestion.rst
+colvias-b,crewkerne_b,3eda206 (scripts of the column via stack change),6_final,0.375 (sign-off),0.000,0.109 (sign-off),440 (global route),0,,,top_congestion.rst

@@ -5,9 +5,9 @@ Both tops route every signal of the uncore through the column along the west edg
 stacked partitions. Revision A's global route ended a few single tracks over the adjusted capacity
 after the repairs' incremental routing, and revision B's about a thousand, and in both the detailed
 router cleared them. These runs find where the overflow lies and why, and try the placement,
-blockage and pin causes that the top's own scripts control. No change to the flow came out of them:
-every change that the top's scripts can make moved the overflow less than unrelated changes do, and
-the one lever that works lies in the top's power grid.
+blockage and pin causes that the top's own scripts control. None of those moved the overflow more
+than unrelated changes do. The one lever that works lies in the top's power grid, and the grid
+script now uses it (section The grid change).
 
 Every run below lays out the RTL of commit ``3eda206``. The first runs use the scripts of commit
 ``c64d65a``, and the later ones those of commit ``ac1fe98``, which rebuilt the top's clock tree
@@ -205,9 +205,51 @@ passed on both. The static drop rose, but stays far under the top's 1.5% share:
      - 0.171%
      - 0.219%
 
-The grid belongs to the top's grid script, so the change was not made in the flow. A grid that
-feeds the column's rails from fewer straps, and joins the others to it only in the channels, should
-be built there and judged by sign-off's ``grid`` and ``ir`` checks at both revisions.
+The grid change
+---------------
+
+The trial deleted the stacks in the routing hook of a copy of the scripts. The grid script now
+does the same (``flow/crewkerne/partition_straps.tcl``, section column via
+stacks): after the grid is built, each Metal1 rail of the column beside a partition keeps only the
+via stacks of its net's westmost strap, and the channels keep every stack. Both revisions were then
+laid out in full from the scripts of the commit that made the change (runs ``colvias-a`` and
+``colvias-b``) and judged by sign-off's ``grid``, ``ir``, ``slack``, ``clocks``, ``routing`` and
+``electrical`` checks, which all passed (``--only`` runs ``lead2_top_a`` and ``lead2_top_b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A, ``colvias-a``
+     - Revision B, ``colvias-b``
+   * - Via and metal shapes removed beside the partitions
+     - 7,308 (VDD fed at 68 um, VSS at 30 um)
+     - 5,652 (VDD fed at 16 um, VSS at 54 um)
+   * - Global route, first (tracks)
+     - 1
+     - 440
+   * - Incremental routing after repairs (tracks left before each reroute)
+     - 17, 8, 2
+     - none logged
+   * - Setup, slow corner, sign-off (ns)
+     - +0.592
+     - +0.375
+   * - Hold, fast corner, sign-off (ns)
+     - +0.102
+     - +0.109
+   * - Static IR drop, worst rail (limit 1.5%)
+     - 0.261%
+     - 0.259%
+   * - Router violations after detailed routing
+     - 0
+     - 0
+
+Revision B's first global route fell from 842 tracks (``cong-b1``) to 440, more than the spread of
+about 300 tracks that this record names for a single run, and revision A's stays at a single
+track. The
+column beside ``u_core1`` still carries the uncore's upright wires close to its capacity, so
+revision B keeps about 400 tracks over the adjusted capacity at global routing, which detailed
+routing clears.
 
 Maps
 ----
