@@ -50,7 +50,7 @@ $(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,cre
 $(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,$(call pd_results,crewkerne_b/crew_core),revision B))
 
 .PHONY: handoff
-handoff: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b
+handoff: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b handoff-density
 
 # metal density of both revisions' final layouts, partitions merged
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
