@@ -31,16 +31,61 @@ crewkerne,bench_idle_end_ns,160226
 crewkerne,bench_idle_start_ns,144538
 crewkerne,bench_kernel_stall_cycles,0
 crewkerne,bench_replay_return_cycles,3
-crewkerne,cell_area_um2,140638
+crewkerne,cell_area_um2,142205
 crewkerne,core_area_um2,5.57239e+06
 crewkerne,die_area_um2,5.59343e+06
 crewkerne,excepted_endpoints,124
 crewkerne,exceptions,11
-crewkerne,hold_slack_ns,0.109237
+crewkerne,hold_slack_ns,0.102001
 crewkerne,max_delays_ns,7.843
 crewkerne,period_ns,7.843
-crewkerne,power_mw,72.6638
-crewkerne,setup_slack_ns,0.51887
+crewkerne,power_mw,73.0083
+crewkerne,setup_slack_ns,0.591934
 crewkerne,synth_cells,5239
 crewkerne,timed_endpoints,7170
-crewkerne,wire_length_um,1.04633e+06
+crewkerne,wire_length_um,1.05079e+06
+crewkerne_b,bench_bus_write_ahb_cycles,23
+crewkerne_b,bench_bus_write_cycles,51
+crewkerne_b,bench_bus_write_stim_cycles,30
+crewkerne_b,bench_cycles,20561
+crewkerne_b,bench_full_load_end_ns,143326
+crewkerne_b,bench_full_load_start_ns,66666
+crewkerne_b,bench_idle_end_ns,160226
+crewkerne_b,bench_idle_start_ns,144538
+crewkerne_b,bench_kernel_stall_cycles,0
+crewkerne_b,bench_replay_return_cycles,3
+crewkerne_b,cell_area_um2,144624
+crewkerne_b,core_area_um2,5.2925e+06
+crewkerne_b,die_area_um2,5.31274e+06
+crewkerne_b,excepted_endpoints,124
+crewkerne_b,exceptions,11
+crewkerne_b,hold_slack_ns,0.108658
+crewkerne_b,max_delays_ns,7.843
+crewkerne_b,period_ns,7.843
+crewkerne_b,power_mw,71.8741
+crewkerne_b,setup_slack_ns,0.374545
+crewkerne_b,synth_cells,5239
+crewkerne_b,timed_endpoints,7170
+crewkerne_b,wire_length_um,1.10702e+06
+crewkerne_b_core,bench_bus_write_ahb_cycles,23
+crewkerne_b_core,bench_bus_write_cycles,51
+crewkerne_b_core,bench_bus_write_stim_cycles,30
+crewkerne_b_core,bench_cycles,20561
+crewkerne_b_core,bench_full_load_end_ns,143326
+crewkerne_b_core,bench_full_load_start_ns,66666
+crewkerne_b_core,bench_idle_end_ns,160226
+crewkerne_b_core,bench_idle_start_ns,144538
+crewkerne_b_core,bench_kernel_stall_cycles,0
+crewkerne_b_core,bench_replay_return_cycles,3
+crewkerne_b_core,cell_area_um2,630925
+crewkerne_b_core,core_area_um2,1.20689e+06
+crewkerne_b_core,die_area_um2,1.4498e+06
+crewkerne_b_core,excepted_endpoints,0
+crewkerne_b_core,exceptions,5
+crewkerne_b_core,hold_slack_ns,0.139152
+crewkerne_b_core,period_ns,7.843
+crewkerne_b_core,power_mw,23.032
+crewkerne_b_core,setup_slack_ns,0.019384
+crewkerne_b_core,synth_cells,35431
+crewkerne_b_core,timed_endpoints,20041
+crewkerne_b_core,wire_length_um,2.16674e+06
