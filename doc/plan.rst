@@ -955,9 +955,10 @@ interface, and each exception carries its reason beside it. No multicycle path i
        synchronised reset nets are timed for recovery and removal.
    * - AXI4-Lite ports
      - Budgets against the mean arrival of ``ctl_clk``, which the clock tree holds to that of
-       ``core_clk`` as Port budgets requires. The divider's latency is then spent inside the block,
-       where the tree builder shortens the ``ctl_clk`` branch to meet the balance, and is not added to
-       the host's launch and capture times.
+       ``core_clk`` as Port budgets requires. The divider's latency is then spent inside the block
+       and is not added to the host's launch and capture times. The tree step taps the divider's
+       clock pin early, measures both clocks' mean arrivals on the built tree at the slow and fast
+       corners, and adds delay cells ahead of the divider until the worse corner is nearest zero.
    * - ``ahb_*``, ``stim_*``, ``irq_*``, ``mon_*``, ``ctl_phase``
      - Budgets under Port budgets, against ``core_clk`` at its mean arrival.
    * - ``test_mode``, ``scan_en``
