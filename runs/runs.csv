@@ -47,3 +47,5 @@ cong-a4,crewkerne,3eda206 (scripts ac1fe98; column rails fed from the westmost s
 cong-b4,crewkerne_b,3eda206 (scripts ac1fe98; column rails fed from the westmost straps; trial),6_final,0.697,0.000,0.125,240 (global route; 254 after repair),0,145235 (global route),,top_congestion.rst
 colvias-a,crewkerne,3eda206 (scripts of the column via stack change),6_final,0.592 (sign-off),0.000,0.102 (sign-off),1 (global route),0,142153 (global route),,top_congestion.rst
 colvias-b,crewkerne_b,3eda206 (scripts of the column via stack change),6_final,0.375 (sign-off),0.000,0.109 (sign-off),440 (global route),0,,,top_congestion.rst
+signoff-3,both,3eda206 (commit 2d66e5f),6_final and sign-off (revision A),+0.046 / +0.592,0.000,+0.140 / +0.102,1 (top global route),0 (sign-off drc),631743 / 142205,0.778 / 0.611,signoff_clean.rst
+signoff-3,crewkerne_b (both levels),3eda206 (commit 2d66e5f),6_final and sign-off (revision B),+0.019 / +0.375,0.000,+0.139 / +0.109,440 (top global route),0 (sign-off drc),630925 / 144624,0.764 / 0.644,signoff_clean.rst

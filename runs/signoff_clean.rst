@@ -3,7 +3,7 @@ Sign-off from a clean checkout
 
 ``make signoff`` rebuilds every level from a clean clone to GDS, runs the sign-off command on each with
 ``--record``, then the own checks of the final layouts and the hand-off views. This record gives the
-first such run after the RTL freeze.
+runs after the RTL freeze.
 
 Run ``signoff-1``: commit ``0aba08a``, revision A
 --------------------------------------------------
@@ -101,3 +101,84 @@ After this run a test of the checkpoint copy choice (``test=rollback``) brought 
 to 26 of 30 and 16 of 20 (``signoff run --only mutants``, run ``h9_mut``), which meets both bars, and
 revision B's frozen logic passed at both levels (runs ``h8_revb_top5`` and ``h8_revb_core2``). No
 whole ``make signoff`` has been run since those two changes.
+
+Run ``signoff-3``: commit ``2d66e5f``, both revisions
+-----------------------------------------------------
+
+The clone sat beside the locked limits, so the lock check compared them, and ``make signoff
+PD_CPUS=0-13 PD_THREADS=12`` ran with an empty home folder. The layouts of all four levels took 7
+minutes on this machine, each sign-off run 19 to 27 minutes, and the whole run about two hours to the hand-off
+views. Since ``signoff-2`` the commit brings the irq_wfi bench fix and the new tests (``mcycle``
+across WFI, the checkpoint counter's stop), the control clock offset by measurement, the column
+via stacks, and revision B's floorplan and netlist checks. Every level passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS crew_core: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS crewkerne: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS crewkerne_b_core: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS crewkerne_b: 31 passed; not applicable: rebuilt, faults, record
+
+The record check reads not applicable in a run that writes the record. The figures that it wrote
+to ``runs/signoff.csv`` were committed alone, as commit ``be75323``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure (sign-off)
+     - ``crew_core``
+     - ``crewkerne``
+     - ``crewkerne_b_core``
+     - ``crewkerne_b``
+   * - Setup slack, worst corner and mode
+     - +0.046 ns
+     - +0.592 ns
+     - +0.019 ns
+     - +0.375 ns
+   * - Hold slack, worst corner and mode
+     - +0.140 ns
+     - +0.102 ns
+     - +0.139 ns
+     - +0.109 ns
+   * - Static IR drop, worst rail
+     - 0.081%
+     - 0.261%
+     - 0.070%
+     - 0.259%
+   * - Lines and branches covered
+     - 98.5% and 98.4%
+     - 98.4% and 96.5%
+     - 98.5% and 98.4%
+     - 98.4% and 96.5%
+   * - Mutants caught (all, control)
+     - 30 of 30, 20 of 20
+     - 27 of 30, 16 of 20
+     - 30 of 30, 20 of 20
+     - 27 of 30, 16 of 20
+   * - DRC violations
+     - 0
+     - 0
+     - 0
+     - 0
+
+The own checks of both revisions' final layouts all passed (``make check-layout-own``):
+
+.. code-block:: text
+
+   FLOORPLAN PASS: 16 items on crew_core; 21 items on crewkerne (utilisation 61.12%)
+   FLOORPLAN PASS: 16 items on crew_core; 19 items on crewkerne (revision B, 64.40% reported)
+   PINS B PASS (placed and final)
+   SCAN SHIFT PASS, RESET X PASS, ASYNC RESET PASS      (each revision)
+                      revision A                      revision B
+   flat setup         +0.046 ns func slow             +0.019 ns func slow
+   flat hold          +0.096 ns shift fast            +0.066 ns shift fast
+   insertion_delay    2.279 ns (2.393 derated)        2.269 ns (2.382 derated)
+   offset             +0.009 / +0.005 / -0.001 ns     -0.037 / -0.036 / -0.036 ns
+   idle_ratio         4.6% (2.905 of 63.200 mW)       4.0% (2.496 of 61.900 mW)
+
+The offsets are given at the slow, typical and fast corners, against limits of 0.251 to 0.296 ns,
+which the check derives for each corner. DRC of the kit's extra rules and metal density were not
+part of sign-off's DRC on these blocks, which it notes, and density is reported in the integration
+notes instead.
+
