@@ -60,7 +60,8 @@ constraints together with the layout that they name.
 each port has the same delays (clock and side) as with the helper, and compares the worst slack of
 all paths, of the paths from the inputs and of the paths to the outputs, clock by clock. On run
 ``signoff-2`` (commit ce280c3) all 24 files, both levels of both revisions in both modes at the three
-corners, read clean and matched the helper's slack within 0.1 ps. The table gives the worst port
+corners, read clean and matched the helper's slack within 0.1 ps, and on run ``signoff-3`` (commit
+2d66e5f) all 24 passed the same check in ``make handoff``. The table gives the worst port
 slack of the top at the slow and fast corners in functional mode. Sign-off's own session picks its
 reference registers from its own delays, a few picoseconds apart from the open timer's, so its worst
 setup slack on input paths reads up to 5.6 ps less (revision B, slow corner).
@@ -255,8 +256,8 @@ Metal density
 The block draws no metal fill, and leaves fill on every metal to the chip. The table gives the
 density that its final GDS holds, with the partitions merged as in the hand-off GDS, over the whole
 block and over the 800 um windows of the window rule, stepped by 400 um. It was measured by
-``scripts/metal_density.py`` (``make handoff-density``) on the layouts of run ``signoff-2`` (commit
-ce280c3). The limits are those of the SG13G2 Layout Rules, sections 5.16 (Metal1), 5.17
+``scripts/metal_density.py`` (``make handoff-density``) on the layouts of run ``signoff-3`` (commit
+2d66e5f). The limits are those of the SG13G2 Layout Rules, sections 5.16 (Metal1), 5.17
 (Metal2 to Metal5), 5.18 (metal coverage in any window), 5.22 (TopMetal1) and 5.25 (TopMetal2), and
 the script reads them from the kit's density deck.
 
@@ -276,36 +277,36 @@ the script reads them from the kit's density deck.
      - 25% to 75%
      - 29.0%
      - 24.6% to 33.3%
-     - 30.0%
-     - 26.9% to 33.5%
+     - 29.9%
+     - 26.8% to 33.4%
    * - Metal2
      - 35% to 60%
      - 25% to 75%
      - 15.7%
-     - 10.9% to 19.9%
-     - 16.6%
-     - 12.5% to 20.1%
+     - 10.5% to 19.9%
+     - 16.5%
+     - 12.5% to 20.0%
    * - Metal3
      - 35% to 60%
      - 25% to 75%
      - 19.7%
      - 12.3% to 25.9%
-     - 20.6%
-     - 14.5% to 26.5%
+     - 20.7%
+     - 14.8% to 26.5%
    * - Metal4
      - 35% to 60%
      - 25% to 75%
      - 18.5%
-     - 12.0% to 23.8%
-     - 19.2%
-     - 13.1% to 24.1%
+     - 12.3% to 23.8%
+     - 19.4%
+     - 13.4% to 24.4%
    * - Metal5
      - 35% to 60%
      - 25% to 75%
      - 11.9%
-     - 7.9% to 16.8%
-     - 12.1%
-     - 9.1% to 16.5%
+     - 7.8% to 16.8%
+     - 12.2%
+     - 9.1% to 16.8%
    * - TopMetal1
      - 25% to 70%
      - none
