@@ -63,6 +63,8 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - the control clock's offset corrected on the built tree by a measured delay chain
    * - ``top_congestion.rst``
      - where the tops' global routes overflow, and the column's supply via stacks thinned
+   * - ``release_1_0.rst``
+     - release 1.0: the commit, the release runs at every level and the hand-off views
 
 RTL freeze
 ----------
@@ -75,10 +77,11 @@ is recorded in ``signoff_clean.rst``.
 Continuous integration
 ----------------------
 
-``make check`` ran from a clean clone of commit ``dbe45a9`` with an empty home folder, on 12 threads,
-and passed every step in 17.7 minutes: the bench, coverage and mutants at both levels (the top's
-draw 26 of 30 and 16 of 20), the flow through detailed routing for both levels of both revisions, the
-routed check of revision A's levels (no router violation, no negative slack), the early constraints
-checks, equivalence of both levels (EQUIVALENT, exit 0) and the floorplan check. The commits after it
-change documents and run records only. An earlier clean clone of commit ``2c326f3`` passed on 3 to 4
-threads in 33.6 minutes.
+``make check`` ran from a clean clone of commit ``2d66e5f``, the commit of run ``signoff-3``, with
+an empty home folder, on 8 threads at low priority beside that run, and passed every step in 32
+minutes: the bench, coverage and mutants at both levels, the flow through detailed routing for both
+levels of both revisions, the routed check of all four levels (``ROUTED PASS`` at ``crew_core``,
+``crewkerne``, ``crewkerne_b_core`` and ``crewkerne_b``), the early constraints checks, equivalence
+of both levels (EQUIVALENT, exit 0) and the floorplan check. The commits after it change documents
+and run records only. Earlier clean clones passed at commit ``dbe45a9`` (17.7 minutes on 12
+threads) and at ``2c326f3`` (33.6 minutes on 3 to 4 threads).
