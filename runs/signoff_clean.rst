@@ -107,8 +107,8 @@ Run ``signoff-3``: commit ``2d66e5f``, both revisions
 
 The clone sat beside the locked limits, so the lock check compared them, and ``make signoff
 PD_CPUS=0-13 PD_THREADS=12`` ran with an empty home folder. The layouts of all four levels took 7
-minutes on this machine, each sign-off run 19 to 27 minutes, and the whole run about two hours to the hand-off
-views. Since ``signoff-2`` the commit brings the irq_wfi bench fix and the new tests (``mcycle``
+minutes on this machine, each sign-off run 19 to 27 minutes, and the whole run about two hours to
+the hand-off views. Since ``signoff-2`` the commit brings the irq_wfi bench fix and the new tests (``mcycle``
 across WFI, the checkpoint counter's stop), the control clock offset by measurement, the column
 via stacks, and revision B's floorplan and netlist checks. Every level passed:
 
