@@ -5,6 +5,7 @@
 # again. The result is the stage that the final report and the GDS are made
 # from.
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/eco_lib.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
@@ -15,27 +16,13 @@ set_propagated_clock [all_clocks]
 # nominal extraction read 0.24 to 0.28 ns more setup slack at the slow corner.
 set wires "the flow's extraction"
 if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-  foreach scene {slow fast} {
-    set spef [glob -nocomplain $::env(ECO_PARASITICS)/${scene}_*.spef]
-    if {[llength $spef] != 1} {
-      utl::error FLW 921 "eco: [llength $spef] $scene parasitics files in $::env(ECO_PARASITICS), expected 1"
-    }
-    read_spef -corner $scene [lindex $spef 0]
-    puts "eco: $scene corner from [lindex $spef 0]"
-  }
+  eco_read_parasitics $::env(ECO_PARASITICS)
   set wires "sign-off's extraction"
 } else {
   utl::warn FLW 922 "eco: no sign-off parasitics given (ECO_PARASITICS), so the repair reads the flow's extraction"
   extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
 }
 
-proc eco_slacks {} {
-  set slacks {}
-  foreach scene {slow fast} {
-    lappend slacks [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
-  }
-  return $slacks
-}
 set before [eco_slacks]
 puts "eco: setup and hold, slow then fast, before, by $wires: [lmap slack $before {format %.3f $slack}]"
 
@@ -73,21 +60,7 @@ if {[tcl::mathfunc::min {*}$before] < 0 || $hold_before < $hold_margin} {
       }
     }
   }
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-  detailed_route {*}$route_args
-
-  # Repair antennas on the new wires.
-  for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
+  eco_route_again $touched
   filler_placement $::env(FILL_CELLS)
   global_connect
 
