@@ -135,8 +135,8 @@ $(eval $(call pd_step,$(1),5_2_route,$(call pd_results,$(1))/5_1_grt.odb,$$(pd_r
 $(eval $(call pd_step,$(1),5_3_fillcell,$(call pd_results,$(1))/5_2_route.odb,$$(pd_route_$(1)),do-5_route do-5_route.sdc))
 
 # Repair what still fails on the routed layout, then write the final views.
-$(PD_BUILD)/$(1)/stamps/6_1_fill: $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl FORCE
-	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $$(pd_route_$(1)) \
+$(PD_BUILD)/$(1)/stamps/6_1_fill: $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $(PD_FLOW)/eco_lib.tcl FORCE
+	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $(PD_FLOW)/eco_lib.tcl $$(pd_route_$(1)) \
 	  $(LAYOUT_SETTINGS)
 
 $(call pd_results,$(1))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/6_1_fill
@@ -184,6 +184,9 @@ $(call pd_results,crew_core)/6_1_fill.odb: export ECO_PARASITICS = $(dir $(call 
 
 # revision B of the top, laid out from the same netlist in the narrower outline
 -include $(PD_FLOW)/revision_b.mk
+
+# release 1.1, by a functional ECO on both revisions' released layouts
+include $(PD_FLOW)/release_1_1.mk
 
 # partition views for the top
 # Write each corner's timing view in a session of its own, since a session

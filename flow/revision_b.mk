@@ -84,7 +84,7 @@ $(call pd_results,$(1))/4_1_cts.odb: $(PD_BUILD)/$(1)/stamps/4_1_cts
 	$$(call pd_orfs,$(1),do-4_1_cts do-4_cts)
 
 $(PD_BUILD)/$(1)/stamps/6_1_fill: $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl FORCE
-	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl \
+	@$(PD_STAMP) $$@ "6_1_fill" $(call pd_results,$(1))/5_3_fillcell.odb $(PD_FLOW)/eco.tcl $(PD_FLOW)/eco_lib.tcl \
 	  $$(pd_route_$(1)) $(LAYOUT_SETTINGS)
 
 $(call pd_results,$(1))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/6_1_fill

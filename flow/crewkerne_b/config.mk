@@ -4,8 +4,10 @@ REVISION_B_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(REVISION_B_DIR)/../crewkerne/config.mk
 export DESIGN_NICKNAME = crewkerne_b
 
-# Lay out the top with revision B's own partition.
-override PARTITION_VIEWS := $(WORK_HOME)/crew_core/results/ihp-sg13g2/crewkerne_b/crew_core/base
+# Lay out the top with revision B's own partition, of the release that
+# PARTITION_VARIANT names.
+PARTITION_VARIANT ?= base
+override PARTITION_VIEWS := $(WORK_HOME)/crew_core/results/ihp-sg13g2/crewkerne_b/crew_core/$(PARTITION_VARIANT)
 
 # outline
 # The die gives up the east 106.08 um, a twentieth of revision A's 2,113.92
