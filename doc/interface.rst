@@ -372,7 +372,10 @@ Register map
      - ``CKPT_INTERVAL``
      - RW
      - 0
-     - Bits 15:0: interval between checkpoints in core cycles. 0 turns interval checkpoints off.
+     - Bits 15:0: core cycles in the run state from the first instruction retired after a
+       checkpoint to the next interval checkpoint. 0 turns interval checkpoints off, and 1 takes one
+       after every retired instruction. Release 1.0 counted from the end of the checkpoint, and its
+       cores stopped at values shorter than the pipeline's refill.
    * - ``0x0010``
      - ``LOAD_ADDR``
      - RW

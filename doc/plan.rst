@@ -297,11 +297,20 @@ bits 63:56.
 A checkpoint is taken:
 
 * when a core starts, once its data memory is cleared, and again each time it starts after a halt;
-* when ``CKPT_INTERVAL`` core cycles have passed since the last checkpoint completed, unless the
-  interval is 0;
+* when ``CKPT_INTERVAL`` core cycles in the run state have passed since the first instruction that
+  retired after the last checkpoint completed, unless the interval is 0;
 * when the undo log is full, before the next store commits;
 * before every bus write (every store through the bus port, to the local registers as well as to
   AHB-Lite).
+
+The interval counts from a retire so that every interval checkpoint follows at least one retired
+instruction, and every core makes progress at every value of ``CKPT_INTERVAL``. At 1 a core takes a
+checkpoint after each instruction that retires in the run state, with whatever is already in the
+pipeline draining first; that value buys the shortest replay for the lowest throughput. Release 1.0
+counted from the end of the checkpoint, so that an interval shorter than the pipeline's refill fell
+due again before anything retired and the cores stopped: its erratum, which release 1.1 corrects
+(section Release 1.1). The rule costs a zero test of the counter and a term of its enable: nine
+cells added and one removed in each partition.
 
 A checkpoint writes the copy that is not the newest valid one, or copy 0 when neither is valid, while
 the newest stays valid. Nothing commits from the checkpoint request until the header is written, so
@@ -701,7 +710,7 @@ split given under Port budgets. All partition pins are on its west edge.
    * - ``ckpt_interval``
      - in
      - 16
-     - Checkpoint interval in core cycles, 0 for none.
+     - Checkpoint interval in core cycles from the first retire after a checkpoint, 0 for none.
    * - ``ld_valid``
      - in
      - 1
@@ -1070,3 +1079,17 @@ The requirements' 66% is therefore the routed figure.
 North, south and west pins keep their coordinates, so no north or south pin of revision A may lie in
 the east 106.08 um of its die. East pins move by 106.08 um west and keep their order and their vertical
 positions on the new edge. Revision B has the top's sign-off limits, its own outline target and a table of what is frozen.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the RTL of ``crew_control`` and ``crew_core`` alone, so that the checkpoint
+interval counts from the first retire (section Checkpoints), and carries the change into both
+revisions' released layouts as a functional ECO. The partition is synthesised again from the 1.1 RTL,
+and the patch is what differs between that netlist and each revision's released partition at the
+inputs of its registers, clock gates and macros: the enable of the interval counter's two clock
+gates. It is copied into the released layout down to nets that the layout already carries, the gate
+that the old enable leaves unread is removed, the new cells go on fill beside the cells that they
+join, no released cell moves, and only the touched nets are routed again. No register is added, so
+the scan chains are unchanged. Each top keeps its released layout and takes its patched partition's
+GDS and views. The release 1.0 RTL stays in ``rtl/`` and the 1.1 modules in ``rtl_1_1/``.
