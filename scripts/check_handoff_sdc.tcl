@@ -7,6 +7,19 @@ set name [file rootname [file tail $sdc]]
 set tolerance $::env(HANDOFF_TOLERANCE)
 puts "check handoff sdc: $sdc"
 
+# plain SDC
+# Chip integration reads the file with its own timer, so every statement
+# must be a plain SDC command with named objects and numbers.
+source [file dirname [info script]]/handoff_sdc_plain.tcl
+set handle [open $sdc]
+set faults [plain_faults [read $handle]]
+close $handle
+foreach fault $faults {
+  lassign $fault number reason statement
+  puts "not plain: line $number, $reason: $statement"
+}
+puts "plain: [llength $faults] statements that are not plain SDC"
+
 # Refuse every file that the constraints source, because chip integration
 # gets the constraints alone.
 rename source handoff_source
@@ -54,7 +67,7 @@ lassign [facts $work/$name.resolved.facts] resolved_worst resolved_delays
 
 # ports
 # Every port keeps the clocks and sides of its delays.
-set errors 0
+set errors [llength $faults]
 foreach line $helper_delays {
   if {$line ni $resolved_delays} {
     puts "missing: [join [lrange [split $line \t] 1 end] { }]"
@@ -98,7 +111,8 @@ foreach key [dict keys $helper_worst] {
 }
 
 if {$errors} {
-  puts "HANDOFF_SDC FAIL: $name, $errors differences"
+  puts "HANDOFF_SDC FAIL: $name, [llength $faults] statements not plain and\
+    [expr {$errors - [llength $faults]}] differences"
   exit 1
 }
 puts "HANDOFF_SDC PASS: $name"
