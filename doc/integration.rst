@@ -44,27 +44,44 @@ The block's own constraints count each port budget from the mean clock arrival a
 which a helper of the sign-off tool finds on the layout. The hand-off constraints hold those
 arrivals as numbers instead, so they need nothing but your timer. ``make handoff`` writes them with
 ``scripts/handoff_sdc.tcl`` from the sign-off run's final netlist and parasitics, one file for each
-mode and corner, because the tree's arrival changes with the corner (``core_clk`` in revision A
-arrives at about 1.77 ns at the slow corner, 1.12 ns at the typical one and 0.74 ns at the fast one).
-Each file begins with the layout that it was written from (level, revision, sign-off folder and
-commit) and the early and late arrival of each clock at the register nearest its mean, as the
-sign-off tool's helper picks it in the open timer. An input's maximum delay is its budget plus the
-late arrival, and its minimum delay adds the early arrival. An output's maximum and minimum delays
-subtract the late and the early arrival from the budget. The control clock counts from its own
-source pin (the test clock mux after the divider), where the timer starts the generated clock, so
-its arrivals exclude the latency up to that pin. Read each file with the netlist and parasitics of
-the same corner. It sets every clock propagated. The numbers belong to one layout, so take the
-constraints together with the layout that they name.
+mode and corner, because the tree's arrival changes with the corner. In revision A of run
+``signoff-3``, ``core_clk`` reaches its reference register 1.84 ns (early) to 2.04 ns (late) after
+the clock pin at the slow corner, 1.16 to 1.28 ns at the typical one and 0.78 to 0.86 ns at the fast
+one.
 
-``make handoff`` also reads every file back into the timer with any ``source`` refused, checks that
-each port has the same delays (clock and side) as with the helper, and compares the worst slack of
-all paths, of the paths from the inputs and of the paths to the outputs, clock by clock. On run
-``signoff-2`` (commit ce280c3) all 24 files, both levels of both revisions in both modes at the three
-corners, read clean and matched the helper's slack within 0.1 ps, and on run ``signoff-3`` (commit
-2d66e5f) all 24 passed the same check in ``make handoff``. The table gives the worst port
-slack of the top at the slow and fast corners in functional mode. Sign-off's own session picks its
-reference registers from its own delays, a few picoseconds apart from the open timer's, so its worst
-setup slack on input paths reads up to 5.6 ps less (revision B, slow corner).
+Every statement in the files is a plain SDC command. Clocks, ports and pins are named by
+``get_clocks``, ``get_ports`` and ``get_pins`` of literal names without wildcards, and every value is
+a number. The files hold no variables, no control flow and no command or option that belongs to one
+timer. Where the block's own constraints take all inputs but the clock and test pins, the file lists
+those ports by name. Long lists go on over several lines, each ending in a backslash.
+
+Each file begins with the layout that it was written from (level, revision, the sign-off run's
+folder as the repository names it, such as ``build/signoff/crewkerne``, and the commit) and the early
+and late arrival of each clock at the register nearest its mean, as the sign-off tool's helper picks
+it in the open timer. An input's maximum delay is its budget plus the late arrival, and its minimum
+delay adds the early arrival. An output's maximum and minimum delays subtract the late and the early
+arrival from the budget. The control clock counts from its own source pin (the test clock mux after
+the divider), where the timer starts the generated clock, so its arrivals exclude the latency up to
+that pin. Read each file with the netlist and parasitics of the same corner. It sets every clock
+propagated. The numbers belong to one layout, so take the constraints together with the layout that
+they name.
+
+``make handoff`` checks every file in two steps. First it refuses each statement that is not an SDC
+constraint command with SDC's own options, numbers and object queries of literal names, so a
+variable, an ``if`` block, ``delete_from_list``, ``all_inputs`` or a wildcard fails the file. Then it
+reads the file into the open timer with any ``source`` refused, checks that each port has the same
+delays (clock and side) as with the helper, and compares the worst slack of all paths, of the paths
+from the inputs and of the paths to the outputs, clock by clock, within 1 ps. ``make handoff-sdc``
+writes and checks the constraint files alone, from the sign-off folders of a finished build.
+
+The files that run ``signoff-3`` (commit 2d66e5f) first delivered held the resolved numbers but
+still some Tcl of the block's own constraints, and failed the first step: 35 statements in each
+functional file of the top and 8 in each shift file. ``make handoff-sdc`` wrote all 24 files again
+from that run's sign-off folders. Their delays and clock arrivals are the same as before in every
+file, and all 24 pass both steps, with at most 0.05 ps between the helper's slack and the file's in
+168 comparisons. The table gives the worst port slack of the top in functional mode from that check.
+Sign-off's own session picks its reference registers from its own delays, a few picoseconds apart
+from the open timer's, so its port slack can differ from these figures by a few picoseconds.
 
 .. list-table::
    :header-rows: 1
@@ -73,33 +90,33 @@ setup slack on input paths reads up to 5.6 ps less (revision B, slow corner).
    * - Level
      - Corner
      - Setup, helper (ns)
-     - Setup, numbers (ns)
+     - Setup, file (ns)
      - Hold, helper (ns)
-     - Hold, numbers (ns)
+     - Hold, file (ns)
    * - ``crewkerne`` A
      - slow
-     - 0.5214
-     - 0.5214
-     - 0.3947
-     - 0.3948
+     - 0.5955
+     - 0.5955
+     - 0.3354
+     - 0.3354
    * - ``crewkerne`` A
      - fast
-     - 2.4792
-     - 2.4792
-     - 0.1134
-     - 0.1134
+     - 2.5138
+     - 2.5139
+     - 0.1138
+     - 0.1138
    * - ``crewkerne`` B
      - slow
-     - 0.7878
-     - 0.7878
-     - 0.4085
-     - 0.4085
+     - 0.3772
+     - 0.3772
+     - 0.4373
+     - 0.4373
    * - ``crewkerne`` B
      - fast
-     - 2.5179
-     - 2.5179
-     - 0.0766
-     - 0.0765
+     - 2.4470
+     - 2.4471
+     - 0.1680
+     - 0.1681
 
 
 Clocks and ``ctl_phase``
