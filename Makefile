@@ -16,11 +16,13 @@ include tools/equiv.mk
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 
-.PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts
+.PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts \
+  signoff-1.0 signoff-1.1
 help:
 	@echo "make setup      install the Debian packages that the project uses"
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off and the own checks"
+	@echo "make signoff    release 1.1: release 1.0's layouts, the ECO, then sign-off and the own checks"
+	@echo "make signoff-1.0  release 1.0: every level to GDS, then sign-off and the own checks"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make handoff    the views for chip integration, after make signoff"
 
@@ -52,11 +54,12 @@ check-early: check-flow
 
 check: check-bench check-flow check-routed check-early check-equiv check-floorplan
 
-# every level of both revisions to GDS, then sign-off of each partition and
-# top, the own checks of the final layouts, and the hand-off views
+# Release 1.0: every level of both revisions to GDS, then sign-off of each
+# partition and top, the own checks of the final layouts, and the hand-off
+# views
 signoff-layouts: crew_core-final crew_core-views crewkerne-final crewkerne_b-core crewkerne_b-final
 
-signoff: signoff-layouts
+signoff-1.0: signoff-layouts
 	status=0; \
 	for config in crew_core crewkerne crewkerne_b_core crewkerne_b; do \
 	  signoff run signoff/$$config.toml --record --out $(SIGNOFF_OUT)/$$config || status=1; \
@@ -64,3 +67,17 @@ signoff: signoff-layouts
 	$(MAKE) check-layout-own || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Release 1.1: release 1.0's layouts, the ECO on each, then sign-off of the
+# four 1.1 levels, the own checks of both revisions on the 1.1 layouts, and
+# the 1.1 hand-off views
+signoff-1.1: signoff-layouts release-1.1-layouts
+	status=0; \
+	for config in crew_core_eco1 crewkerne_eco1 crewkerne_b_core_eco1 crewkerne_b_eco1; do \
+	  signoff run signoff/$$config.toml --record --out $(SIGNOFF_OUT)/$$config || status=1; \
+	done; \
+	$(MAKE) check-release-1.1 || status=1; \
+	$(MAKE) handoff-1.1 || status=1; \
+	exit $$status
+
+signoff: signoff-1.1

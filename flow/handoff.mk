@@ -22,23 +22,37 @@ $(call pd_results,crewkerne_b)/crewkerne_%.lib: $(call pd_results,crewkerne_b)/6
   $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
 	$(call pd_orfs,crewkerne_b,run RUN_SCRIPT=$(PD_FLOW)/views.tcl VIEW_SOURCE=6_final CORNERS=$*)
 
+# release 1.1's top views, from the top streamed again with its patched
+# partition: $(1) level, $(2) how its settings find that partition's views
+define handoff_r11_top_views
+$(call r11_results,$(1))/crewkerne_%.lib: $(call r11_results,$(1))/6_final.gds \
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/views.tcl FLOW_VARIANT=$(R11_VARIANT) $(2) \
+	  VIEW_SOURCE=6_final CORNERS=$$*)
+
+$(call r11_results,$(1))/crewkerne.lef: $(call r11_results,$(1))/crewkerne_slow.lib
+endef
+$(eval $(call handoff_r11_top_views,crewkerne,PARTITION_VIEWS=$(call r11_results,crew_core)))
+$(eval $(call handoff_r11_top_views,$(revb_top),PARTITION_VARIANT=$(R11_VARIANT)))
+
 # Collect one level's views: $(1) name of the hand-off folder, $(2) layout
 # level, $(3) design name, $(4) sign-off configuration name, $(5) folder of
-# the partition's timing views (empty for a partition), $(6) revision.
+# the partition's timing views (empty for a partition), $(6) revision, $(7)
+# folder of the level's final layout and views.
 define handoff_level
 HANDOFF_SDC_ENV_$(1) = HANDOFF_TOP=$(3) HANDOFF_LAYOUT=$(HANDOFF_SIGNOFF)/$(4) \
   HANDOFF_RUN=build/signoff/$(4) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-  HANDOFF_PARTITION_VIEWS=$(5) HANDOFF_REVISION="$(6)" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
+  HANDOFF_PARTITION_VIEWS=$(5) HANDOFF_REVISION="$(strip $(6))" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
 
 .PHONY: handoff-$(1) handoff-sdc-$(1)
-handoff-$(1): $(call pd_results,$(2))/6_final.gds \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call pd_results,$(2))/$(3)_$(corner).lib)
+handoff-$(1): $(7)/6_final.gds \
+  $(foreach corner,$(HANDOFF_CORNERS),$(7)/$(3)_$(corner).lib)
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)
-	cp $(call pd_results,$(2))/6_final.gds $(HANDOFF)/$(1)/$(3).gds
-	cp $(call pd_results,$(2))/6_final.v $(HANDOFF)/$(1)/$(3).v
-	cp $(call pd_results,$(2))/$(3).lef $(HANDOFF)/$(1)/$(3).lef
-	$(foreach corner,$(HANDOFF_CORNERS),cp $(call pd_results,$(2))/$(3)_$(corner).lib $(HANDOFF)/$(1)/;)
+	cp $(7)/6_final.gds $(HANDOFF)/$(1)/$(3).gds
+	cp $(7)/6_final.v $(HANDOFF)/$(1)/$(3).v
+	cp $(7)/$(3).lef $(HANDOFF)/$(1)/$(3).lef
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(7)/$(3)_$(corner).lib $(HANDOFF)/$(1)/;)
 	$(MAKE) --no-print-directory handoff-sdc-$(1)
 	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/*.spef $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * >SHA256SUMS
@@ -56,19 +70,44 @@ handoff-sdc-$(1):
 	$(MAKE) --no-print-directory check-handoff-sdc-$(1)
 endef
 
-$(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,,revision A))
-$(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,$(call pd_results,crew_core),revision A))
-$(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,crewkerne_b_core,,revision B))
-$(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,$(call pd_results,crewkerne_b/crew_core),revision B))
+$(eval $(call handoff_level,crew_core,crew_core,crew_core,crew_core,,revision A,$(call pd_results,crew_core)))
+$(eval $(call handoff_level,crewkerne,crewkerne,crewkerne,crewkerne,$(call pd_results,crew_core),revision A,\
+  $(call pd_results,crewkerne)))
+$(eval $(call handoff_level,crewkerne_b_core,crewkerne_b/crew_core,crew_core,crewkerne_b_core,,revision B,\
+  $(call pd_results,crewkerne_b/crew_core)))
+$(eval $(call handoff_level,crewkerne_b,crewkerne_b,crewkerne,crewkerne_b,$(call pd_results,crewkerne_b/crew_core),\
+  revision B,$(call pd_results,crewkerne_b)))
 
-.PHONY: handoff handoff-sdc
-handoff: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b handoff-density
-handoff-sdc: handoff-sdc-crew_core handoff-sdc-crewkerne handoff-sdc-crewkerne_b_core handoff-sdc-crewkerne_b
+# release 1.1, in folders named with the release
+$(eval $(call handoff_level,crew_core_1.1,crew_core,crew_core,crew_core_eco1,,revision A release 1.1,\
+  $(call r11_results,crew_core)))
+$(eval $(call handoff_level,crewkerne_1.1,crewkerne,crewkerne,crewkerne_eco1,$(call r11_results,crew_core),\
+  revision A release 1.1,$(call r11_results,crewkerne)))
+$(eval $(call handoff_level,crewkerne_b_core_1.1,crewkerne_b/crew_core,crew_core,crewkerne_b_core_eco1,,\
+  revision B release 1.1,$(call r11_results,crewkerne_b/crew_core)))
+$(eval $(call handoff_level,crewkerne_b_1.1,crewkerne_b,crewkerne,crewkerne_b_eco1,\
+  $(call r11_results,crewkerne_b/crew_core),revision B release 1.1,$(call r11_results,crewkerne_b)))
 
-# metal density of both revisions' final layouts, partitions merged
-HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
-.PHONY: handoff-density
-handoff-density: $(call pd_results,crewkerne)/6_final.gds $(call pd_results,crewkerne_b)/6_final.gds
+.PHONY: handoff handoff-sdc handoff-1.0 handoff-1.1 handoff-sdc-1.0 handoff-sdc-1.1
+handoff-1.0: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b handoff-density
+handoff-sdc-1.0: handoff-sdc-crew_core handoff-sdc-crewkerne handoff-sdc-crewkerne_b_core handoff-sdc-crewkerne_b
+handoff-1.1: handoff-crew_core_1.1 handoff-crewkerne_1.1 handoff-crewkerne_b_core_1.1 handoff-crewkerne_b_1.1 \
+  handoff-density-1.1
+handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc-crewkerne_b_core_1.1 \
+  handoff-sdc-crewkerne_b_1.1
+handoff: handoff-1.1
+handoff-sdc: handoff-sdc-1.1
+
+# metal density of both revisions' final layouts, partitions merged: $(1)
+# target, $(2) and $(3) the two revisions' top GDS, $(4) output
+define handoff_density
+.PHONY: $(1)
+$(1): $(2) $(3)
 	mkdir -p $(HANDOFF)
-	$(HANDOFF_PYTHON) $(PD_ROOT)/scripts/metal_density.py A=$(word 1,$^) B=$(word 2,$^) \
-	  --csv $(HANDOFF)/metal_density.csv
+	$(HANDOFF_PYTHON) $(PD_ROOT)/scripts/metal_density.py A=$(strip $(2)) B=$(strip $(3)) --csv $(strip $(4))
+endef
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(eval $(call handoff_density,handoff-density,$(call pd_results,crewkerne)/6_final.gds,\
+  $(call pd_results,crewkerne_b)/6_final.gds,$(HANDOFF)/metal_density.csv))
+$(eval $(call handoff_density,handoff-density-1.1,$(call r11_results,crewkerne)/6_final.gds,\
+  $(call r11_results,crewkerne_b)/6_final.gds,$(HANDOFF)/metal_density_1.1.csv))

@@ -163,3 +163,41 @@ check-layout-own: check-floorplan check-floorplan-b check-pins-b check-scan-shif
   check-idle-power check-revision-b
 
 include $(ROOT)/scripts/async_reset.mk
+
+# Release 1.1: the own checks of both revisions on the sign-off outputs of
+# the 1.1 levels, under the names that the checks read, with the 1.1 RTL for
+# the checks that simulate it. The floorplan and the pins are judged on the
+# patched final layouts, since the ECO places cells but leaves the outline,
+# the partitions' places and the pins as released.
+CHECKS_R11 = $(CHECKS_BUILD)/release_1_1
+r11_final_def = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco1/6_final.def
+check-release-1.1:
+	@mkdir -p $(CHECKS_R11)/revision_a/signoff $(CHECKS_R11)/revision_b/signoff
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_eco1 $(CHECKS_R11)/revision_a/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crew_core_eco1 $(CHECKS_R11)/revision_a/signoff/crew_core
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_eco1 $(CHECKS_R11)/revision_b/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core_eco1 $(CHECKS_R11)/revision_b/signoff/crew_core
+	status=0; \
+	$(MAKE) -k check-scan-shift check-reset-x check-reset-x-netlist check-async-reset check-flat-timing \
+	  check-clock-latency check-clock-offset check-idle-power RTL_FILES="$(RTL_1_1_FILES)" \
+	  CHECK_SIGNOFF=$(CHECKS_R11)/revision_a/signoff CHECKS_BUILD=$(CHECKS_R11)/revision_a || status=1; \
+	env CHECK_REVISION=revision_b $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset \
+	  check-flat-timing check-clock-latency check-clock-offset check-idle-power RTL_FILES="$(RTL_1_1_FILES)" \
+	  CHECK_SIGNOFF=$(CHECKS_R11)/revision_b/signoff CHECKS_BUILD=$(CHECKS_R11)/revision_b || status=1; \
+	scripts/check_floorplan crew_core $(call r11_final_def,crew_core) \
+	  >$(CHECKS_R11)/revision_a/floorplan_core.log 2>&1 || status=1; \
+	scripts/check_floorplan crewkerne $(call r11_final_def,crewkerne) $(call r11_final_def,crew_core) \
+	  >$(CHECKS_R11)/revision_a/floorplan.log 2>&1 || status=1; \
+	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	  scripts/check_floorplan crew_core $(call r11_final_def,crewkerne_b/crew_core) \
+	  >$(CHECKS_R11)/revision_b/floorplan_core.log 2>&1 || status=1; \
+	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b scripts/check_floorplan crewkerne \
+	  $(call r11_final_def,crewkerne_b) $(call r11_final_def,crewkerne_b/crew_core) \
+	  >$(CHECKS_R11)/revision_b/floorplan.log 2>&1 || status=1; \
+	scripts/check_pins_b $(call r11_final_def,crewkerne) $(call r11_final_def,crewkerne_b) \
+	  >$(CHECKS_R11)/revision_b/pins_final.log 2>&1 || status=1; \
+	tail -n 1 $(CHECKS_R11)/revision_a/floorplan_core.log $(CHECKS_R11)/revision_a/floorplan.log \
+	  $(CHECKS_R11)/revision_b/floorplan_core.log $(CHECKS_R11)/revision_b/floorplan.log \
+	  $(CHECKS_R11)/revision_b/pins_final.log; \
+	exit $$status
