@@ -22,32 +22,45 @@ equiv: equiv-crew_core
 # Prove one level's final netlist with the scan enable and test mode held
 # low and the scan outputs, which the RTL ties low, taken off both sides. At
 # the top, the partitions' scan inputs are given the RTL's connections.
+# $(1) folder of the run, $(2) level, $(3) final netlist, $(4) RTL files,
+# $(5) folder of the level's synthesis.
+define equiv_run
+@rm -rf $(1) && mkdir -p $(1)/in
+taskset -c $(PD_CPUS) gatesyn ref --top $(2) $(addprefix --lib ,$(EQUIV_LIBS)) \
+  $(addprefix --blackbox ,$(equiv_boxes_$(2))) --remove-port scan_out \
+  -o $(1)/in/ref.v $(4) >$(1)/ref.log 2>&1
+sed -z -e 's/,\s*scan_out);/);/' -e 's/\n\s*scan_out,//' -e 's/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
+  $(3) >$(1)/net_scan.v
+$(if $(equiv_boxes_$(2)),$(TOOLS_DIR)/equiv_scan_pins.py $(1)/net_scan.v $(1)/in/net.v,\
+  mv $(1)/net_scan.v $(1)/in/net.v)
+cp -r $(5)/stages $(5)/hints $(1)/in/
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: '$(2)'" \
+  "verilog_design2_top: '$(2)'" \
+  "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "control_rule: off" \
+  "clock: [$(equiv_clocks_$(2))]" \
+  "constants: {scan_en: 0, test_mode: 0}" \
+  "hints: ['in/stages', 'in/hints']" \
+  "threads: $(PD_THREADS)" \
+  "budget_wall_s: $(EQUIV_WALL_S)" \
+  "report_json: report.json" \
+  "log_file: equiv.log" >$(1)/job.yaml
+cd $(1) && taskset -c $(PD_CPUS) eqcheck --config job.yaml
+endef
+
 equiv-crew_core equiv-crewkerne: equiv-%: $(PD_BUILD)/%/judge/6_final.figures
-	@rm -rf $(EQUIV_BUILD)/$* && mkdir -p $(EQUIV_BUILD)/$*/in
-	taskset -c $(PD_CPUS) gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  $(addprefix --blackbox ,$(equiv_boxes_$*)) --remove-port scan_out \
-	  -o $(EQUIV_BUILD)/$*/in/ref.v $(RTL_FILES) >$(EQUIV_BUILD)/$*/ref.log 2>&1
-	sed -z -e 's/,\s*scan_out);/);/' -e 's/\n\s*scan_out,//' -e 's/\n output \[7:0\] scan_out;/\n wire [7:0] scan_out;/' \
-	  $(call equiv_netlist,$*) >$(EQUIV_BUILD)/$*/net_scan.v
-	$(if $(equiv_boxes_$*),$(TOOLS_DIR)/equiv_scan_pins.py $(EQUIV_BUILD)/$*/net_scan.v $(EQUIV_BUILD)/$*/in/net.v,\
-	  mv $(EQUIV_BUILD)/$*/net_scan.v $(EQUIV_BUILD)/$*/in/net.v)
-	cp -r $(PD_BUILD)/$*/synth/stages $(PD_BUILD)/$*/synth/hints $(EQUIV_BUILD)/$*/in/
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$*'" \
-	  "verilog_design2_top: '$*'" \
-	  "liberty_files: [$(subst $(equiv_space),$(equiv_comma) ,$(strip $(EQUIV_LIBS)))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "control_rule: off" \
-	  "clock: [$(equiv_clocks_$*)]" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['in/stages', 'in/hints']" \
-	  "threads: $(PD_THREADS)" \
-	  "budget_wall_s: $(EQUIV_WALL_S)" \
-	  "report_json: report.json" \
-	  "log_file: equiv.log" >$(EQUIV_BUILD)/$*/job.yaml
-	cd $(EQUIV_BUILD)/$* && taskset -c $(PD_CPUS) eqcheck --config job.yaml
+	$(call equiv_run,$(EQUIV_BUILD)/$*,$*,$(call equiv_netlist,$*),$(RTL_FILES),$(PD_BUILD)/$*/synth)
+
+# release 1.1's patched partition against the 1.1 RTL, with the hints of the
+# 1.1 synthesis
+.PHONY: equiv-crew_core-1.1
+equiv-crew_core-1.1: $(call r11_results,crew_core)/6_final.odb $(R11_BUILD)/crew_core/synth/netlist.v
+	$(call equiv_run,$(EQUIV_BUILD)/crew_core_1.1,crew_core,$(call r11_results,crew_core)/6_final.v,\
+	  $(RTL_1_1_FILES),$(R11_BUILD)/crew_core/synth)
