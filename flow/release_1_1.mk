@@ -81,7 +81,7 @@ $(eval $(call r11_partition,$(revb_core),crewkerne_b_core,$(PD_BUILD)/$(revb_cor
 # settings are told where that partition's views lie.
 define r11_top
 $(call r11_results,$(1))/6_final.odb: $(call pd_results,$(1))/6_final.gds
-	mkdir -p $$(@D)
+	mkdir -p $$(@D) $(PD_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(R11_VARIANT)
 	cp $(foreach suffix,def v sdc spef,$(call pd_results,$(1))/6_final.$(suffix)) $$(@D)/
 	cp $(call pd_results,$(1))/6_final.odb $$@
 
