@@ -168,7 +168,8 @@ include $(ROOT)/scripts/async_reset.mk
 # the 1.1 levels, under the names that the checks read, with the 1.1 RTL for
 # the checks that simulate it. The floorplan and the pins are judged on the
 # patched final layouts, since the ECO places cells but leaves the outline,
-# the partitions' places and the pins as released.
+# the partitions' places and the pins as released, and each top's final DEF
+# is held to its release 1.0 DEF.
 CHECKS_R11 = $(CHECKS_BUILD)/release_1_1
 r11_final_def = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco1/6_final.def
 check-release-1.1:
@@ -197,7 +198,12 @@ check-release-1.1:
 	  >$(CHECKS_R11)/revision_b/floorplan.log 2>&1 || status=1; \
 	scripts/check_pins_b $(call r11_final_def,crewkerne) $(call r11_final_def,crewkerne_b) \
 	  >$(CHECKS_R11)/revision_b/pins_final.log 2>&1 || status=1; \
+	scripts/check_same_layout $(call pd_results,crewkerne)/6_final.def $(call r11_final_def,crewkerne) \
+	  >$(CHECKS_R11)/revision_a/same_top.log 2>&1 || status=1; \
+	scripts/check_same_layout $(call pd_results,crewkerne_b)/6_final.def $(call r11_final_def,crewkerne_b) \
+	  >$(CHECKS_R11)/revision_b/same_top.log 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_R11)/revision_a/floorplan_core.log $(CHECKS_R11)/revision_a/floorplan.log \
 	  $(CHECKS_R11)/revision_b/floorplan_core.log $(CHECKS_R11)/revision_b/floorplan.log \
-	  $(CHECKS_R11)/revision_b/pins_final.log; \
+	  $(CHECKS_R11)/revision_b/pins_final.log $(CHECKS_R11)/revision_a/same_top.log \
+	  $(CHECKS_R11)/revision_b/same_top.log; \
 	exit $$status
