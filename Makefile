@@ -31,21 +31,27 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench, design, coverage and mutants of every level
+# bench, design, coverage and mutants of every level of release 1.1, and
+# release 1.0's bench, which stands open on its erratum
 SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
-	signoff run signoff/crewkerne.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/crewkerne_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench
-	signoff run signoff/crew_core.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/crew_core_eco1.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_core_design
+	signoff run signoff/crewkerne.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1.0
 
-# flow at full size through detailed routing at every level
+# flow at full size through detailed routing at every level, and the ECO of
+# release 1.1 on both revisions' partitions
 check-flow: crew_core-judge crew_core-route crew_core-views crewkerne-judge crewkerne-route \
-  crewkerne_b-core crewkerne_b-judge crewkerne_b-route
+  crewkerne_b-core crewkerne_b-judge crewkerne_b-route \
+  $(call r11_results,crew_core)/6_final.odb $(call r11_results,$(revb_core))/6_1_fill.odb
 
-# equivalence of each level's last netlist with the RTL
+# equivalence of each level's last netlist with the RTL, and of release
+# 1.1's patched partition with the 1.1 RTL
 check-equiv: check-flow
-	$(MAKE) equiv-crew_core equiv-crewkerne
+	$(MAKE) equiv-crew_core equiv-crewkerne equiv-crew_core-1.1
 
 # constraints of each placed level
 check-early: check-flow
