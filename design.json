@@ -106,10 +106,10 @@
    "+test=fatal",
    "+test=bus",
    "+test=load",
-   "+test=irq_wfi +verilator+seed+101",
-   "+test=irq_wfi +verilator+seed+105",
+   "+test=irq_wfi +starts=40,172",
    "+test=resets",
-   "+test=reset_random +verilator+rand+reset+2"
+   "+test=reset_random +verilator+rand+reset+2",
+   "+test=interval"
   ]
  },
  "spec": "doc/plan.rst",

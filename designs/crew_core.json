@@ -89,9 +89,10 @@
    "+test=fatal",
    "+test=bus",
    "+test=load",
-   "+test=irq_wfi",
+   "+test=irq_wfi +starts=40,172",
    "+test=resets",
-   "+test=reset_random +verilator+rand+reset+2"
+   "+test=reset_random +verilator+rand+reset+2",
+   "+test=interval"
   ],
   "instance": "dut.u_core0"
  },
