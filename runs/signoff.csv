@@ -21,6 +21,28 @@ crew_core,setup_slack_ns,0.045987
 crew_core,synth_cells,35431
 crew_core,timed_endpoints,20041
 crew_core,wire_length_um,2.22602e+06
+crew_core_eco1,bench_bus_write_ahb_cycles,23
+crew_core_eco1,bench_bus_write_cycles,51
+crew_core_eco1,bench_bus_write_stim_cycles,30
+crew_core_eco1,bench_cycles,20561
+crew_core_eco1,bench_full_load_end_ns,143326
+crew_core_eco1,bench_full_load_start_ns,66666
+crew_core_eco1,bench_idle_end_ns,160226
+crew_core_eco1,bench_idle_start_ns,144538
+crew_core_eco1,bench_kernel_stall_cycles,0
+crew_core_eco1,bench_replay_return_cycles,3
+crew_core_eco1,cell_area_um2,631819
+crew_core_eco1,core_area_um2,1.43452e+06
+crew_core_eco1,die_area_um2,1.4502e+06
+crew_core_eco1,excepted_endpoints,0
+crew_core_eco1,exceptions,5
+crew_core_eco1,hold_slack_ns,0.140426
+crew_core_eco1,period_ns,7.843
+crew_core_eco1,power_mw,23.3353
+crew_core_eco1,setup_slack_ns,0.031688
+crew_core_eco1,synth_cells,35436
+crew_core_eco1,timed_endpoints,20041
+crew_core_eco1,wire_length_um,2.22785e+06
 crewkerne,bench_bus_write_ahb_cycles,23
 crewkerne,bench_bus_write_cycles,51
 crewkerne,bench_bus_write_stim_cycles,30
@@ -89,3 +111,71 @@ crewkerne_b_core,setup_slack_ns,0.019384
 crewkerne_b_core,synth_cells,35431
 crewkerne_b_core,timed_endpoints,20041
 crewkerne_b_core,wire_length_um,2.16674e+06
+crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
+crewkerne_b_core_eco1,bench_bus_write_cycles,51
+crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
+crewkerne_b_core_eco1,bench_cycles,20561
+crewkerne_b_core_eco1,bench_full_load_end_ns,143326
+crewkerne_b_core_eco1,bench_full_load_start_ns,66666
+crewkerne_b_core_eco1,bench_idle_end_ns,160226
+crewkerne_b_core_eco1,bench_idle_start_ns,144538
+crewkerne_b_core_eco1,bench_kernel_stall_cycles,0
+crewkerne_b_core_eco1,bench_replay_return_cycles,3
+crewkerne_b_core_eco1,cell_area_um2,631001
+crewkerne_b_core_eco1,core_area_um2,1.20689e+06
+crewkerne_b_core_eco1,die_area_um2,1.4498e+06
+crewkerne_b_core_eco1,excepted_endpoints,0
+crewkerne_b_core_eco1,exceptions,5
+crewkerne_b_core_eco1,hold_slack_ns,0.139178
+crewkerne_b_core_eco1,period_ns,7.843
+crewkerne_b_core_eco1,power_mw,23.0332
+crewkerne_b_core_eco1,setup_slack_ns,0.01145
+crewkerne_b_core_eco1,synth_cells,35436
+crewkerne_b_core_eco1,timed_endpoints,20041
+crewkerne_b_core_eco1,wire_length_um,2.16823e+06
+crewkerne_b_eco1,bench_bus_write_ahb_cycles,23
+crewkerne_b_eco1,bench_bus_write_cycles,51
+crewkerne_b_eco1,bench_bus_write_stim_cycles,30
+crewkerne_b_eco1,bench_cycles,20561
+crewkerne_b_eco1,bench_full_load_end_ns,143326
+crewkerne_b_eco1,bench_full_load_start_ns,66666
+crewkerne_b_eco1,bench_idle_end_ns,160226
+crewkerne_b_eco1,bench_idle_start_ns,144538
+crewkerne_b_eco1,bench_kernel_stall_cycles,0
+crewkerne_b_eco1,bench_replay_return_cycles,3
+crewkerne_b_eco1,cell_area_um2,144624
+crewkerne_b_eco1,core_area_um2,5.2925e+06
+crewkerne_b_eco1,die_area_um2,5.31274e+06
+crewkerne_b_eco1,excepted_endpoints,124
+crewkerne_b_eco1,exceptions,11
+crewkerne_b_eco1,hold_slack_ns,0.108658
+crewkerne_b_eco1,max_delays_ns,7.843
+crewkerne_b_eco1,period_ns,7.843
+crewkerne_b_eco1,power_mw,71.8776
+crewkerne_b_eco1,setup_slack_ns,0.374545
+crewkerne_b_eco1,synth_cells,5239
+crewkerne_b_eco1,timed_endpoints,7170
+crewkerne_b_eco1,wire_length_um,1.10702e+06
+crewkerne_eco1,bench_bus_write_ahb_cycles,23
+crewkerne_eco1,bench_bus_write_cycles,51
+crewkerne_eco1,bench_bus_write_stim_cycles,30
+crewkerne_eco1,bench_cycles,20561
+crewkerne_eco1,bench_full_load_end_ns,143326
+crewkerne_eco1,bench_full_load_start_ns,66666
+crewkerne_eco1,bench_idle_end_ns,160226
+crewkerne_eco1,bench_idle_start_ns,144538
+crewkerne_eco1,bench_kernel_stall_cycles,0
+crewkerne_eco1,bench_replay_return_cycles,3
+crewkerne_eco1,cell_area_um2,142205
+crewkerne_eco1,core_area_um2,5.57239e+06
+crewkerne_eco1,die_area_um2,5.59343e+06
+crewkerne_eco1,excepted_endpoints,124
+crewkerne_eco1,exceptions,11
+crewkerne_eco1,hold_slack_ns,0.102001
+crewkerne_eco1,max_delays_ns,7.843
+crewkerne_eco1,period_ns,7.843
+crewkerne_eco1,power_mw,73.0158
+crewkerne_eco1,setup_slack_ns,0.591934
+crewkerne_eco1,synth_cells,5239
+crewkerne_eco1,timed_endpoints,7170
+crewkerne_eco1,wire_length_um,1.05079e+06
