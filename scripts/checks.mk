@@ -166,10 +166,11 @@ include $(ROOT)/scripts/async_reset.mk
 
 # Release 1.1: the own checks of both revisions on the sign-off outputs of
 # the 1.1 levels, under the names that the checks read, with the 1.1 RTL for
-# the checks that simulate it. The floorplan and the pins are judged on the
-# patched final layouts, since the ECO places cells but leaves the outline,
-# the partitions' places and the pins as released, and each top's final DEF
-# is held to its release 1.0 DEF.
+# the checks that simulate it. Each partition's floorplan is judged on its
+# patched final layout. Each top keeps release 1.0's layout, whose final DEF
+# is held to release 1.0's, so its floorplan, judged on the placed layout as
+# for release 1.0, is release 1.0's placed one; the pins are judged on the
+# final layouts.
 CHECKS_R11 = $(CHECKS_BUILD)/release_1_1
 r11_final_def = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco1/6_final.def
 check-release-1.1:
@@ -187,14 +188,14 @@ check-release-1.1:
 	  CHECK_SIGNOFF=$(CHECKS_R11)/revision_b/signoff CHECKS_BUILD=$(CHECKS_R11)/revision_b || status=1; \
 	scripts/check_floorplan crew_core $(call r11_final_def,crew_core) \
 	  >$(CHECKS_R11)/revision_a/floorplan_core.log 2>&1 || status=1; \
-	scripts/check_floorplan crewkerne $(call r11_final_def,crewkerne) $(call r11_final_def,crew_core) \
+	scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) $(call check_placed_def,crew_core) \
 	  >$(CHECKS_R11)/revision_a/floorplan.log 2>&1 || status=1; \
 	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
 	  scripts/check_floorplan crew_core $(call r11_final_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R11)/revision_b/floorplan_core.log 2>&1 || status=1; \
 	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
 	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b scripts/check_floorplan crewkerne \
-	  $(call r11_final_def,crewkerne_b) $(call r11_final_def,crewkerne_b/crew_core) \
+	  $(call check_placed_def,crewkerne_b) $(call check_placed_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R11)/revision_b/floorplan.log 2>&1 || status=1; \
 	scripts/check_pins_b $(call r11_final_def,crewkerne) $(call r11_final_def,crewkerne_b) \
 	  >$(CHECKS_R11)/revision_b/pins_final.log 2>&1 || status=1; \
