@@ -173,7 +173,8 @@ include $(ROOT)/scripts/async_reset.mk
 # final layouts.
 CHECKS_R11 = $(CHECKS_BUILD)/release_1_1
 r11_final_def = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco1/6_final.def
-check-release-1.1:
+check-release-1.1: $(foreach level,crew_core crewkerne crewkerne_b/crew_core crewkerne_b,\
+  $(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures)
 	@mkdir -p $(CHECKS_R11)/revision_a/signoff $(CHECKS_R11)/revision_b/signoff
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_eco1 $(CHECKS_R11)/revision_a/signoff/crewkerne
 	ln -sfn $(CHECK_SIGNOFF)/crew_core_eco1 $(CHECKS_R11)/revision_a/signoff/crew_core
