@@ -42,7 +42,7 @@ $(eval $(call handoff_r11_top_views,$(revb_top),PARTITION_VARIANT=$(R11_VARIANT)
 define handoff_level
 HANDOFF_SDC_ENV_$(1) = HANDOFF_TOP=$(3) HANDOFF_LAYOUT=$(HANDOFF_SIGNOFF)/$(4) \
   HANDOFF_RUN=build/signoff/$(4) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
-  HANDOFF_PARTITION_VIEWS=$(5) HANDOFF_REVISION="$(strip $(6))" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
+  HANDOFF_PARTITION_VIEWS=$(strip $(5)) HANDOFF_REVISION="$(strip $(6))" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
 
 .PHONY: handoff-$(1) handoff-sdc-$(1)
 handoff-$(1): $(7)/6_final.gds \
