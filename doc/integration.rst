@@ -9,8 +9,14 @@ Crewkerne interface, and the design in the Crewkerne specification.
 Views
 -----
 
-``make signoff`` builds every level and then ``make handoff`` collects the views of each into
-``build/handoff/LEVEL/``, with a ``SHA256SUMS`` file.
+``make signoff`` builds release 1.1 (release 1.0's layouts and the functional ECO on each
+partition) and then ``make handoff`` collects the views of each level into
+``build/handoff/LEVEL_1.1/``, with a ``SHA256SUMS`` file. ``make signoff-1.0`` and
+``make handoff-1.0`` build and collect release 1.0's into ``build/handoff/LEVEL/``. Release 1.1
+changes the logic inside the partition alone: pins, outlines and the tops' layouts are release
+1.0's, and so are the abstracts, but for the antenna figures of revision A's partition pin
+``ckpt_interval[12]``, whose wire the router moved beside the new cells. The partitions' and tops'
+GDS, netlists, timing views, parasitics and constraints are written again.
 
 .. list-table::
    :header-rows: 1

@@ -57,12 +57,17 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - revision B's partition laid out again narrower, since the reused one overflows the column
    * - ``revb_signoff.rst``
      - revision B routed and judged by sign-off checks
+   * - ``eco_interval.rst``
+     - release 1.1's functional ECO on both revisions' released partitions: the patch, its
+       placement on fill, its slack, and the frozen tables
    * - ``signoff_clean.rst``
      - ``make signoff`` from a clean clone after the RTL freeze, with every own check
    * - ``control_clock_offset.rst``
      - the control clock's offset corrected on the built tree by a measured delay chain
    * - ``top_congestion.rst``
      - where the tops' global routes overflow, and the column's supply via stacks thinned
+   * - ``release_1_1.rst``
+     - release 1.1: the runs, the ECO of each level, the worst paths, the own checks and the views
    * - ``release_1_0.rst``
      - release 1.0: the commit, the release runs at every level and the hand-off views
 

@@ -49,3 +49,9 @@ colvias-a,crewkerne,3eda206 (scripts of the column via stack change),6_final,0.5
 colvias-b,crewkerne_b,3eda206 (scripts of the column via stack change),6_final,0.375 (sign-off),0.000,0.109 (sign-off),440 (global route),0,,,top_congestion.rst
 signoff-3,both,3eda206 (commit 2d66e5f),6_final and sign-off (revision A),+0.046 / +0.592,0.000,+0.140 / +0.102,1 (top global route),0 (sign-off drc),631743 / 142205,0.778 / 0.611,signoff_clean.rst
 signoff-3,crewkerne_b (both levels),3eda206 (commit 2d66e5f),6_final and sign-off (revision B),+0.019 / +0.375,0.000,+0.139 / +0.109,440 (top global route),0 (sign-off drc),630925 / 144624,0.764 / 0.644,signoff_clean.rst
+eco1-a1,crew_core,bd440d2 (scripts 52b02ab; fill taken out in 4-row windows),6_1_fill (ECO on release 1.0's 6_final),0.302 (flow extraction),0.000,0.129 (flow extraction),not run,not read,,,eco_interval.rst
+eco1-a2,crew_core,bd440d2 (scripts 5f87512),6_final (ECO; nearest run of fill),+0.032 (sign-off),0.000,+0.140 (sign-off),not run,0 (sign-off drc),,,eco_interval.rst
+eco1-b2,crewkerne_b/crew_core,bd440d2 (scripts 5f87512),6_final (ECO; nearest run of fill),+0.011 (sign-off),0.000,+0.139 (sign-off),not run,not run,,,eco_interval.rst
+eco1-so-tops,crewkerne and crewkerne_b,bd440d2 (scripts 6013837),6_final (release 1.0's tops with the patched partitions' views),+0.592 / +0.375 (sign-off),0.000,+0.102 / +0.109 (sign-off),not run,not run,,,eco_interval.rst
+signoff-4,crew_core_eco1 / crewkerne_eco1,bd440d2 with 1.1 modules (commit b63a639),ECO 6_final and sign-off (revision A release 1.1),+0.032 / +0.592,0.000,+0.140 / +0.102,not run (ECO),0 (sign-off drc),631819 / 142205,0.778 / 0.611,release_1_1.rst
+signoff-4,crewkerne_b_core_eco1 / crewkerne_b_eco1,bd440d2 with 1.1 modules (commit b63a639),ECO 6_final and sign-off (revision B release 1.1),+0.011 / +0.375,0.000,+0.139 / +0.109,not run (ECO),0 (sign-off drc),not read / 144624,0.764 / 0.644,release_1_1.rst
