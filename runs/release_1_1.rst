@@ -43,7 +43,18 @@ own checks of both revisions on the 1.1 layouts and wrote the 1.1 hand-off views
    SIGNOFF PASS crewkerne_b_core_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF PASS crewkerne_b_eco1: 31 passed; not applicable: rebuilt, faults, record
 
-@RELEASE_RUNS@
+With the recorded figures committed (``fefbb52``), ``signoff run --release`` ran at each level in
+turn on the same build, from the clone beside the locked limits:
+
+.. code-block:: text
+
+   SIGNOFF PASS crew_core_eco1: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS crewkerne_eco1: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS crewkerne_b_core_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS crewkerne_b_eco1: 32 passed; not applicable: rebuilt, faults
+
+The lock check passed at every level, and the record check found each run's figures within its 2%
+of ``runs/signoff.csv``.
 
 Release 1.0 at this commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
