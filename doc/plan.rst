@@ -662,17 +662,28 @@ current at its supply pins, and the partition's analysis places its sources at t
 Scan
 ----
 
-Every flop is a scan flop, in eight chains. Top-level chain ``k`` runs from ``scan_in[k]`` through the
-uncore's segment ``k``, then through chain ``k`` of ``u_core0``, ``u_core1`` and ``u_core2`` in turn,
-to ``scan_out[k]``. A lockup latch at the top ends each segment that crosses into a partition. The
-two flops on either side of the boundary sit on different branches of the clock tree, and the latch,
-open while the clock is low, holds the shifted bit for half a period so that skew between the branches
-cannot cause a hold failure. The
-segments are stitched by location after the first global placement, and the chains of each level are
-balanced to within one flop.
+Every functional flop is a scan flop on one of eight chains. Top-level chain ``k`` runs from
+``scan_in[k]`` through the uncore's segment ``k``, then through chain ``k`` of ``u_core0``,
+``u_core1`` and ``u_core2`` in turn, to ``scan_out[k]``. A lockup latch at the top ends each segment
+that crosses into a partition. The two flops on either side of the boundary sit on different branches
+of the clock tree, and the latch, open while the clock is low, holds the shifted bit for half a period
+so that skew between the branches cannot cause a hold failure. The segments are stitched by location
+after the first global placement, and the chains of each level are balanced to within one flop.
 
 No chain ends on the first stage of a synchroniser. That flop can go metastable when it captures, and
 it must feed at least one more scan flop before a chain output.
+
+From release 1.2, every layout also holds spare cells, among them one spare flop in each cluster
+(``sg13g2_sdfrbpq_1``, named ``spare_c<NN>_dff_<k>``). A spare flop stands outside the chains. Its
+``D``, ``SCD``, ``SCE``, ``CLK`` and ``RESET_B`` pins are tied low by the cluster's tie cells, so it
+is held in reset with ``Q`` at 0, and ``Q`` is left open. The chain lengths above count functional
+flops only. An ECO that uses a spare flop must stitch it into the nearest chain in metal, and from then
+on it counts as a functional flop.
+
+The floorplan and scan check judges these rules on a level's layout. It lists spare flops as an item
+of their own with their count, and fails on a spare flop that is neither tied off in this way nor on a
+chain. Every other flop must be on a chain, and the chains of a level must stay within one flop of
+each other.
 
 Partition ports
 ---------------

@@ -178,3 +178,71 @@ Limits and what was not run
 - The top's reset pin check relies on the partition netlist given in the same run.
 - The four-state reset check was not run on the netlists from before the change, and no check here
   was run on revision B.
+
+Spare flops in the scan check
+-----------------------------
+
+Release 1.2 places spare flops (``spare_c<NN>_dff_<k>``, ``sg13g2_sdfrbpq_1``) that stand outside the
+chains with their data, scan, clock and reset pins tied low and ``Q`` open. The scan items of
+``scripts/check_floorplan`` counted every scan flop off a chain against a bar of 0, and every ``SCE``
+pin that ``scan_en`` does not drive, so each spare flop failed two items. The check now counts spare
+flops tied off in this way as the item ``scan_spares``, and keeps ``scan_coverage`` and
+``scan_enable`` for every other flop, spare flops that an ECO has stitched into a chain included. A
+spare flop that is neither tied off nor on a chain fails both ``scan_spares`` and ``scan_coverage``.
+
+No release 1.2 layout existed yet, so the check was run on release 1.1's final DEFs
+(``build/pd/LEVEL/results/ihp-sg13g2/LEVEL/eco1/6_final.def``) and on copies of them with spare
+clusters pasted on fill as the spare cells' interface gives them: 12 clusters (252 cells, 12 flops) in
+the partition and 4 clusters (84 cells, 4 flops) in the top's west column. The copies are made in the
+build folder by a script that is not kept in the repository, and two further copies of the partition
+break it: one takes ``u_control.halted$_DFF_PN1_`` off its chain (the next flop's ``SCD`` joins the
+net of its own ``SCD``), and one leaves the clock pin of ``spare_c00_dff_0`` open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Layout
+     - Check before the change
+     - Check after the change
+   * - partition, release 1.1
+     - pass
+     - pass, 0 spare flops, 4,227 functional flops on chains, lengths 528..529
+   * - partition with 12 spare flops
+     - FAIL, 12 of 4,239 scan flops on no chain, 12 enables not from ``scan_en``
+     - pass, 12 spare flops tied off, lengths 528..529
+   * - the same, a functional flop off its chain
+     - not run
+     - FAIL, ``scan_coverage`` and ``scan_balance``
+   * - the same, a spare flop's clock open
+     - not run
+     - FAIL, ``scan_spares``, ``scan_coverage`` and ``scan_enable``
+   * - top, release 1.1, and with 4 spare flops
+     - scan items pass on release 1.1
+     - scan items pass, 0 and 4 spare flops, lengths 151..152, 24 lockups
+
+The partition with a functional flop off its chain::
+
+    scan_spares              12 spare flops tied off, 0 not       off the chains, tied       pass
+    scan_coverage            1 of 4227 functional flops on no chain 0                          FAIL
+  floorplan:   on no chain: u_control.halted$_DFF_PN1_
+    scan_balance             lengths 527..529                     within 1 flop              FAIL
+  FLOORPLAN FAIL: 2 of 17 items missed on crew_core
+
+The partition with a spare flop's clock left open::
+
+    scan_spares              11 spare flops tied off, 1 not       off the chains, tied       FAIL
+  floorplan:   spare flop neither tied off nor on a chain: spare_c00_dff_0
+    scan_coverage            1 of 4228 functional flops on no chain 0                          FAIL
+  floorplan:   on no chain: spare_c00_dff_0
+    scan_enable              1 enables not from scan_en           0                          FAIL
+  FLOORPLAN FAIL: 3 of 17 items missed on crew_core
+
+The top's final DEF fails the check as a whole on ``utilisation`` (62.62% against 61 +- 1%), as
+release 1.1 recorded, because the check is defined on the placed layout. Its scan items pass. Each
+partition run takes about 34 s on one core.
+
+Not run: the check on release 1.2's layouts, which do not exist yet, and on revision B. A spare flop
+that an ECO stitches into a chain lengthens that chain by one, so ``scan_balance`` will fail if the
+chain was already the longer one. The scan shift simulation was not run on a netlist with spares,
+because a spare flop's output is open and cannot reach a chain.

@@ -657,6 +657,37 @@ foreach inst $cells {
 judge scan_flops "[llength $plain_flops] of [expr {[llength $plain_flops] + [llength $scan_flops]}] flops without scan" \
   "0" [expr {[llength $plain_flops] == 0}]
 
+# spare flops
+# A spare flop (spare_c<NN>_dff_<k>) stays off the chains, with its data,
+# scan, clock and reset pins on tie-low cells and its output open, until an
+# ECO uses it and stitches it into a chain.
+proc is_spare_flop {inst} {
+  regexp {^spare_c[0-9]{2,}_dff_[0-9]+$} [$inst getName]
+}
+
+proc tied_low {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of [$iterm getNet]]
+  expr {$driver ne "" && [string match *dbITerm* $driver] && \
+        [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"}
+}
+
+proc standing_spare {inst} {
+  if {![is_spare_flop $inst] || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    return 0
+  }
+  foreach pin {D SCD SCE CLK RESET_B} {
+    if {![tied_low $inst $pin]} {
+      return 0
+    }
+  }
+  set output [$inst findITerm Q]
+  expr {$output ne "NULL" && [$output getNet] eq "NULL"}
+}
+
 # Find the cell output or port that drives a net.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -774,9 +805,36 @@ judge scan_chains "[llength $lengths] of $chains complete" "$chains" \
 foreach entry [lrange $broken 0 9] {
   note "  broken: $entry"
 }
-set off_chain [expr {[llength $scan_flops] - [dict size $on_chain]}]
-judge scan_coverage "$off_chain of [llength $scan_flops] scan flops on no chain" "0" \
-  [expr {$off_chain == 0}]
+
+# Sort the flops off the chains into standing spares and functional flops.
+set spares {}
+set stray_spares {}
+set functional_flops {}
+set off_chain {}
+foreach inst $scan_flops {
+  set name [$inst getName]
+  if {[dict exists $on_chain $name]} {
+    lappend functional_flops $inst
+  } elseif {[standing_spare $inst]} {
+    lappend spares $inst
+  } else {
+    lappend functional_flops $inst
+    lappend off_chain $name
+    if {[is_spare_flop $inst]} {
+      lappend stray_spares $name
+    }
+  }
+}
+judge scan_spares "[llength $spares] spare flops tied off, [llength $stray_spares] not" \
+  "off the chains, tied" [expr {[llength $stray_spares] == 0}]
+foreach name [lrange $stray_spares 0 9] {
+  note "  spare flop neither tied off nor on a chain: $name"
+}
+judge scan_coverage "[llength $off_chain] of [llength $functional_flops] functional flops on no chain" "0" \
+  [expr {[llength $off_chain] == 0}]
+foreach name [lrange $off_chain 0 9] {
+  note "  on no chain: $name"
+}
 if {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -832,7 +890,7 @@ proc stray_pins {insts pin port} {
 }
 
 # scan and test enables
-set stray [expr {[stray_pins $scan_flops SCE scan_en] + [stray_pins $macros scan_en scan_en]}]
+set stray [expr {[stray_pins $functional_flops SCE scan_en] + [stray_pins $macros scan_en scan_en]}]
 judge scan_enable "$stray enables not from scan_en" "0" [expr {$stray == 0}]
 set gates {}
 foreach inst $cells {
