@@ -19,3 +19,13 @@ define synthesize
   || { tail -20 $(PD_BUILD)/$(1)/synth/log.txt; exit 1; }
 @grep -h "FLOW-040\|cells " $(PD_BUILD)/$(1)/synth/log.txt | head -3
 endef
+
+# Map a small cone of gates onto the spare cells alone with gatesyn: $(1)
+# the cone's Verilog, $(2) its top module, $(3) a file of the cells that it
+# may not use, $(4) the mapped netlist.
+define spare_map
+taskset -c $(PD_CPUS) gatesyn --top $(2) --lib $(firstword $(SYNTH_LIBS)) \
+  $(addprefix --lef ,$(wordlist 1,2,$(SYNTH_LEFS))) `sed 's/^/--dont-use /' $(3)` -o $(4) $(1) \
+  >$(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
+@grep -h "FLOW-040" $(4).log
+endef
