@@ -6,9 +6,11 @@ HANDOFF_SIGNOFF = $(PD_ROOT)/build/signoff
 HANDOFF_WORK = $(PD_ROOT)/build/handoff_work
 
 # The constraint files name the sign-off run by its folder in the repository
-# (build/signoff/LEVEL) and by the commit of the checkout that holds it. Give
-# HANDOFF_COMMIT when HANDOFF_SIGNOFF points at a build outside a checkout.
-HANDOFF_COMMIT ?=
+# (build/signoff/LEVEL) and by the commit of the checkout that make builds.
+# Take HEAD alone, because the build outputs and run records in the checkout
+# may differ from it while the views are written. It is read once and handed
+# to the sub-make, since other commits can land during a hand-off.
+HANDOFF_COMMIT ?= $(eval HANDOFF_COMMIT := $(shell git -C $(PD_ROOT) rev-parse --verify HEAD))$(HANDOFF_COMMIT)
 
 # The top's abstract and timing views, written like the partition's, one
 # corner in a session of its own.
@@ -41,7 +43,7 @@ $(eval $(call handoff_r11_top_views,$(revb_top),PARTITION_VARIANT=$(R11_VARIANT)
 # folder of the level's final layout and views.
 define handoff_level
 HANDOFF_SDC_ENV_$(1) = HANDOFF_TOP=$(3) HANDOFF_LAYOUT=$(HANDOFF_SIGNOFF)/$(4) \
-  HANDOFF_RUN=build/signoff/$(4) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
+  HANDOFF_RUN=build/signoff/$(4) HANDOFF_COMMIT=$$(HANDOFF_COMMIT) \
   HANDOFF_PARTITION_VIEWS=$(strip $(5)) HANDOFF_REVISION="$(strip $(6))" HANDOFF_WORK=$(HANDOFF_WORK)/$(1)
 
 .PHONY: handoff-$(1) handoff-sdc-$(1)
@@ -53,7 +55,7 @@ handoff-$(1): $(7)/6_final.gds \
 	cp $(7)/6_final.v $(HANDOFF)/$(1)/$(3).v
 	cp $(7)/$(3).lef $(HANDOFF)/$(1)/$(3).lef
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(7)/$(3)_$(corner).lib $(HANDOFF)/$(1)/;)
-	$(MAKE) --no-print-directory handoff-sdc-$(1)
+	$(MAKE) --no-print-directory handoff-sdc-$(1) HANDOFF_COMMIT=$$(HANDOFF_COMMIT)
 	cp $(HANDOFF_SIGNOFF)/$(4)/parasitics/*.spef $(HANDOFF)/$(1)/
 	cd $(HANDOFF)/$(1) && sha256sum * >SHA256SUMS
 	@echo "handoff: $(1) in $(HANDOFF)/$(1)"

@@ -12,13 +12,31 @@ puts "check handoff sdc: $sdc"
 # must be a plain SDC command with named objects and numbers.
 source [file dirname [info script]]/handoff_sdc_plain.tcl
 set handle [open $sdc]
-set faults [plain_faults [read $handle]]
+set text [read $handle]
 close $handle
+set faults [plain_faults $text]
 foreach fault $faults {
   lassign $fault number reason statement
   puts "not plain: line $number, $reason: $statement"
 }
 puts "plain: [llength $faults] statements that are not plain SDC"
+
+# header
+# The comments above the first command must name the commit that the file
+# was written from.
+set commit ""
+foreach line [split $text \n] {
+  if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+    break
+  }
+  regexp {\mcommit ([0-9a-f]{7,40})\)} $line -> commit
+}
+if {$commit eq ""} {
+  puts "missing: commit id in the header"
+} else {
+  puts "header: commit $commit"
+}
+set headers_failed [expr {$commit eq ""}]
 
 # Refuse every file that the constraints source, because chip integration
 # gets the constraints alone.
@@ -67,7 +85,7 @@ lassign [facts $work/$name.resolved.facts] resolved_worst resolved_delays
 
 # ports
 # Every port keeps the clocks and sides of its delays.
-set errors [llength $faults]
+set errors [expr {[llength $faults] + $headers_failed}]
 foreach line $helper_delays {
   if {$line ni $resolved_delays} {
     puts "missing: [join [lrange [split $line \t] 1 end] { }]"
@@ -111,8 +129,8 @@ foreach key [dict keys $helper_worst] {
 }
 
 if {$errors} {
-  puts "HANDOFF_SDC FAIL: $name, [llength $faults] statements not plain and\
-    [expr {$errors - [llength $faults]}] differences"
+  puts "HANDOFF_SDC FAIL: $name, [llength $faults] statements not plain, $headers_failed header\
+    without a commit and [expr {$errors - [llength $faults] - $headers_failed}] differences"
   exit 1
 }
 puts "HANDOFF_SDC PASS: $name"
