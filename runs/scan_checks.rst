@@ -190,7 +190,7 @@ flops tied off in this way as the item ``scan_spares``, and keeps ``scan_coverag
 ``scan_enable`` for every other flop, spare flops that an ECO has stitched into a chain included. A
 spare flop that is neither tied off nor on a chain fails both ``scan_spares`` and ``scan_coverage``.
 
-No release 1.2 layout existed yet, so the check was run on release 1.1's final DEFs
+The check was first run on release 1.1's final DEFs
 (``build/pd/LEVEL/results/ihp-sg13g2/LEVEL/eco1/6_final.def``) and on copies of them with spare
 clusters pasted on fill as the spare cells' interface gives them: 12 clusters (252 cells, 12 flops) in
 the partition and 4 clusters (84 cells, 4 flops) in the top's west column. The copies are made in the
@@ -220,6 +220,12 @@ net of its own ``SCD``), and one leaves the clock pin of ``spare_c00_dff_0`` ope
    * - top, release 1.1, and with 4 spare flops
      - scan items pass on release 1.1
      - scan items pass, 0 and 4 spare flops, lengths 151..152, 24 lockups
+   * - revision B's partition, release 1.1
+     - not run
+     - pass, 0 spare flops, lengths 528..529
+   * - partition, release 1.2
+     - not run
+     - pass, 40 spare flops tied off, 4,227 functional flops on chains, lengths 528..529
 
 The partition with a functional flop off its chain::
 
@@ -238,11 +244,17 @@ The partition with a spare flop's clock left open::
     scan_enable              1 enables not from scan_en           0                          FAIL
   FLOORPLAN FAIL: 3 of 17 items missed on crew_core
 
+The release 1.2 partition is the first ``r12`` final DEF of revision A in the working build
+(``build/pd/crew_core/results/ihp-sg13g2/crew_core/r12/6_final.def``), read once it was written, with
+SHA-256 ``42264667be8241b32aa6370bb08dbc00b0ca9035187d1ce9f5e092d26548c804``. It holds 40 spare
+clusters.
+
 The top's final DEF fails the check as a whole on ``utilisation`` (62.62% against 61 +- 1%), as
 release 1.1 recorded, because the check is defined on the placed layout. Its scan items pass. Each
 partition run takes about 34 s on one core.
 
-Not run: the check on release 1.2's layouts, which do not exist yet, and on revision B. A spare flop
-that an ECO stitches into a chain lengthens that chain by one, so ``scan_balance`` will fail if the
-chain was already the longer one. The scan shift simulation was not run on a netlist with spares,
-because a spare flop's output is open and cannot reach a chain.
+Not run: the check on release 1.2's top levels and on revision B's release 1.2 partition, which did
+not exist yet, and on revision B's top. A spare flop that an ECO stitches into a chain lengthens that
+chain by one, so ``scan_balance`` will fail if the chain was already the longer one. The scan shift
+simulation was not run on a netlist with spares, because a spare flop's output is open and cannot
+reach a chain.
