@@ -249,12 +249,15 @@ The release 1.2 partition is the first ``r12`` final DEF of revision A in the wo
 SHA-256 ``42264667be8241b32aa6370bb08dbc00b0ca9035187d1ce9f5e092d26548c804``. It holds 40 spare
 clusters.
 
+The scan shift simulation (``make check-scan-shift``) was run on that layout's netlist
+(``r12/6_final.v``, written by the layout flow, not by sign-off), with its 40 spare flops, alone and
+under release 1.1's top netlist from run ``signoff-4``. Every chain passes with the lengths of
+release 1.1: 528 to 529 flops in the partition and 1,735 to 1,739 at the top, no bit wrong.
+
 The top's final DEF fails the check as a whole on ``utilisation`` (62.62% against 61 +- 1%), as
 release 1.1 recorded, because the check is defined on the placed layout. Its scan items pass. Each
 partition run takes about 34 s on one core.
 
 Not run: the check on release 1.2's top levels and on revision B's release 1.2 partition, which did
 not exist yet, and on revision B's top. A spare flop that an ECO stitches into a chain lengthens that
-chain by one, so ``scan_balance`` will fail if the chain was already the longer one. The scan shift
-simulation was not run on a netlist with spares, because a spare flop's output is open and cannot
-reach a chain.
+chain by one, so ``scan_balance`` will fail if the chain was already the longer one.
