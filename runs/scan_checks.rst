@@ -223,7 +223,7 @@ net of its own ``SCD``), and one leaves the clock pin of ``spare_c00_dff_0`` ope
    * - revision B's partition, release 1.1
      - not run
      - pass, 0 spare flops, lengths 528..529
-   * - partition, release 1.2
+   * - partition, release 1.2, revision A and revision B
      - not run
      - pass, 40 spare flops tied off, 4,227 functional flops on chains, lengths 528..529
 
@@ -244,20 +244,22 @@ The partition with a spare flop's clock left open::
     scan_enable              1 enables not from scan_en           0                          FAIL
   FLOORPLAN FAIL: 3 of 17 items missed on crew_core
 
-The release 1.2 partition is the first ``r12`` final DEF of revision A in the working build
-(``build/pd/crew_core/results/ihp-sg13g2/crew_core/r12/6_final.def``), read once it was written, with
-SHA-256 ``42264667be8241b32aa6370bb08dbc00b0ca9035187d1ce9f5e092d26548c804``. It holds 40 spare
-clusters.
+The release 1.2 partitions are the first ``r12`` final DEFs in the working build
+(``build/pd/crew_core/results/ihp-sg13g2/crew_core/r12/6_final.def`` and revision B's
+``crewkerne_b/crew_core``), read once they were written, with SHA-256
+``42264667be8241b32aa6370bb08dbc00b0ca9035187d1ce9f5e092d26548c804`` and
+``2f6738172f7a367a5a1ddd7c5f7a915f24aca799bfd585daf20f22b9df0d4aab``. Each holds 40 spare clusters.
 
-The scan shift simulation (``make check-scan-shift``) was run on that layout's netlist
-(``r12/6_final.v``, written by the layout flow, not by sign-off), with its 40 spare flops, alone and
-under release 1.1's top netlist from run ``signoff-4``. Every chain passes with the lengths of
-release 1.1: 528 to 529 flops in the partition and 1,735 to 1,739 at the top, no bit wrong.
+The scan shift simulation (``make check-scan-shift``) was run on both partitions' netlists
+(``r12/6_final.v``, written by the layout flow, not by sign-off), with their 40 spare flops, alone and
+under the same revision's release 1.1 top netlist from run ``signoff-4``. Every chain of both
+revisions passes with the lengths of release 1.1: 528 to 529 flops in the partition and 1,735 to
+1,739 at the top, no bit wrong.
 
 The top's final DEF fails the check as a whole on ``utilisation`` (62.62% against 61 +- 1%), as
 release 1.1 recorded, because the check is defined on the placed layout. Its scan items pass. Each
 partition run takes about 34 s on one core.
 
-Not run: the check on release 1.2's top levels and on revision B's release 1.2 partition, which did
-not exist yet, and on revision B's top. A spare flop that an ECO stitches into a chain lengthens that
+Not run: the check on release 1.2's top levels, which did not exist yet, the check on revision B's
+release 1.1 top. A spare flop that an ECO stitches into a chain lengthens that
 chain by one, so ``scan_balance`` will fail if the chain was already the longer one.
