@@ -144,7 +144,14 @@ def write_cone(args):
              ',\n'.join(f'  input {port}' for port in ports) + f',\n  output {OUTPUT}',
              ');']
     lines += [f'  wire {name};' for name in (local[net] for net in wires)]
+    # A gate that is a spare kind already is instantiated, so that synthesis
+    # keeps it, and only the others are mapped. Mapped whole for area, the
+    # interval patch became a deeper chain whose gates lay in four clusters.
     for inst, cell, pins in added:
+        if cell in KINDS:
+            connections = ', '.join(f'.{pin}({local[net]})' for pin, net in sorted(pins.items()))
+            lines.append(f'  {cell} {inst} ({connections});')
+            continue
         for pin, net in pins.items():
             if pin_direction(cells[cell], pin) != 'output':
                 continue
@@ -312,7 +319,7 @@ def assign(args):
     # released pins that each gate joins: the drivers of the released nets that
     # it reads, and the clock gates' enable pins for the enable's driver
     wanted = set(released.values())
-    dbu, components, nets = read_def(args.def_file, wanted)
+    dbu, components, nets_of_def = read_def(args.def_file, wanted)
     sizes = read_lef_sizes(args.lef)
     cells_in_def = set(components)
     for inst, _ in sinks:
@@ -322,7 +329,7 @@ def assign(args):
         if inst not in cells_in_def:
             fail(f'{args.def_file}: no instance {inst}')
     drivers = {}
-    for net, pins in nets.items():
+    for net, pins in nets_of_def.items():
         for inst, pin in pins:
             if inst == 'PIN':
                 drivers.setdefault(net, []).append(('PIN', pin))
@@ -381,12 +388,65 @@ def assign(args):
         if best is None:
             short = sorted({gate['kind'] for gate in gates if gate['name'] not in chosen})
             fail(f'no free spare left of kind {", ".join(short)}')
-        distance, gate, spare, target = best
+        _, gate, spare, _ = best
         chosen[gate['name']] = spare
-        gate['target'] = target
-        gate['distance'] = distance
-        gate['farthest'] = max((manhattan(spare[2], point) for point in gate['points']), default=None)
         free[gate['kind']].remove(spare)
+
+    # Then move gates to other free spares of their kind, or swap two gates
+    # of a kind, while that shortens the nets of the cone in all. The nearest
+    # spares alone strung the cone's gates hundreds of microns apart, since a
+    # gate with one released pin sat by that pin, far from the gates it drives.
+    nets = {}
+    for gate in gates:
+        for pin, net in gate['pins'].items():
+            nets.setdefault(net, []).append(gate['name'])
+    # A released net is joined wherever it runs, so it costs only what its
+    # new pins add to the span of the pins that it has.
+    fixed = {net: [centre(components[inst], sizes, dbu) for inst, _ in pins
+                   if inst in components and inst not in removed] for net, pins in nets_of_def.items()}
+    fixed[NET_PREFIX + 'enable'] = [centre(components[inst], sizes, dbu) for inst, _ in sinks]
+    by_name = {gate['name']: gate for gate in gates}
+
+    def span(points):
+        return max(p[0] for p in points) - min(p[0] for p in points) + \
+            max(p[1] for p in points) - min(p[1] for p in points)
+
+    def length(net, place):
+        points = fixed.get(net, []) + [place[name][2] for name in nets[net]]
+        return span(points) - (span(fixed[net]) if net in wanted else 0)
+
+    def total(place):
+        return sum(length(net, place) for net in nets)
+
+    start_length = total(chosen)
+    improved = True
+    while improved:
+        improved = False
+        current = total(chosen)
+        for name, gate in by_name.items():
+            options = [spare for spare in free.get(gate['kind'], [])]
+            options += [chosen[other] for other in by_name if other != name and by_name[other]['kind'] == gate['kind']]
+            for spare in options:
+                trial = dict(chosen)
+                owner = next((other for other, taken in chosen.items() if taken == spare), None)
+                if owner:
+                    trial[owner] = chosen[name]
+                trial[name] = spare
+                if total(trial) < current - 1e-6:
+                    if not owner:
+                        free[gate['kind']].remove(spare)
+                        free[gate['kind']].append(chosen[name])
+                    chosen = trial
+                    current = total(chosen)
+                    improved = True
+    # distance of each gate: to the nearest pin of each net it joins, the
+    # farthest of those
+    for gate in gates:
+        spare = chosen[gate['name']]
+        gate['distance'] = max(min(manhattan(spare[2], point) for point in
+                                   fixed.get(net, []) + [chosen[other][2] for other in nets[net] if other != gate['name']])
+                               for net in set(gate['pins'].values()))
+    wire_lengths = (start_length, total(chosen))
 
     # reach of each kind near the logic
     logic = mean([point for gate in gates for point in gate['points']])
@@ -401,16 +461,16 @@ def assign(args):
         far = sorted(chosen[gate['name']][0] for gate in gates
                      if gate['kind'] == kind and gate['distance'] > args.reach)
         line = (f'{kind}: {need[kind]} needed, {len(near)} within {args.reach:.0f} um of the logic '
-                f'in {len(clusters)} clusters')
+                f'in {len(clusters)} cluster{"s" if len(clusters) != 1 else ""}')
         if len(near) < need[kind]:
             if clusters:
                 more = math.ceil(need[kind] / len(clusters)) - per_cluster
                 line += (f'; SHORT by {need[kind] - len(near)}: {more} more per cluster '
-                         f'would serve from the {len(clusters)} clusters in reach')
+                         f'would serve from the {len(clusters)} in reach')
             else:
                 line += f'; SHORT: no cluster within reach, {need[kind]} per cluster needed'
         if far:
-            line += f'; over {args.reach:.0f} um from their released pins: {" ".join(far)}'
+            line += f'; over {args.reach:.0f} um from a net they join: {" ".join(far)}'
         report.append(line)
 
     # Tcl for the layout step
@@ -437,14 +497,15 @@ def assign(args):
                f'gates mapped: {len(gates)} (' + ', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items())) + ')',
                equal,
                f'logic centre: {logic[0]:.1f} {logic[1]:.1f} um (mean of the released pins)',
-               'distance: Manhattan, from the spare to the mean of the released pins that its gate joins, '
-               'or of its new neighbours\' spares; farthest: to the farthest released pin it joins']
+               'distance: Manhattan, from the spare to the nearest pin of each net that its gate joins '
+               '(released pins or other spares), the largest of these',
+               f'cone nets in all (half perimeter): {wire_lengths[0]:.0f} um on the nearest spares, '
+               f'{wire_lengths[1]:.0f} um as chosen']
     for gate in sorted(gates, key=lambda item: (item['kind'], chosen[item['name']][0])):
         name, cluster, place = chosen[gate['name']]
-        farthest = f'{gate["farthest"]:.1f}' if gate['farthest'] is not None else '-'
         joined = ' '.join(f'{inst}/{pin}' for inst, pin in gate['released']) or '(new gates only)'
-        summary.append(f'  {name} at {place[0]:.1f} {place[1]:.1f}: distance {gate["distance"]:.1f} um, '
-                       f'farthest {farthest} um; {gate["cell"]} {gate["name"]} joins {joined}')
+        summary.append(f'  {name} at {place[0]:.1f} {place[1]:.1f}: distance {gate["distance"]:.1f} um; '
+                       f'{gate["cell"]} {gate["name"]} joins {joined}')
     summary.append(f'clock gates joined to the new enable: {" ".join(inst for inst, _ in sinks)}')
     summary.append(f'old enable released (output disconnected): {" ".join(removed)}')
     summary.append(f'spare kinds within {args.reach:.0f} um of the logic centre:')
