@@ -8,20 +8,23 @@ export TMPDIR ?= /tmp
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/trial.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include scripts/release_1_2.mk
 
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 
 .PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts \
-  signoff-1.0 signoff-1.1
+  signoff-1.0 signoff-1.1 signoff-1.2 release-1.2-all
 help:
 	@echo "make setup      install the Debian packages that the project uses"
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
-	@echo "make signoff    release 1.1: release 1.0's layouts, the ECO, then sign-off and the own checks"
+	@echo "make signoff    release 1.2: releases 1.0 and 1.1, the spares and the trial, then sign-off and the own checks"
+	@echo "make signoff-1.1  release 1.1: release 1.0's layouts, the ECO, then sign-off and the own checks"
 	@echo "make signoff-1.0  release 1.0: every level to GDS, then sign-off and the own checks"
 	@echo "make model      the protocol models (outside CI)"
 	@echo "make handoff    the views for chip integration, after make signoff"
@@ -86,4 +89,28 @@ signoff-1.1: signoff-layouts release-1.1-layouts
 	$(MAKE) handoff-1.1 || status=1; \
 	exit $$status
 
-signoff: signoff-1.1
+# Release 1.2: releases 1.0 and 1.1, the spares on every 1.1 level and the
+# trial on both revisions' partitions, then sign-off of the four 1.2 levels
+# and the two trial levels, the revisions side by side, the own checks of
+# both revisions on the 1.2 layouts, and the 1.2 hand-off views.
+SIGNOFF_A_CPUS ?= 0-6
+SIGNOFF_B_CPUS ?= 7-13
+SIGNOFF_SIDE_THREADS ?= 7
+signoff_series = status=0; for config in $(2); do \
+  taskset -c $(1) signoff run signoff/$$config.toml --record -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_OUT)/$$config \
+    >$(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; exit $$status
+
+release-1.2-all: signoff-layouts release-1.1-layouts release-1.2-layouts trial-layouts
+
+signoff-1.2: release-1.2-all
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_2 crewkerne_1_2 crew_core_mo) ) & revision_a=$$!; \
+	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_2 crewkerne_b_1_2 crewkerne_b_core_mo) ) & revision_b=$$!; \
+	wait $$revision_a || status=1; \
+	wait $$revision_b || status=1; \
+	$(MAKE) check-release-1.2 || status=1; \
+	$(MAKE) handoff-1.2 || status=1; \
+	exit $$status
+
+signoff: signoff-1.2

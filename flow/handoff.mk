@@ -90,15 +90,50 @@ $(eval $(call handoff_level,crewkerne_b_core_1.1,crewkerne_b/crew_core,crew_core
 $(eval $(call handoff_level,crewkerne_b_1.1,crewkerne_b,crewkerne,crewkerne_b_eco1,\
   $(call r11_results,crewkerne_b/crew_core),revision B release 1.1,$(call r11_results,crewkerne_b)))
 
-.PHONY: handoff handoff-sdc handoff-1.0 handoff-1.1 handoff-sdc-1.0 handoff-sdc-1.1
+# release 1.2, with the spare map of each level
+define handoff_r12_top_views
+$(call r12_results,$(1),r12)/crewkerne_%.lib: $(call r12_results,$(1),r12)/6_final.gds \
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/views.tcl FLOW_VARIANT=r12 $(2) \
+	  VIEW_SOURCE=6_final CORNERS=$$*)
+
+$(call r12_results,$(1),r12)/crewkerne.lef: $(call r12_results,$(1),r12)/crewkerne_slow.lib
+endef
+$(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,r12)))
+$(eval $(call handoff_r12_top_views,$(revb_top),PARTITION_VARIANT=r12))
+
+$(eval $(call handoff_level,crew_core_1.2,crew_core,crew_core,crew_core_1_2,,revision A release 1.2,\
+  $(call r12_results,crew_core,r12)))
+$(eval $(call handoff_level,crewkerne_1.2,crewkerne,crewkerne,crewkerne_1_2,$(call r12_results,crew_core,r12),\
+  revision A release 1.2,$(call r12_results,crewkerne,r12)))
+$(eval $(call handoff_level,crewkerne_b_core_1.2,crewkerne_b/crew_core,crew_core,crewkerne_b_core_1_2,,\
+  revision B release 1.2,$(call r12_results,crewkerne_b/crew_core,r12)))
+$(eval $(call handoff_level,crewkerne_b_1.2,crewkerne_b,crewkerne,crewkerne_b_1_2,\
+  $(call r12_results,crewkerne_b/crew_core,r12),revision B release 1.2,$(call r12_results,crewkerne_b,r12)))
+
+# Add each 1.2 level's spare map to its views and to their digests.
+HANDOFF_R12 = crew_core_1.2:crew_core crewkerne_1.2:crewkerne crewkerne_b_core_1.2:crewkerne_b/crew_core \
+  crewkerne_b_1.2:crewkerne_b
+.PHONY: handoff-spares-1.2
+handoff-spares-1.2: $(foreach entry,$(HANDOFF_R12),handoff-$(firstword $(subst :, ,$(entry))))
+	$(foreach entry,$(HANDOFF_R12),\
+	  python3 $(PD_ROOT)/scripts/spare_map.py $(call r12_results,$(lastword $(subst :, ,$(entry))),r12)/6_final.def \
+	    --table $(HANDOFF)/$(firstword $(subst :, ,$(entry)))/spares.txt && \
+	  cd $(HANDOFF)/$(firstword $(subst :, ,$(entry))) && sha256sum $$(ls | grep -v SHA256SUMS) >SHA256SUMS && \
+	  cd $(PD_ROOT) &&) true
+
+.PHONY: handoff handoff-sdc handoff-1.0 handoff-1.1 handoff-sdc-1.0 handoff-sdc-1.1 handoff-1.2 handoff-sdc-1.2
+handoff-1.2: handoff-spares-1.2 handoff-density-1.2
+handoff-sdc-1.2: handoff-sdc-crew_core_1.2 handoff-sdc-crewkerne_1.2 handoff-sdc-crewkerne_b_core_1.2 \
+  handoff-sdc-crewkerne_b_1.2
 handoff-1.0: handoff-crew_core handoff-crewkerne handoff-crewkerne_b_core handoff-crewkerne_b handoff-density
 handoff-sdc-1.0: handoff-sdc-crew_core handoff-sdc-crewkerne handoff-sdc-crewkerne_b_core handoff-sdc-crewkerne_b
 handoff-1.1: handoff-crew_core_1.1 handoff-crewkerne_1.1 handoff-crewkerne_b_core_1.1 handoff-crewkerne_b_1.1 \
   handoff-density-1.1
 handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc-crewkerne_b_core_1.1 \
   handoff-sdc-crewkerne_b_1.1
-handoff: handoff-1.1
-handoff-sdc: handoff-sdc-1.1
+handoff: handoff-1.2
+handoff-sdc: handoff-sdc-1.2
 
 # metal density of both revisions' final layouts, partitions merged: $(1)
 # target, $(2) and $(3) the two revisions' top GDS, $(4) output
@@ -113,3 +148,5 @@ $(eval $(call handoff_density,handoff-density,$(call pd_results,crewkerne)/6_fin
   $(call pd_results,crewkerne_b)/6_final.gds,$(HANDOFF)/metal_density.csv))
 $(eval $(call handoff_density,handoff-density-1.1,$(call r11_results,crewkerne)/6_final.gds,\
   $(call r11_results,crewkerne_b)/6_final.gds,$(HANDOFF)/metal_density_1.1.csv))
+$(eval $(call handoff_density,handoff-density-1.2,$(call r12_results,crewkerne,r12)/6_final.gds,\
+  $(call r12_results,crewkerne_b,r12)/6_final.gds,$(HANDOFF)/metal_density_1.2.csv))
