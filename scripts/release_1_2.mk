@@ -9,8 +9,8 @@
 CHECKS_R12 = $(CHECKS_BUILD)/release_1_2
 r12_final_def = $(PD_BUILD)/$(1)/results/ihp-sg13g2/$(1)/r12/6_final.def
 R12_REACH_PARTITION = 150
-R12_REACH_crewkerne = --max-reach 450 --region 0,0,232.32,2646 --max-reach 200
-R12_REACH_crewkerne_b = --max-reach 450 --region 0,0,180.48,2646 --max-reach 200
+R12_REACH_crewkerne = --max-reach 300 --region 0,0,232.32,2646 --max-reach 220
+R12_REACH_crewkerne_b = --max-reach 300 --region 0,0,180.48,2646 --max-reach 220
 
 # spare map of one level: $(1) level, $(2) its name in the map, $(3) bars
 define r12_spare_map
