@@ -9,14 +9,16 @@ Crewkerne interface, and the design in the Crewkerne specification.
 Views
 -----
 
-``make signoff`` builds release 1.1 (release 1.0's layouts and the functional ECO on each
-partition) and then ``make handoff`` collects the views of each level into
-``build/handoff/LEVEL_1.1/``, with a ``SHA256SUMS`` file. ``make signoff-1.0`` and
-``make handoff-1.0`` build and collect release 1.0's into ``build/handoff/LEVEL/``. Release 1.1
-changes the logic inside the partition alone: pins, outlines and the tops' layouts are release
-1.0's, and so are the abstracts, but for the antenna figures of revision A's partition pin
-``ckpt_interval[12]``, whose wire the router moved beside the new cells. The partitions' and tops'
-GDS, netlists, timing views, parasitics and constraints are written again.
+``make signoff`` builds release 1.2 (releases 1.0 and 1.1, the spare cells on every 1.1 level and
+the metal-only trial) and then ``make handoff`` collects the views of each level into
+``build/handoff/LEVEL_1.2/``, with a ``SHA256SUMS`` file. ``make signoff-1.1`` with
+``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with ``make handoff-1.0``
+(folders ``LEVEL``) build and collect the earlier releases. Release 1.1 changes the logic inside the
+partition alone: pins, outlines and the tops' layouts are release 1.0's, and so are the abstracts,
+but for the antenna figures of revision A's partition pin ``ckpt_interval[12]``, whose wire the
+router moved beside the new cells. Release 1.2 has release 1.1's function, pins and outlines, and
+adds spare cells to every level's layout, so the GDS, netlists, parasitics and constraints are
+written again.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +43,17 @@ GDS, netlists, timing views, parasitics and constraints are written again.
        and ``crewkerne_shift_*.sdc`` alike
      - the block's constraints in the functional and scan shift modes, one file for each corner,
        described below
+
+Each 1.2 folder also holds ``spares.txt``, the level's spare map, generated from its final layout
+by ``scripts/spare_map.py``: every spare cell with its kind, cell, cluster, centre and orientation,
+the count of each kind and its reach, the farthest that any gate of the level lies from the nearest
+spare of that kind. A fix in metal finds there the nearest free spare of each kind it needs. Spares
+are named ``spare_cNN_KIND_K``, their inputs are tied low to tie cells of their own cluster
+(nets ``spare_cNN_loK``) and their outputs are open. To use one, disconnect its inputs from the tie
+net, wire them and its output, and clear its ``dont_touch``. A spare flop stands outside the scan
+chains with its clock, scan and reset pins tied low: a fix that uses one must stitch it into the
+nearest chain in metal, or the chain test will miss it. The Crewkerne specification (section Release
+1.2) gives the kinds, counts and reach.
 
 The folder ``crew_core`` holds the same views for the partition. Revision B's folders,
 ``crewkerne_b`` and ``crewkerne_b_core``, hold its own; its partition is laid out again from the same

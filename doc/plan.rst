@@ -1104,3 +1104,118 @@ that the old enable leaves unread is removed, the new cells go on fill beside th
 join, no released cell moves, and only the touched nets are routed again. No register is added, so
 the scan chains are unchanged. Each top keeps its released layout and takes its patched partition's
 GDS and views. The release 1.0 RTL stays in ``rtl/`` and the 1.1 modules in ``rtl_1_1/``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to every level of release 1.1 and changes no function. A late fix can
+then be made in metal and vias alone, on the base layers already made. The spares sit in clusters,
+each of which holds every kind below, so that a patch of a few gates finds all that it needs in the
+nearest cluster or the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 54
+
+   * - Kind
+     - Cell
+     - Per cluster
+     - Use
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - polarity of an enable or select
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - most of a small patch's logic
+   * - ``nand3``, ``nor3``
+     - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - three-input terms of a decode or an enable
+   * - ``nand4``, ``nor4``
+     - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
+     - 1 each
+     - wide zero and compare terms of the counters (interval, wake, event counters)
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - the set and hold terms of a register's next state
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - a changed select of a data path bit
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - a long patch net; repair uses ``buf_1`` for most nets and ``buf_2`` for the long ones
+   * - ``dff``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new state bit, with the asynchronous reset and scan input of the design's registers
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - an antenna repair that a metal-only change may not make by adding a cell
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 6
+     - the tied inputs, eight to a tie cell (the kit's fanout limit)
+
+A cluster is 22 cells. Every input of a spare is tied low through a tie cell of its own cluster, its
+output is left open, and it is kept from optimisation (``dont_touch``). The spare flop's clock, data,
+scan and reset pins are tied low, so it is held in reset with a known output, and it stands outside
+the scan chains (section Scan). Spares are named ``spare_cNN_KIND_K`` (cluster, kind, index) and the
+tie nets ``spare_cNN_loK``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 44
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Reach, every kind
+   * - Partition (each revision)
+     - 40
+     - 880, 2.1% of 41,916
+     - 150 um
+   * - Top, uncore column
+     - 11
+     - 242
+     - 220 um
+   * - Top, channels and stimulation registers
+     - 6
+     - 132
+     - 300 um over the whole top
+
+The partition's count is about 2% of its cells. Its logic fills about 0.85 mm\ :sup:`2` (the band
+between the SRAM rows and the south-west corner), and 40 clusters placed by k-means on the cells'
+positions leave no cell more than about 104 um from a cluster's centre. A cluster's gates gather
+within about 30 um of it, and its flop, which needs a run of fill 16.8 um long, within about 60 um,
+so every kind lies within 150 um of every cell. At the slow corner 150 um of Metal2 or Metal3 adds
+about 30 ps to a patch net, against the period of 7.843 ns. The top's 7,500 cells lie thinly along a
+column 2,638 um tall and two channels 2 mm long, so 2% of them (7 clusters) would leave cells over
+400 um from a spare. The column gets 11 clusters, one every 240 um, and the channels 6, at the
+stimulation registers and along the routes through them: 5% of the top's cells.
+
+Spares go only on runs of fill, outside the placement blockages (the SRAMs and the 10 um in front of
+their pins, the partitions' pin bands at the top), 10 um clear of every die edge that carries pins,
+and 10 um clear of the bounding box of each net of the top's clock trunk. In a partition they go only
+where release 1.0's and release 1.1's layouts both hold fill, so that the trial below finds the same
+spares at the same sites. Each level's spare map, generated from its final layout, lists every spare
+with its kind and coordinates and gives the reach of each kind. The figures above come from run
+``spares-1``.
+
+The stage takes each level's release 1.1 final layout, holds every released cell, places the spares,
+routes the tie nets alone and fills the rest of the freed sites. A partition is then timed with
+sign-off's extraction and repaired to a setup slack of 0 ns where needed. Each top takes its 1.2
+partition's views and is streamed with its GDS.
+
+The trial makes release 1.1's change again in metal and vias alone, on release 1.0's partition
+layouts carrying the same spares. Each start is timed with sign-off's extraction and repaired to a
+setup margin of 0.020 ns, 2.5 times the 8 ps that release 1.1's nine gates cost revision B. The
+patch's new gates are mapped onto the spare kinds, each takes the nearest free spare of its kind,
+and the old enable gate is disconnected and left in place. No cell is added, moved, resized or
+removed, fill included. Antenna violations on the new wires are repaired by jumpers, then by wiring a
+spare diode to the net. The trial levels are not a release.
