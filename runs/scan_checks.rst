@@ -226,6 +226,10 @@ net of its own ``SCD``), and one leaves the clock pin of ``spare_c00_dff_0`` ope
    * - partition, release 1.2, revision A and revision B
      - not run
      - pass, 40 spare flops tied off, 4,227 functional flops on chains, lengths 528..529
+   * - top, release 1.2, revision A and revision B
+     - not run
+     - scan items pass, 17 spare flops tied off, 1,215 functional flops on chains, lengths 151..152,
+       24 lockups
 
 The partition with a functional flop off its chain::
 
@@ -249,17 +253,23 @@ The release 1.2 partitions are the first ``r12`` final DEFs in the working build
 ``crewkerne_b/crew_core``), read once they were written, with SHA-256
 ``42264667be8241b32aa6370bb08dbc00b0ca9035187d1ce9f5e092d26548c804`` and
 ``2f6738172f7a367a5a1ddd7c5f7a915f24aca799bfd585daf20f22b9df0d4aab``. Each holds 40 spare clusters.
+The release 1.2 tops (``r12/6_final.def`` of ``crewkerne`` and ``crewkerne_b``, SHA-256
+``2829074b447dd2e462958d9dcc83c10fa6745d549015c171616fd4df144e09f2`` and
+``277a3181696745433e2d0ac40d472719a7a177f86d29f1db4e0f6f630dc3c8c1``) hold 17 clusters each and
+were checked with their own revision's release 1.2 partition.
 
-The scan shift simulation (``make check-scan-shift``) was run on both partitions' netlists
-(``r12/6_final.v``, written by the layout flow, not by sign-off), with their 40 spare flops, alone and
-under the same revision's release 1.1 top netlist from run ``signoff-4``. Every chain of both
-revisions passes with the lengths of release 1.1: 528 to 529 flops in the partition and 1,735 to
-1,739 at the top, no bit wrong.
+The scan shift simulation (``make check-scan-shift``) was run on the release 1.2 netlists of both
+revisions (``r12/6_final.v``, written by the layout flow, not by sign-off): each partition alone, and
+each top with its partitions, first under release 1.1's top netlist from run ``signoff-4`` and then
+under its own release 1.2 top netlist with 17 spare flops. Every chain passes in each run with the
+lengths of release 1.1: 528 to 529 flops in the partition and 1,735 to 1,739 at the top, no bit
+wrong.
 
-The top's final DEF fails the check as a whole on ``utilisation`` (62.62% against 61 +- 1%), as
-release 1.1 recorded, because the check is defined on the placed layout. Its scan items pass. Each
+Revision A's top fails the check as a whole on its final DEF, on ``utilisation`` (62.62% in release
+1.1 and 63.21% in release 1.2, against 61 +- 1%), as release 1.1 recorded, because the check is
+defined on the placed layout. Its scan items pass. Revision B's top reports 66.55% and passes. Each
 partition run takes about 34 s on one core.
 
-Not run: the check on release 1.2's top levels, which did not exist yet, the check on revision B's
-release 1.1 top. A spare flop that an ECO stitches into a chain lengthens that
-chain by one, so ``scan_balance`` will fail if the chain was already the longer one.
+Not run: the check on revision B's release 1.1 top. The release 1.2 layouts above are the first
+ones of the working build, not those of a sign-off run. A spare flop that an ECO stitches into a chain
+lengthens that chain by one, so ``scan_balance`` will fail if the chain was already the longer one.
