@@ -10,7 +10,7 @@ files, and their final DEFs equal those of run ``signoff-3`` byte for byte.
 The patch
 ---------
 
-The 1.1 partition synthesises to 35,441 cells against release 1.0's 35,436. ``scripts/eco_patch.py``
+The 1.1 partition synthesises to 35,441 cells against release 1.0's 35,436, as the synthesis log counts them for the partition's netlist (``build/pd/release_1_1/crew_core/synth/netlist.v`` against ``build/pd/crew_core/synth/netlist.v``), the five SRAMs included. Sign-off counts the same netlists without the SRAMs as 35,436 and 35,431 cells (``synth_cells``), and without buffers and tie cells as 34,439 and 34,385 (``logic_cells``, runs ``signoff-4`` and ``signoff-3``), the figure that the README gives. ``scripts/eco_patch.py``
 compared its flat netlist with each revision's released partition netlist over 32,768 random vectors
 at the shared registers, macro outputs and inputs, with ``scan_en`` and ``test_mode`` held low, and
 found 2 of 15,351 register, clock gate and macro inputs changed: the ``GATE`` pins of
