@@ -91,13 +91,18 @@ signoff-1.1: signoff-layouts release-1.1-layouts
 
 # Release 1.2: releases 1.0 and 1.1, the spares on every 1.1 level and the
 # trial on both revisions' partitions, then sign-off of the four 1.2 levels
-# and the two trial levels, the revisions side by side, the own checks of
-# both revisions on the 1.2 layouts, and the 1.2 hand-off views.
+# with the revisions side by side, then sign-off of the two trial levels
+# beside the own checks of both revisions on the 1.2 layouts and the 1.2
+# hand-off views, which read only the 1.2 levels' sign-off outputs.
 SIGNOFF_A_CPUS ?= 0-6
 SIGNOFF_B_CPUS ?= 7-13
 SIGNOFF_SIDE_THREADS ?= 7
+TRIAL_A_CPUS ?= 0-5
+TRIAL_B_CPUS ?= 6-11
+TRIAL_THREADS ?= 6
+CHECK_CPUS ?= 12-14
 signoff_series = status=0; for config in $(2); do \
-  taskset -c $(1) signoff run signoff/$$config.toml --record -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_OUT)/$$config \
+  taskset -c $(1) signoff run signoff/$$config.toml --record -j $(3) --out $(SIGNOFF_OUT)/$$config \
     >$(SIGNOFF_OUT)/$$config.log 2>&1 || status=1; tail -n 1 $(SIGNOFF_OUT)/$$config.log; done; exit $$status
 
 release-1.2-all: signoff-layouts release-1.1-layouts release-1.2-layouts trial-layouts
@@ -105,12 +110,16 @@ release-1.2-all: signoff-layouts release-1.1-layouts release-1.2-layouts trial-l
 signoff-1.2: release-1.2-all
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_2 crewkerne_1_2 crew_core_mo) ) & revision_a=$$!; \
-	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_2 crewkerne_b_1_2 crewkerne_b_core_mo) ) & revision_b=$$!; \
-	wait $$revision_a || status=1; \
-	wait $$revision_b || status=1; \
-	$(MAKE) check-release-1.2 || status=1; \
-	$(MAKE) handoff-1.2 || status=1; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_2 crewkerne_1_2,$(SIGNOFF_SIDE_THREADS)) ) & side_a=$$!; \
+	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_2 crewkerne_b_1_2,$(SIGNOFF_SIDE_THREADS)) ) & side_b=$$!; \
+	wait $$side_a || status=1; \
+	wait $$side_b || status=1; \
+	( $(call signoff_series,$(TRIAL_A_CPUS),crew_core_mo,$(TRIAL_THREADS)) ) & side_a=$$!; \
+	( $(call signoff_series,$(TRIAL_B_CPUS),crewkerne_b_core_mo,$(TRIAL_THREADS)) ) & side_b=$$!; \
+	taskset -c $(CHECK_CPUS) $(MAKE) check-release-1.2 PD_CPUS=$(CHECK_CPUS) || status=1; \
+	taskset -c $(CHECK_CPUS) $(MAKE) handoff-1.2 PD_CPUS=$(CHECK_CPUS) || status=1; \
+	wait $$side_a || status=1; \
+	wait $$side_b || status=1; \
 	exit $$status
 
 signoff: signoff-1.2
