@@ -75,7 +75,8 @@ timer. Where the block's own constraints take all inputs but the clock and test 
 those ports by name. Long lists go on over several lines, each ending in a backslash.
 
 Each file begins with the layout that it was written from (level, revision, the sign-off run's
-folder as the repository names it, such as ``build/signoff/crewkerne``, and the commit) and the early
+folder as the repository names it, such as ``build/signoff/crewkerne``, and the commit of the
+checkout that make built from) and the early
 and late arrival of each clock at the register nearest its mean, as the sign-off tool's helper picks
 it in the open timer. An input's maximum delay is its budget plus the late arrival, and its minimum
 delay adds the early arrival. An output's maximum and minimum delays subtract the late and the early
@@ -85,7 +86,8 @@ that pin. Read each file with the netlist and parasitics of the same corner. It 
 propagated. The numbers belong to one layout, so take the constraints together with the layout that
 they name.
 
-``make handoff`` checks every file in two steps. First it refuses each statement that is not an SDC
+``make handoff`` checks every file in two steps. First it refuses a header without a commit id, and
+each statement that is not an SDC
 constraint command with SDC's own options, numbers and object queries of literal names, so a
 variable, an ``if`` block, ``delete_from_list``, ``all_inputs`` or a wildcard fails the file. Then it
 reads the file into the open timer with any ``source`` refused, checks that each port has the same
