@@ -5,10 +5,12 @@ cone:   writes the new gates of a functional patch (scripts/eco_patch.py's
         Tcl) as a small Verilog module of Liberty functions, with a port map
         and the list of Liberty cells that are no spare kind, so that
         synthesis maps the cone onto the spare kinds alone.
-assign: gives each gate of the mapped cone the nearest free spare of its
-        kind in a layout (DEF), and writes a Tcl file of spare_wire,
-        spare_connect and spare_release calls for the layout step, with a
-        summary of the distances.
+assign: proves the mapped cone equal to the patch, gives each gate of it
+        the nearest free spare of its kind in a layout (DEF), then moves
+        gates between free spares while that shortens the cone's nets, and
+        writes a Tcl file of spare_net, spare_wire, spare_connect and
+        spare_release calls for the layout step, with a summary of the
+        distances and of the kinds that run short near the logic.
 
 Usage: eco_spares.py cone --patch PATCH.tcl --lib A.lib --verilog CONE.v
                           --ports CONE.json --dont-use DONT_USE.txt
