@@ -1133,9 +1133,13 @@ nearest cluster or the next one.
      - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
      - 1 each
      - three-input terms of a decode or an enable
-   * - ``nand4``, ``nor4``
-     - ``sg13g2_nand4_1``, ``sg13g2_nor4_1``
-     - 1 each
+   * - ``nand4``
+     - ``sg13g2_nand4_1``
+     - 1
+     - a four-input term, or the AND of four zero tests
+   * - ``nor4``
+     - ``sg13g2_nor4_1``
+     - 2
      - wide zero and compare terms of the counters (interval, wake, event counters)
    * - ``a21oi``, ``o21ai``
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
@@ -1162,7 +1166,9 @@ nearest cluster or the next one.
      - 6
      - the tied inputs, eight to a tie cell (the kit's fanout limit)
 
-A cluster is 22 cells. Every input of a spare is tied low through a tie cell of its own cluster, its
+A cluster is 23 cells. The trial below sized the set: with one ``nor4`` a cluster, release 1.1's
+patch, which needs four for the interval counter's zero test, found one within 150 um of its
+logic, so a cluster holds two. Every input of a spare is tied low through a tie cell of its own cluster, its
 output is left open, and it is kept from optimisation (``dont_touch``). The spare flop's clock, data,
 scan and reset pins are tied low, so it is held in reset with a known output, and it stands outside
 the scan chains (section Scan). Spares are named ``spare_cNN_KIND_K`` (cluster, kind, index) and the
@@ -1178,15 +1184,15 @@ tie nets ``spare_cNN_loK``.
      - Reach, every kind
    * - Partition (each revision)
      - 40
-     - 880, 2.1% of 41,916
+     - 920, 2.2% of 41,916
      - 150 um
    * - Top, uncore column
      - 11
-     - 242
+     - 253
      - 220 um
    * - Top, channels and stimulation registers
      - 6
-     - 132
+     - 138
      - 300 um over the whole top
 
 The partition's count is about 2% of its cells. Its logic fills about 0.85 mm\ :sup:`2` (the band

@@ -14,7 +14,7 @@ RECIPE = [
     ("dff", "sg13g2_sdfrbpq_1", 1, ["D", "SCD", "SCE", "CLK", "RESET_B"]),
     ("mux2", "sg13g2_mux2_1", 1, ["A0", "A1", "S"]),
     ("nand4", "sg13g2_nand4_1", 1, ["A", "B", "C", "D"]),
-    ("nor4", "sg13g2_nor4_1", 1, ["A", "B", "C", "D"]),
+    ("nor4", "sg13g2_nor4_1", 2, ["A", "B", "C", "D"]),
     ("nand3", "sg13g2_nand3_1", 1, ["A", "B", "C"]),
     ("nor3", "sg13g2_nor3_1", 1, ["A", "B", "C"]),
     ("a21oi", "sg13g2_a21oi_1", 1, ["A1", "A2", "B1"]),
