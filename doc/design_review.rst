@@ -179,3 +179,66 @@ the west column in both revisions, the SRAM read paths and input setups, a first
 estimate and the control clock's phase output. It did not reach hold in shift mode across the
 divided and wake domains, hold at the fast corner, resets of one domain alone, the switch between
 modes, the wake crossings, revision B's pins in detail, or CI time.
+
+Release 1.2 plan
+----------------
+
+The plan for release 1.2 (spare cells on release 1.1's layouts, and a trial of release 1.1's change
+in metal alone on release 1.0's layouts with the same spares) was reviewed in the same way before any
+of its work, against the requirements, the project at tag ``release-1.1`` and the sign-off tool's
+notes on ECOs, spares and the frozen check. Rows 12 to 16 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A run for top mutant T32 (``u_wake.u_running_sync.q`` stuck at 1) would be the bench's
+       thirteenth, and sign-off allows twelve. An extra bench does not count at a release.
+     - medium
+     - ``test=resets`` reads ``TIME`` back to back across a wake reset and checks the wake domain's
+       start against the specification, inside the bench's 40 seconds.
+     - the mutants check of ``crewkerne_1_2`` in run ``signoff-5``
+   * - 13
+     - Spare flops stand off the chains, and the scan check counts every scan flop off a chain
+       against a bar of 0. The specification said that every flop is on a chain.
+     - high
+     - The specification (section Scan) puts every functional flop on a chain and the spare flops
+       outside with their scan, clock and reset pins tied. The scan check counts spare flops as an
+       item of their own and keeps its bars for every other flop.
+     - the scan check and scan shift on the 1.2 layouts in run ``signoff-5``; seen to fail on a
+       functional flop left off a chain (``runs/scan_checks.rst``)
+   * - 14
+     - Release 1.0's GDS digests name one build and no digest of release 1.1 was recorded, so a
+       rebuilt release could not be shown equal.
+     - medium
+     - The SHA-256 of every level's release 1.0 and 1.1 final DEF, from run ``signoff-4``'s build,
+       is committed, and a check compares a rebuild with it.
+     - the layout digests check of the closing run ``signoff-5``
+   * - 15
+     - The project's ECO route step inserts antenna diodes, which changes the base layers, and the
+       trial's nets to the nearest spares are long.
+     - high
+     - Antenna diodes join the spare set. The trial's own route step repairs by jumpers, then wires
+       a spare diode to a net still over, and stops with an error on anything left.
+     - the antenna and frozen (``base_layers``) checks of ``crew_core_mo`` and
+       ``crewkerne_b_core_mo`` in run ``signoff-5``
+   * - 16
+     - Revision B's partition enters the trial at +0.019 ns, release 1.1's nine cells cost 8 ps, and
+       the trial may not resize or buffer.
+     - medium
+     - Each start is timed with sign-off's extraction and repaired to a setup margin of 0.020 ns
+       before the patch. The trial recovers slack only by its choice of spares and by routing.
+     - the starts' sign-off timing in the margin stage, and sign-off timing of both trial levels
+       in run ``signoff-5``
+
+The review also found that the top's uncore column needs a count and reach of its own (section
+Release 1.2 of the specification), that the hand-off views took their commit from the checkout and
+would read ``-dirty`` after a recording run (make now gives the commit), that odb refuses to rewire
+a ``dont_touch`` cell (the trial clears it on each spare used), and that the closing run would take
+4.5 to 6.5 hours serially (the revisions run side by side).
