@@ -111,13 +111,15 @@ $(eval $(call handoff_level,crewkerne_b_core_1.2,crewkerne_b/crew_core,crew_core
 $(eval $(call handoff_level,crewkerne_b_1.2,crewkerne_b,crewkerne,crewkerne_b_1_2,\
   $(call r12_results,crewkerne_b/crew_core,r12),revision B release 1.2,$(call r12_results,crewkerne_b,r12)))
 
-# Add each 1.2 level's spare map to its views and to their digests.
+# Add each 1.2 level's spare map to its views and to their digests. The
+# map names its layout from the project's root.
 HANDOFF_R12 = crew_core_1.2:crew_core crewkerne_1.2:crewkerne crewkerne_b_core_1.2:crewkerne_b/crew_core \
   crewkerne_b_1.2:crewkerne_b
 .PHONY: handoff-spares-1.2
 handoff-spares-1.2: $(foreach entry,$(HANDOFF_R12),handoff-$(firstword $(subst :, ,$(entry))))
 	$(foreach entry,$(HANDOFF_R12),\
-	  python3 $(PD_ROOT)/scripts/spare_map.py $(call r12_results,$(lastword $(subst :, ,$(entry))),r12)/6_final.def \
+	  cd $(PD_ROOT) && python3 scripts/spare_map.py \
+	    $(patsubst $(PD_ROOT)/%,%,$(call r12_results,$(lastword $(subst :, ,$(entry))),r12))/6_final.def \
 	    --table $(HANDOFF)/$(firstword $(subst :, ,$(entry)))/spares.txt && \
 	  cd $(HANDOFF)/$(firstword $(subst :, ,$(entry))) && sha256sum $$(ls | grep -v SHA256SUMS) >SHA256SUMS && \
 	  cd $(PD_ROOT) &&) true
