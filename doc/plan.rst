@@ -1210,8 +1210,9 @@ their pins, the partitions' pin bands at the top), 10 um clear of every die edge
 and 10 um clear of the bounding box of each net of the top's clock trunk. In a partition they go only
 where release 1.0's and release 1.1's layouts both hold fill, so that the trial below finds the same
 spares at the same sites. Each level's spare map, generated from its final layout, lists every spare
-with its kind and coordinates and gives the reach of each kind. The figures above come from run
-``spares-1``.
+with its kind and coordinates and gives the reach of each kind. Run ``signoff-5`` measured the
+reach at 148.4 and 129.0 um in revision A's and B's partitions, 204.0 and 153.2 um in the columns
+and 272.5 and 244.3 um over the tops.
 
 The stage takes each level's release 1.1 final layout, holds every released cell, places the spares,
 routes the tie nets alone and fills the rest of the freed sites. A partition is then timed with

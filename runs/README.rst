@@ -68,6 +68,15 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - where the tops' global routes overflow, and the column's supply via stacks thinned
    * - ``release_1_1.rst``
      - release 1.1: the runs, the ECO of each level, the worst paths, the own checks and the views
+   * - ``trial_metal_eco.rst``
+     - release 1.1's change made with spare cells in metal alone, and the mapping that first missed
+       setup by 1.141 ns
+   * - ``bench_wake_reset.rst``
+     - ``TIME`` read across a wake reset in ``test=resets``, which catches top mutant T32, and the
+       earlier flip run again at ``test=irq_wfi``'s starts
+   * - ``release_1_2.rst``
+     - release 1.2: spares on every level, the trial, the runs, the worst paths, the spare maps,
+       the own checks and the views; ``layout_digests.txt`` holds the released layouts' digests
    * - ``release_1_0.rst``
      - release 1.0: the commit, the release runs at every level and the hand-off views
 

@@ -207,4 +207,6 @@ on a path that the router moved beside the new wires. Revision B's top still rou
 tracks over the adjusted capacity before detailed routing clears them (release 1.0's layout,
 unchanged). Sign-off's DRC ran without the kit's extra rules and density; the block has no fill.
 The starts of ``test=irq_wfi`` were searched before each start held the resets while it is set up,
-and the earlier flip was not run again at them after that change.
+and the earlier flip was not run again at them after that change. It was later, at commit
+``e511fd7``: it still fails at both starts, and at the same six starts in 1 to 400
+(``bench_wake_reset.rst``).

@@ -55,3 +55,6 @@ eco1-b2,crewkerne_b/crew_core,bd440d2 (scripts 5f87512),6_final (ECO; nearest ru
 eco1-so-tops,crewkerne and crewkerne_b,bd440d2 (scripts 6013837),6_final (release 1.0's tops with the patched partitions' views),+0.592 / +0.375 (sign-off),0.000,+0.102 / +0.109 (sign-off),not run,not run,,,eco_interval.rst
 signoff-4,crew_core_eco1 / crewkerne_eco1,bd440d2 with 1.1 modules (commit b63a639),ECO 6_final and sign-off (revision A release 1.1),+0.032 / +0.592,0.000,+0.140 / +0.102,not run (ECO),0 (sign-off drc),631819 / 142205,0.778 / 0.611,release_1_1.rst
 signoff-4,crewkerne_b_core_eco1 / crewkerne_b_eco1,bd440d2 with 1.1 modules (commit b63a639),ECO 6_final and sign-off (revision B release 1.1),+0.011 / +0.375,0.000,+0.139 / +0.109,not run (ECO),0 (sign-off drc),not read / 144624,0.764 / 0.644,release_1_1.rst
+signoff-5,crew_core_1_2 / crewkerne_1_2,bd440d2 with 1.1 modules (commit 151e34c),spares on release 1.1's 6_final and sign-off (revision A release 1.2),+0.031 / +0.592,0.000,+0.140 / +0.102,not run (ECO),0 (sign-off drc),641762 / 146431,not read,release_1_2.rst
+signoff-5,crewkerne_b_core_1_2 / crewkerne_b_1_2,bd440d2 with 1.1 modules (commit 151e34c),spares on release 1.1's 6_final and sign-off (revision B release 1.2),+0.011 / +0.371,0.000,+0.139 / +0.109,not run (ECO),0 (sign-off drc),640944 / 148850,not read,release_1_2.rst
+signoff-5,crew_core_mo / crewkerne_b_core_mo,bd440d2 with 1.1 modules (commit 151e34c),metal-only trial on release 1.0's 6_final with spares (mo0 start) and sign-off,+0.040 / +0.026,0.000,+0.140 / +0.142,not run (ECO),0 (sign-off drc),641686 / 641209,not read,release_1_2.rst

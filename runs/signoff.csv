@@ -21,6 +21,28 @@ crew_core,setup_slack_ns,0.045987
 crew_core,synth_cells,35431
 crew_core,timed_endpoints,20041
 crew_core,wire_length_um,2.22602e+06
+crew_core_1_2,bench_bus_write_ahb_cycles,23
+crew_core_1_2,bench_bus_write_cycles,51
+crew_core_1_2,bench_bus_write_stim_cycles,30
+crew_core_1_2,bench_cycles,20561
+crew_core_1_2,bench_full_load_end_ns,143326
+crew_core_1_2,bench_full_load_start_ns,66666
+crew_core_1_2,bench_idle_end_ns,160226
+crew_core_1_2,bench_idle_start_ns,144538
+crew_core_1_2,bench_kernel_stall_cycles,0
+crew_core_1_2,bench_replay_return_cycles,3
+crew_core_1_2,cell_area_um2,641762
+crew_core_1_2,core_area_um2,1.43452e+06
+crew_core_1_2,die_area_um2,1.4502e+06
+crew_core_1_2,excepted_endpoints,0
+crew_core_1_2,exceptions,5
+crew_core_1_2,hold_slack_ns,0.140424
+crew_core_1_2,period_ns,7.843
+crew_core_1_2,power_mw,23.3382
+crew_core_1_2,setup_slack_ns,0.031118
+crew_core_1_2,synth_cells,35436
+crew_core_1_2,timed_endpoints,20041
+crew_core_1_2,wire_length_um,2.23523e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
@@ -43,6 +65,28 @@ crew_core_eco1,setup_slack_ns,0.031688
 crew_core_eco1,synth_cells,35436
 crew_core_eco1,timed_endpoints,20041
 crew_core_eco1,wire_length_um,2.22785e+06
+crew_core_mo,bench_bus_write_ahb_cycles,23
+crew_core_mo,bench_bus_write_cycles,51
+crew_core_mo,bench_bus_write_stim_cycles,30
+crew_core_mo,bench_cycles,20561
+crew_core_mo,bench_full_load_end_ns,143326
+crew_core_mo,bench_full_load_start_ns,66666
+crew_core_mo,bench_idle_end_ns,160226
+crew_core_mo,bench_idle_start_ns,144538
+crew_core_mo,bench_kernel_stall_cycles,0
+crew_core_mo,bench_replay_return_cycles,3
+crew_core_mo,cell_area_um2,641686
+crew_core_mo,core_area_um2,1.43452e+06
+crew_core_mo,die_area_um2,1.4502e+06
+crew_core_mo,excepted_endpoints,0
+crew_core_mo,exceptions,5
+crew_core_mo,hold_slack_ns,0.140436
+crew_core_mo,period_ns,7.843
+crew_core_mo,power_mw,23.3397
+crew_core_mo,setup_slack_ns,0.03975
+crew_core_mo,synth_cells,35436
+crew_core_mo,timed_endpoints,20041
+crew_core_mo,wire_length_um,2.23621e+06
 crewkerne,bench_bus_write_ahb_cycles,23
 crewkerne,bench_bus_write_cycles,51
 crewkerne,bench_bus_write_stim_cycles,30
@@ -66,6 +110,29 @@ crewkerne,setup_slack_ns,0.591934
 crewkerne,synth_cells,5239
 crewkerne,timed_endpoints,7170
 crewkerne,wire_length_um,1.05079e+06
+crewkerne_1_2,bench_bus_write_ahb_cycles,23
+crewkerne_1_2,bench_bus_write_cycles,51
+crewkerne_1_2,bench_bus_write_stim_cycles,30
+crewkerne_1_2,bench_cycles,20561
+crewkerne_1_2,bench_full_load_end_ns,143326
+crewkerne_1_2,bench_full_load_start_ns,66666
+crewkerne_1_2,bench_idle_end_ns,160226
+crewkerne_1_2,bench_idle_start_ns,144538
+crewkerne_1_2,bench_kernel_stall_cycles,0
+crewkerne_1_2,bench_replay_return_cycles,3
+crewkerne_1_2,cell_area_um2,146431
+crewkerne_1_2,core_area_um2,5.57239e+06
+crewkerne_1_2,die_area_um2,5.59343e+06
+crewkerne_1_2,excepted_endpoints,124
+crewkerne_1_2,exceptions,11
+crewkerne_1_2,hold_slack_ns,0.101788
+crewkerne_1_2,max_delays_ns,7.843
+crewkerne_1_2,period_ns,7.843
+crewkerne_1_2,power_mw,73.025
+crewkerne_1_2,setup_slack_ns,0.591911
+crewkerne_1_2,synth_cells,5239
+crewkerne_1_2,timed_endpoints,7170
+crewkerne_1_2,wire_length_um,1.05321e+06
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -89,6 +156,29 @@ crewkerne_b,setup_slack_ns,0.374545
 crewkerne_b,synth_cells,5239
 crewkerne_b,timed_endpoints,7170
 crewkerne_b,wire_length_um,1.10702e+06
+crewkerne_b_1_2,bench_bus_write_ahb_cycles,23
+crewkerne_b_1_2,bench_bus_write_cycles,51
+crewkerne_b_1_2,bench_bus_write_stim_cycles,30
+crewkerne_b_1_2,bench_cycles,20561
+crewkerne_b_1_2,bench_full_load_end_ns,143326
+crewkerne_b_1_2,bench_full_load_start_ns,66666
+crewkerne_b_1_2,bench_idle_end_ns,160226
+crewkerne_b_1_2,bench_idle_start_ns,144538
+crewkerne_b_1_2,bench_kernel_stall_cycles,0
+crewkerne_b_1_2,bench_replay_return_cycles,3
+crewkerne_b_1_2,cell_area_um2,148850
+crewkerne_b_1_2,core_area_um2,5.2925e+06
+crewkerne_b_1_2,die_area_um2,5.31274e+06
+crewkerne_b_1_2,excepted_endpoints,124
+crewkerne_b_1_2,exceptions,11
+crewkerne_b_1_2,hold_slack_ns,0.108827
+crewkerne_b_1_2,max_delays_ns,7.843
+crewkerne_b_1_2,period_ns,7.843
+crewkerne_b_1_2,power_mw,71.8867
+crewkerne_b_1_2,setup_slack_ns,0.370677
+crewkerne_b_1_2,synth_cells,5239
+crewkerne_b_1_2,timed_endpoints,7170
+crewkerne_b_1_2,wire_length_um,1.10952e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30
@@ -111,6 +201,28 @@ crewkerne_b_core,setup_slack_ns,0.019384
 crewkerne_b_core,synth_cells,35431
 crewkerne_b_core,timed_endpoints,20041
 crewkerne_b_core,wire_length_um,2.16674e+06
+crewkerne_b_core_1_2,bench_bus_write_ahb_cycles,23
+crewkerne_b_core_1_2,bench_bus_write_cycles,51
+crewkerne_b_core_1_2,bench_bus_write_stim_cycles,30
+crewkerne_b_core_1_2,bench_cycles,20561
+crewkerne_b_core_1_2,bench_full_load_end_ns,143326
+crewkerne_b_core_1_2,bench_full_load_start_ns,66666
+crewkerne_b_core_1_2,bench_idle_end_ns,160226
+crewkerne_b_core_1_2,bench_idle_start_ns,144538
+crewkerne_b_core_1_2,bench_kernel_stall_cycles,0
+crewkerne_b_core_1_2,bench_replay_return_cycles,3
+crewkerne_b_core_1_2,cell_area_um2,640944
+crewkerne_b_core_1_2,core_area_um2,1.20689e+06
+crewkerne_b_core_1_2,die_area_um2,1.4498e+06
+crewkerne_b_core_1_2,excepted_endpoints,0
+crewkerne_b_core_1_2,exceptions,5
+crewkerne_b_core_1_2,hold_slack_ns,0.139209
+crewkerne_b_core_1_2,period_ns,7.843
+crewkerne_b_core_1_2,power_mw,23.0359
+crewkerne_b_core_1_2,setup_slack_ns,0.0114
+crewkerne_b_core_1_2,synth_cells,35436
+crewkerne_b_core_1_2,timed_endpoints,20041
+crewkerne_b_core_1_2,wire_length_um,2.17543e+06
 crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_core_eco1,bench_bus_write_cycles,51
 crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
@@ -133,6 +245,28 @@ crewkerne_b_core_eco1,setup_slack_ns,0.01145
 crewkerne_b_core_eco1,synth_cells,35436
 crewkerne_b_core_eco1,timed_endpoints,20041
 crewkerne_b_core_eco1,wire_length_um,2.16823e+06
+crewkerne_b_core_mo,bench_bus_write_ahb_cycles,23
+crewkerne_b_core_mo,bench_bus_write_cycles,51
+crewkerne_b_core_mo,bench_bus_write_stim_cycles,30
+crewkerne_b_core_mo,bench_cycles,20561
+crewkerne_b_core_mo,bench_full_load_end_ns,143326
+crewkerne_b_core_mo,bench_full_load_start_ns,66666
+crewkerne_b_core_mo,bench_idle_end_ns,160226
+crewkerne_b_core_mo,bench_idle_start_ns,144538
+crewkerne_b_core_mo,bench_kernel_stall_cycles,0
+crewkerne_b_core_mo,bench_replay_return_cycles,3
+crewkerne_b_core_mo,cell_area_um2,641209
+crewkerne_b_core_mo,core_area_um2,1.20689e+06
+crewkerne_b_core_mo,die_area_um2,1.4498e+06
+crewkerne_b_core_mo,excepted_endpoints,0
+crewkerne_b_core_mo,exceptions,5
+crewkerne_b_core_mo,hold_slack_ns,0.141751
+crewkerne_b_core_mo,period_ns,7.843
+crewkerne_b_core_mo,power_mw,23.0382
+crewkerne_b_core_mo,setup_slack_ns,0.025698
+crewkerne_b_core_mo,synth_cells,35436
+crewkerne_b_core_mo,timed_endpoints,20041
+crewkerne_b_core_mo,wire_length_um,2.17691e+06
 crewkerne_b_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_eco1,bench_bus_write_cycles,51
 crewkerne_b_eco1,bench_bus_write_stim_cycles,30
