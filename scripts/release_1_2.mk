@@ -29,7 +29,8 @@ check-spare-maps:
 	$(call r12_spare_map,crewkerne_b,crewkerne_b,$(R12_REACH_crewkerne_b)) \
 	exit $$status
 
-check-release-1.2: $(foreach level,crewkerne crewkerne_b,$(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures)
+check-release-1.2: $(foreach level,crew_core crewkerne crewkerne_b/crew_core crewkerne_b,\
+  $(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures)
 	@mkdir -p $(CHECKS_R12)/revision_a/signoff $(CHECKS_R12)/revision_b/signoff
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_1_2 $(CHECKS_R12)/revision_a/signoff/crewkerne
 	ln -sfn $(CHECK_SIGNOFF)/crew_core_1_2 $(CHECKS_R12)/revision_a/signoff/crew_core
@@ -61,3 +62,14 @@ check-release-1.2: $(foreach level,crewkerne crewkerne_b,$(PD_BUILD)/$(level)/ju
 	  $(CHECKS_R12)/revision_b/floorplan_core.log $(CHECKS_R12)/revision_b/floorplan.log \
 	  $(CHECKS_R12)/revision_b/pins_final.log $(CHECKS_R12)/layout_digests.log; \
 	exit $$status
+
+# pictures of the spares on revision A's 1.2 partition and top
+R12_PICTURE_LEFS = $(PD_KIT)/lef/sg13g2_stdcell.lef $(PD_KIT)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PD_SRAM_VIEWS)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $(PD_KIT)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(call r12_results,crew_core,r12)/crew_core.lef
+.PHONY: spare-pictures
+spare-pictures:
+	python3 -B scripts/spare_picture.py $(call r12_final_def,crew_core) $(addprefix --lef ,$(R12_PICTURE_LEFS)) \
+	  --width 1600 --png runs/crew_core_spares.png
+	python3 -B scripts/spare_picture.py $(call r12_final_def,crewkerne) $(addprefix --lef ,$(R12_PICTURE_LEFS)) \
+	  --width 800 --png runs/crewkerne_spares.png
