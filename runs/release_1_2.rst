@@ -37,8 +37,20 @@ on the 1.2 layouts (``make check-release-1.2``) and the 1.2 hand-off views (``ma
 The rebuilt release 1.0 and 1.1 final DEFs equal the digests committed in ``layout_digests.txt``
 (the layout digests check below), so the spares went onto the released layouts themselves.
 
-With the recorded figures committed, ``signoff run --release`` runs at each 1.2 level on the same
-build, from the clone beside the locked limits.
+With the recorded figures committed (``3f717d2``, which changes only ``runs/``, the README and
+``doc/``), ``signoff run --release`` ran at each 1.2 level on the same build, from the clone beside
+the locked limits, revision A's levels beside revision B's:
+
+.. code-block:: text
+
+   SIGNOFF PASS crew_core_1_2: 30 passed; not applicable: rebuilt, levels, goals, faults
+   SIGNOFF PASS crewkerne_1_2: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS crewkerne_b_core_1_2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS crewkerne_b_1_2: 32 passed; not applicable: rebuilt, faults
+
+The lock check passed at every level, and the record check found each run's figures within its 2%
+of ``runs/signoff.csv``. The commit after them fixes the own checks' make rule (below) and adds
+``make spare-pictures``; neither is an input of any layout or sign-off run.
 
 Spares
 ------
@@ -188,6 +200,12 @@ read +0.019 ns. The margin stage sized up the flop that starts its worst path
 endpoints that it judged too narrow for coupling and variation with 47 hold buffers. The start then
 read +0.025 ns.
 
+After the run, sign-off's timing group timed both starts on the same build (``signoff run
+signoff/crew_core.toml -D def=results/ihp-sg13g2/crew_core/mo0/6_final.def --only timing``, and
+revision B's alike): all 8 timing checks passed at each, with setup +0.0452 ns and hold +0.1404 ns
+in revision A and +0.0257 ns and +0.1418 ns in revision B. The trial table below gives these as
+the slack before.
+
 Release 1.1's patch maps onto ten spares in each revision: four ``nor4`` for the counter's zero
 test, a ``nand4``, a ``nand3``, two ``nand2`` and two ``inv`` (the patch's ``nand2b`` becomes an
 inverter and a ``nand2``). Each gate took the nearest free spare of its kind, and gates then moved
@@ -220,10 +238,10 @@ synthesis made for area, spread a deeper chain over four clusters and missed set
      - 0
    * - Setup before and after
      - +0.045 ns, +0.040 ns
-     - +0.025 ns, +0.026 ns
+     - +0.026 ns, +0.026 ns
    * - Hold before and after
      - +0.140 ns, +0.140 ns
-     - +0.136 ns, +0.142 ns
+     - +0.142 ns, +0.142 ns
 
 Shapes changed between each start and its trial layout (``scripts/layer_changes.py``):
 
@@ -273,7 +291,7 @@ tops, which stopped at once because the partitions' placed layouts had not been 
    FLOORPLAN FAIL
 
 The rule names only the tops' placed reports as prerequisites (the working build, where it had
-passed, held the partitions' from earlier runs). At the same commit and on the same build,
+passed, held the partitions' from earlier runs). The rule names all four since the release runs. At the same commit and on the same build,
 ``make`` then reported the partitions' placed layouts (their judge targets, which write a report
 and change no layout) and ran ``make check-release-1.2`` again whole. The second pass passed every check (exit 0), with the same
 figures as the first where both ran:
