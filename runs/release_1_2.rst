@@ -153,7 +153,8 @@ The worst setup and hold path of each level, as sign-off's slack check gives the
                           hold   +0.1088 ns  shift fast  u_regs.reply_data[19]$_DFFE_PN0P_
                                                          -> u_ahb.ahb_haddr[14]$_DFFE_PP0P_/SCD
 
-Each hold path is as tight in mode ``func`` at the fast corner.
+In mode ``func`` at the fast corner each level's worst hold is within 1 ps of these, but
+revision A's top's, which is +0.1041 ns.
 
 Spare map
 ---------
