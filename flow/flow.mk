@@ -188,6 +188,7 @@ $(call pd_results,crew_core)/6_1_fill.odb: export ECO_PARASITICS = $(dir $(call 
 # release 1.1, by a functional ECO on both revisions' released layouts
 include $(PD_FLOW)/release_1_1.mk
 include $(PD_FLOW)/release_1_2.mk
+include $(PD_FLOW)/release_1_3.mk
 
 # partition views for the top
 # Write each corner's timing view in a session of its own, since a session

@@ -23,9 +23,13 @@ $(call r12_plan,$(1)): $(2) $(PD_ROOT)/scripts/spare_plan.py
 	  --tcl $$@ --summary $$(@D)/spares.txt
 endef
 
+# Release 1.3's build lays out its own levels under the same names and
+# plans its spares on its own layouts, so these rules stay out of it.
+ifndef RELEASE_1_3_TREE
 r12_plan_defs = $(call r11_results,$(1))/6_final.def $(call pd_results,$(1))/6_final.def
 $(foreach level,crew_core $(revb_core),$(eval $(call r12_plan_rule,$(level),$(call r12_plan_defs,$(level)))))
 $(foreach level,crewkerne $(revb_top),$(eval $(call r12_plan_rule,$(level),$(call r11_results,$(level))/6_final.def)))
+endif
 
 # Spares on a partition: $(1) level, $(2) variant, $(3) the final layout it
 # starts from, $(4) sign-off's parasitics of that layout, $(5) sign-off
@@ -88,41 +92,46 @@ endef
 
 r12_start_parasitics = $(PD_BUILD)/$(1)/$(R11_VARIANT)_view_parasitics/parasitics
 r10_parasitics = $(PD_BUILD)/$(1)/view_parasitics/parasitics
+ifndef RELEASE_1_3_TREE
 $(eval $(call r12_partition,crew_core,r12,$(call r11_results,crew_core),$(call r12_start_parasitics,crew_core),crew_core))
 $(eval $(call r12_partition,$(revb_core),r12,$(call r11_results,$(revb_core)),$(call r12_start_parasitics,$(revb_core)),crewkerne_b_core))
 $(eval $(call r12_partition,crew_core,mo0,$(call pd_results,crew_core),$(call r10_parasitics,crew_core),crew_core))
 $(eval $(call r12_partition,$(revb_core),mo0,$(call pd_results,$(revb_core)),$(call r10_parasitics,$(revb_core)),crewkerne_b_core))
+endif
 
-# Spares on a top, which is then streamed with its 1.2 partition: $(1)
-# level, $(2) its partition's level, $(3) how the top's settings are told
-# where that partition's views lie.
+# Spares on a top, which is then streamed with its partition of the same
+# variant: $(1) level, $(2) its partition's level, $(3) how the top's
+# settings are told where that partition's views lie, $(4) variant, $(5) the
+# final layout it starts from.
 define r12_top
-$(call r12_results,$(1),r12)/6_0_start.odb: $(call r11_results,$(1))/6_final.odb
-	mkdir -p $$(@D) $(PD_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/r12
-	cp $(call r11_results,$(1))/6_final.sdc $$(@D)/6_0_start.sdc
-	cp $(call r11_results,$(1))/6_final.sdc $$(@D)/5_route.sdc
+$(call r12_results,$(1),$(4))/6_0_start.odb: $(5)/6_final.odb
+	mkdir -p $$(@D) $(PD_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(4)
+	cp $(5)/6_final.sdc $$(@D)/6_0_start.sdc
+	cp $(5)/6_final.sdc $$(@D)/5_route.sdc
 	cp $$< $$@
 
-$(PD_BUILD)/$(1)/stamps/r12_6_1_fill: $(call r12_results,$(1),r12)/6_0_start.odb $(call r12_plan,$(1)) \
-  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(2),r12)/$(view)) FORCE
-	@$(PD_STAMP) $$@ "r12_6_1_fill" $(call r12_results,$(1),r12)/6_0_start.odb $(call r12_plan,$(1)) \
+$(PD_BUILD)/$(1)/stamps/$(4)_6_1_fill: $(call r12_results,$(1),$(4))/6_0_start.odb $(call r12_plan,$(1)) \
+  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(2),$(4))/$(view)) FORCE
+	@$(PD_STAMP) $$@ "$(4)_6_1_fill" $(call r12_results,$(1),$(4))/6_0_start.odb $(call r12_plan,$(1)) \
 	  $(PD_FLOW)/spares.tcl $(PD_FLOW)/eco_lib.tcl $$(pd_route_$(1)) $(LAYOUT_SETTINGS) \
-	  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(2),r12)/$(view))
+	  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(2),$(4))/$(view))
 
-$(call r12_results,$(1),r12)/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/r12_6_1_fill
+$(call r12_results,$(1),$(4))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/$(4)_6_1_fill
 	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/spares.tcl RUN_LOG_NAME_STEM=6_spares \
-	  FLOW_VARIANT=r12 SPARE_PLAN=$(call r12_plan,$(1)) SPARE_OUT=6_1_fill $(3))
+	  FLOW_VARIANT=$(4) SPARE_PLAN=$(call r12_plan,$(1)) SPARE_OUT=6_1_fill $(3))
 
-$(call r12_results,$(1),r12)/6_final.odb: $(call r12_results,$(1),r12)/6_1_fill.odb
-	$$(call pd_orfs,$(1),do-6_final.sdc do-6_report FLOW_VARIANT=r12 $(3))
+$(call r12_results,$(1),$(4))/6_final.odb: $(call r12_results,$(1),$(4))/6_1_fill.odb
+	$$(call pd_orfs,$(1),do-6_final.sdc do-6_report FLOW_VARIANT=$(4) $(3))
 
-$(call r12_results,$(1),r12)/6_final.gds: $(call r12_results,$(1),r12)/6_final.odb \
-  $(call r12_results,$(2),r12)/6_final.gds
-	$$(call pd_orfs,$(1),do-gds FLOW_VARIANT=r12 $(3))
+$(call r12_results,$(1),$(4))/6_final.gds: $(call r12_results,$(1),$(4))/6_final.odb \
+  $(call r12_results,$(2),$(4))/6_final.gds
+	$$(call pd_orfs,$(1),do-gds FLOW_VARIANT=$(4) $(3))
 endef
 
-$(eval $(call r12_top,crewkerne,crew_core,PARTITION_VIEWS=$(call r12_results,crew_core,r12)))
-$(eval $(call r12_top,$(revb_top),$(revb_core),PARTITION_VARIANT=r12))
+ifndef RELEASE_1_3_TREE
+$(eval $(call r12_top,crewkerne,crew_core,PARTITION_VIEWS=$(call r12_results,crew_core,r12),r12,$(call r11_results,crewkerne)))
+$(eval $(call r12_top,$(revb_top),$(revb_core),PARTITION_VARIANT=r12,r12,$(call r11_results,$(revb_top))))
+endif
 
 .PHONY: release-1.2-layouts trial-starts
 release-1.2-layouts: $(foreach level,crewkerne $(revb_top),$(call r12_results,$(level),r12)/6_final.gds)

@@ -1,0 +1,37 @@
+# Release 1.3: both revisions laid out again from the power-recovery RTL on
+# release 1.2's floorplans, with release 1.2's spares
+
+# The 1.3 RTL is release 1.1's with the modules of rtl_1_3/ in place of
+# theirs.
+R13_BUILD = $(PD_BUILD)/release_1_3
+R13_MODULES = $(notdir $(wildcard $(PD_ROOT)/rtl_1_3/*.sv))
+RTL_1_3_FILES = $(foreach file,$(RTL_1_1_FILES),$(if $(filter $(notdir $(file)),$(R13_MODULES)),\
+  $(PD_ROOT)/rtl_1_3/$(notdir $(file)),$(file)))
+
+# The 1.3 levels are laid out by release 1.0's rules and settings, so on
+# release 1.2's floorplans, in a build of their own: make runs itself there
+# with the 1.3 RTL, and the rules below then apply inside that build.
+R13_VARIANT = r13
+.PHONY: release-1.3-layouts
+release-1.3-layouts:
+	@$(MAKE) --no-print-directory release-1.3-tree PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
+	  RELEASE_1_3_TREE=1
+
+ifdef RELEASE_1_3_TREE
+# Spares go on each level by release 1.2's stage, with sites on 1.3's fill,
+# and each partition is repaired to a setup margin of 20 ps by sign-off's
+# extraction after them.
+R12_MARGIN_$(R13_VARIANT) = 0.020
+r13_start = $(call pd_results,$(1))
+$(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(eval $(call r12_plan_rule,$(level),$(call r13_start,$(level))/6_final.def)))
+r13_views_crewkerne = PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT))
+r13_views_$(revb_top) = PARTITION_VARIANT=$(R13_VARIANT)
+$(eval $(call r12_partition,crew_core,$(R13_VARIANT),$(call r13_start,crew_core),$(call r10_parasitics,crew_core),crew_core))
+$(eval $(call r12_partition,$(revb_core),$(R13_VARIANT),$(call r13_start,$(revb_core)),$(call r10_parasitics,$(revb_core)),crewkerne_b_core))
+$(eval $(call r12_top,crewkerne,crew_core,$(r13_views_crewkerne),$(R13_VARIANT),$(call r13_start,crewkerne)))
+$(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VARIANT),$(call r13_start,$(revb_top))))
+
+.PHONY: release-1.3-tree
+release-1.3-tree: $(foreach level,crewkerne $(revb_top),$(call r12_results,$(level),$(R13_VARIANT))/6_final.gds) \
+  $(foreach level,crew_core $(revb_core),$(PD_BUILD)/$(level)/$(R13_VARIANT)_parasitics/parasitics/slow_1p08V_125C.spef)
+endif
