@@ -14,16 +14,19 @@ include model/model.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include scripts/release_1_2.mk
+include scripts/release_1_3.mk
+include $(wildcard scripts/power.mk)
 
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 
 .PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts \
-  signoff-1.0 signoff-1.1 signoff-1.2 release-1.2-all
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 release-1.2-all release-1.3-all
 help:
 	@echo "make setup      install the Debian packages that the project uses"
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
-	@echo "make signoff    release 1.2: releases 1.0 and 1.1, the spares and the trial, then sign-off and the own checks"
+	@echo "make signoff    release 1.3: releases 1.0 to 1.2 rebuilt, release 1.3, then sign-off and the own checks"
+	@echo "make signoff-1.2  release 1.2: releases 1.0 and 1.1, the spares and the trial, then sign-off and the own checks"
 	@echo "make signoff-1.1  release 1.1: release 1.0's layouts, the ECO, then sign-off and the own checks"
 	@echo "make signoff-1.0  release 1.0: every level to GDS, then sign-off and the own checks"
 	@echo "make model      the protocol models (outside CI)"
@@ -34,10 +37,14 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench, design, coverage and mutants of every level of release 1.1, and
-# release 1.0's bench, which stands open on its erratum
+# bench, design, coverage and mutants of every level of releases 1.3 and
+# 1.1, and release 1.0's bench, which stands open on its erratum
 SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
+	signoff run signoff/crewkerne_1_3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1.3
+	signoff run signoff/crew_core_1_3.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_core_design_1.3
 	signoff run signoff/crewkerne_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench
 	signoff run signoff/crew_core_eco1.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -122,4 +129,29 @@ signoff-1.2: release-1.2-all
 	wait $$side_b || status=1; \
 	exit $$status
 
-signoff: signoff-1.2
+# Release 1.3: releases 1.0 to 1.2 rebuilt beside the 1.3 layouts, then
+# sign-off of the four 1.3 levels with the revisions side by side, then the
+# own checks of both revisions on the 1.3 layouts and the 1.3 hand-off views
+R13_CPUS ?= 0-7
+OLD_RELEASE_CPUS ?= 8-14
+release-1.3-all:
+	@mkdir -p $(PD_BUILD)
+	status=0; \
+	taskset -c $(OLD_RELEASE_CPUS) $(MAKE) signoff-layouts release-1.1-layouts release-1.2-layouts \
+	  PD_CPUS=$(OLD_RELEASE_CPUS) >$(PD_BUILD)/older_releases.log 2>&1 & older=$$!; \
+	taskset -c $(R13_CPUS) $(MAKE) release-1.3-layouts PD_CPUS=$(R13_CPUS) || status=1; \
+	wait $$older || { status=1; tail -n 20 $(PD_BUILD)/older_releases.log; }; \
+	exit $$status
+
+signoff-1.3: release-1.3-all
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_3 crewkerne_1_3,$(SIGNOFF_SIDE_THREADS)) ) & side_a=$$!; \
+	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_3 crewkerne_b_1_3,$(SIGNOFF_SIDE_THREADS)) ) & side_b=$$!; \
+	wait $$side_a || status=1; \
+	wait $$side_b || status=1; \
+	$(MAKE) check-release-1.3 || status=1; \
+	$(MAKE) handoff-1.3 || status=1; \
+	exit $$status
+
+signoff: signoff-1.3

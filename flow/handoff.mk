@@ -91,16 +91,20 @@ $(eval $(call handoff_level,crewkerne_b_1.1,crewkerne_b,crewkerne,crewkerne_b_ec
   $(call r11_results,crewkerne_b/crew_core),revision B release 1.1,$(call r11_results,crewkerne_b)))
 
 # release 1.2, with the spare map of each level
+# A top's views of a spare variant: $(1) level, $(2) how its settings find
+# its partition's views, $(3) variant.
 define handoff_r12_top_views
-$(call r12_results,$(1),r12)/crewkerne_%.lib: $(call r12_results,$(1),r12)/6_final.gds \
+$(call r12_results,$(1),$(3))/crewkerne_%.lib: $(call r12_results,$(1),$(3))/6_final.gds \
   $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
-	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/views.tcl FLOW_VARIANT=r12 $(2) \
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/views.tcl FLOW_VARIANT=$(3) $(2) \
 	  VIEW_SOURCE=6_final CORNERS=$$*)
 
-$(call r12_results,$(1),r12)/crewkerne.lef: $(call r12_results,$(1),r12)/crewkerne_slow.lib
+$(call r12_results,$(1),$(3))/crewkerne.lef: $(call r12_results,$(1),$(3))/crewkerne_slow.lib
 endef
-$(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,r12)))
-$(eval $(call handoff_r12_top_views,$(revb_top),PARTITION_VARIANT=r12))
+ifndef RELEASE_1_3_TREE
+$(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,r12),r12))
+$(eval $(call handoff_r12_top_views,$(revb_top),PARTITION_VARIANT=r12,r12))
+endif
 
 $(eval $(call handoff_level,crew_core_1.2,crew_core,crew_core,crew_core_1_2,,revision A release 1.2,\
   $(call r12_results,crew_core,r12)))
@@ -111,18 +115,22 @@ $(eval $(call handoff_level,crewkerne_b_core_1.2,crewkerne_b/crew_core,crew_core
 $(eval $(call handoff_level,crewkerne_b_1.2,crewkerne_b,crewkerne,crewkerne_b_1_2,\
   $(call r12_results,crewkerne_b/crew_core,r12),revision B release 1.2,$(call r12_results,crewkerne_b,r12)))
 
-# Add each 1.2 level's spare map to its views and to their digests. The
-# map names its layout from the project's root.
-HANDOFF_R12 = crew_core_1.2:crew_core crewkerne_1.2:crewkerne crewkerne_b_core_1.2:crewkerne_b/crew_core \
-  crewkerne_b_1.2:crewkerne_b
-.PHONY: handoff-spares-1.2
-handoff-spares-1.2: $(foreach entry,$(HANDOFF_R12),handoff-$(firstword $(subst :, ,$(entry))))
-	$(foreach entry,$(HANDOFF_R12),\
+# Add each level's spare map to its views and to their digests: $(1)
+# release, $(2) its variant. The map names its layout from the project's
+# root.
+HANDOFF_SPARE_LEVELS = crew_core:crew_core crewkerne:crewkerne crewkerne_b_core:crewkerne_b/crew_core \
+  crewkerne_b:crewkerne_b
+define handoff_spares
+.PHONY: handoff-spares-$(1)
+handoff-spares-$(1): $(foreach entry,$(HANDOFF_SPARE_LEVELS),handoff-$(firstword $(subst :, ,$(entry)))_$(1))
+	$(foreach entry,$(HANDOFF_SPARE_LEVELS),\
 	  cd $(PD_ROOT) && python3 scripts/spare_map.py \
-	    $(patsubst $(PD_ROOT)/%,%,$(call r12_results,$(lastword $(subst :, ,$(entry))),r12))/6_final.def \
-	    --table $(HANDOFF)/$(firstword $(subst :, ,$(entry)))/spares.txt && \
-	  cd $(HANDOFF)/$(firstword $(subst :, ,$(entry))) && sha256sum $$(ls | grep -v SHA256SUMS) >SHA256SUMS && \
+	    $(patsubst $(PD_ROOT)/%,%,$(call r12_results,$(lastword $(subst :, ,$(entry))),$(2)))/6_final.def \
+	    --table $(HANDOFF)/$(firstword $(subst :, ,$(entry)))_$(1)/spares.txt && \
+	  cd $(HANDOFF)/$(firstword $(subst :, ,$(entry)))_$(1) && sha256sum $$$$(ls | grep -v SHA256SUMS) >SHA256SUMS && \
 	  cd $(PD_ROOT) &&) true
+endef
+$(eval $(call handoff_spares,1.2,r12))
 
 .PHONY: handoff handoff-sdc handoff-1.0 handoff-1.1 handoff-sdc-1.0 handoff-sdc-1.1 handoff-1.2 handoff-sdc-1.2
 handoff-1.2: handoff-spares-1.2 handoff-density-1.2
@@ -134,7 +142,13 @@ handoff-1.1: handoff-crew_core_1.1 handoff-crewkerne_1.1 handoff-crewkerne_b_cor
   handoff-density-1.1
 handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc-crewkerne_b_core_1.1 \
   handoff-sdc-crewkerne_b_1.1
-handoff: handoff-1.2
+# Release 1.3's views are written in its own build.
+.PHONY: handoff-1.3
+handoff-1.3:
+	@$(MAKE) --no-print-directory handoff-1.3-tree PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
+	  RELEASE_1_3_TREE=1 HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+
+handoff: handoff-1.3
 handoff-sdc: handoff-sdc-1.2
 
 # metal density of both revisions' final layouts, partitions merged: $(1)
@@ -152,3 +166,25 @@ $(eval $(call handoff_density,handoff-density-1.1,$(call r11_results,crewkerne)/
   $(call r11_results,crewkerne_b)/6_final.gds,$(HANDOFF)/metal_density_1.1.csv))
 $(eval $(call handoff_density,handoff-density-1.2,$(call r12_results,crewkerne,r12)/6_final.gds,\
   $(call r12_results,crewkerne_b,r12)/6_final.gds,$(HANDOFF)/metal_density_1.2.csv))
+
+# release 1.3, from its own build, where make runs itself with the levels'
+# 1.3 layouts under the usual names
+ifdef RELEASE_1_3_TREE
+$(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT)),$(R13_VARIANT)))
+$(eval $(call handoff_r12_top_views,$(revb_top),PARTITION_VARIANT=$(R13_VARIANT),$(R13_VARIANT)))
+$(eval $(call handoff_level,crew_core_1.3,crew_core,crew_core,crew_core_1_3,,revision A release 1.3,\
+  $(call r12_results,crew_core,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_1.3,crewkerne,crewkerne,crewkerne_1_3,\
+  $(call r12_results,crew_core,$(R13_VARIANT)),revision A release 1.3,$(call r12_results,crewkerne,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_b_core_1.3,crewkerne_b/crew_core,crew_core,crewkerne_b_core_1_3,,\
+  revision B release 1.3,$(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_b_1.3,crewkerne_b,crewkerne,crewkerne_b_1_3,\
+  $(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT)),revision B release 1.3,\
+  $(call r12_results,crewkerne_b,$(R13_VARIANT))))
+$(eval $(call handoff_spares,1.3,$(R13_VARIANT)))
+$(eval $(call handoff_density,handoff-density-1.3,$(call r12_results,crewkerne,$(R13_VARIANT))/6_final.gds,\
+  $(call r12_results,crewkerne_b,$(R13_VARIANT))/6_final.gds,$(HANDOFF)/metal_density_1.3.csv))
+
+.PHONY: handoff-1.3-tree
+handoff-1.3-tree: handoff-spares-1.3 handoff-density-1.3
+endif

@@ -33,5 +33,6 @@ $(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VA
 
 .PHONY: release-1.3-tree
 release-1.3-tree: $(foreach level,crewkerne $(revb_top),$(call r12_results,$(level),$(R13_VARIANT))/6_final.gds) \
+  $(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures) \
   $(foreach level,crew_core $(revb_core),$(PD_BUILD)/$(level)/$(R13_VARIANT)_parasitics/parasitics/slow_1p08V_125C.spef)
 endif
