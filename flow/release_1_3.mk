@@ -22,6 +22,12 @@ ifdef RELEASE_1_3_TREE
 # and each partition is repaired to a setup margin of 20 ps by sign-off's
 # extraction after them.
 R12_MARGIN_$(R13_VARIANT) = 0.020
+
+# A partition's cluster centres are drawn onto fill that holds a flop, since
+# on revision A's 1.3 layout a centre amid dense logic left its flop 52 um
+# off and the flop's reach at 151.4 um, over the 150 um bar.
+R12_GRID_crew_core += --flop-reach
+R12_GRID_$(revb_core) += --flop-reach
 r13_start = $(call pd_results,$(1))
 $(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(eval $(call r12_plan_rule,$(level),$(call r13_start,$(level))/6_final.def)))
 r13_views_crewkerne = PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT))

@@ -174,15 +174,26 @@ def region_of(point, regions):
     return "rest"
 
 
-def centres_of(cells, count):
+def reach_from(cells, centres):
+    distance = numpy.hypot(cells[:, None, 0] - centres[None, :, 0], cells[:, None, 1] - centres[None, :, 1])
+    return distance.argmin(axis=1), distance.min(axis=1)
+
+
+def centres_of(cells, count, sites=None):
     """Cluster centres: k-means from even quantiles, then each centre drawn
-    towards its farthest cell to shorten the longest reach"""
+    towards its farthest cell to shorten the longest reach. Given flop sites,
+    the centres are taken onto their nearest sites, and the best such set
+    seen is kept."""
     order = numpy.lexsort((cells[:, 1], cells[:, 0]))
     centres = cells[order[(numpy.arange(count) * len(cells)) // count + len(cells) // (2 * count)]].copy()
+    best = None
     for step in range(260):
-        distance = numpy.hypot(cells[:, None, 0] - centres[None, :, 0], cells[:, None, 1] - centres[None, :, 1])
-        nearest = distance.argmin(axis=1)
-        reach = distance.min(axis=1)
+        nearest, reach = reach_from(cells, centres)
+        if sites is not None and step >= 60:
+            snapped = sites[reach_from(centres, sites)[0]]
+            worst = reach_from(cells, snapped)[1].max()
+            if best is None or worst < best[0]:
+                best = (worst, snapped.copy())
         for index in range(count):
             members = nearest == index
             if not members.any():
@@ -192,8 +203,9 @@ def centres_of(cells, count):
             else:
                 far = cells[members][reach[members].argmax()]
                 centres[index] += 0.05 * (far - centres[index])
-    distance = numpy.hypot(cells[:, None, 0] - centres[None, :, 0], cells[:, None, 1] - centres[None, :, 1])
-    return [tuple(centre) for centre in centres], float(distance.min(axis=1).max())
+    if best is not None:
+        centres = best[1]
+    return [tuple(centre) for centre in centres], float(reach_from(cells, centres)[1].max())
 
 
 def main():
@@ -206,6 +218,8 @@ def main():
     parser.add_argument("--pin-band", type=float, default=10.0, help="um kept free along pin edges")
     parser.add_argument("--trunk", default="", help="pattern of the clock trunk's cells")
     parser.add_argument("--trunk-band", type=float, default=10.0, help="um kept free round the trunk's nets")
+    parser.add_argument("--flop-reach", action="store_true",
+                        help="draw each cluster's centre onto fill that holds its flop, and judge reach from there")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -260,12 +274,24 @@ def main():
         region, count = entry.rsplit(":", 1)
         box = None if region == "rest" else tuple(round(float(value) * dbu) for value in region.split(","))
         regions.append((region, box, int(count)))
+    # Flop sites: every fifth placement site along fill long enough for a
+    # flop, at the middle of the flop.
+    sites = None
+    if args.flop_reach:
+        flop_width = round(sizes[RECIPE[0][1]][0] * dbu)
+        step = 5 * base.site
+        sites = numpy.array([(x + flop_width / 2, y + row_height / 2) for y, intervals in runs.items()
+                             for left, right in intervals for x in range(left, right - flop_width + 1, step)],
+                            dtype=float)
+        if len(sites) == 0:
+            fail("no fill holds a flop")
+        print(f"spare plan: {len(sites)} flop sites")
     centres = []
     for region, box, count in regions:
         members = numpy.array([point for point in logic if region_of(point, regions) == region], dtype=float)
         if len(members) == 0:
             fail(f"no logic cell in region {region}")
-        chosen, reach = centres_of(members, count)
+        chosen, reach = centres_of(members, count, sites)
         print(f"spare plan: region {region}: {len(members)} cells, {count} clusters, every cell within {reach / dbu:.1f} um of a centre")
         centres += chosen
 
