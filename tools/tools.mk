@@ -29,3 +29,24 @@ taskset -c $(PD_CPUS) gatesyn --top $(2) --lib $(firstword $(SYNTH_LIBS)) \
   >$(4).log 2>&1 || { tail -20 $(4).log; exit 1; }
 @grep -h "FLOW-040" $(4).log
 endef
+
+# Synthesize one execute copy alone with gatesyn: $(1) release, $(2) its
+# crew_exec source.
+EXEC_TRIAL_FILES = $(addprefix $(PD_ROOT)/rtl/,crew_pkg.sv crew_alu.sv crew_csa_tree.sv crew_div.sv \
+  crew_mul_csa.sv crew_mul_reduce.sv crew_reset_seen.sv)
+define exec_trial
+@echo "trial synthesis of crew_exec, release $(1)"
+@mkdir -p $(PD_BUILD)/exec_trial/$(1)
+@SYNTH_OUT=$(PD_BUILD)/exec_trial/$(1) SYNTH_THREADS=$(PD_THREADS) \
+  SYNTH_LIBS="$(firstword $(SYNTH_LIBS))" SYNTH_LEFS="$(wordlist 1,2,$(SYNTH_LEFS))" \
+  SYNTH_FILES="$(EXEC_TRIAL_FILES) $(2)" SYNTH_SDC="$(crew_core_SDCS)" SYNTH_SDC_DIR=/opt/signoff \
+  taskset -c $(PD_CPUS) gatesyn $(TOOLS_DIR)/exec_trial.tcl >$(PD_BUILD)/exec_trial/$(1)/log.txt 2>&1 \
+  || { tail -20 $(PD_BUILD)/exec_trial/$(1)/log.txt; exit 1; }
+@grep -h "FLOW-040" $(PD_BUILD)/exec_trial/$(1)/log.txt
+endef
+
+# Compare release 1.2's execute copy with release 1.3's at the slow corner.
+.PHONY: exec-trial
+exec-trial:
+	$(call exec_trial,1.2,$(PD_ROOT)/rtl/crew_exec.sv)
+	$(call exec_trial,1.3,$(PD_ROOT)/rtl_1_3/crew_exec.sv)
