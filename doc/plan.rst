@@ -204,6 +204,30 @@ the program counter selects one.
 Bypasses into EX come from the EX/MEM result, the MEM/WB result and the value that WB wrote in the
 previous cycle. Branches are predicted not taken.
 
+Fetch enables the instruction memory and its check-bit macro together and reads the word of the
+next program counter, which the next cycle captures from the macros' outputs. In releases 1.0 to 1.2
+fetch reads on every edge on which the core runs. From release 1.3 it skips the read when the next
+program counter lies in the word already on the outputs, which is the case when fetch holds its
+address (``if_hold``) and when it steps from the first instruction of a word to the second (bit 2
+low). In straight-line code every other read is skipped, so the two macros are read half as often.
+The skip (``same_word``) needs a valid fetch address in IF and no redirect or refetch in the same
+cycle, so fetch always reads:
+
+* on a redirect: a replay, a rollback, a resumed core, a taken branch or JALR, and a JAL in ID;
+* on the refetch that follows a JAL decoded from a word with an error;
+* on the first edge after the core leaves its run state (a reset, a halt, a checkpoint, a bus write,
+  WFI or a rollback) or after a load-port write, since IF then holds no valid address;
+* on the first edge after any write to the instruction memory (``wrote``).
+
+A skipped read is safe because the macros' read data holds while they are not enabled and through a
+write (section Memories). What lies on the outputs is therefore the last word read, and the skip
+asks for that same word. A write may change that very word in the array, so the edge after a write
+reads again (``read_again``). The write-back of a corrected word takes the same free cycles as in
+release 1.2, a cycle in which fetch is stopped or reads the word already on the outputs. The cycle
+right after a write-back can still capture the word as it was read before it, as in release 1.2, and
+a word with an error is then corrected once more. The load port writes only while the core is
+halted, and the core reads again when it resumes.
+
 Commit and replay
 -----------------
 
@@ -268,6 +292,21 @@ Each copy forms the four 16x16 sub-products of the reference paper on Vedic mult
 MAC blocks (Section IV) in carry-save form in EX, and reduces and adds them in MEM. An independent
 instruction issues right behind a multiply. A dependent one waits in ID for one cycle and takes the
 product from the MEM/WB register when the multiply is in WB.
+
+From release 1.3 each copy gates both multiplier operands after its bypass multiplexers
+(``mul_rs1`` and ``mul_rs2``). The gate opens (``mul_open``) when the operation in EX is one of the
+four multiply codes, and holds both operands at zero otherwise, so that the sub-products and the
+signed corrections switch only for a multiply. The ALU, the branch compare, the address adder and
+the divider keep the ungated operands. Because the gate decodes the operation register alone and
+stands after the bypass, a multiply takes a bypassed operand in the same cycle as any other
+instruction, with no stall (``add s7,s7,s8`` followed by ``mul s8,t4,s7``, for example). The
+sub-product registers load only on a multiply, as in release 1.2.
+
+The assertion ``a_multiply_open`` in each copy requires the gate to be open whenever a multiply is
+captured into the EX/MEM register. It is checked in every RTL run of the testbench, and the
+netlists carry no assertion. The gate adds one gate to the bypass path into the sub-product
+registers (``mem_sub_sum``, ``mem_sub_carry``). The run record Trial synthesis of one execute copy
+(run ``exec-trial-1``) budgets it at the slow corner.
 
 Division and remainder are iterative, one quotient bit per cycle, and hold EX for 33 cycles whatever
 the operands, division by zero and overflow included. Both copies divide, and their results are
@@ -573,7 +612,18 @@ Every SRAM sits behind a wrapper that ties the BIST inputs off, ``A_DLY`` high a
 ones. At the slow corner the 512x64 macro needs 6.45 ns from clock to data out, or 6.77 ns with the 5%
 derate, which leaves about 0.84 ns of the period for the wire, the setup and the skew. Every SRAM
 output therefore goes straight into a flop at the macro's pins, and the check and correction run in
-the next stage. The code is a Hsiao (72,64) code. Columns 0 to 55 of its check matrix are the 56
+the next stage.
+
+In releases 1.0 to 1.2 the wrapper drives the read enable (``A_REN``) with ``!write``, so it stays
+high on every edge on which the macro is not enabled. From release 1.3 the wrapper drives it from
+the access itself, ``enable & !write``, so it is high only on a read. A macro reads only with both
+``A_MEN`` and ``A_REN`` high, so the change keeps every read and write as it was, and saves the
+power of an idle edge with the read enable high. In both forms the read enable is low during a
+write, so the read data holds through a write and while the macro is not enabled. Fetch relies on
+that hold (section The pipeline). The SRAM clocks are not gated, because a gate would delay the
+SRAM clock pins that are tapped early for the 512x64 read path.
+
+The code is a Hsiao (72,64) code. Columns 0 to 55 of its check matrix are the 56
 bytes of weight three in ascending order, columns 56 to 63 are the eight rotations of ``8'h1F``, and
 the check bits are the unit columns.
 
@@ -1226,3 +1276,111 @@ patch's new gates are mapped onto the spare kinds, each takes the nearest free s
 and the old enable gate is disconnected and left in place. No cell is added, moved, resized or
 removed, fill included. Antenna violations on the new wires are repaired by jumpers, then by wiring a
 spare diode to the net. The trial levels are not a release.
+
+Release 1.3
+-----------
+
+Release 1.3 lowers the power of both revisions. It keeps release 1.2's function at the ports, the
+testbench's cycle counts, each level's outline, ports and pin positions, the 15 SRAMs, the two
+modes, the spare cells and every target of the requirements. The testbench and the test programs
+are release 1.2's and are locked, so both releases are priced on the same work in the same cycles,
+and the bench that signed off release 1.2 judges release 1.3.
+
+Power is measured as the idle check measures it: the workload run on the final netlists, its
+full-load and all-WFI windows, priced flat at the typical corner with every pin annotated from the
+activity. Each revision must meet these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure, each revision
+     - Release 1.3
+   * - Full-load power, standard cells and SRAMs
+     - at most 90% of release 1.2's, measured the same way
+   * - Idle standard-cell power
+     - at most release 1.2's
+   * - Idle standard-cell power against full load
+     - at most 15%
+   * - Testbench figures (every ``bench_*`` figure of sign-off)
+     - equal to release 1.2's
+
+The power check bars both power figures of each revision against release 1.2's baseline, with the
+baseline and the run that measured it written beside the bars, and prints the instruction memory's
+reads in each window. A change that saves nothing therefore fails. Release 1.2's record (run
+``signoff-5``) gives the standard cells alone, 63.200 mW at full load and 2.906 mW idle in revision
+A (61.900 and 2.498 mW in revision B), without the SRAMs' share. The baseline is therefore measured
+again, by the same check on release 1.2's layouts. When you measure it, enter each figure below with
+the run that made it.
+
+.. list-table:: Release 1.2 baseline (not yet measured)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - Run
+   * - Full load, standard cells
+     - not yet measured
+     - not yet measured
+     -
+   * - Full load, SRAMs
+     - not yet measured
+     - not yet measured
+     -
+   * - Idle, standard cells
+     - not yet measured
+     - not yet measured
+     -
+   * - Instruction memory reads, full-load window
+     - not yet measured
+     - not yet measured
+     -
+   * - Instruction memory reads, idle window
+     - not yet measured
+     - not yet measured
+     -
+
+Each change names its cause and its expected saving, from release 1.2's power broken down by group
+(clock, sequential, combinational, each SRAM) and by unit. The estimates below are by hand from the
+kit's typical-corner data and were not measured.
+
+.. list-table:: Changes and their savings (measured savings not yet entered)
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Change
+     - Cause of the power
+     - Estimate
+     - Measured saving, run
+   * - Fetch skips the read of the word on the outputs (section The pipeline)
+     - both instruction macros read on every running edge
+     - about 15 mW, by the kit's read energy
+     - not yet measured
+   * - Multiplier operand isolation (section Multiply and divide)
+     - the sub-products of both copies switch on every instruction
+     - not estimated
+     - not yet measured
+   * - SRAM read enable from the access (section Memories)
+     - idle SRAM edges with the read enable high
+     - at most about 0.6 mW over the 15 macros
+     - not yet measured
+   * - Synthesis, clock-tree and sizing settings of release 1.3
+     - enables left ungated below the gating threshold, cells sized beyond what timing needs
+     - not estimated
+     - not yet measured
+
+Release 1.3's RTL stands in ``rtl_1_3/``: ``crew_fetch``, ``crew_exec`` and the three SRAM wrappers,
+with release 1.1's RTL for every other module. Each level is built again from it on release 1.2's
+floorplan, with the same die, macro places and orientations, pin positions, power grid and layers,
+and carries spares placed by release 1.2's stage. Each 1.3 level's sign-off configuration keeps the
+ports, pins, pin order and outline of its release 1.2 final layout. Every synthesis, clock-tree and
+sizing setting that release 1.3 changes is a setting of release 1.3 whose default keeps releases
+1.0 to 1.2 as they are, so that their rebuilt layouts still equal the committed digests. Cells are
+sized down only in the routed stage that reads sign-off's parasitics, keeping a stated setup margin
+and the repair's hold margin, and hold buffers stay.
+
+Sign-off's design, bench, coverage and mutants checks pass on the 1.3 RTL at both levels (runs
+``rtl13-top`` and ``rtl13-core``), and every testbench figure equals release 1.2's. The run record
+Release 1.3 RTL gives the figures and what is not yet checked.
