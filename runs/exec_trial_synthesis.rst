@@ -10,7 +10,8 @@ budget that gate before the partition is laid out again. It ran ``make exec-tria
 
     make exec-trial PD_CPUS=8-10 PD_THREADS=3
 
-The results land in ``build/pd/exec_trial/1.2`` and ``build/pd/exec_trial/1.3``. Both copies are
+The netlists and reports go to ``build/pd/exec_trial/1.2`` and ``build/pd/exec_trial/1.3``, and
+this run set ``PD_BUILD`` to a build folder of its own. Both copies are
 built with the slow-corner library (1.08 V, 125 C), the partition's functional constraints (7.843
 ns, 0.235 ns setup uncertainty, 5% derates, ``sg13g2_buf_4`` at every input) and the cell bars,
 register and clock-gating settings of the levels' synthesis. The partition's port budgets do not
@@ -92,6 +93,6 @@ Not run
 
 The trial does not place, route or extract the copy, and does not time hold or the fast corner. It
 synthesizes the copy apart from the partition, so the bypass multiplexer's drivers, the wire across
-the partition and the other copy's load are missing. Its netlists were neither simulated nor proved
+the partition and the other copy's load on the operands that both share are missing. Its netlists were neither simulated nor proved
 equal to the RTL. The layout of the 1.3 partition and its sign-off timing are the figures that
 count, and they were not part of this run.
