@@ -15,7 +15,7 @@ R13_VARIANT = r13
 .PHONY: release-1.3-layouts
 release-1.3-layouts:
 	@$(MAKE) --no-print-directory release-1.3-tree PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
-	  RELEASE_1_3_TREE=1
+	  RELEASE_1_3_TREE=1 R13_PINS_BUILD=$(PD_BUILD)
 
 ifdef RELEASE_1_3_TREE
 # Spares go on each level by release 1.2's stage, with sites on 1.3's fill,
@@ -28,6 +28,18 @@ R12_MARGIN_$(R13_VARIANT) = 0.020
 # off and the flop's reach at 151.4 um, over the 150 um bar.
 R12_GRID_crew_core += --flop-reach
 R12_GRID_$(revb_core) += --flop-reach
+
+# Each partition's pins are placed where its release 1.2 final layout has
+# them, by revision B's pin script, since the pin placer orders them by
+# where the new logic lies.
+R13_PINS_crew_core = $(R13_PINS_BUILD)/crew_core/results/ihp-sg13g2/crew_core/r12/6_final.def
+R13_PINS_$(revb_core) = $(R13_PINS_BUILD)/$(revb_core)/results/ihp-sg13g2/crewkerne_b/crew_core/r12/6_final.def
+define r13_pins
+pd_place_$(1) += $(R13_PINS_$(1)) $(PD_FLOW)/crewkerne_b/pins.tcl
+$(call pd_results,$(1))/3_2_place_iop.odb: export PRE_IO_PLACEMENT_TCL = $(PD_FLOW)/crewkerne_b/pins.tcl
+$(call pd_results,$(1))/3_2_place_iop.odb: export REVISION_A_PINS = $(R13_PINS_$(1))
+endef
+$(foreach level,crew_core $(revb_core),$(eval $(call r13_pins,$(level))))
 r13_start = $(call pd_results,$(1))
 $(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(eval $(call r12_plan_rule,$(level),$(call r13_start,$(level))/6_final.def)))
 r13_views_crewkerne = PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT))
