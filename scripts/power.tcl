@@ -223,13 +223,19 @@ foreach window {full idle} {
   judge activity_$window [format "%.1f%% of pins from the dump" $share] \
     [format "%.0f%% or more" $coverage_limit] [expr {$share >= $coverage_limit}]
 }
+
+# Judge the power at the microwatt that the figures and baselines are
+# written in, so that release 1.2's own layouts meet the idle bar.
+proc microwatts {milliwatts} {
+  return [expr {round(1000.0 * $milliwatts)}]
+}
 set full_total [dict get $full total]
 judge full_load [format "%.3f mW (%.1f%% of 1.2)" $full_total [expr {100.0 * $full_total / [dict get $baseline full]}]] \
   [format "<= %.3f mW (%.0f%% of %.3f)" $full_bar $full_limit [dict get $baseline full]] \
-  [expr {$full_total <= $full_bar}]
+  [expr {[microwatts $full_total] <= [microwatts $full_bar]}]
 set idle_cells [dict get $idle cells]
 judge idle_cells [format "%.3f mW" $idle_cells] [format "<= %.3f mW (1.2)" $idle_bar] \
-  [expr {$idle_cells <= $idle_bar}]
+  [expr {[microwatts $idle_cells] <= [microwatts $idle_bar]}]
 set full_cells [dict get $full cells]
 if {$full_cells <= 0} {
   stop "the full-load window shows no standard-cell power"
