@@ -15,7 +15,7 @@ include scripts/checks.mk
 include tools/equiv.mk
 include scripts/release_1_2.mk
 include scripts/release_1_3.mk
-include $(wildcard scripts/power.mk)
+include scripts/power.mk
 
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def

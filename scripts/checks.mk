@@ -126,7 +126,13 @@ check-clock-offset:
 # idle power
 # The workload runs on the RTL for its windows, then on the final netlists
 # with the design dumped inside those windows alone.
-check-idle-power:
+check-idle-power: check-power-dump
+	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_idle_power \
+	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
+	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
+
+.PHONY: check-power-dump
+check-power-dump:
 	$(call check_file_list,$(CHECKS_BUILD)/power/rtl.f,$(RTL_FILES) tb/cells/sg13g2_slgcp_1.v \
 	  $(CHECK_SRAM_MODELS))
 	@cat tb/files.f >>$(CHECKS_BUILD)/power/rtl.f
@@ -137,9 +143,6 @@ check-idle-power:
 	$(call simulate_netlist,crewkerne_tb,$(CHECKS_BUILD)/power/netlist.f,$(CHECKS_BUILD)/power/netlist.log,\
 	  --top power_dump +test=workload +dump=$(CHECKS_BUILD)/power/windows.vcd \
 	  $$(grep -E '^FIGURE (full_load|idle)_' $(CHECKS_BUILD)/power/rtl.log | awk '{print "+" $$2 "=" $$3}'))
-	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_idle_power \
-	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
-	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power
 
 # Revision B's netlist, flat and power checks, on its own sign-off outputs
 # under the names that the checks read.

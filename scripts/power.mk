@@ -1,9 +1,9 @@
 # Power of the final layouts against release 1.2
 
-# The power check prices the idle check's dump again, so it runs after that
-# check in the same make and shares its workload runs.
+# The power check prices the idle check's dump again, so it shares its
+# workload runs.
 .PHONY: check-power check-power-1.2
-check-power: check-idle-power
+check-power: check-power-dump
 	$(CHECK_FLAT_INPUTS) CHECK_TIMER="$(CHECK_TIMER)" scripts/check_power \
 	  $(CHECKS_BUILD)/power/rtl.log $(CHECKS_BUILD)/power/netlist.log \
 	  $(CHECKS_BUILD)/power/windows.vcd $(CHECKS_BUILD)/power_check

@@ -12,11 +12,10 @@ r13_placed = $(R13_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 r13_spare_map = python3 scripts/spare_map.py $(call r13_level,$(1)) --table $(CHECKS_R13)/spares_$(2).txt $(3) \
   >$(CHECKS_R13)/spare_map_$(2).log 2>&1 || status=1; tail -n 3 $(CHECKS_R13)/spare_map_$(2).log;
 
-# simulation, timing and power checks of one revision: $(1) revision's
-# folder, $(2) further settings
+# simulation, timing and power checks of one revision: $(1) its folder
 r13_revision = $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
   check-clock-latency check-clock-offset check-idle-power check-power RTL_FILES="$(RTL_1_3_FILES)" \
-  CHECK_SIGNOFF=$(CHECKS_R13)/$(1)/signoff CHECKS_BUILD=$(CHECKS_R13)/$(1) $(2) || status=1;
+  CHECK_SIGNOFF=$(CHECKS_R13)/$(1)/signoff CHECKS_BUILD=$(CHECKS_R13)/$(1) || status=1;
 
 .PHONY: check-release-1.3
 check-release-1.3: release-1.3-layouts
@@ -27,8 +26,8 @@ check-release-1.3: release-1.3-layouts
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core_1_3 $(CHECKS_R13)/revision_b/signoff/crew_core
 	status=0; \
 	$(MAKE) -k check-reset-x RTL_FILES="$(RTL_1_3_FILES)" CHECKS_BUILD=$(CHECKS_R13)/revision_a || status=1; \
-	$(call r13_revision,revision_a,POWER_REVISION=a) \
-	env CHECK_REVISION=revision_b $(call r13_revision,revision_b,POWER_REVISION=b) \
+	$(call r13_revision,revision_a) \
+	env CHECK_REVISION=revision_b $(call r13_revision,revision_b) \
 	scripts/check_floorplan crew_core $(call r13_level,crew_core) \
 	  >$(CHECKS_R13)/revision_a/floorplan_core.log 2>&1 || status=1; \
 	PARTITION_VIEWS=$(R13_BUILD)/crew_core/results/ihp-sg13g2/crew_core/base \
