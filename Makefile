@@ -132,8 +132,9 @@ signoff-1.2: release-1.2-all
 # Release 1.3: releases 1.0 to 1.2 rebuilt beside the 1.3 layouts, then
 # sign-off of the four 1.3 levels with the revisions side by side, then the
 # own checks of both revisions on the 1.3 layouts and the 1.3 hand-off views.
-# The 1.3 partitions take their pins from the 1.2 partitions, which are
-# built first.
+# Each 1.3 level takes its pins from the 1.2 level, so the 1.2 partitions
+# are built first, then the 1.3 partitions beside the older tops, then the
+# 1.3 tops.
 R13_CPUS ?= 0-7
 OLD_RELEASE_CPUS ?= 8-14
 R12_PARTITIONS = $(foreach level,crew_core $(revb_core),$(call r12_results,$(level),r12)/6_final.odb)
@@ -143,9 +144,10 @@ release-1.3-all:
 	status=0; \
 	taskset -c $(OLD_RELEASE_CPUS) $(MAKE) signoff-layouts release-1.1-layouts release-1.2-layouts \
 	  PD_CPUS=$(OLD_RELEASE_CPUS) >$(PD_BUILD)/older_releases.log 2>&1 & older=$$!; \
-	taskset -c $(R13_CPUS) $(MAKE) release-1.3-layouts PD_CPUS=$(R13_CPUS) || status=1; \
+	taskset -c $(R13_CPUS) $(MAKE) release-1.3-partitions PD_CPUS=$(R13_CPUS) || status=1; \
 	wait $$older || { status=1; tail -n 20 $(PD_BUILD)/older_releases.log; }; \
 	exit $$status
+	$(MAKE) release-1.3-layouts
 
 signoff-1.3: release-1.3-all
 	@mkdir -p $(SIGNOFF_OUT)

@@ -13,9 +13,14 @@ RTL_1_3_FILES = $(foreach file,$(RTL_1_1_FILES),$(if $(filter $(notdir $(file)),
 # with the 1.3 RTL, and the rules below then apply inside that build.
 R13_VARIANT = r13
 .PHONY: release-1.3-layouts
+release_1_3_tree = $(MAKE) --no-print-directory $(1) PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
+  RELEASE_1_3_TREE=1 R13_PINS_BUILD=$(PD_BUILD)
+.PHONY: release-1.3-partitions
 release-1.3-layouts:
-	@$(MAKE) --no-print-directory release-1.3-tree PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
-	  RELEASE_1_3_TREE=1 R13_PINS_BUILD=$(PD_BUILD)
+	@$(call release_1_3_tree,release-1.3-tree)
+
+release-1.3-partitions:
+	@$(call release_1_3_tree,release-1.3-partition-tree)
 
 ifdef RELEASE_1_3_TREE
 # Spares go on each level by release 1.2's stage, with sites on 1.3's fill,
@@ -29,17 +34,19 @@ R12_MARGIN_$(R13_VARIANT) = 0.020
 R12_GRID_crew_core += --flop-reach
 R12_GRID_$(revb_core) += --flop-reach
 
-# Each partition's pins are placed where its release 1.2 final layout has
-# them, by revision B's pin script, since the pin placer orders them by
-# where the new logic lies.
+# Each level's pins are placed where its release 1.2 final layout has them,
+# by revision B's pin script, since the pin placer orders them by where the
+# new logic lies.
 R13_PINS_crew_core = $(R13_PINS_BUILD)/crew_core/results/ihp-sg13g2/crew_core/r12/6_final.def
 R13_PINS_$(revb_core) = $(R13_PINS_BUILD)/$(revb_core)/results/ihp-sg13g2/crewkerne_b/crew_core/r12/6_final.def
+R13_PINS_crewkerne = $(R13_PINS_BUILD)/crewkerne/results/ihp-sg13g2/crewkerne/r12/6_final.def
+R13_PINS_$(revb_top) = $(R13_PINS_BUILD)/$(revb_top)/results/ihp-sg13g2/crewkerne_b/r12/6_final.def
 define r13_pins
 pd_place_$(1) += $(R13_PINS_$(1)) $(PD_FLOW)/crewkerne_b/pins.tcl
 $(call pd_results,$(1))/3_2_place_iop.odb: export PRE_IO_PLACEMENT_TCL = $(PD_FLOW)/crewkerne_b/pins.tcl
 $(call pd_results,$(1))/3_2_place_iop.odb: export REVISION_A_PINS = $(R13_PINS_$(1))
 endef
-$(foreach level,crew_core $(revb_core),$(eval $(call r13_pins,$(level))))
+$(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(eval $(call r13_pins,$(level))))
 r13_start = $(call pd_results,$(1))
 $(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(eval $(call r12_plan_rule,$(level),$(call r13_start,$(level))/6_final.def)))
 r13_views_crewkerne = PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT))
@@ -49,7 +56,12 @@ $(eval $(call r12_partition,$(revb_core),$(R13_VARIANT),$(call r13_start,$(revb_
 $(eval $(call r12_top,crewkerne,crew_core,$(r13_views_crewkerne),$(R13_VARIANT),$(call r13_start,crewkerne)))
 $(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VARIANT),$(call r13_start,$(revb_top))))
 
-.PHONY: release-1.3-tree
+.PHONY: release-1.3-tree release-1.3-partition-tree
+release-1.3-partition-tree: $(foreach level,crew_core $(revb_core),\
+  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(level),$(R13_VARIANT))/$(view)) \
+  $(PD_BUILD)/$(level)/$(R13_VARIANT)_parasitics/parasitics/slow_1p08V_125C.spef \
+  $(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures)
+
 release-1.3-tree: $(foreach level,crewkerne $(revb_top),$(call r12_results,$(level),$(R13_VARIANT))/6_final.gds) \
   $(foreach level,crew_core $(revb_core) crewkerne $(revb_top),$(PD_BUILD)/$(level)/judge/3_6_place_repair_timing.figures) \
   $(foreach level,crew_core $(revb_core),$(PD_BUILD)/$(level)/$(R13_VARIANT)_parasitics/parasitics/slow_1p08V_125C.spef)
