@@ -1313,7 +1313,7 @@ A (61.900 and 2.498 mW in revision B), without the SRAMs' share. The baseline is
 again, by the same check on release 1.2's layouts. When you measure it, enter each figure below with
 the run that made it.
 
-.. list-table:: Release 1.2 baseline (not yet measured)
+.. list-table:: Release 1.2 baseline (power check, run ``power-1`` on run ``signoff-5``'s layouts)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1322,25 +1322,35 @@ the run that made it.
      - Revision B
      - Run
    * - Full load, standard cells
-     - not yet measured
-     - not yet measured
-     -
-   * - Full load, SRAMs
-     - not yet measured
-     - not yet measured
-     -
+     - 63.290 mW
+     - 61.904 mW
+     - ``power-1``
+   * - Full load, SRAMs, priced edge by edge
+     - 50.768 mW
+     - 50.776 mW
+     - ``power-1``
+   * - Full load, cells and SRAMs (the bar's baseline)
+     - 114.057 mW
+     - 112.680 mW
+     - ``power-1``
    * - Idle, standard cells
-     - not yet measured
-     - not yet measured
-     -
+     - 2.904 mW
+     - 2.496 mW
+     - ``power-1``
    * - Instruction memory reads, full-load window
-     - not yet measured
-     - not yet measured
-     -
+     - 28,355
+     - 28,355
+     - ``power-1``
    * - Instruction memory reads, idle window
-     - not yet measured
-     - not yet measured
-     -
+     - 0
+     - 0
+     - ``power-1``
+
+The power check prices each SRAM clock edge from the activity with the kit's energy for the enables
+at that edge, because the timer prices the enables as independent of one another. The check's
+standard-cell figures carry six digits, where the idle check's carry three, so they differ from
+release 1.2's record by up to 0.09 mW. Of the 28,355 reads at full load, 13,388 are of the word
+already on the macros' outputs.
 
 Each change names its cause and its expected saving, from release 1.2's power broken down by group
 (clock, sequential, combinational, each SRAM) and by unit. The estimates below are by hand from the
