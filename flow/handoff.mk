@@ -145,8 +145,7 @@ handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc
 # Release 1.3's views are written in its own build.
 .PHONY: handoff-1.3
 handoff-1.3:
-	@$(MAKE) --no-print-directory handoff-1.3-tree PD_BUILD=$(R13_BUILD) RTL_FILES="$(RTL_1_3_FILES)" \
-	  RELEASE_1_3_TREE=1 HANDOFF_COMMIT=$(HANDOFF_COMMIT)
+	@$(call release_1_3_tree,handoff-1.3-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
 
 handoff: handoff-1.3
 handoff-sdc: handoff-sdc-1.2

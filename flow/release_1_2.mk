@@ -102,7 +102,8 @@ endif
 # Spares on a top, which is then streamed with its partition of the same
 # variant: $(1) level, $(2) its partition's level, $(3) how the top's
 # settings are told where that partition's views lie, $(4) variant, $(5) the
-# final layout it starts from.
+# final layout it starts from, $(6) the spare stage's result if a repair
+# follows it.
 define r12_top
 $(call r12_results,$(1),$(4))/6_0_start.odb: $(5)/6_final.odb
 	mkdir -p $$(@D) $(PD_BUILD)/$(1)/logs/ihp-sg13g2/$(1)/$(4)
@@ -116,9 +117,9 @@ $(PD_BUILD)/$(1)/stamps/$(4)_6_1_fill: $(call r12_results,$(1),$(4))/6_0_start.o
 	  $(PD_FLOW)/spares.tcl $(PD_FLOW)/eco_lib.tcl $$(pd_route_$(1)) $(LAYOUT_SETTINGS) \
 	  $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,$(call r12_results,$(2),$(4))/$(view))
 
-$(call r12_results,$(1),$(4))/6_1_fill.odb: $(PD_BUILD)/$(1)/stamps/$(4)_6_1_fill
+$(call r12_results,$(1),$(4))/$(or $(6),6_1_fill).odb: $(PD_BUILD)/$(1)/stamps/$(4)_6_1_fill
 	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/spares.tcl RUN_LOG_NAME_STEM=6_spares \
-	  FLOW_VARIANT=$(4) SPARE_PLAN=$(call r12_plan,$(1)) SPARE_OUT=6_1_fill $(3))
+	  FLOW_VARIANT=$(4) SPARE_PLAN=$(call r12_plan,$(1)) SPARE_OUT=$(or $(6),6_1_fill) $(3))
 
 $(call r12_results,$(1),$(4))/6_final.odb: $(call r12_results,$(1),$(4))/6_1_fill.odb
 	$$(call pd_orfs,$(1),do-6_final.sdc do-6_report FLOW_VARIANT=$(4) $(3))

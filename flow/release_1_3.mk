@@ -54,7 +54,23 @@ r13_views_$(revb_top) = PARTITION_VARIANT=$(R13_VARIANT)
 $(eval $(call r12_partition,crew_core,$(R13_VARIANT),$(call r13_start,crew_core),$(call r10_parasitics,crew_core),crew_core))
 $(eval $(call r12_partition,$(revb_core),$(R13_VARIANT),$(call r13_start,$(revb_core)),$(call r10_parasitics,$(revb_core)),crewkerne_b_core))
 $(eval $(call r12_top,crewkerne,crew_core,$(r13_views_crewkerne),$(R13_VARIANT),$(call r13_start,crewkerne)))
-$(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VARIANT),$(call r13_start,$(revb_top))))
+$(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VARIANT),$(call r13_start,$(revb_top)),6_1_spares))
+
+# Revision B's top takes a hold delay on its bus outputs after its spares.
+# Flat timing clocks the lockup latch that those outputs' shift budget counts
+# from 0.11 ns later than sign-off's timing of the top alone does, and 16
+# outputs missed hold by up to 0.030 ns at the fast corner in shift mode.
+# Each AXI4-Lite and AHB-Lite output's buffer becomes a delay cell, which the
+# outputs' functional budgets of 7.8 and 3.9 ns leave room for.
+R13_TOP_B = $(call r12_results,$(revb_top),$(R13_VARIANT))
+$(PD_BUILD)/$(revb_top)/stamps/$(R13_VARIANT)_6_1_hold: $(R13_TOP_B)/6_1_spares.odb FORCE
+	@$(PD_STAMP) $@ "$(R13_VARIANT)_6_1_hold" $(R13_TOP_B)/6_1_spares.odb $(PD_FLOW)/port_hold.tcl \
+	  $(PD_FLOW)/eco_lib.tcl $(pd_route_$(revb_top)) $(LAYOUT_SETTINGS)
+
+$(R13_TOP_B)/6_1_fill.odb: $(PD_BUILD)/$(revb_top)/stamps/$(R13_VARIANT)_6_1_hold
+	$(call pd_orfs,$(revb_top),run RUN_SCRIPT=$(PD_FLOW)/port_hold.tcl RUN_LOG_NAME_STEM=6_hold \
+	  FLOW_VARIANT=$(R13_VARIANT) $(r13_views_$(revb_top)) PORT_HOLD_CELL=sg13g2_dlygate4sd1_1 \
+	  PORT_HOLD_PORTS="axi_* ahb_*")
 
 .PHONY: release-1.3-tree release-1.3-partition-tree
 release-1.3-partition-tree: $(foreach level,crew_core $(revb_core),\
