@@ -236,6 +236,43 @@ notes on ECOs, spares and the frozen check. Rows 12 to 16 are its findings.
        before the patch. The trial recovers slack only by its choice of spares and by routing.
      - the starts' sign-off timing in the margin stage, and sign-off timing of both trial levels
        in run ``signoff-5``
+   * - 17
+     - Release 1.3's changes would land in files that releases 1.0 to 1.2 build from, so their
+       layouts would miss the committed digests and release 1.2's spare sites would move.
+     - high
+     - Release 1.3's RTL stands in ``rtl_1_3/`` with its own design files, and its layouts in a
+       build of their own. Every setting that release 1.3 changes (the spare plan's flop reach, the
+       pins taken from release 1.2, the hold delay on revision B's bus outputs) is a 1.3 setting,
+       and release 1.2's shared rules keep their expanded text.
+     - the lock check, and the layout digests of releases 1.0 to 1.2 rebuilt in run ``signoff-6``
+   * - 18
+     - No check failed when the power was not recovered, since the idle check bars only the ratio.
+     - high
+     - The power check bars full-load power, cells and SRAMs, at 90% of release 1.2's and idle cell
+       power at release 1.2's, both measured by the same check on release 1.2's layouts, and prints
+       the instruction memory's reads in each window.
+     - the power check on the 1.3 layouts in run ``signoff-6``; seen to fail on release 1.2's
+       layouts (run ``power-3``)
+   * - 19
+     - A multiplier operand held in a register would miss the bypass.
+     - high
+     - The isolation gate stands on both operands after the bypass mux and opens on the decoded
+       multiply. Its delay is budgeted by trial synthesis of one execute copy, and an assertion
+       checks that it is open whenever a multiply is captured.
+     - the workload run (``kernel_stall_cycles`` 0, products checked), the assertion in the RTL runs
+       and seen to fail on a narrowed decode, run ``exec-trial-1``, and sign-off's timing of the
+       1.3 partitions
+   * - 20
+     - Gating the SRAM clocks saves little and costs the SRAM read paths.
+     - medium
+     - No SRAM clock is gated. Each wrapper drives the read enable from the access.
+     - the SRAM rows of the power check, and sign-off's slow-corner timing of the 1.3 partitions
+   * - 21
+     - Downsizing judged by the flow's extraction would break sign-off.
+     - medium
+     - Release 1.3 sizes no cell down, so no hold buffer is removed. The partitions' spare stage
+       repairs to a setup margin of 0.020 ns by sign-off's extraction, as in release 1.2.
+     - sign-off timing of the four 1.3 levels in run ``signoff-6``
 
 The review also found that the top's uncore column needs a count and reach of its own (section
 Release 1.2 of the specification), that the hand-off views took their commit from the checkout and

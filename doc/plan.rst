@@ -1356,30 +1356,62 @@ Each change names its cause and its expected saving, from release 1.2's power br
 (clock, sequential, combinational, each SRAM) and by unit. The estimates below are by hand from the
 kit's typical-corner data and were not measured.
 
-.. list-table:: Changes and their savings (measured savings not yet entered)
+.. list-table:: Changes and their savings over the full-load window (revision A; run ``signoff-6`` against ``power-1``)
    :header-rows: 1
-   :widths: 22 34 22 22
+   :widths: 22 30 20 28
 
    * - Change
      - Cause of the power
      - Estimate
-     - Measured saving, run
+     - Measured saving
    * - Fetch skips the read of the word on the outputs (section The pipeline)
      - both instruction macros read on every running edge
      - about 15 mW, by the kit's read energy
-     - not yet measured
+     - 15.46 mW: instruction macros 32.762 to 17.302 mW, reads 28,355 to 14,964
    * - Multiplier operand isolation (section Multiply and divide)
      - the sub-products of both copies switch on every instruction
-     - not estimated
-     - not yet measured
+     - about 5.5 mW
+     - 5.08 mW: both copies' EX multiplier logic 7.993 to 2.911 mW
    * - SRAM read enable from the access (section Memories)
      - idle SRAM edges with the read enable high
      - at most about 0.6 mW over the 15 macros
-     - not yet measured
-   * - Synthesis, clock-tree and sizing settings of release 1.3
+     - 0.26 mW: data and checkpoint macros 18.005 to 17.746 mW
+   * - Synthesis, clock-tree and sizing settings
      - enables left ungated below the gating threshold, cells sized beyond what timing needs
-     - not estimated
-     - not yet measured
+     - about 1 mW each
+     - not made, since the three changes above reach the bar
+
+Release 1.3 changes no synthesis, clock-tree or sizing setting and sizes no cell down. Its own
+layout settings are the spare plan's flop reach on the partitions, each level's pins taken from its
+release 1.2 final layout, and a delay cell on each bus output of revision B's top, whose flat hold
+in shift mode was 0.030 ns short without it.
+
+.. list-table:: Power of release 1.3 (power check, run ``signoff-6``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Full load, cells and SRAMs
+     - 91.237 mW, 80.0% of release 1.2's (bar 90%)
+     - 92.777 mW, 82.3% (bar 90%)
+   * - Full load, standard cells
+     - 56.190 mW
+     - 57.734 mW
+   * - Full load, SRAMs
+     - 35.047 mW
+     - 35.043 mW
+   * - Idle, standard cells
+     - 2.503 mW (release 1.2: 2.904 mW)
+     - 3.097 mW (release 1.2: 2.496 mW), over the bar
+   * - Idle against full load, standard cells
+     - 4.5%
+     - 5.4%
+
+Revision B's idle figure misses its bar. The idle window is almost wholly the clock trees that run
+while the cores wait, and revision B's 1.3 top was given a deeper tree than release 1.0's (30 levels
+and 530 buffers against 14 and 367), whose uncore part draws 1.120 mW idle against 0.783 mW.
 
 Release 1.3's RTL stands in ``rtl_1_3/``: ``crew_fetch``, ``crew_exec`` and the three SRAM wrappers,
 with release 1.1's RTL for every other module. Each level is built again from it on release 1.2's

@@ -79,6 +79,21 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
        the own checks and the views; ``layout_digests.txt`` holds the released layouts' digests
    * - ``release_1_0.rst``
      - release 1.0: the commit, the release runs at every level and the hand-off views
+   * - ``power_1_2.rst``
+     - release 1.2's power by group, SRAM role and unit in both windows, the instruction memory's
+       reads, the power check's baselines and each release 1.3 change's expected saving
+   * - ``rtl_1_3.rst``
+     - release 1.3's RTL against release 1.2's: bench figures, coverage, mutants, the assertion and
+       the probes of the fetch skip
+   * - ``exec_trial_synthesis.rst``
+     - one execute copy synthesised alone, release 1.2's against 1.3's, to budget the operand
+       isolation gate
+   * - ``layout_1_3.rst``
+     - the working 1.3 layouts: the spare flop's reach, the pins taken from release 1.2, and the
+       hold delay on revision B's bus outputs
+   * - ``release_1_3.rst``
+     - release 1.3: the closing run, sign-off, power against release 1.2, the worst paths, the
+       spare maps, the own checks, the views and the 1.3 layouts' digests
 
 RTL freeze
 ----------

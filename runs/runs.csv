@@ -58,3 +58,8 @@ signoff-4,crewkerne_b_core_eco1 / crewkerne_b_eco1,bd440d2 with 1.1 modules (com
 signoff-5,crew_core_1_2 / crewkerne_1_2,bd440d2 with 1.1 modules (commit 151e34c),spares on release 1.1's 6_final and sign-off (revision A release 1.2),+0.031 / +0.592,0.000,+0.140 / +0.102,not run (ECO),0 (sign-off drc),641762 / 146431,not read,release_1_2.rst
 signoff-5,crewkerne_b_core_1_2 / crewkerne_b_1_2,bd440d2 with 1.1 modules (commit 151e34c),spares on release 1.1's 6_final and sign-off (revision B release 1.2),+0.011 / +0.371,0.000,+0.139 / +0.109,not run (ECO),0 (sign-off drc),640944 / 148850,not read,release_1_2.rst
 signoff-5,crew_core_mo / crewkerne_b_core_mo,bd440d2 with 1.1 modules (commit 151e34c),metal-only trial on release 1.0's 6_final with spares (mo0 start) and sign-off,+0.040 / +0.026,0.000,+0.140 / +0.142,not run (ECO),0 (sign-off drc),641686 / 641209,not read,release_1_2.rst
+power-1,crewkerne and crewkerne_b (release 1.2),151e34c (check 98256ae),power check on signoff-5's 1.2 sign-off outputs,,,,not run,not run,,,power_1_2.rst
+work13-1,crew_core / crewkerne_b/crew_core,eba5ff5 (flow 67ae7a1),spares stage (release 1.3 working build),+0.010 / +0.071 (sign-off extraction before the margin repair),,,not run,not run,,,layout_1_3.rst
+work13-3,crew_core_1_3 / crewkerne_b_core_1_3,eba5ff5 (flow a4129f7),sign-off without --record,+0.198 / +0.028 (sign-off),0.000,+0.140 / +0.122 (sign-off),not run,0 (sign-off drc),,,layout_1_3.rst
+work13-4,crewkerne_1_3 / crewkerne_b_1_3,eba5ff5 (flow 7ccb8b8),sign-off without --record and own checks,+0.618 / +0.427 (sign-off),0.000,+0.095 / +0.080 (sign-off); flat shift hold -0.030 in B,not run,0 (sign-off drc),,,layout_1_3.rst
+work13-5,crewkerne_b_1_3,eba5ff5 (flow ff9d6aa),port hold stage and flat timing,,,flat hold +0.015 (shift fast),not run,not run,,,layout_1_3.rst

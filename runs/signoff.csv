@@ -43,6 +43,28 @@ crew_core_1_2,setup_slack_ns,0.031118
 crew_core_1_2,synth_cells,35436
 crew_core_1_2,timed_endpoints,20041
 crew_core_1_2,wire_length_um,2.23523e+06
+crew_core_1_3,bench_bus_write_ahb_cycles,23
+crew_core_1_3,bench_bus_write_cycles,51
+crew_core_1_3,bench_bus_write_stim_cycles,30
+crew_core_1_3,bench_cycles,20561
+crew_core_1_3,bench_full_load_end_ns,143326
+crew_core_1_3,bench_full_load_start_ns,66666
+crew_core_1_3,bench_idle_end_ns,160226
+crew_core_1_3,bench_idle_start_ns,144538
+crew_core_1_3,bench_kernel_stall_cycles,0
+crew_core_1_3,bench_replay_return_cycles,3
+crew_core_1_3,cell_area_um2,644047
+crew_core_1_3,core_area_um2,1.43452e+06
+crew_core_1_3,die_area_um2,1.4502e+06
+crew_core_1_3,excepted_endpoints,0
+crew_core_1_3,exceptions,5
+crew_core_1_3,hold_slack_ns,0.140435
+crew_core_1_3,period_ns,7.843
+crew_core_1_3,power_mw,15.4604
+crew_core_1_3,setup_slack_ns,0.197725
+crew_core_1_3,synth_cells,35235
+crew_core_1_3,timed_endpoints,20046
+crew_core_1_3,wire_length_um,2.22495e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
@@ -133,6 +155,29 @@ crewkerne_1_2,setup_slack_ns,0.591911
 crewkerne_1_2,synth_cells,5239
 crewkerne_1_2,timed_endpoints,7170
 crewkerne_1_2,wire_length_um,1.05321e+06
+crewkerne_1_3,bench_bus_write_ahb_cycles,23
+crewkerne_1_3,bench_bus_write_cycles,51
+crewkerne_1_3,bench_bus_write_stim_cycles,30
+crewkerne_1_3,bench_cycles,20561
+crewkerne_1_3,bench_full_load_end_ns,143326
+crewkerne_1_3,bench_full_load_start_ns,66666
+crewkerne_1_3,bench_idle_end_ns,160226
+crewkerne_1_3,bench_idle_start_ns,144538
+crewkerne_1_3,bench_kernel_stall_cycles,0
+crewkerne_1_3,bench_replay_return_cycles,3
+crewkerne_1_3,cell_area_um2,147037
+crewkerne_1_3,core_area_um2,5.57239e+06
+crewkerne_1_3,die_area_um2,5.59343e+06
+crewkerne_1_3,excepted_endpoints,124
+crewkerne_1_3,exceptions,11
+crewkerne_1_3,hold_slack_ns,0.095387
+crewkerne_1_3,max_delays_ns,7.843
+crewkerne_1_3,period_ns,7.843
+crewkerne_1_3,power_mw,49.1716
+crewkerne_1_3,setup_slack_ns,0.617692
+crewkerne_1_3,synth_cells,5271
+crewkerne_1_3,timed_endpoints,7170
+crewkerne_1_3,wire_length_um,1.04408e+06
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -179,6 +224,29 @@ crewkerne_b_1_2,setup_slack_ns,0.370677
 crewkerne_b_1_2,synth_cells,5239
 crewkerne_b_1_2,timed_endpoints,7170
 crewkerne_b_1_2,wire_length_um,1.10952e+06
+crewkerne_b_1_3,bench_bus_write_ahb_cycles,23
+crewkerne_b_1_3,bench_bus_write_cycles,51
+crewkerne_b_1_3,bench_bus_write_stim_cycles,30
+crewkerne_b_1_3,bench_cycles,20561
+crewkerne_b_1_3,bench_full_load_end_ns,143326
+crewkerne_b_1_3,bench_full_load_start_ns,66666
+crewkerne_b_1_3,bench_idle_end_ns,160226
+crewkerne_b_1_3,bench_idle_start_ns,144538
+crewkerne_b_1_3,bench_kernel_stall_cycles,0
+crewkerne_b_1_3,bench_replay_return_cycles,3
+crewkerne_b_1_3,cell_area_um2,150490
+crewkerne_b_1_3,core_area_um2,5.2925e+06
+crewkerne_b_1_3,die_area_um2,5.31274e+06
+crewkerne_b_1_3,excepted_endpoints,124
+crewkerne_b_1_3,exceptions,11
+crewkerne_b_1_3,hold_slack_ns,0.124293
+crewkerne_b_1_3,max_delays_ns,7.843
+crewkerne_b_1_3,period_ns,7.843
+crewkerne_b_1_3,power_mw,50.6097
+crewkerne_b_1_3,setup_slack_ns,0.426342
+crewkerne_b_1_3,synth_cells,5271
+crewkerne_b_1_3,timed_endpoints,7170
+crewkerne_b_1_3,wire_length_um,1.10595e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30
@@ -223,6 +291,28 @@ crewkerne_b_core_1_2,setup_slack_ns,0.0114
 crewkerne_b_core_1_2,synth_cells,35436
 crewkerne_b_core_1_2,timed_endpoints,20041
 crewkerne_b_core_1_2,wire_length_um,2.17543e+06
+crewkerne_b_core_1_3,bench_bus_write_ahb_cycles,23
+crewkerne_b_core_1_3,bench_bus_write_cycles,51
+crewkerne_b_core_1_3,bench_bus_write_stim_cycles,30
+crewkerne_b_core_1_3,bench_cycles,20561
+crewkerne_b_core_1_3,bench_full_load_end_ns,143326
+crewkerne_b_core_1_3,bench_full_load_start_ns,66666
+crewkerne_b_core_1_3,bench_idle_end_ns,160226
+crewkerne_b_core_1_3,bench_idle_start_ns,144538
+crewkerne_b_core_1_3,bench_kernel_stall_cycles,0
+crewkerne_b_core_1_3,bench_replay_return_cycles,3
+crewkerne_b_core_1_3,cell_area_um2,642777
+crewkerne_b_core_1_3,core_area_um2,1.20689e+06
+crewkerne_b_core_1_3,die_area_um2,1.4498e+06
+crewkerne_b_core_1_3,excepted_endpoints,0
+crewkerne_b_core_1_3,exceptions,5
+crewkerne_b_core_1_3,hold_slack_ns,0.122071
+crewkerne_b_core_1_3,period_ns,7.843
+crewkerne_b_core_1_3,power_mw,15.7311
+crewkerne_b_core_1_3,setup_slack_ns,0.028255
+crewkerne_b_core_1_3,synth_cells,35235
+crewkerne_b_core_1_3,timed_endpoints,20046
+crewkerne_b_core_1_3,wire_length_um,2.21496e+06
 crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_core_eco1,bench_bus_write_cycles,51
 crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
