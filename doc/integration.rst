@@ -9,16 +9,19 @@ Crewkerne interface, and the design in the Crewkerne specification.
 Views
 -----
 
-``make signoff`` builds release 1.2 (releases 1.0 and 1.1, the spare cells on every 1.1 level and
-the metal-only trial) and then ``make handoff`` collects the views of each level into
-``build/handoff/LEVEL_1.2/``, with a ``SHA256SUMS`` file. ``make signoff-1.1`` with
+``make signoff`` builds release 1.3 (releases 1.0 to 1.2 again, then every 1.3 level) and then
+``make handoff`` collects the views of each level into ``build/handoff/LEVEL_1.3/``, with a
+``SHA256SUMS`` file. ``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
+``make signoff-1.1`` with
 ``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with ``make handoff-1.0``
 (folders ``LEVEL``) build and collect the earlier releases. Release 1.1 changes the logic inside the
 partition alone: pins, outlines and the tops' layouts are release 1.0's, and so are the abstracts,
 but for the antenna figures of revision A's partition pin ``ckpt_interval[12]``, whose wire the
 router moved beside the new cells. Release 1.2 has release 1.1's function, pins and outlines, and
 adds spare cells to every level's layout, so the GDS, netlists, parasitics and constraints are
-written again.
+written again. Release 1.3 has release 1.2's function, ports, pins, pin order, outlines and spare
+set, and lays every level out again from its lower-power RTL, so every view is new. Revision B's
+1.3 top has a delay cell on each AXI4-Lite and AHB-Lite output in place of its buffer.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +47,7 @@ written again.
      - the block's constraints in the functional and scan shift modes, one file for each corner,
        described below
 
-Each 1.2 folder also holds ``spares.txt``, the level's spare map, generated from its final layout
+Each 1.2 and 1.3 folder also holds ``spares.txt``, the level's spare map, generated from its final layout
 by ``scripts/spare_map.py``: every spare cell with its kind, cell, cluster, centre and orientation,
 the count of each kind and its reach, the farthest that any gate of the level lies from the nearest
 spare of that kind. A fix in metal finds there the nearest free spare of each kind it needs. Spares

@@ -63,3 +63,5 @@ work13-1,crew_core / crewkerne_b/crew_core,eba5ff5 (flow 67ae7a1),spares stage (
 work13-3,crew_core_1_3 / crewkerne_b_core_1_3,eba5ff5 (flow a4129f7),sign-off without --record,+0.198 / +0.028 (sign-off),0.000,+0.140 / +0.122 (sign-off),not run,0 (sign-off drc),,,layout_1_3.rst
 work13-4,crewkerne_1_3 / crewkerne_b_1_3,eba5ff5 (flow 7ccb8b8),sign-off without --record and own checks,+0.618 / +0.427 (sign-off),0.000,+0.095 / +0.080 (sign-off); flat shift hold -0.030 in B,not run,0 (sign-off drc),,,layout_1_3.rst
 work13-5,crewkerne_b_1_3,eba5ff5 (flow ff9d6aa),port hold stage and flat timing,,,flat hold +0.015 (shift fast),not run,not run,,,layout_1_3.rst
+signoff-6,crew_core_1_3 / crewkerne_1_3,eba5ff5 RTL with flow ff9d6aa,6_final with spares and sign-off (revision A release 1.3),+0.198 / +0.618 (sign-off),0.000,+0.140 / +0.095 (sign-off),not run,0 (sign-off drc),644047 / not read,0.786 / 0.807,release_1_3.rst
+signoff-6,crewkerne_b_core_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow ff9d6aa,6_final with spares and sign-off (revision B release 1.3),+0.028 / +0.426 (sign-off),0.000,+0.122 / +0.124 (sign-off),not run,0 (sign-off drc),not read,0.934 / 0.850,release_1_3.rst
