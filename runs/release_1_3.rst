@@ -335,9 +335,18 @@ Own checks
      -
 
 The tops' scan chains come from the project's stitching at placement, which splits each clock
-domain's flops into the eight chains with the remainders rotated, and which gave release 1.0's top
-chains of 151 to 152 flops from the same netlist. Why the 1.3 tops' placement gives 151 to 153 was
-not traced.
+domain's flops into the eight chains, south to north, with the remainders rotated. It keeps each
+synchroniser's two stages together as one unit, and fills a chain until it reaches its share, so a
+two-flop unit that straddles a boundary puts one flop too many on that chain and one too few on the
+next. The stitch log of the 1.3 top reads chains 3 and 4 at 153 and 151 flops, where release 1.0's
+top, from the same netlist and stitching, read 152 and 152:
+
+.. code-block:: text
+
+   scan stitch: chain 3, 153 flops of this level, 5 lockup latches
+   scan stitch: chain 4, 151 flops of this level, 5 lockup latches
+
+The stitching was not changed in this release, since releases 1.0 to 1.2 build from it.
 
 Layout digests
 --------------
@@ -357,7 +366,8 @@ What was not run or stays open
 * Revision B's idle standard-cell power misses its bar (3.097 mW against 2.496 mW). No attempt to
   rebuild revision B's top clock tree was made in this release.
 * Both tops' scan chains are 151 to 153 flops long, one flop more spread than the floorplan check
-  allows. The cause was not traced.
+  allows, because the stitching keeps a synchroniser's two stages on one chain and one such pair
+  straddles the boundary of chains 3 and 4 on the 1.3 placement.
 * The top's mutants are 26 of 30 (release 1.2: 27), because one mutant in unchanged RTL was left
   undecided by its proof (``rtl_1_3.rst``).
 * The locked bench does not catch a fetch that skips the read after a write (``rtl_1_3.rst``).
