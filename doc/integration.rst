@@ -198,6 +198,132 @@ every clock gate, takes every reset straight from its pin and replaces the inter
 project's scan shift simulation on the final netlists). The scan ports have budgets of 10 ns of the
 40 ns scan period.
 
+Clock gates
+-----------
+
+Every clock gate in the block is the kit's integrated gate with a test enable, ``sg13g2_slgcp_1``.
+Each partition holds 519 of them (its root gate, the gates of the RTL and the gates that synthesis
+infers for groups of 4 to 8 registers), and each top 25 of its own. The cell latches its enable
+(``GATE``) while the clock is low and passes the clock while the latched value is high. Its second
+enable (``SCE``) is joined to ``test_mode`` at every gate, so shift mode opens every gate with no
+logic in front of the latch.
+
+The kit's Liberty marks both of its integrated gates, ``sg13g2_lgcp_1`` and ``sg13g2_slgcp_1``,
+``dont_use``, and the IHP SG13G2 platform of the OpenROAD flow scripts lists both among the cells
+not to use. Synthesis warns about them. The block uses ``sg13g2_slgcp_1`` all the same, because
+the specification asks for clock gating throughout and for full scan (Crewkerne specification,
+sections Modes and Clocking and idle power), and no other cell of the kit gates a clock without
+glitches, opens for test and has its enable check characterised by the kit. The gate without a test
+enable is on the same list and would need an OR gate in front of every enable. A gate built from a
+library latch and an AND gate takes two or three cells in place of one, and its enable is then timed
+as a gating check that the timer infers on the AND gate rather than from the kit's tables.
+
+Neither the kit nor the flow states a reason for the listing, and none could be shown from their
+files. The platform's comment above the list ("to ease congestion") is the one that the flow's
+other platforms carry, and the flow's description of ``DONT_USE_CELLS`` says only that the list
+eases pin access in detailed routing. The flow's own clock-gate mapping for this platform places
+``sg13g2_lgcp_1``, which is on the same list. In the Liberty at the slow and fast corners the cell
+has a clock-to-output arc, a minimum pulse width on the clock, and setup and hold arcs on both
+enables against the rising clock edge, with no arc missing or out of line, and its function matches
+the kit's transistor netlist. Its load limit of 0.3 pF is that of the other single-drive cells, and
+its abstract is the same in the kit and in the platform. The kit's release notes name the cell only
+where revision 0.1.2 took Metal2 out of its layout. The layouts that contain it pass the kit's DRC
+and LVS at all four levels of run ``signoff-6``. The kit's PDF datasheets were not searched.
+
+Using a listed cell costs and risks the following:
+
+- The cell has one drive strength, and a tool that honours the listing will neither size it nor
+  place a new one. Each inferred gate therefore clocks at most 8 registers, which keeps it within the
+  fanout limit of 8, and each root gate drives its partition's tree through buffers.
+- If you run your own synthesis or ECO tool on the hand-off netlists, expect it to warn at these
+  cells, and keep them as they are.
+- With no stated reason, a later release of the kit may change or withdraw the cell, as revision
+  0.1.3 declared the scan flop ``sg13g2_sdfbbp_1`` obsolete. Check the cell's Liberty and layout
+  again before you move the block to another kit release.
+
+Sign-off times the enable of every gate as the cell's own setup and hold against the rising clock
+edge, in both modes and at every corner. Its path reports hold only the five worst paths of each
+group, none of which ends at a gate, and the sign-off command has no setting that reports a chosen
+endpoint. The paths below were therefore timed in a separate OpenSTA session (in OpenROAD), not by
+sign-off, on the final layout, parasitics and Liberty views of revision A's partition from run
+``signoff-6``, with the partition's functional constraints. They end at the enable of the root gate,
+which the flop ``u_wake.sleeping`` drives through one inverter. The gate's clock pin takes the
+partition's ``clk`` pin directly, ahead of the tree that clocks the flop. Each slack equals, to
+0.1 ps, the slack that run ``signoff-6`` recorded for this endpoint.
+
+.. list-table:: Root gate enable of revision A's partition, ``func`` mode (OpenSTA session on run
+   ``signoff-6``'s layout)
+   :header-rows: 1
+   :widths: 10 9 27 30 8 8 8
+
+   * - Corner
+     - Check
+     - Start point
+     - End point
+     - Required (ns)
+     - Arrival (ns)
+     - Slack (ns)
+   * - slow
+     - setup
+     - ``u_wake.sleeping$_DFF_PN0_``
+     - ``u_wake.u_root_gate.u_cell/GATE``
+     - 7.3686
+     - 2.7791
+     - 4.5895
+   * - slow
+     - hold
+     - ``u_wake.sleeping$_DFF_PN0_``
+     - ``u_wake.u_root_gate.u_cell/GATE``
+     - -0.0663
+     - 2.4092
+     - 2.4755
+   * - fast
+     - setup
+     - ``u_wake.sleeping$_DFF_PN0_``
+     - ``u_wake.u_root_gate.u_cell/GATE``
+     - 7.5304
+     - 1.0649
+     - 6.4655
+   * - fast
+     - hold
+     - ``u_wake.sleeping$_DFF_PN0_``
+     - ``u_wake.u_root_gate.u_cell/GATE``
+     - 0.0194
+     - 0.9272
+     - 0.9078
+
+The required times include the uncertainty (0.235 ns for setup, 0.05 ns for hold) and the cell's
+own setup (0.2504 ns slow, 0.0829 ns fast) and hold (-0.1285 ns slow, -0.0365 ns fast).
+
+Over all gates of each level, the worst enable slack that run ``signoff-6`` recorded in ``func`` mode
+is given below. Setup is worst at the slow corner and hold at the fast one. The tops' figures cover
+their own gates, with the partitions as timing models.
+
+.. list-table:: Worst clock gate enable slack, ``func`` mode (run ``signoff-6``)
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Level
+     - Gates
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - ``crew_core``, revision A
+     - 519
+     - 0.635
+     - 0.299
+   * - ``crew_core``, revision B
+     - 519
+     - 0.144
+     - 0.300
+   * - ``crewkerne``, revision A
+     - 25
+     - 0.902
+     - 0.275
+   * - ``crewkerne``, revision B
+     - 25
+     - 0.874
+     - 0.359
+
 Port budgets
 ------------
 
