@@ -138,6 +138,36 @@ proc scan::split {units targets} {
   return $parts
 }
 
+# Split as scan::split does, but fill each chain to exactly its count: a
+# unit that would carry a chain past its count waits for the next chain, and
+# the nearest single flops after it fill the chain instead. Without this, a
+# synchroniser's pair across a boundary makes one chain a flop long and the
+# next a flop short.
+proc scan::split_exact {units targets} {
+  set sorted [lsort -real -index 1 [lsort -real -index 0 $units]]
+  set parts {}
+  foreach target $targets {
+    set part {}
+    set count 0
+    while {[llength $sorted] && $count < $target} {
+      set index 0
+      while {$index < [llength $sorted] && $count + [llength [lindex $sorted $index 2]] > $target} {
+        incr index
+      }
+      if {$index == [llength $sorted]} {
+        set index 0
+      }
+      set unit [lindex $sorted $index]
+      set sorted [lreplace $sorted $index $index]
+      lappend part $unit
+      incr count [llength [lindex $unit 2]]
+    }
+    lappend parts $part
+  }
+  lset parts end [concat [lindex $parts end] $sorted]
+  return $parts
+}
+
 proc scan::count {units} {
   set total 0
   foreach unit $units {
@@ -284,7 +314,11 @@ foreach domain $scan_domain_order {
     lappend targets [expr {$base + (($k - $scan_offset + $scan::chains) % $scan::chains < $extra)}]
   }
   set scan_offset [expr {($scan_offset + $extra) % $scan::chains}]
-  dict set scan_parts $domain [scan::split [scan::units $members] $targets]
+  if {[info exists ::env(SCAN_SPLIT)] && $::env(SCAN_SPLIT) eq "exact"} {
+    dict set scan_parts $domain [scan::split_exact [scan::units $members] $targets]
+  } else {
+    dict set scan_parts $domain [scan::split [scan::units $members] $targets]
+  }
 }
 
 # Free the partitions' scan pins from the connections of the netlist.
