@@ -1,11 +1,18 @@
 # Hold delay on a top's bus outputs
 
-# Each listed output port's buffer becomes a delay cell of the same pins in
-# the buffer's place, every other cell is locked while it is legalised, and
-# only the nets of the changed cells are routed again.
+# Each listed output port whose hold slack in scan shift at the fast corner
+# lies under the margin gets a delay cell of the same pins in place of its
+# buffer, every other cell is locked while it is legalised, and only the
+# nets of the changed cells are routed again. The slack is read in shift
+# mode, with the flow's extraction of the routed layout.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file dirname [info script]]/eco_lib.tcl
-load_design 6_1_spares.odb 6_1_spares.sdc
+
+# Read the shift constraints only once the wires are extracted, because their
+# port budgets count from the register whose clock arrives nearest the mean.
+set no_sdc [open $::env(RESULTS_DIR)/6_1_hold_none.sdc w]
+close $no_sdc
+load_design 6_1_spares.odb 6_1_hold_none.sdc
 
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(PORT_HOLD_CELL)]
@@ -33,6 +40,32 @@ foreach bterm [$block getBTerms] {
 if {![dict size $buffers]} {
   utl::error FLW 944 "port hold: no output port matches $::env(PORT_HOLD_PORTS)"
 }
+
+# keep the ports under the margin
+extract_parasitics {*}$::env(EXTRACT_ARGS) -ext_model_file $::env(RCX_RULES)
+set ::clock_tree_built 1
+read_sdc $::env(PORT_HOLD_SDC)
+set margin $::env(PORT_HOLD_MARGIN)
+set timed [dict size $buffers]
+set worst ""
+dict for {name inst} $buffers {
+  set port [[lindex [[[$inst findITerm X] getNet] getBTerms] 0] getName]
+  set path [find_timing_paths -path_delay min -to [get_ports $port] -corner fast]
+  if {![llength $path]} {
+    utl::error FLW 945 "port hold: $port has no hold path in shift mode"
+  }
+  set slack [get_property $path slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+  }
+  if {$slack >= $margin} {
+    dict unset buffers $name
+  } else {
+    puts [format "port hold: %s hold slack %+.3f ns, under the margin of %.3f ns" $port $slack $margin]
+  }
+}
+puts [format "port hold: %d of %d outputs under the margin, worst hold slack %+.3f ns" \
+  [dict size $buffers] $timed $worst]
 
 # swap them
 remove_fillers
@@ -64,4 +97,6 @@ eco_route_again $touched
 filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Keep the layout's constraints, not the shift mode's.
+file copy -force $::env(RESULTS_DIR)/6_1_spares.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

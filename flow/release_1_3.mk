@@ -22,7 +22,13 @@ release-1.3-layouts:
 release-1.3-partitions:
 	@$(call release_1_3_tree,release-1.3-partition-tree)
 
+.PHONY: release-1.3-cts-views
+release-1.3-cts-views:
+	@$(call release_1_3_tree,release-1.3-cts-views-tree)
+
 ifdef RELEASE_1_3_TREE
+include $(PD_FLOW)/crewkerne/release_1_3.mk
+
 # Spares go on each level by release 1.2's stage, with sites on 1.3's fill,
 # and each partition is repaired to a setup margin of 20 ps by sign-off's
 # extraction after them.
@@ -56,21 +62,37 @@ $(eval $(call r12_partition,$(revb_core),$(R13_VARIANT),$(call r13_start,$(revb_
 $(eval $(call r12_top,crewkerne,crew_core,$(r13_views_crewkerne),$(R13_VARIANT),$(call r13_start,crewkerne)))
 $(eval $(call r12_top,$(revb_top),$(revb_core),$(r13_views_$(revb_top)),$(R13_VARIANT),$(call r13_start,$(revb_top)),6_1_spares))
 
-# Revision B's top takes a hold delay on its bus outputs after its spares.
-# Flat timing clocks the lockup latch that those outputs' shift budget counts
-# from 0.11 ns later than sign-off's timing of the top alone does, and 16
-# outputs missed hold by up to 0.030 ns at the fast corner in shift mode.
-# Each AXI4-Lite and AHB-Lite output's buffer becomes a delay cell, which the
-# outputs' functional budgets of 7.8 and 3.9 ns leave room for.
+# Revision B's top takes a hold delay on those bus outputs that hold timing
+# in scan shift at the fast corner finds under 0.05 ns, after its spares.
+# The flow's timer, as the flat check's, counts an output's shift budget from
+# the late arrival at the lockup latch that the budget refers to, where
+# sign-off's counts from the early one, and on release 1.3's first layout 16
+# outputs missed hold by up to 0.030 ns by that reading. Such an output's
+# buffer becomes a delay cell, which the outputs' functional budgets of 7.8
+# and 3.9 ns leave room for.
 R13_TOP_B = $(call r12_results,$(revb_top),$(R13_VARIANT))
+R13_HOLD_SETTINGS = PORT_HOLD_CELL=sg13g2_dlygate4sd1_1 PORT_HOLD_PORTS="axi_* ahb_*" PORT_HOLD_MARGIN=0.050 \
+  PORT_HOLD_SDC=$(PD_FLOW)/sdc/crewkerne_shift.sdc
 $(PD_BUILD)/$(revb_top)/stamps/$(R13_VARIANT)_6_1_hold: $(R13_TOP_B)/6_1_spares.odb FORCE
-	@$(PD_STAMP) $@ "$(R13_VARIANT)_6_1_hold" $(R13_TOP_B)/6_1_spares.odb $(PD_FLOW)/port_hold.tcl \
-	  $(PD_FLOW)/eco_lib.tcl $(pd_route_$(revb_top)) $(LAYOUT_SETTINGS)
+	@$(PD_STAMP) $@ '$(R13_VARIANT)_6_1_hold $(R13_HOLD_SETTINGS)' $(R13_TOP_B)/6_1_spares.odb $(PD_FLOW)/port_hold.tcl \
+	  $(PD_FLOW)/eco_lib.tcl $(PD_FLOW)/sdc/crewkerne_shift.sdc $(pd_route_$(revb_top)) $(LAYOUT_SETTINGS)
 
 $(R13_TOP_B)/6_1_fill.odb: $(PD_BUILD)/$(revb_top)/stamps/$(R13_VARIANT)_6_1_hold
 	$(call pd_orfs,$(revb_top),run RUN_SCRIPT=$(PD_FLOW)/port_hold.tcl RUN_LOG_NAME_STEM=6_hold \
-	  FLOW_VARIANT=$(R13_VARIANT) $(r13_views_$(revb_top)) PORT_HOLD_CELL=sg13g2_dlygate4sd1_1 \
-	  PORT_HOLD_PORTS="axi_* ahb_*")
+	  FLOW_VARIANT=$(R13_VARIANT) $(r13_views_$(revb_top)) $(R13_HOLD_SETTINGS))
+
+# Each top's clock-tree stage as a netlist with the placement's estimate of
+# its wires, so that the power check can price the tree before routing.
+define r13_cts_views
+$(PD_BUILD)/$(1)/cts_views/4_cts.v: $(call pd_results,$(1))/4_cts.odb $(PD_FLOW)/stage_power_views.tcl
+	mkdir -p $$(@D)
+	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/stage_power_views.tcl RUN_LOG_NAME_STEM=cts_views \
+	  STAGE=4_cts STAGE_VIEWS=$$(@D))
+endef
+$(foreach level,crewkerne $(revb_top),$(eval $(call r13_cts_views,$(level))))
+
+.PHONY: release-1.3-cts-views-tree
+release-1.3-cts-views-tree: $(foreach level,crewkerne $(revb_top),$(PD_BUILD)/$(level)/cts_views/4_cts.v)
 
 .PHONY: release-1.3-tree release-1.3-partition-tree
 release-1.3-partition-tree: $(foreach level,crew_core $(revb_core),\

@@ -11,7 +11,17 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # tree measures both means and delays the divider's clock to meet them. The
 # tap is set here and not in the constraints, because the scan swap makes the
 # divider anew after the constraints are read.
-set_clock_latency -1.5 [get_pins u_clocks.u_divider.clk_out*/CLK]
+#
+# The tops of release 1.3 (CLOCK_DIVIDER_ROOT = 1) give the divider a root
+# buffer of its own at the pin in place of the tap. The builder meets a tap
+# that it cannot reach at its root by building every other register later:
+# on revision B's 1.3 top it put the divider six levels down at 0.66 ns and
+# the rest of the tree 1.5 ns after that, against 0.20 ns at the root in
+# release 1.0. The hook after the tree delays the divider as before.
+set divider_root [expr {[info exists ::env(CLOCK_DIVIDER_ROOT)] && $::env(CLOCK_DIVIDER_ROOT) eq "1"}]
+if {!$divider_root} {
+  set_clock_latency -1.5 [get_pins u_clocks.u_divider.clk_out*/CLK]
+}
 
 # trunk to the partitions
 # Two root buffers sit at the core_clk pin: one for the trunk and one for
@@ -93,6 +103,20 @@ set branch_net [trunk_buffer clock_trunk_branch $trunk_net $column_x $branch_y]
 # length of the far branches.
 set trunk_cells {clock_register_root clock_trunk_root clock_trunk_branch}
 set trunk_nets [list $clock_net $trunk_net $branch_net]
+
+# Move the divider onto a root of its own, on the side away from the trunk.
+if {$divider_root} {
+  set divider_net [trunk_buffer clock_divider_root $clock_net [expr {$core_x0 + 4.0}] \
+    [expr {$pin_y + ($branch_y > $pin_y ? -3.78 : 3.78)}]]
+  foreach iterm [$root_net getITerms] {
+    if {[string match {u_clocks.u_divider.clk_out*} [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $divider_net
+    }
+  }
+  lappend trunk_cells clock_divider_root
+  lappend trunk_nets $divider_net
+}
 foreach entry $partition_pins {
   lassign $entry y x iterm
   set name [[$iterm getInst] getName]
@@ -128,7 +152,65 @@ foreach iterm [$root_net getITerms] {
     lappend far [list $x $y $iterm]
   }
 }
-if {[llength $far]} {
+# Where the tops of release 1.3 ask for it (CLOCK_CHANNEL_BRANCHES =
+# channel), each channel gets a branch of its own: a root at the pin, a
+# buffer straight down or up the core's west edge to the channel's middle,
+# and buffers east along that middle. Sinks within 250 um of the partitions'
+# edge stay on the register root. The branch keeps off the uncore column,
+# where the spares need room round the trunk's nets. One
+# branch at the mean height of sinks in two channels stands inside the
+# middle partition, so placement moves its buffers off the line, and the
+# builder then reached the second channel and the channels' west ends back
+# from the first channel's middle (revision B's 1.3 top: 27 levels there,
+# and every other register delayed to match).
+set channel_branches [expr {[info exists ::env(CLOCK_CHANNEL_BRANCHES)] ? $::env(CLOCK_CHANNEL_BRANCHES) : ""}]
+if {$channel_branches eq "channel"} {
+  set partition_boxes {}
+  foreach entry $partition_pins {
+    set box [[[lindex $entry 2] getInst] getBBox]
+    lappend partition_boxes [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set partition_boxes [lsort -real -index 0 $partition_boxes]
+  set channels {}
+  for {set index 1} {$index < [llength $partition_boxes]} {incr index} {
+    lappend channels [list [lindex $partition_boxes [expr {$index - 1}] 1] [lindex $partition_boxes $index 0]]
+  }
+  set channel_number 0
+  foreach channel $channels {
+    lassign $channel bottom top
+    set members {}
+    foreach sink $far {
+      lassign $sink x y
+      if {$y > $bottom && $y < $top && $x > $partition_x + 250.0} {
+        lappend members $sink
+      }
+    }
+    if {![llength $members]} continue
+    set far_x [expr {[tcl::mathop::+ {*}[lmap sink $members {lindex $sink 0}]] / [llength $members]}]
+    set channel_y [expr {round(($bottom + $top) / 2.0 / 3.78) * 3.78}]
+    set name clock_channel_${channel_number}
+    set root_y [expr {$pin_y + ($branch_y > $pin_y ? -3.78 : 3.78) * (2 + $channel_number)}]
+    set net [trunk_buffer ${name}_root $clock_net [expr {$core_x0 + 4.0}] $root_y]
+    lappend trunk_cells ${name}_root
+    lappend trunk_nets $net
+    set net [trunk_buffer ${name}_0 $net [expr {$core_x0 + 4.0}] $channel_y]
+    lappend trunk_cells ${name}_0
+    set steps [expr {max(1, int(ceil(($far_x - $core_x0) / 500.0)))}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      lappend trunk_nets $net
+      set x [expr {$core_x0 + 4.0 + ($far_x - $core_x0 - 4.0) * $step / $steps}]
+      set net [trunk_buffer ${name}_$step $net $x $channel_y]
+      lappend trunk_cells ${name}_$step
+    }
+    foreach sink $members {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "clock trunk: [llength $members] sinks in channel $channel_number on a branch of [expr {$steps + 1}] buffers"
+    incr channel_number
+  }
+} elseif {[llength $far]} {
   set far_x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 0}]] / [llength $far]}]
   set far_y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / [llength $far]}]
   set corner_y [expr {round($far_y / 3.78) * 3.78}]

@@ -44,6 +44,10 @@ if {[tcl::mathop::+ {*}$offsets] > 0.0} {
 
 # Add one delay cell at a time, of the size that brings the worse corner
 # nearest zero, and take the last one out again if no size brings it nearer.
+# Free the divider's own root net, where the tree step gave it one.
+foreach net [get_nets -quiet clock_divider_root_net] {
+  unset_dont_touch $net
+}
 set delay_masters {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set delay_cells {}
 while {[tcl::mathop::+ {*}$offsets] < 0.0} {
