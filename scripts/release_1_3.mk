@@ -51,3 +51,22 @@ check-release-1.3: release-1.3-layouts
 	  $(CHECKS_R13)/revision_b/floorplan_core.log $(CHECKS_R13)/revision_b/floorplan.log \
 	  $(CHECKS_R13)/revision_b/pins_final.log $(CHECKS_R13)/layout_digests.log; \
 	exit $$status
+
+# Idle power of each 1.3 top at its clock-tree stage, before routing: the
+# power check on the stage's netlist and the placement's estimate of its
+# wires, which is the same at every corner, with the partition's sign-off
+# outputs and the dump of check-release-1.3. The figures are estimates.
+r13_cts_power = FLAT_TOP_NETLIST=$(R13_BUILD)/$(1)/cts_views/4_cts.v \
+  FLAT_TOP_SPEF_typ=$(R13_BUILD)/$(1)/cts_views/4_cts_slow.spef \
+  FLAT_PARTITION_NETLIST=$(CHECKS_R13)/$(2)/signoff/crew_core/layout/final.v \
+  FLAT_PARTITION_SPEF_typ=$(CHECKS_R13)/$(2)/signoff/crew_core/parasitics/typ_1p20V_25C.spef \
+  CHECK_TIMER="$(CHECK_TIMER)" scripts/check_power $(CHECKS_R13)/$(2)/power/rtl.log \
+  $(CHECKS_R13)/$(2)/power/netlist.log $(CHECKS_R13)/$(2)/power/windows.vcd $(CHECKS_R13)/$(2)/power_cts \
+  >$(CHECKS_R13)/$(2)/power_cts.log 2>&1 || status=1; grep -E "idle_cells|^POWER" $(CHECKS_R13)/$(2)/power_cts.log;
+
+.PHONY: check-power-cts-1.3
+check-power-cts-1.3: release-1.3-cts-views
+	status=0; \
+	$(call r13_cts_power,crewkerne,revision_a) \
+	CHECK_REVISION=revision_b $(call r13_cts_power,crewkerne_b,revision_b) \
+	exit $$status
