@@ -273,6 +273,41 @@ notes on ECOs, spares and the frozen check. Rows 12 to 16 are its findings.
      - Release 1.3 sizes no cell down, so no hold buffer is removed. The partitions' spare stage
        repairs to a setup margin of 0.020 ns by sign-off's extraction, as in release 1.2.
      - sign-off timing of the four 1.3 levels in run ``signoff-6``
+   * - 22
+     - Revision B's 1.3 top left the clock-tree step with 530 buffers on 30 levels, and its idle
+       cell power read 3.097 mW against release 1.2's 2.496 mW.
+     - high
+     - On both 1.3 tops the divider takes a clock root of its own in place of an early tap, which
+       the builder had met by delaying every other register, and each channel takes a clock branch
+       of its own along its middle.
+     - the clock-tree trials of run ``work14-1``, and the power check on the 1.3 layouts in run
+       ``signoff-7``
+   * - 23
+     - A synchroniser's pair across a chain boundary left the 1.3 tops' chains 151 to 153 flops
+       long.
+     - medium
+     - The 1.3 tops split their chains exactly: the pair waits for the next chain and a single
+       flop fills the chain.
+     - the floorplan check (``scan_balance``) and the scan shift check in run ``signoff-7``
+   * - 24
+     - Sign-off counts a port budget's hold from the early arrival at its reference pin, the flat
+       check's timer from the late one, 0.11 ns apart on revision B's bus outputs in shift mode.
+     - medium
+     - Revision B's hold step times each bus output with the stricter reading and gives a delay
+       cell only to an output under 0.050 ns. The flat check keeps the stricter reading.
+     - ``runs/top_latch_clock.rst``, and the flat timing check in run ``signoff-7``
+   * - 25
+     - The clock gates are ``sg13g2_slgcp_1``, which the kit and the flow list as not to use, and
+       no project file said why.
+     - low
+     - The integration notes give the reason and what it risks, and show one gate's enable setup
+       and hold at the slow and fast corners.
+     - sign-off's timing of every gate enable (the endpoints that run ``signoff-6`` recorded)
+   * - 26
+     - In release 1.3's first closing run, ``signoff run --release`` ran beside the own checks.
+     - low
+     - It runs after every own check has passed.
+     - run ``signoff-7``
 
 The review also found that the top's uncore column needs a count and reach of its own (section
 Release 1.2 of the specification), that the hand-off views took their commit from the checkout and

@@ -94,6 +94,13 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``release_1_3.rst``
      - release 1.3: the closing run, sign-off, power against release 1.2, the worst paths, the
        spare maps, the own checks, the views and the 1.3 layouts' digests
+   * - ``top_latch_clock.rst``
+     - why flat timing clocks revision B's top-level lockup latch 0.11 ns later than sign-off's
+       timing of the top alone: the two timers count a port budget's hold from opposite ends of the
+       reference pin's arrival window
+   * - ``top_clock_tree_1_3.rst``
+     - revision B's deep 1.3 top clock tree and its idle power, the bus-output hold step, and the
+       tops' scan balance: causes, clock-tree trials and the working layouts
 
 RTL freeze
 ----------
