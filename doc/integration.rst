@@ -21,7 +21,8 @@ router moved beside the new cells. Release 1.2 has release 1.1's function, pins 
 adds spare cells to every level's layout, so the GDS, netlists, parasitics and constraints are
 written again. Release 1.3 has release 1.2's function, ports, pins, pin order, outlines and spare
 set, and lays every level out again from its lower-power RTL, so every view is new. Revision B's
-1.3 top has a delay cell on each AXI4-Lite and AHB-Lite output in place of its buffer.
+1.3 top would take a delay cell in place of the buffer on any AXI4-Lite or AHB-Lite output whose
+hold in shift mode read under 0.050 ns; on the released layout none did.
 
 .. list-table::
    :header-rows: 1

@@ -1027,8 +1027,9 @@ interface, and each exception carries its reason beside it. No multicycle path i
      - Budgets against the mean arrival of ``ctl_clk``, which the clock tree holds to that of
        ``core_clk`` as Port budgets requires. The divider's latency is then spent inside the block
        and is not added to the host's launch and capture times. The tree step taps the divider's
-       clock pin early, measures both clocks' mean arrivals on the built tree at the slow and fast
-       corners, and adds delay cells ahead of the divider until the worse corner is nearest zero.
+       clock pin early (release 1.3: gives it a clock root of its own), measures both clocks' mean
+       arrivals on the built tree at the slow and fast corners, and adds delay cells ahead of the
+       divider until the worse corner is nearest zero.
    * - ``ahb_*``, ``stim_*``, ``irq_*``, ``mon_*``, ``ctl_phase``
      - Budgets under Port budgets, against ``core_clk`` at its mean arrival.
    * - ``test_mode``, ``scan_en``
@@ -1356,7 +1357,7 @@ Each change names its cause and its expected saving, from release 1.2's power br
 (clock, sequential, combinational, each SRAM) and by unit. The estimates below are by hand from the
 kit's typical-corner data and were not measured.
 
-.. list-table:: Changes and their savings over the full-load window (revision A; run ``signoff-6`` against ``power-1``)
+.. list-table:: Changes and their savings over the full-load window (revision A; runs ``signoff-6`` and ``signoff-7`` against ``power-1``)
    :header-rows: 1
    :widths: 22 30 20 28
 
@@ -1381,12 +1382,16 @@ kit's typical-corner data and were not measured.
      - about 1 mW each
      - not made, since the three changes above reach the bar
 
-Release 1.3 changes no synthesis, clock-tree or sizing setting and sizes no cell down. Its own
-layout settings are the spare plan's flop reach on the partitions, each level's pins taken from its
-release 1.2 final layout, and a delay cell on each bus output of revision B's top, whose flat hold
-in shift mode was 0.030 ns short without it.
+Release 1.3 changes no synthesis or sizing setting and sizes no cell down. Its own layout settings
+are the spare plan's flop reach on the partitions, each level's pins taken from its release 1.2
+final layout, and three settings of the tops. The divider takes a clock root of its own at the
+clock pin in place of an early tap, and each channel takes a clock branch of its own along its
+middle, since the tree builder had met the tap on revision B's 1.3 top by delaying every other
+register (30 levels and 530 buffers, against 14 and 367 in release 1.0). The scan chains are split
+exactly to their shares. Revision B's bus outputs take a delay cell only where the flow's hold timing
+in shift mode reads under 0.050 ns, which on the released layout is none of them.
 
-.. list-table:: Power of release 1.3 (power check, run ``signoff-6``)
+.. list-table:: Power of release 1.3 (power check, run ``signoff-7``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -1394,24 +1399,24 @@ in shift mode was 0.030 ns short without it.
      - Revision A
      - Revision B
    * - Full load, cells and SRAMs
-     - 91.237 mW, 80.0% of release 1.2's (bar 90%)
-     - 92.777 mW, 82.3% (bar 90%)
+     - 90.878 mW, 79.7% of release 1.2's (bar 90%)
+     - 91.850 mW, 81.5% (bar 90%)
    * - Full load, standard cells
-     - 56.190 mW
-     - 57.734 mW
+     - 55.831 mW
+     - 56.807 mW
    * - Full load, SRAMs
      - 35.047 mW
      - 35.043 mW
    * - Idle, standard cells
-     - 2.503 mW (release 1.2: 2.904 mW)
-     - 3.097 mW (release 1.2: 2.496 mW), over the bar
+     - 2.157 mW (release 1.2: 2.904 mW)
+     - 2.183 mW (release 1.2: 2.496 mW)
    * - Idle against full load, standard cells
-     - 4.5%
-     - 5.4%
+     - 3.9%
+     - 3.8%
 
-Revision B's idle figure misses its bar. The idle window is almost wholly the clock trees that run
-while the cores wait, and revision B's 1.3 top was given a deeper tree than release 1.0's (30 levels
-and 530 buffers against 14 and 367), whose uncore part draws 1.120 mW idle against 0.783 mW.
+The idle window is almost wholly the clock trees that run while the cores wait. The top's uncore
+tree draws 0.465 mW in revision A and 0.542 mW in revision B, against 0.761 mW and 1.120 mW with
+the early tap and one channel branch (run ``signoff-6``).
 
 Release 1.3's RTL stands in ``rtl_1_3/``: ``crew_fetch``, ``crew_exec`` and the three SRAM wrappers,
 with release 1.1's RTL for every other module. Each level is built again from it on release 1.2's

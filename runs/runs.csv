@@ -65,3 +65,7 @@ work13-4,crewkerne_1_3 / crewkerne_b_1_3,eba5ff5 (flow 7ccb8b8),sign-off without
 work13-5,crewkerne_b_1_3,eba5ff5 (flow ff9d6aa),port hold stage and flat timing,,,flat hold +0.015 (shift fast),not run,not run,,,layout_1_3.rst
 signoff-6,crew_core_1_3 / crewkerne_1_3,eba5ff5 RTL with flow ff9d6aa,6_final with spares and sign-off (revision A release 1.3),+0.198 / +0.618 (sign-off),0.000,+0.140 / +0.095 (sign-off),not run,0 (sign-off drc),644047 / not read,0.786 / 0.807,release_1_3.rst
 signoff-6,crewkerne_b_core_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow ff9d6aa,6_final with spares and sign-off (revision B release 1.3),+0.028 / +0.426 (sign-off),0.000,+0.122 / +0.124 (sign-off),not run,0 (sign-off drc),not read,0.934 / 0.850,release_1_3.rst
+work14-1,crewkerne_b (release 1.3),eba5ff5 RTL with flow 6d6e9e0 settings tried by hand,clock-tree stage on run signoff-6's placement: four tree settings and the power check's idle window on the stage (estimate),,,,not run,not run,,,top_clock_tree_1_3.rst
+work14-2,crewkerne_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow 9a1deec,6_final with spares; sign-off without --record beside the own checks (DRC ended by the kernel for memory),+0.453 / not read (sign-off),0.000,+0.071 / not read (sign-off); flat +0.071 / +0.100,not run,not judged,144406 / not read,0.807 / 0.850,top_clock_tree_1_3.rst
+signoff-7,crew_core_1_3 / crewkerne_1_3,eba5ff5 RTL with flow 6d6e9e0,6_final with spares and sign-off (revision A release 1.3),+0.198 / +0.453 (sign-off),0.000,+0.140 / +0.071 (sign-off),not run,0 (sign-off drc),644047 / 144406,0.786 / 0.807,release_1_3.rst
+signoff-7,crewkerne_b_core_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow 6d6e9e0,6_final with spares and sign-off (revision B release 1.3),+0.028 / +0.618 (sign-off),0.000,+0.122 / +0.100 (sign-off),not run,0 (sign-off drc),642777 / 147353,0.934 / 0.850,release_1_3.rst

@@ -165,19 +165,19 @@ crewkerne_1_3,bench_idle_end_ns,160226
 crewkerne_1_3,bench_idle_start_ns,144538
 crewkerne_1_3,bench_kernel_stall_cycles,0
 crewkerne_1_3,bench_replay_return_cycles,3
-crewkerne_1_3,cell_area_um2,147037
+crewkerne_1_3,cell_area_um2,144406
 crewkerne_1_3,core_area_um2,5.57239e+06
 crewkerne_1_3,die_area_um2,5.59343e+06
 crewkerne_1_3,excepted_endpoints,124
 crewkerne_1_3,exceptions,11
-crewkerne_1_3,hold_slack_ns,0.095387
+crewkerne_1_3,hold_slack_ns,0.070501
 crewkerne_1_3,max_delays_ns,7.843
 crewkerne_1_3,period_ns,7.843
-crewkerne_1_3,power_mw,49.1716
-crewkerne_1_3,setup_slack_ns,0.617692
+crewkerne_1_3,power_mw,48.8116
+crewkerne_1_3,setup_slack_ns,0.453038
 crewkerne_1_3,synth_cells,5271
 crewkerne_1_3,timed_endpoints,7170
-crewkerne_1_3,wire_length_um,1.04408e+06
+crewkerne_1_3,wire_length_um,1.03158e+06
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -234,19 +234,19 @@ crewkerne_b_1_3,bench_idle_end_ns,160226
 crewkerne_b_1_3,bench_idle_start_ns,144538
 crewkerne_b_1_3,bench_kernel_stall_cycles,0
 crewkerne_b_1_3,bench_replay_return_cycles,3
-crewkerne_b_1_3,cell_area_um2,150490
+crewkerne_b_1_3,cell_area_um2,147353
 crewkerne_b_1_3,core_area_um2,5.2925e+06
 crewkerne_b_1_3,die_area_um2,5.31274e+06
 crewkerne_b_1_3,excepted_endpoints,124
 crewkerne_b_1_3,exceptions,11
-crewkerne_b_1_3,hold_slack_ns,0.124293
+crewkerne_b_1_3,hold_slack_ns,0.100274
 crewkerne_b_1_3,max_delays_ns,7.843
 crewkerne_b_1_3,period_ns,7.843
-crewkerne_b_1_3,power_mw,50.6097
-crewkerne_b_1_3,setup_slack_ns,0.426342
+crewkerne_b_1_3,power_mw,49.6829
+crewkerne_b_1_3,setup_slack_ns,0.617739
 crewkerne_b_1_3,synth_cells,5271
 crewkerne_b_1_3,timed_endpoints,7170
-crewkerne_b_1_3,wire_length_um,1.10595e+06
+crewkerne_b_1_3,wire_length_um,1.09705e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30

@@ -34,6 +34,10 @@ the own checks on the final layouts:
      - 200.8 to 1,940.4
      - 656.6 to 2,429.7
      - 196.8 to 1,905.8
+   * - Skew as the builder reports it, the divider included (ps)
+     - 1,739.6
+     - 1,773.1
+     - 1,709.0
    * - Divider's clock pin: levels below the register root
      - 1 (on the root's net)
      - 6 (0.657 ns)
@@ -138,26 +142,45 @@ its wires, which is the same at every corner, and is therefore an estimate:
 With the divider root alone the top's registers came 0.6 ns before the partitions' port registers,
 and repair added 306 hold buffers. With both settings the control registers came 0.111 ns after the
 core registers at the slow corner, which delay cells can't mend, but the flat offset check allows
-0.29 ns either way. Its idle estimate by group, against the tree as built in ``signoff-6``:
+0.29 ns either way. The idle estimate of revision B's clock-tree stage by group and by the units
+that changed, for the tree as built in ``signoff-6``, for both settings in ``work14-1``, and for
+the released tree on run ``signoff-7``'s build (``make check-power-cts-1.3``):
 
-.. list-table::
+.. list-table:: Idle window at the clock-tree stage, revision B (mW, estimates)
    :header-rows: 1
 
-   * - Idle window (mW, all cores)
+   * - Group or unit
      - As in ``signoff-6``
-     - Both settings
+     - Both settings, ``work14-1``
+     - Released tree, ``signoff-7``
    * - Sequential
      - 0.529
      - 0.530
+     - 0.527
    * - Combinational
+     - 0.081
      - 0.081
      - 0.081
    * - Clock
      - 2.498
      - 1.603
-   * - Cells
+     - 1.591
+   * - Standard cells
      - 3.108
      - 2.213
+     - 2.198
+   * - Uncore clock tree, shared
+     - 1.123
+     - 0.469
+     - 0.556
+   * - Clock trunk
+     - 0.253
+     - 0.262
+     - 0.246
+   * - Configuration registers, all groups
+     - 0.236
+     - 0.223
+     - 0.198
 
 Working layouts (run ``work14-2``)
 ----------------------------------
@@ -177,6 +200,12 @@ and from its netlist for revision B. The partitions rebuilt equal to ``signoff-6
    * - Latency, slow corner, placement wires (ps)
      - 258.9 to 1,928.7
      - 266.8 to 2,031.8
+   * - Skew as the builder reports it, the divider included (ps)
+     - 1,669.8
+     - 1,764.9
+   * - Top port registers about their mean, flat, slow corner (ps)
+     - 113 (``core_clk``), 7 (``ctl_clk``)
+     - 124 (``core_clk``), 5 (``ctl_clk``)
    * - Delay cells at the divider, offset slow and fast (ns)
      - 2, -0.029 and -0.026
      - 1, +0.000 and -0.006
@@ -237,3 +266,14 @@ log in ``work14-2``::
    scan stitch: chain 7, 151 flops of this level, 5 lockup latches
 
 The scan shift check passed through every chain of both revisions on the ``work14-2`` layouts.
+
+Closing run
+-----------
+
+Run ``signoff-7`` (clean clone of ``6d6e9e0``) built the same four 1.3 layouts as ``work14-2``, to
+the digest, and signed them off with ``--record``. On its build, the clock-tree stage of each top
+priced at 2.203 mW (A) and 2.198 mW (B) of idle cells with estimated wires (``make
+check-power-cts-1.3``), and the final layouts at 2.157 mW and 2.183 mW by the power check. The
+top's uncore clock tree draws 0.465 mW (A) and 0.542 mW (B) in both windows, against 0.761 mW and
+1.120 mW in ``signoff-6``. Revision B's bus outputs took no delay cell, and sign-off's functional
+setup slack at those outputs is +2.250 ns at the slow corner (``runs/release_1_3.rst``).
