@@ -189,6 +189,7 @@ $(call pd_results,crew_core)/6_1_fill.odb: export ECO_PARASITICS = $(dir $(call 
 include $(PD_FLOW)/release_1_1.mk
 include $(PD_FLOW)/release_1_2.mk
 include $(PD_FLOW)/release_1_3.mk
+include $(PD_FLOW)/release_1_4.mk
 
 # partition views for the top
 # Write each corner's timing view in a session of its own, since a session

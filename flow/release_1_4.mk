@@ -1,0 +1,14 @@
+# Release 1.4: the two-core derivative
+
+# The derivative's levels are built in a tree of their own from release
+# 1.3's RTL and the two-core top: make runs itself there, and the rules of
+# each level then apply inside that build.
+R14_BUILD = $(PD_BUILD)/release_1_4
+RTL_1_4_FILES = $(RTL_1_3_FILES) $(PD_ROOT)/rtl_1_4/crewkerne_2c.sv
+release_1_4_tree = $(MAKE) --no-print-directory $(1) PD_BUILD=$(R14_BUILD) RTL_FILES="$(RTL_1_4_FILES)" \
+  RELEASE_1_4_TREE=1 R13_TREE_BUILD=$(R13_BUILD)
+
+ifdef RELEASE_1_4_TREE
+-include $(PD_FLOW)/crew_core_2c/rules.mk
+-include $(PD_FLOW)/crewkerne_2c/rules.mk
+endif
