@@ -8,6 +8,10 @@ RTL_1_4_FILES = $(RTL_1_3_FILES) $(PD_ROOT)/rtl_1_4/crewkerne_2c.sv
 release_1_4_tree = $(MAKE) --no-print-directory $(1) PD_BUILD=$(R14_BUILD) RTL_FILES="$(RTL_1_4_FILES)" \
   RELEASE_1_4_TREE=1 R13_TREE_BUILD=$(R13_BUILD)
 
+# Run a target of the derivative's tree: make release-1.4-TARGET.
+release-1.4-%:
+	@$(call release_1_4_tree,$*)
+
 ifdef RELEASE_1_4_TREE
 -include $(PD_FLOW)/crew_core_2c/rules.mk
 -include $(PD_FLOW)/crewkerne_2c/rules.mk
