@@ -185,7 +185,7 @@ Release 1.2 plan
 
 The plan for release 1.2 (spare cells on release 1.1's layouts, and a trial of release 1.1's change
 in metal alone on release 1.0's layouts with the same spares) was reviewed in the same way before any
-of its work, against the requirements, the project at tag ``release-1.1`` and the sign-off tool's
+of its work, against the requirements, the project at release 1.1 (commit ``97f167a``) and the sign-off tool's
 notes on ECOs, spares and the frozen check. Rows 12 to 16 are its findings.
 
 .. list-table::

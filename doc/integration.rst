@@ -12,17 +12,19 @@ Views
 ``make signoff`` builds release 1.3 (releases 1.0 to 1.2 again, then every 1.3 level) and then
 ``make handoff`` collects the views of each level into ``build/handoff/LEVEL_1.3/``, with a
 ``SHA256SUMS`` file. ``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
-``make signoff-1.1`` with
-``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with ``make handoff-1.0``
-(folders ``LEVEL``) build and collect the earlier releases. Release 1.1 changes the logic inside the
-partition alone: pins, outlines and the tops' layouts are release 1.0's, and so are the abstracts,
-but for the antenna figures of revision A's partition pin ``ckpt_interval[12]``, whose wire the
-router moved beside the new cells. Release 1.2 has release 1.1's function, pins and outlines, and
-adds spare cells to every level's layout, so the GDS, netlists, parasitics and constraints are
-written again. Release 1.3 has release 1.2's function, ports, pins, pin order, outlines and spare
-set, and lays every level out again from its lower-power RTL, so every view is new. Revision B's
-1.3 top would take a delay cell in place of the buffer on any AXI4-Lite or AHB-Lite output whose
-hold in shift mode read under 0.050 ns; on the released layout none did.
+``make signoff-1.1`` with ``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with
+``make handoff-1.0`` (folders ``LEVEL``) build and collect the earlier releases from the current
+checkout, so each constraint file's header names the current commit. A release itself is named by
+the commit that records its closing run, which the README's release table gives (release 1.3 is
+commit ``8334ded``), and you get its files with ``git checkout`` of that commit. Release 1.1 changes
+the logic inside the partition alone: pins, outlines and the tops' layouts are release 1.0's, and so
+are the abstracts, but for the antenna figures of revision A's partition pin ``ckpt_interval[12]``,
+whose wire the router moved beside the new cells. Release 1.2 has release 1.1's function, pins and
+outlines, and adds spare cells to every level's layout, so the GDS, netlists, parasitics and
+constraints are written again. Release 1.3 has release 1.2's function, ports, pins, pin order,
+outlines and spare set, and lays every level out again from its lower-power RTL, so every view is
+new. Revision B's 1.3 top would take a delay cell in place of the buffer on any AXI4-Lite or
+AHB-Lite output whose hold in shift mode read under 0.050 ns; on the released layout none did.
 
 .. list-table::
    :header-rows: 1

@@ -102,6 +102,61 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - revision B's deep 1.3 top clock tree and its idle power, the bus-output hold step, and the
        tops' scan balance: causes, clock-tree trials and the working layouts
 
+Releases
+--------
+
+The repository holds no tags. Each release is named by the commit that records its closing run, and
+the table also gives the commit from which that run built and signed it off. Check out the record
+commit to get a release as it was recorded (``git checkout 97f167a`` for release 1.1), or the design
+and build commit to get the tree that its closing run built. A record commit cannot name itself, so
+the commit after it adds it to this table and to the README's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 13 11 11 57
+
+   * - Release
+     - Design and build
+     - Closing run
+     - Record
+     - Commits between the two
+   * - 1.0
+     - ``2d66e5f``
+     - ``signoff-3``
+     - ``be75323``
+     - the figures that the run recorded in ``signoff.csv``, and nothing else
+   * - 1.1
+     - ``b63a639``
+     - ``signoff-4``
+     - ``97f167a``
+     - the recorded figures (``fefbb52``), the records, README, integration notes and testbench
+       guide, and three make rules that the run's first own checks and hand-off found wrong: each
+       1.1 top's floorplan judged on its placed layout (``2702c59``), the placed layouts reported
+       before that check (``0dc1b52``) and the partition views' folder in the hand-off rule
+       (``7dffbd8``)
+   * - 1.2
+     - ``151e34c``
+     - ``signoff-5``
+     - ``fd990ab``
+     - the recorded figures, the records, README and specification, and ``b65a613``, made after the
+       run: the own checks' rule names the partitions' placed reports, whose absence stopped the
+       tops' floorplan check in the run's first pass, and ``make spare-pictures`` with its script and
+       two pictures
+   * - 1.3
+     - ``6d6e9e0``
+     - ``signoff-7``
+     - ``8334ded``
+     - the recorded figures, the records, README, specification and integration notes, the review's
+       rows 22 to 26, and the 1.3 layouts' digests in ``layout_digests.txt`` as comments, which
+       that commit's digest check does not read
+
+The changed make rules are rules of the own checks, the hand-off views and the pictures, not of a
+layout or a sign-off configuration, so the recorded layouts and sign-off figures are those of the
+design and build commit. Release 1.1's own checks passed in their second pass, on the changed rules
+(``release_1_1.rst``). ``make signoff-1.0`` to ``make signoff-1.2`` rebuild a release from the
+current checkout, not from its commit, and the README says which of them hold the rebuilt layouts to
+``layout_digests.txt``.
+
 RTL freeze
 ----------
 

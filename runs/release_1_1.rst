@@ -1,15 +1,15 @@
 Release 1.1
 ===========
 
-Release 1.1 of Crewkerne is the commit tagged ``release-1.1``. It holds the design, bench and
-sign-off configurations of commit ``b63a639``, the sign-off figures that run ``signoff-4`` recorded
-in ``runs/signoff.csv`` (commit ``fefbb52``), two corrections of make rules found by that run
-(``0dc1b52``, ``7dffbd8``), and documents and run records. Release 1.1 changes the RTL of
-``crew_control`` and ``crew_core`` (``rtl_1_1/``), so that the checkpoint interval counts from the
-first retire after a checkpoint, and carries the change into both revisions' release 1.0 layouts as
-a functional ECO (``eco_interval.rst``). Release 1.0 stays buildable: ``make signoff-1.0`` builds
-and signs it off, and ``make signoff`` (or ``make signoff-1.1``) builds release 1.0's layouts,
-applies the ECO and signs off release 1.1.
+Release 1.1 of Crewkerne is commit ``97f167a`` (``git checkout 97f167a``). It holds the design,
+bench and sign-off configurations of commit ``b63a639``, the sign-off figures that run ``signoff-4``
+recorded in ``runs/signoff.csv`` (commit ``fefbb52``), three corrections of make rules found by that
+run (``2702c59``, ``0dc1b52``, ``7dffbd8``), and documents and run records. Release 1.1 changes the
+RTL of ``crew_control`` and ``crew_core`` (``rtl_1_1/``), so that the checkpoint interval counts
+from the first retire after a checkpoint, and carries the change into both revisions' release 1.0
+layouts as a functional ECO (``eco_interval.rst``). Release 1.0 stays buildable:
+``make signoff-1.0`` builds and signs it off, and ``make signoff`` (or ``make signoff-1.1``) builds
+release 1.0's layouts, applies the ECO and signs off release 1.1.
 
 Errata of release 1.0
 ---------------------
@@ -151,8 +151,9 @@ Own checks
 RTL where a check simulates it. Its first pass, at commit ``fefbb52``, failed one item: it judged
 revision A's top floorplan on the final layout, where the clock tree and repair buffers read 62.62%
 against the 61 +- 1% placed target. The floorplan check is defined on placed layouts, and the tops
-keep release 1.0's, so commit ``0dc1b52`` judges each top's floorplan on its placed layout (the
-partitions stay judged on their patched final layouts), and the whole target ran again there:
+keep release 1.0's, so commit ``2702c59`` judges each top's floorplan on its placed layout (the
+partitions stay judged on their patched final layouts) and commit ``0dc1b52`` reports the placed
+layouts before the check reads them. The whole target ran again there:
 
 .. list-table::
    :header-rows: 1

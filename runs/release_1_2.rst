@@ -2,12 +2,12 @@ Release 1.2
 ===========
 
 Release 1.2 of Crewkerne is commit ``151e34c`` with the figures that run ``signoff-5`` recorded
-(``runs/signoff.csv``). It has release 1.1's function and RTL, and adds spare cells to every level
-of both revisions' release 1.1 layouts, so that a late fix can be made in metal and vias alone. The
-spare set is designed in the Crewkerne specification, section Release 1.2. A trial made release
-1.1's change again in metal alone on release 1.0's partitions carrying the same spares; it is not a
-release. Releases 1.0 and 1.1 stay buildable (``make signoff-1.0``, ``make signoff-1.1``), and
-``make signoff`` builds release 1.2.
+(``runs/signoff.csv``), which commit ``fd990ab`` records (``git checkout fd990ab``). It has release
+1.1's function and RTL, and adds spare cells to every level of both revisions' release 1.1 layouts,
+so that a late fix can be made in metal and vias alone. The spare set is designed in the Crewkerne
+specification, section Release 1.2. A trial made release 1.1's change again in metal alone on
+release 1.0's partitions carrying the same spares; it is not a release. Releases 1.0 and 1.1 stay
+buildable (``make signoff-1.0``, ``make signoff-1.1``), and ``make signoff`` builds release 1.2.
 
 Runs
 ----

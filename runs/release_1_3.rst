@@ -2,13 +2,14 @@ Release 1.3
 ===========
 
 Release 1.3 of Crewkerne is commit ``6d6e9e0`` with the figures that run ``signoff-7`` recorded
-(``runs/signoff.csv``), tagged ``release-1.3``. It lowers the power of both revisions at release
-1.2's function, cycles, outlines and pins: fetch reads no instruction word that is already on the
-instruction macros' outputs, each execute copy isolates its multiplier's operands, and the SRAM
-wrappers read only on an access (``rtl_1_3/``; the Crewkerne specification, section Release 1.3).
-All four levels were laid out again from the 1.3 RTL on release 1.2's floorplans and carry release
-1.2's spares. The working runs that shaped the 1.3 layouts are in ``layout_1_3.rst`` and
-``top_clock_tree_1_3.rst``, and the baseline of release 1.2's power in ``power_1_2.rst``.
+(``runs/signoff.csv``), which commit ``8334ded`` records (``git checkout 8334ded``). It lowers the
+power of both revisions at release 1.2's function, cycles, outlines and pins: fetch reads no
+instruction word that is already on the instruction macros' outputs, each execute copy isolates its
+multiplier's operands, and the SRAM wrappers read only on an access (``rtl_1_3/``; the Crewkerne
+specification, section Release 1.3). All four levels were laid out again from the 1.3 RTL on release
+1.2's floorplans and carry release 1.2's spares. The working runs that shaped the 1.3 layouts are in
+``layout_1_3.rst`` and ``top_clock_tree_1_3.rst``, and the baseline of release 1.2's power in
+``power_1_2.rst``.
 
 Release 1.3's first closing run, ``signoff-6`` at commit ``ff9d6aa``, signed off all four levels,
 but two own checks failed on its layouts: revision B's idle standard-cell power (3.097 mW against
@@ -52,9 +53,9 @@ revision A's levels on CPUs 0 to 6 beside revision B's on 7 to 13:
    SIGNOFF PASS crewkerne_b_core_1_3: 31 passed; not applicable: rebuilt, levels, faults
    SIGNOFF PASS crewkerne_b_1_3: 32 passed; not applicable: rebuilt, faults
 
-The lock check passed at every level, and the record check found each run's figures within its 2%
-of ``runs/signoff.csv`` (24 or 25 items a level). Release 1.3 is tagged ``release-1.3`` on the
-commit that records this run.
+The lock check passed at every level, and the record check found each run's figures within its 2% of
+``runs/signoff.csv`` (24 or 25 items a level). Release 1.3 is named by the commit that records this
+run, ``8334ded``, which the commit after it entered in the release table of the runs' README.
 
 Slack
 -----
