@@ -1,0 +1,17 @@
+# Top level crewkerne_2c
+
+# The two-core top takes the three-core top's settings and hooks, with its
+# own outline, partition views, macro placement and pins.
+TOP_2C_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(TOP_2C_DIR)/../crewkerne/config.mk
+export DESIGN_NAME = crewkerne_2c
+export DESIGN_NICKNAME = crewkerne_2c
+export LAYOUT_SDC = $(FLOW_DIR)/sdc/crewkerne_layout.sdc
+
+# The partition's views come from its own build beside this one, unless
+# R14_PARTITION_VIEWS names others.
+R14_PARTITION_VIEWS ?= $(WORK_HOME)/../crew_core_2c/results/ihp-sg13g2/crew_core_2c/base
+override PARTITION_VIEWS := $(R14_PARTITION_VIEWS)
+
+include $(TOP_2C_DIR)/floorplan.mk
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_2C_DIR)/pins.tcl
