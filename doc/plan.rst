@@ -20,7 +20,8 @@ monitor.
 One core with its five SRAMs is hardened once as the partition ``crew_core``, and the top level
 ``crewkerne`` instantiates it three times (``u_core0``, ``u_core1``, ``u_core2``) beside the uncore. The
 core count was the sizing parameter until the first synthesis, and is now fixed at three
-(``NUM_CORES`` in ``crewkerne``). What the ports and registers do is given in Crewkerne interface.
+(``NUM_CORES`` in ``crewkerne``). Release 1.4 adds a two-core derivative beside it (section Release
+1.4). What the ports and registers do is given in Crewkerne interface.
 
 Levels and cells
 ----------------
@@ -1431,3 +1432,225 @@ and the repair's hold margin, and hold buffers stay.
 Sign-off's design, bench, coverage and mutants checks pass on the 1.3 RTL at both levels (runs
 ``rtl13-top`` and ``rtl13-core``), and every testbench figure equals release 1.2's. The run record
 Release 1.3 RTL gives the figures and what is not yet checked.
+
+Release 1.4
+-----------
+
+Release 1.4 adds a two-core derivative of release 1.3 beside the three-core releases, built by the
+same make from the same units. The requirements accept two or three cores, and two take about a
+third off the area. Each core, its memories and the uncore keep release 1.3's function, and every
+target of the requirements holds unchanged. The stimulation sequencer grows east whatever the core
+count, so the derivative is delivered in both revisions. Revision B cedes the east twentieth of
+revision A's width, from the same frozen netlist and with the same partition, and keeps the north,
+south and west pins in place and the east pins in order and height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Partition level, both revisions
+     - ``crew_core_2c`` (module ``crew_core``, release 1.3's RTL and synthesis)
+   * - Top level, revision A
+     - ``crewkerne_2c`` (module ``crewkerne_2c``)
+   * - Top level, revision B
+     - ``crewkerne_2c_b`` (the same module and netlist in the narrower outline)
+   * - Partition instances
+     - ``u_core0`` at the south, ``u_core1`` at the north
+   * - Clocks, resets, modes and port prefixes
+     - as release 1.3
+   * - Monitor outputs
+     - ``mon_fatal``, ``mon_halted``, ``mon_sleep``, ``mon_rollback``, ``mon_replay`` and
+       ``mon_corrected`` two bits wide, bit ``k`` for core ``k``, and ``mon_bus_error`` one bit
+
+What the host sees of the missing core is given in Crewkerne interface, section Two-core derivative.
+
+Differences from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 22 36
+
+   * - Item
+     - Release 1.3
+     - Release 1.4 (plan)
+     - Reason
+   * - Cores
+     - three
+     - two
+     - a third less area, which is the derivative's purpose
+   * - Per-core ``mon_`` outputs
+     - three bits
+     - two bits
+     - one bit for each core present
+   * - Partition outline
+     - 1,880.64 um by 771.12 um
+     - about 1,450 um by 1,020 um
+     - release 1.3's north row (1,817 um) is wider than revision B's core leaves beside the
+       uncore column
+   * - Checkpoint memory
+     - north row, east end
+     - an island in the band, over the data memory
+     - no row of about 1,450 um holds it beside a data macro and its check bits
+   * - Uncore column
+     - 231.36 um (A), 179.52 um (B)
+     - about 180 um in both revisions
+     - the narrowest column that has routed (section Revision B)
+   * - Channels
+     - two of 162.54 um
+     - one of about 120 um
+     - two partitions
+   * - Spare clusters
+     - 40 in each partition
+     - set for each level's placeable area
+     - the new partition has about 1.16 times the placeable area
+   * - Die
+     - 2,113.92 um by 2,646.00 um
+     - from the measured area, about 3.77 mm\ :sup:`2`
+     - two partitions
+
+The derivative's RTL
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top is ``rtl_1_4/crewkerne_2c.sv``. It is release 1.3's top with ``NUM_CORES`` set
+to 2 and two core instances. Every shared unit takes the core count as a parameter: the host
+registers, the AHB-Lite master, the stimulation FIFO, the bus error latch and the monitor registers.
+The local registers are placed once per core with the core's number, and the cores take their number
+from the top. The partition is release 1.3's ``crew_core``, unchanged. The RTL of releases 1.0, 1.1
+and 1.3 is locked, so a unit that had to differ would need a copy of its own for the derivative.
+
+No unit needed a derivative copy. The units were written for two or three cores while the core
+count was still the sizing parameter, so a register field of an absent core reads 0, a load to an
+absent core is refused, and both arbiters take the number of requesters as a parameter. The monitor
+unit keeps its three-bit registers, in which the bit of an absent core is held at 0. The
+derivative's top passes bits 1:0 of each to the ports, so bit 2 drives nothing and synthesis
+removes it.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The figures in this section are estimates. The partition is release 1.3's netlist, 34,205 logic
+cells by sign-off's count. The top's own logic is estimated at about 4,500 cells, against 4,939 in
+release 1.3's three-core top, so the derivative comes to about 73,000 cells, two thirds of release
+1.3's 107,554. Each partition takes about 1.127 mm\ :sup:`2` as placed and routed, as revision A's
+release 1.3 partition did in run ``signoff-7`` (0.644 mm\ :sup:`2` of cells and spares and 0.484
+mm\ :sup:`2` of SRAMs), and the top's logic about 0.12 mm\ :sup:`2`. That gives about 2.37
+mm\ :sup:`2` at the final stage and about 2.29 mm\ :sup:`2` at placement.
+
+The outline is fixed from the area measured at placement, before any routing, because the 61%
+target is a placed figure. Clock trees, repair and antenna diodes add about two points later
+(section Revision B). The core area is the placed area of cells and SRAMs of both partitions and the
+top, divided by 0.61. Its width is the square root of that area divided by 1.25, and its height 1.25
+times the width, each rounded to the site grid (0.48 um) and the row grid (3.78 um). The die adds
+two sites on the east and west and one row on the north and south for the pins, as in release 1.0.
+Revision B's die is revision A's less one twentieth of revision A's die width, rounded up to the
+site grid and taken off the east edge.
+
+From the estimate of 2.29 mm\ :sup:`2`, revision A's core is about 1,733 um by 2,166 um and its die
+about 3.77 mm\ :sup:`2`, under the limit of 3.9 mm\ :sup:`2`. Revision B's core is then about 1,646
+um wide, and the cut alone raises its utilisation to about 64%.
+
+The derivative's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 1.0, the partition is sized so that revision B reuses it unchanged. Revision B's
+core of about 1,646 um, less an uncore column of about 180 um and the keep-out bands, leaves a
+partition about 1,450 um wide. At about 1,020 um high the partition is filled to about 76%, and two
+of them leave one channel of about 120 um. The column needs about 180 um because revision B's 125.28
+um column overflowed global routing and its 179.52 um column routed (section Revision B). The width
+is fixed only after a global route of revision B's top with the partition's abstract shows that the
+column routes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Place
+     - Macros, west to east
+     - Orientation
+   * - North row, west end
+     - instruction memory, 12 um, its check bits (1,033.28 um)
+     - R0, pins facing south, against the north edge
+   * - South row, east end
+     - data check bits, 12 um, data memory (1,033.28 um)
+     - MX, pins facing north, against the south edge
+   * - Island, east part of the band
+     - checkpoint memory (784.48 um by 118.78 um)
+     - R0, pins facing south toward the data memory
+
+No row can hold a 784.48 um macro beside the 1,033.28 um of a data macro and its check bits. Each
+data macro keeps its check-bit macro beside it, because both take the same address in the same
+cycle and revision B's worst partition path in release 1.3 (+0.028 ns) already ends at the
+instruction check-bit macro's address. The checkpoint memory holds its own check bits, so it is the
+macro that moves. It sits over the data memory, because the undo log and the rollback move words
+between the two. Around the island, room is kept on every side for logic and routing, with at least
+its capture flops and a routing margin between it and the pin edge of each row. The south row stands
+at the east end, as in release 1.3, and leaves the south-west corner to the load port and the bus
+port. The partition's pins stay on its west edge, facing the uncore column.
+
+The island's place and orientation are judged at placement and global route against at least one
+other place or orientation: the congestion map, and the worst paths at the slow corner with scan
+flops, clock gates, OCV and uncertainty in. The choice is made from those figures, and the run
+record gives why.
+
+The derivative's top
+~~~~~~~~~~~~~~~~~~~~
+
+The two partitions are stacked from south to north, flush with the east edge of the core area, with
+one channel between them. The uncore fills a column along the west edge, with the interrupt and
+wake logic at its south end and the monitor registers at its north end. The ``core_clk`` pin is on
+the west edge at the channel, so that the trunk to both partitions' clock pins is short. The
+stimulation output registers sit at the east end of the channel, beside the ``stim_`` pins. The pins
+keep the requirements' edges, and no north or south pin lies in the east twentieth of revision A's
+width, so that revision B keeps them where they are.
+
+Top-level chain ``k`` runs from ``scan_in[k]`` through the uncore's segment ``k``, then through chain
+``k`` of ``u_core0`` and of ``u_core1``, to ``scan_out[k]``. The power grid, the layers and the split
+of the IR-drop limit are release 1.3's. Spares are placed by release 1.2's stage with its reach bars
+on every level. Each level's cluster count is set for its placeable area as a setting of release
+1.4, because release 1.3's partition reached 148.1 um against the 150 um bar with 40 clusters (run
+``signoff-7``) and the new partition has about 1.16 times its placeable area.
+
+Targets and sign-off
+~~~~~~~~~~~~~~~~~~~~
+
+The targets are the requirements', unchanged: the clocks, the uncertainty, the port budgets, the
+insertion delay, idle power against full load, both modes, full scan in eight chains, clock gating,
+the outline, the pin edges, the layers, the static IR drop, DRC and LVS. The derivative's tops add
+two limits of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Limit, each top
+     - Value
+   * - Die area
+     - at most 3.9 mm\ :sup:`2`
+   * - Cells of the top's own logic
+     - at most 9,000, twice the estimate
+
+Release 1.3's power bars against release 1.2 belong to the three-core tops. On the derivative the
+power check's full-load and idle figures of both windows are printed, and idle standard-cell power
+must be at most 15% of full load.
+
+Sign-off builds the bench with its default parameters and the design file's defines. The define
+``CREW_TWO_CORES`` in each derivative design file therefore selects two cores and the top
+``crewkerne_2c``, and three cores stay the default, with the instance named ``dut`` in both. The
+three-core bench then builds exactly as release 1.3 signed it off. Everything in the bench that
+counts cores follows the define, the monitor's all-WFI window (every ``mon_sleep`` bit high)
+included. On the derivative the workload keeps both cores busy with ``kernel_stall_cycles`` at 0,
+and every run that names core 2 states what it does with two cores. Coverage and mutants are run at
+the derivative's top with the three-core bars.
+
+``crew_core_2c`` is signed off against the partition's locked limits, and ``crewkerne_2c`` and
+``crewkerne_2c_b`` against the derivative tops' own. Each level must give SIGNOFF PASS with
+``--record``, and then with ``--release`` once every own check of its revision has passed. The own
+checks are release 1.3's, each chosen by the level's role rather than its name: flat timing,
+insertion delay, the control clock offset, the four-state reset checks on RTL and netlist, the
+asynchronous reset check, the floorplan check (utilisation, aspect, pin edges, revision B's pin
+positions and scan), scan shift and balance, spare reach, and idle against full load. Each level's
+final netlist is proved equivalent to its RTL, and releases 1.0 to 1.3 must still rebuild to their
+committed digests.
