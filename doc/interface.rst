@@ -9,7 +9,8 @@ checks. The design behind it is described in the Crewkerne specification.
 
 The top level is ``crewkerne``, with three cores. Bit ``k`` or byte ``k`` of a per-core field
 belongs to core ``k`` (instance ``u_core<k>``). Bits of a per-core field above core 2 read 0,
-ignore writes and never change.
+ignore writes and never change. The two-core derivative of release 1.4 differs only as the section
+Two-core derivative gives.
 
 Ports
 -----
@@ -793,3 +794,140 @@ Where requests meet
        trap, and no rollback undoes the latch.
    * - Any bus write
      - Preceded by a checkpoint, so a rollback neither repeats nor loses it.
+
+Two-core derivative
+-------------------
+
+The derivative of release 1.4 holds cores 0 and 1 (``u_core0`` and ``u_core1``). Its top is
+``crewkerne_2c`` in revision A and ``crewkerne_2c_b`` in revision B, with the same netlist. Its ports,
+clocks, resets, register map, local registers, memory map and timing are those of ``crewkerne``,
+except as given in this section. Bits of a per-core field above core 1 read 0, ignore writes and
+never change.
+
+What follows was read from the RTL at ``NUM_CORES`` = 2: the top (``rtl_1_4/crewkerne_2c.sv``), the
+host registers (``crew_regs``), the AXI4-Lite slave (``crew_axi_slave``), the local registers
+(``crew_local_regs``), the AHB-Lite master (``crew_ahb_master``), the stimulation FIFO
+(``crew_stim``), the round-robin arbiter (``crew_rr_arbiter``), the bus error latch
+(``crew_bus_error``) and the monitor registers (``crew_monitor``).
+
+Monitor outputs
+~~~~~~~~~~~~~~~
+
+Each per-core ``mon_`` output is two bits wide, bit ``k`` for core ``k``, with the meaning and timing
+given under Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Port
+     - Width
+     - During and after a core reset
+   * - ``mon_halted``
+     - 2
+     - ``2'b11``, each bit until its core first starts
+   * - ``mon_fatal``, ``mon_sleep``, ``mon_rollback``, ``mon_replay``, ``mon_corrected``
+     - 2
+     - 0
+   * - ``mon_bus_error``
+     - 1
+     - 0
+
+All cores are in WFI when both ``mon_sleep`` bits are high. The monitor unit inside keeps three bits
+for each output, and the bit of the missing core is held at 0 and drives no port.
+
+Registers that name core 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``crewkerne`` these fields act on core 2. On the derivative they act on no core, and the host
+sees the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 22 26 16
+
+   * - Register
+     - Field
+     - Read
+     - Write
+     - Response
+   * - ``RUN`` (``0x0004``)
+     - bit 2
+     - 0
+     - ignored, and no core starts
+     - OKAY
+   * - ``STATUS`` (``0x0008``)
+     - byte 2
+     - 0 in every bit, from reset on
+     - read-only, as every field
+     - OKAY for a read, SLVERR for a write
+   * - ``LOAD_ADDR`` (``0x0010``)
+     - bits 13:12 set to 2
+     - 2, as written
+     - held
+     - OKAY
+   * - ``LOAD_HI`` (``0x0018``)
+     - the word, while ``LOAD_ADDR`` names core 2
+     - 0, as ever
+     - refused at once: no load port sees the word, nothing is written and ``LOAD_ADDR`` does not
+       step
+     - SLVERR, within two control cycles
+   * - ``INJ_EXEC`` (``0x0020``)
+     - bits 9:8 set to 2
+     - every field as written, the enable included
+     - held, and no core takes a flip
+     - OKAY
+   * - ``INJ_ECC`` (``0x0024``)
+     - bits 13:12 set to 2
+     - every field as written
+     - held, and no memory takes a flip, so an armed register stays armed (bit 16 set) until
+       ``INJ_ECC`` is written again
+     - OKAY
+   * - ``REPLAYS_2``, ``CORRECTED_2``, ``ROLLBACKS_2``, ``CHECKPOINTS_2`` (``0x0060`` to ``0x006C``)
+     - the whole register
+     - 0
+     - read-only
+     - OKAY for a read, SLVERR for a write
+   * - ``BUS_ERR`` (``0x0030``)
+     - bits 5:4
+     - 0 or 1, never 2
+     -
+     -
+
+``LOAD_ADDR`` set to core 3, and ``INJ_EXEC`` or ``INJ_ECC`` set to core 3, act as on ``crewkerne``,
+which is the same as core 2 above. The counters of core 3 (``0x0070`` to ``0x007C``) lie outside the
+map on both tops, where core 2's stay in it.
+
+``ID`` reads ``0x43524B31`` on both tops. After a core reset, ``STATUS`` bit 17 (core 2 halted) reads
+1 on ``crewkerne`` until core 2 first starts, and 0 on the derivative, so firmware can tell the two
+apart by it.
+
+No local register names another core. ``HART`` and ``mhartid`` read 0 or 1, and the local ``BUS_ERR``
+is the host's.
+
+Order between the two cores
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both arbiters serve the two cores in turn. When both cores wait in the same cycle, the one not
+served last goes first, and after a core reset that is core 0.
+
+On the AHB-Lite master a core with an access waiting is therefore granted after at most one
+transfer of the other core. The stimulation FIFO takes one command a cycle while it has a free
+entry, alternately from each core while both wait. The order between the two cores is still free,
+and each core's accesses and commands stay in its own order. The cycles that a bus write waits for
+the other core's transfer (section Bus writes) come to at most one transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome on the derivative
+   * - Both cores with AHB-Lite accesses waiting
+     - Granted alternately, the core not granted last first, and core 0 first after a core reset.
+   * - Both cores writing ``STIM_CMD``
+     - Taken alternately by the same rule, one a cycle while an entry is free.
+   * - ``LOAD_HI`` while ``LOAD_ADDR`` names core 2 or 3
+     - Refused, SLVERR, nothing written, ``LOAD_ADDR`` unchanged.
+   * - ``INJ_EXEC`` or ``INJ_ECC`` naming core 2 or 3
+     - OKAY, held and read back as written, no flip. An armed ``INJ_ECC`` stays armed.
