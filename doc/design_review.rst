@@ -314,3 +314,82 @@ Release 1.2 of the specification), that the hand-off views took their commit fro
 would read ``-dirty`` after a recording run (make now gives the commit), that odb refuses to rewire
 a ``dont_touch`` cell (the trial clears it on each spare used), and that the closing run would take
 4.5 to 6.5 hours serially (the revisions run side by side).
+
+Release 1.4 plan
+----------------
+
+The plan for release 1.4, a two-core derivative of release 1.3 in both revisions, was reviewed in
+the same way. Rows 27 to 31 are its findings. The review gave them no severity, so the column grades
+them here: high where a requirement or a release would fail, medium where a bar would be missed. The
+runs that close them are still to come, so each row names the check that will close it, and every
+row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The uncore column was sized at 125 to 231 um from the three-core tops, but revision B's
+       125.28 um column overflowed global routing by 12,445 to 19,086 tracks (demand 26.0 against
+       17.4 tracks a gcell), and revision B ships a 179.52 um column. A 1,600 um partition in a
+       1,733 um core leaves about 115 um for the column.
+     - high
+     - The column is about 180 um and the partition about 1,450 um wide. The partition's width is
+       fixed only after a global route of revision B's top with the partition's abstract shows the
+       column routes.
+     - global route of both derivative tops with the partition's abstract, before the partition's
+       width is fixed: overflow and congestion map. Open.
+   * - 28
+     - The plan delivered the derivative in revision A alone, although the requirements deliver both
+       revisions because the sequencer grows east whatever the core count. At revision B's width of
+       about 1,646 um, a 1,600 um partition leaves a 46 um column, so no revision B could be made.
+     - high
+     - Both revisions are delivered (``crewkerne_2c`` and ``crewkerne_2c_b``). The partition is sized
+       so that revision B reuses it unchanged, and no north or south pin lies in the east twentieth
+       of revision A's width.
+     - sign-off of ``crewkerne_2c_b``, and the floorplan check's revision B pin positions on the
+       derivative. Open.
+   * - 29
+     - Sign-off builds the bench with its default parameters and the design file's defines and names
+       the design ``dut``. A core-count parameter defaulting to 3 would build the three-core bench
+       for ``crewkerne_2c``, and the monitor's idle window waits for three ``mon_sleep`` bits.
+     - high
+     - A bench define in each design file selects the core count and the top module, three by
+       default, and the instance stays ``dut``. Everything in the bench that counts cores follows
+       it, the monitor's idle window included.
+     - ``signoff run --only lock,design,bench`` at the derivative's and the 1.3 levels: the
+       three-core ``bench_*`` figures equal to release 1.3's, and the derivative's workload with
+       ``kernel_stall_cycles`` 0. Open.
+   * - 30
+     - The plan's release gate for 1.4 left out the four-state reset checks on RTL and netlist and
+       the asynchronous reset check, which release 1.3's gate runs, though the derivative's top is
+       new RTL. The floorplan check chose its top rules by the name ``crewkerne``, so
+       ``crewkerne_2c`` would get the partition's pin rule and no aspect bar.
+     - high
+     - Every own check of release 1.3 runs on the derivative, each chosen by the level's role
+       rather than its name.
+     - each own check seen to fail once on a derivative input (for example an unknown ``mon_`` bit
+       after reset, or a north pin in the east twentieth) and to pass on the derivative's layouts.
+       Open.
+   * - 31
+     - With release 1.2's cluster count, spare reach would miss its 150 um bar. Release 1.3's
+       partition reached 148.1 um (run ``signoff-7``) with 950,531 um\ :sup:`2` placeable, and the new partition has
+       about 1.16 times that, which gives about 159 um before the island's holes.
+     - medium
+     - Each level's cluster count is set for its placeable area, as a setting of release 1.4.
+     - the spare map check's reach at each derivative level. Open.
+
+The review also checked the following by hand and found it sound: a die of about 3.77 mm\ :sup:`2`
+under the 3.9 mm\ :sup:`2` limit with an aspect of 1.253 including the rim, the cell ceilings (about
+72,900 cells, and the top's 9,000 against the 5,271 cells synthesised in the three-core top of run
+``signoff-7``), each macro row of 1,033.28 um and the island of 118.78 um in the band, the 512x64
+read with about 0.84 ns to spare and the 256x64 read at 5.15 to 5.29 ns at the slow corner, the
+units' core-count parameters (a load to an absent core refused, its counters reading 0, round robin
+between two cores), 220 west pins over about 2,166 um, and insertion delay and IR drop from release
+1.3's figures. It also noted that CI's last run took 32 minutes for four levels, and that two more
+levels would add to it.

@@ -1532,12 +1532,12 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The figures in this section are estimates. The partition is release 1.3's netlist, 34,205 logic
-cells by sign-off's count. The top's own logic is estimated at about 4,500 cells, against 4,939 in
-release 1.3's three-core top, so the derivative comes to about 73,000 cells, two thirds of release
-1.3's 107,554. Each partition takes about 1.127 mm\ :sup:`2` as placed and routed, as revision A's
-release 1.3 partition did in run ``signoff-7`` (0.644 mm\ :sup:`2` of cells and spares and 0.484
-mm\ :sup:`2` of SRAMs), and the top's logic about 0.12 mm\ :sup:`2`. That gives about 2.37
-mm\ :sup:`2` at the final stage and about 2.29 mm\ :sup:`2` at placement.
+cells by sign-off's count in run ``signoff-7``. The top's own logic is estimated at about 4,500
+cells, against 4,939 in release 1.3's three-core top, so the derivative comes to about 73,000 cells,
+two thirds of release 1.3's 107,554. Each partition takes about 1.127 mm\ :sup:`2` as placed and
+routed, as revision A's release 1.3 partition did in run ``signoff-7`` (0.644 mm\ :sup:`2` of cells
+and spares and 0.484 mm\ :sup:`2` of SRAMs), and the top's logic about 0.12 mm\ :sup:`2`. That gives
+about 2.37 mm\ :sup:`2` at the final stage and about 2.29 mm\ :sup:`2` at placement.
 
 The outline is fixed from the area measured at placement, before any routing, because the 61%
 target is a placed figure. Clock trees, repair and antenna diodes add about two points later
