@@ -798,11 +798,11 @@ Where requests meet
 Two-core derivative
 -------------------
 
-The derivative of release 1.4 holds cores 0 and 1 (``u_core0`` and ``u_core1``). Its top is
-``crewkerne_2c`` in revision A and ``crewkerne_2c_b`` in revision B, with the same netlist. Its ports,
-clocks, resets, register map, local registers, memory map and timing are those of ``crewkerne``,
-except as given in this section. Bits of a per-core field above core 1 read 0, ignore writes and
-never change.
+The derivative of release 1.4 holds cores 0 and 1 (``u_core0`` and ``u_core1``). Its top module,
+``crewkerne_2c``, is delivered as the level ``crewkerne_2c`` in revision A and ``crewkerne_2c_b`` in
+revision B, from the same netlist. Its ports, clocks, resets, register map, local registers, memory
+map and timing are those of ``crewkerne``, except as given in this section. Bits of a per-core field
+above core 1 read 0, ignore writes and never change.
 
 What follows was read from the RTL at ``NUM_CORES`` = 2: the top (``rtl_1_4/crewkerne_2c.sv``), the
 host registers (``crew_regs``), the AXI4-Lite slave (``crew_axi_slave``), the local registers
