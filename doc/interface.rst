@@ -542,7 +542,7 @@ Stimulation stream
 
 ``stim_data`` carries one command per transfer, and the transfer completes on a ``core_clk`` edge at
 which ``stim_valid`` and ``stim_ready`` are both high. While ``stim_valid`` is high and ``stim_ready``
-low, ``stim_data`` and ``stim_valid`` hold. Commands come from a 4-entry FIFO that the cores fill by
+low, ``stim_data`` and ``stim_valid`` hold. Commands come from an 8-entry FIFO that the cores fill by
 writing their local ``STIM_CMD`` register. When several cores write it in the same cycle, the FIFO
 takes them in round-robin order, so the order between cores is free, and each core's own commands
 leave in the order it wrote them.
@@ -612,7 +612,7 @@ The local registers sit at ``0x40000000`` plus the offset. Each core reaches its
    * - ``0x04``
      - ``STIM_FREE``
      - R
-     - 4
+     - 8
      - Free FIFO entries.
    * - ``0x08``
      - ``TIME``
