@@ -19,3 +19,14 @@ name = "crew_core"
 lef = "$core/crew_core.lef"
 gds = "$core/6_final.gds"
 lib = { slow = "$core/crew_core_slow.lib", typical = "$core/crew_core_typ.lib", fast = "$core/crew_core_fast.lib" }
+
+# outline: revision A's 1,737.60 um by 2,177.28 um less the east twentieth of
+# its width (181 sites of 0.48 um)
+[[goal]]
+figure = "die_width_um"
+max = 1650.72
+
+[[goal]]
+figure = "die_height_um"
+min = 2177.28
+max = 2177.28
