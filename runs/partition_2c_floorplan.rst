@@ -121,7 +121,7 @@ gcells against what detailed routing can fill. The folders lie under
 
 For comparison, release 1.3's partition in run ``signoff-7`` placed at +0.554 ns and ended global
 routing 211 tracks over the adjusted capacity after the first route and 159 after the repairs,
-and routed with no router violation. Every variant placed within the bar of -0.39 ns. The east
+and its routed layout passed sign-off's DRC. Every variant placed within the bar of -0.39 ns. The east
 island sits 75.6 um plus a 2 um rim from the core's east edge, so that the rows beside it keep a
 VDD and a VSS strap, and the west island as far from the west edge. On the chosen layout the power
 grid check reports every shape of VDD and VSS connected.
@@ -187,13 +187,16 @@ buses and overflowed more, and a higher one (``p2c-9``) took height from the ban
 *The same for* ``p2c-4`` *(facing the data memory, 58.14 um above it).*
 
 The overflow that ``p2c-8`` leaves lies in short north-south runs of gcells over the island's west
-half, within one gcell of TopMetal1 strap positions, and is mostly horizontal (56 of 60 report
-entries). The nets named there are the pipeline's buses between the west and the east of the band
-(``u_ckpt.restore_data``, ``ex_rs1_value``, ``wb_result``, CSR registers). Keeping cells 15 or 30
-um off the island's ends (``p2c-10``, ``p2c-11``) moved the tightest gcell elsewhere but left 70
-and 76 tracks, so the island's ends are no longer the cause. The gcell grid's capacities read from
-``5_1_grt.odb`` at those columns show no reduced capacity, so the cause of these last tracks is
-not settled.
+half and is almost all horizontal (69 of 74 tracks). The nets named there are the pipeline's buses
+between the west and the east of the band (``u_ckpt.restore_data``, ``ex_rs1_value``,
+``wb_result``, CSR registers). Keeping cells 15 or 30 um off the island's ends (``p2c-10``,
+``p2c-11``) moved the tightest gcell elsewhere but left 70 and 76 tracks, so the island's ends are
+no longer the cause. Of those 69 horizontal tracks, 68 lie in a gcell that holds a TopMetal1 strap
+or in the one beside it, and in release 1.3's partition (run ``signoff-7``) 145 of the 158 tracks in
+its report do, 136 of them in the strap's own gcell. Every row's rail rises to each strap by a stacked via through
+Metal2 to Metal5, so the likely cause is the horizontal tracks that those via stacks take where
+many buses cross a strap. The gcell grid's capacities read from ``5_1_grt.odb`` do not show those
+gcells reduced, so this is not proven, and the grid is release 1.3's, which the plan keeps.
 
 .. image:: partition_2c_placed.png
 
@@ -238,7 +241,7 @@ What failed or was not run
 
 - The bar of zero overflow before the choice is final is not met: ``p2c-8`` ends 74 tracks over the
   adjusted capacity, every edge with free tracks. Release 1.3's partition ended with 159 and
-  routed clean, but no variant here was routed in detail, so it is not known whether the router
+  passed sign-off's DRC once routed, but no variant here was routed in detail, so it is not known whether the router
   clears these.
 - The timing is the flow's estimate from placement and global routes. No extraction or sign-off
   timing was run, and hold was read only from the flow's reports.
@@ -246,4 +249,7 @@ What failed or was not run
 - The spare clusters were not placed. Their reach is estimated from cluster centres drawn over the
   placed logic cells by the spare plan's own clustering, without fill or flop sites: 103.9 um for
   release 1.3's placement at 40 clusters (148.1 um measured on its final layout), and 106.8, 102.9
-  and 98.3 um for ``p2c-8`` at 40, 44 and 48 clusters.
+  and 98.3 um for ``p2c-8`` at 40, 44 and 48 clusters. The placeable area (core less SRAMs) is
+  983,040 um\ :sup:`2`, 1.034 times release 1.3's 950,511 um\ :sup:`2` by the same count. At 48
+  clusters the estimate lies 5% under release 1.3's at 40, which would put the measured reach
+  near 140 um against the bar of 150 um if the two scale alike.
