@@ -141,6 +141,9 @@ the tree at global routing. The worst path at placement runs in both from the ``
 
 At global routing the worst paths run from the lockup latches at the end of the top's scan
 segments into the partitions' scan inputs (+0.825 ns in revision A, +0.739 ns in revision B).
+Sign-off's early run on each placed DEF (``signoff_early_crewkerne_2c`` and
+``signoff_early_crewkerne_2c_b``) passed its ``lock``, ``sdc``, ``constrained`` and ``exceptions``
+checks with the two-core top's constraints.
 
 .. image:: top_2c_placed_a.png
 
@@ -226,8 +229,11 @@ Open and not checked
 - The partition's views are of its placed stage with an ideal clock, so the top's slack leaves out
   the partition's clock tree and routed wires. The tops were not timed with routed partition
   views, nor by flat timing, nor by sign-off's timing.
-- Nothing was routed in detail, and sign-off's ``goals`` were not run on a layout, so revision B's
-  outline goals are checked only by ``signoff validate`` and by the floorplan check above.
+- Nothing was routed in detail. Sign-off's ``placement`` and ``goals`` checks were run on the
+  placed DEFs of ``t4``, linked in a scratch folder where the final DEFs stand
+  (``signoff_goals_a`` and ``signoff_goals_b``): placement passed, and the die goals passed
+  (revision A 3.783 mm2, revision B 1,650.72 um wide, 2,177.28 um high and 3.594 mm2). The bench
+  goal fails there only because no bench ran.
 - The floorplan check was the working copy that judges a level by its role, which was not yet
   committed when these runs were made.
 - After the tree, the flow's hold repair in revision B added 126 buffers while the divider's data
