@@ -196,7 +196,11 @@ or in the one beside it, and in release 1.3's partition (run ``signoff-7``) 145 
 its report do, 136 of them in the strap's own gcell. Every row's rail rises to each strap by a stacked via through
 Metal2 to Metal5, so the likely cause is the horizontal tracks that those via stacks take where
 many buses cross a strap. The gcell grid's capacities read from ``5_1_grt.odb`` do not show those
-gcells reduced, so this is not proven, and the grid is release 1.3's, which the plan keeps.
+gcells reduced. A trial of ``p2c-8`` with every second TopMetal1 strap left out (``p2c-12``, a
+copy of the grid script outside the repository with a pitch of 151.2 um, folder
+``v_trial_half_straps``) ended at 37 tracks, 27 of its 32 horizontal ones again on or beside a
+strap. That supports the cause, but the grid is release 1.3's, which the plan keeps, and the
+trial's IR drop was not checked, so it is not kept.
 
 .. image:: partition_2c_placed.png
 
