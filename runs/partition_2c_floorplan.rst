@@ -2,13 +2,13 @@ Two-core partition floorplan
 ============================
 
 The two-core derivative's partition ``crew_core_2c`` lays out release 1.3's partition netlist on a
-die of 1,450.08 um by 1,020.60 um (3,021 sites by 270 rows, with release 1.3's rim of two sites
-and one row), so its core is 1,448.16 um by 1,013.04 um. The north row holds the instruction
-memory and its check bits at the west end (R0, facing south), and the south row the data check
-bits and the data memory at the east end (MX, facing north). The clock pin and the root clock gate
-sit on the west edge at 510.30 um, the row edge nearest the middle of the band between the rows
-(195.12 um to 824.04 um). Pins, power grid, clock tree and settings are release 1.3's. These runs
-decide where the checkpoint memory goes, since it no longer fits in the north row.
+die of 1,450.08 um by 1,020.60 um (3,021 sites by 270 rows, with release 1.3's rim of two sites and
+one row), so its core is 1,448.16 um by 1,013.04 um. The north row holds the instruction memory and
+its check bits at the west end (R0, facing south), and the south row the data check bits and the
+data memory at the east end (MX, facing north). The clock pin and the root clock gate sit on the
+west edge at 510.30 um, the row edge nearest the middle of the band between the rows (195.12 um to
+824.04 um). The pin rules, power grid, clock tree and settings are release 1.3's. These runs decide
+where the checkpoint memory goes, since it no longer fits in the north row.
 
 The netlist is release 1.3's partition synthesis, which the derivative's build takes from the
 1.3 build beside it. Synthesised again in an empty build folder (``fresh``, 4 threads), it has the
@@ -18,18 +18,18 @@ SHA-256 digest of run ``signoff-7``'s netlist,
 Runs
 ----
 
-Every run laid out that netlist through placement (``3_6_place_repair_timing``), the clock tree
-and global routing (``5_1_grt``) with the flow files of ``flow/crew_core_2c`` of commit ``3bfed7f``,
-at 4 threads (the settings ``flush_r0`` and ``CKPT_ISLAND_ENDS`` were added after ``p2c-1`` to
-``p2c-5`` ran, and leave the other places unchanged). ``CKPT_ISLAND``, ``CKPT_ISLAND_GAP`` and ``CKPT_ISLAND_ENDS`` on the
-make command line select each variant (``make release-1.4-crew_core_2c-grt``). The timing is the
-flow's own at the slow corner with scan flops, clock gates, the 5% derates and the 0.235 ns
-uncertainty of the layout constraints, with wires estimated from placement or from the global
-routes. The overflow is the router's count of tracks over the adjusted capacity, after the first
-route and again after the repairs that follow it. Every run but ``p2c-6``, whose route stopped,
-left no gcell edge short of real tracks. The tightest area is the router's estimate of the fullest
-gcells against what detailed routing can fill. The folders lie under
-``/var/cache/crewkerne/h_part/``.
+Every run laid out that netlist through placement (``3_6_place_repair_timing``), the clock tree and
+global routing (``5_1_grt``) with the flow files of ``flow/crew_core_2c`` of commit ``3bfed7f``, at
+4 threads (the settings ``flush_r0`` and ``CKPT_ISLAND_ENDS`` were added after ``p2c-1`` to
+``p2c-5`` ran, and leave the other places unchanged). ``CKPT_ISLAND``, ``CKPT_ISLAND_GAP`` and
+``CKPT_ISLAND_ENDS`` on the make command line select each variant (``make
+release-1.4-crew_core_2c-grt``). The timing is the flow's own at the slow corner with scan flops,
+clock gates, the 5% derates and the 0.235 ns uncertainty of the layout constraints, with wires
+estimated from placement or from the global routes. The overflow is the router's count of tracks
+over the adjusted capacity, after the first route and again after the repairs that follow it. Every
+run but ``p2c-6``, whose route stopped, left no gcell edge short of real tracks. The tightest area
+is the router's estimate of the fullest gcells against what detailed routing can fill. The folders
+lie under ``/var/cache/crewkerne/h_part/``.
 
 .. list-table::
    :header-rows: 1
@@ -118,13 +118,20 @@ gcells against what detailed routing can fill. The folders lie under
      - 122 / 76
      - 104%, 0.2%
      - ``v_east_mx_gap60_ends30``
+   * - ``p2c-12``
+     - as ``p2c-8``, every second TopMetal1 strap left out (trial)
+     - not read
+     - not read
+     - 74 / 37
+     - 103%, 0.2%
+     - ``v_trial_half_straps``
 
 For comparison, release 1.3's partition in run ``signoff-7`` placed at +0.554 ns and ended global
-routing 211 tracks over the adjusted capacity after the first route and 159 after the repairs,
-and its routed layout passed sign-off's DRC. Every variant placed within the bar of -0.39 ns. The east
-island sits 75.6 um plus a 2 um rim from the core's east edge, so that the rows beside it keep a
-VDD and a VSS strap, and the west island as far from the west edge. On the chosen layout the power
-grid check reports every shape of VDD and VSS connected.
+routing 211 tracks over the adjusted capacity after the first route and 159 after the repairs, and
+its routed layout passed sign-off's DRC. Every variant placed within the bar of -0.39 ns. The east
+island sits 75.6 um plus a 2 um rim from the core's east edge, so that the rows beside it keep a VDD
+and a VSS strap, and the west island as far from the west edge. On the chosen layout the power grid
+check reports every shape of VDD and VSS connected.
 
 Island in the middle of the band
 --------------------------------
@@ -168,19 +175,19 @@ but left the band split, and neither came near release 1.3's figure.
 Island low over the data memory
 -------------------------------
 
-With the island about 58 um (15 rows) above the data memory, the band above it stays whole and
-both execute copies lie in it. Facing the data memory (``p2c-4``), the overflow fell to 167 tracks,
-but it lay in the channel between the two memories, at the channel's west end: both memories'
-data buses leave that channel for the load and store unit and the checkpoint unit, which the
-placer put west of the island. Moved flush with the core's east edge (``p2c-6``), so that the
-channel opens only to the west, the island stopped global routing: the router found 364 nets
-that must leave the channel (669.6 um to 1,450.1 um across, 187.2 um to 259.2 um up) against 188
-tracks across its mouth. A taller channel (``p2c-5``) drew more logic into it and overflowed more. Turned to face north
-(``p2c-8``), the island sends its own buses up into the band, where the checkpoint unit and the
-load and store unit now sit (centred at 1,003 um by 447 um and 1,023 um by 420 um), and only the
-data memory's buses use the channel. That gave the lowest overflow, 74 tracks on 68 gcell edges,
-and the best timing at global route. A lower island (``p2c-7``) narrowed the channel under those
-buses and overflowed more, and a higher one (``p2c-9``) took height from the band.
+With the island about 58 um (15 rows) above the data memory, the band above it stays whole and both
+execute copies lie in it. Facing the data memory (``p2c-4``), the overflow fell to 167 tracks, but
+it lay in the channel between the two memories, at the channel's west end: both memories' data buses
+leave that channel for the load and store unit and the checkpoint unit, which the placer put at the
+island's west end. Moved flush with the core's east edge (``p2c-6``), so that the channel opens only
+to the west, the island stopped global routing: the router found 364 nets that must leave the
+channel (669.6 um to 1,450.1 um across, 187.2 um to 259.2 um up) against 188 tracks across its
+mouth. A taller channel (``p2c-5``) drew more logic into it and overflowed more. Turned to face
+north (``p2c-8``), the island sends its own buses up into the band, where the checkpoint unit and
+the load and store unit now sit (centred at 1,003 um by 447 um and 1,023 um by 420 um), and only the
+data memory's buses use the channel. That gave the lowest overflow, 74 tracks on 68 gcell edges, and
+the best timing at global route. A lower island (``p2c-7``) narrowed the channel under those buses
+and overflowed more, and a higher one (``p2c-9``) took height from the band.
 
 .. image:: partition_2c_congestion_low.png
 
@@ -188,19 +195,19 @@ buses and overflowed more, and a higher one (``p2c-9``) took height from the ban
 
 The overflow that ``p2c-8`` leaves lies in short north-south runs of gcells over the island's west
 half and is almost all horizontal (69 of 74 tracks). The nets named there are the pipeline's buses
-between the west and the east of the band (``u_ckpt.restore_data``, ``ex_rs1_value``,
-``wb_result``, CSR registers). Keeping cells 15 or 30 um off the island's ends (``p2c-10``,
-``p2c-11``) moved the tightest gcell elsewhere but left 70 and 76 tracks, so the island's ends are
-no longer the cause. Of those 69 horizontal tracks, 68 lie in a gcell that holds a TopMetal1 strap
-or in the one beside it, and in release 1.3's partition (run ``signoff-7``) 145 of the 158 tracks in
-its report do, 136 of them in the strap's own gcell. Every row's rail rises to each strap by a stacked via through
-Metal2 to Metal5, so the likely cause is the horizontal tracks that those via stacks take where
-many buses cross a strap. The gcell grid's capacities read from ``5_1_grt.odb`` do not show those
-gcells reduced. A trial of ``p2c-8`` with every second TopMetal1 strap left out (``p2c-12``, a
-copy of the grid script outside the repository with a pitch of 151.2 um, folder
-``v_trial_half_straps``) ended at 37 tracks, 27 of its 32 horizontal ones again on or beside a
-strap. That supports the cause, but the grid is release 1.3's, which the plan keeps, and the
-trial's IR drop was not checked, so it is not kept.
+between the west and the east of the band (``u_ckpt.restore_data``, ``ex_rs1_value``, ``wb_result``,
+CSR registers). Keeping cells 15 or 30 um off the island's ends (``p2c-10``, ``p2c-11``) moved the
+tightest gcell elsewhere but left 70 and 76 tracks, so the island's ends are no longer the cause. Of
+those 69 horizontal tracks, 68 lie in a gcell that holds a TopMetal1 strap or in the one beside it,
+and in release 1.3's partition (run ``signoff-7``) 145 of the 158 tracks in its report do, 136 of
+them in the strap's own gcell. Every row's rail rises to each strap by a stacked via through Metal2
+to Metal5, so the likely cause is the horizontal tracks that those via stacks take where many buses
+cross a strap. The gcell grid's capacities read from ``5_1_grt.odb`` do not show those gcells
+reduced. A trial of ``p2c-8`` with every second TopMetal1 strap left out (``p2c-12``, a copy of the
+grid script outside the repository with a pitch of 151.2 um, folder ``v_trial_half_straps``) ended
+at 37 tracks, 27 of its 32 horizontal ones again on or beside a strap. That supports the cause, but
+the grid is release 1.3's, which the plan keeps, and the trial's IR drop was not checked, so it is
+not kept.
 
 .. image:: partition_2c_placed.png
 
@@ -244,9 +251,9 @@ What failed or was not run
 --------------------------
 
 - The bar of zero overflow before the choice is final is not met: ``p2c-8`` ends 74 tracks over the
-  adjusted capacity, every edge with free tracks. Release 1.3's partition ended with 159 and
-  passed sign-off's DRC once routed, but no variant here was routed in detail, so it is not known whether the router
-  clears these.
+  adjusted capacity, every edge with free tracks. Release 1.3's partition ended with 159 and passed
+  sign-off's DRC once routed, but no variant here was routed in detail, so it is not known whether
+  the router clears these.
 - The timing is the flow's estimate from placement and global routes. No extraction or sign-off
   timing was run, and hold was read only from the flow's reports.
 - The partition's width is not yet fixed by a global route of revision B's top with this abstract.
