@@ -256,7 +256,9 @@ What failed or was not run
   the router clears these.
 - The timing is the flow's estimate from placement and global routes. No extraction or sign-off
   timing was run, and hold was read only from the flow's reports.
-- The partition's width is not yet fixed by a global route of revision B's top with this abstract.
+- The partition's width was judged by the global routes of both tops with this level's abstract,
+  which the record "Two-core tops: floorplan and outline" gives (runs ``t1`` to ``t4``). These runs
+  did not route a top.
 - The spare clusters were not placed. Their reach is estimated from cluster centres drawn over the
   placed logic cells by the spare plan's own clustering, without fill or flop sites: 103.9 um for
   release 1.3's placement at 40 clusters (148.1 um measured on its final layout), and 106.8, 102.9
