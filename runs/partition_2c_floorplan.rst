@@ -245,7 +245,9 @@ The stage report of the chosen placement reads:
 The default build (``pd``) repeats ``p2c-8`` exactly (the same DEF digests at placement and global
 route). At placement the partition holds 611,259 um2 of standard cells (39,230 cells) and 484,004
 um2 of SRAMs, 1,095,263 um2 or 74.7% of the core. Its 246 signal pins lie on the west edge between
-371.6 um and 776.5 um.
+371.6 um and 776.5 um. Sign-off's early run on its placed DEF (``signoff run --early``, folder
+``signoff_early``) ends SIGNOFF PARTIAL with its four checks passing (lock, sdc, constrained and
+exceptions), as an early run can at best.
 
 What failed or was not run
 --------------------------
