@@ -1,38 +1,6 @@
 # Sign-off settings of crew_core shared by its releases
 
-include = "signoff/crew_core.limits.toml"
-patience = 3
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/crew_core_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/crew_core_shift.sdc"]
-
-# partition port budgets, derived in the specification from the top's
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 5.098]
-output_ns = [0.0, 5.098]
-driver = "sg13g2_buf_4"
-load_ff = 20
+include = ["signoff/crew_core.limits.toml", "signoff/crew_core.settings.toml"]
 
 # Feed each rail where the chip's TopMetal2 straps cross the TopMetal1 straps.
 # The chip gives each rail one strap in every 300 um of height. Two rows 300 um
@@ -78,9 +46,3 @@ sources.VSS = [
   ["TopMetal1", 1536.96, 471.12], ["TopMetal1", 1612.56, 471.12], ["TopMetal1", 1688.16, 471.12],
   ["TopMetal1", 1763.76, 471.12], ["TopMetal1", 1839.36, 471.12],
 ]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the layout flow, which also joins the inferred clock gates' test enables to test_mode"
