@@ -216,7 +216,11 @@ Runs
      - 93
 
 Setup TNS was 0 in every run. Run ``t4`` was repeated in the build folder ``pd`` and gave the same
-figures and the same placed and routed DEFs. The busiest cut is the share of the column's upright
+figures and the same placed and routed DEFs. It was repeated once more from an empty build folder
+(``e2e``) with the tree's own partition views, so that make synthesized and placed the partition,
+wrote its views and then laid out both tops (``make release-1.4-crewkerne_2c_b-judge
+release-1.4-crewkerne_2c-grt release-1.4-crewkerne_2c_b-grt``, one minute at three threads): the
+partition's views, the top's netlist and every figure above came out the same. The busiest cut is the share of the column's upright
 tracks (Metal2 and Metal4) in use at the gcell row where it peaks, with the routing reserves
 counted as in use, so that 100% would fill the adjusted capacity. It was read from the global-route
 grid of ``5_1_grt.odb`` by a query that is not part of the flow and is not kept. Across these runs the tracks over capacity moved by up to five from changes that do
