@@ -3,7 +3,8 @@
 # partition views
 # The tops are synthesized and laid out with the partition's views from its
 # own rules in this tree. R14_PARTITION_VIEWS may name another folder of
-# views for a trial, and the layout hooks read it from the environment.
+# views for a trial, and each top's flow settings read it from the
+# environment.
 R14_PARTITION_VIEWS ?= $(call pd_results,crew_core_2c)
 export R14_PARTITION_VIEWS
 r14_views = $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,\
