@@ -13,6 +13,6 @@ release-1.4-%:
 	@$(call release_1_4_tree,$*)
 
 ifdef RELEASE_1_4_TREE
--include $(PD_FLOW)/crew_core_2c/rules.mk
--include $(PD_FLOW)/crewkerne_2c/rules.mk
+include $(PD_FLOW)/crew_core_2c/rules.mk
+include $(PD_FLOW)/crewkerne_2c/rules.mk
 endif
