@@ -1552,6 +1552,38 @@ From the estimate of 2.29 mm\ :sup:`2`, revision A's core is about 1,733 um by 2
 about 3.77 mm\ :sup:`2`, under the limit of 3.9 mm\ :sup:`2`. Revision B's core is then about 1,646
 um wide, and the cut alone raises its utilisation to about 64%.
 
+The outline was fixed from run ``t3`` (Two-core tops: floorplan and outline), which placed the
+first outline around the partition's chosen floorplan. The floorplan check counted 2,296,299
+um\ :sup:`2` of cells and SRAMs: 105,769 um\ :sup:`2` of the top's own cells and twice the
+partition's 1,095,263 um\ :sup:`2` (611,259 um\ :sup:`2` of cells and 484,004 um\ :sup:`2` of
+SRAMs). Sign-off counts 3,941 logic cells in the top, against the estimate of 4,500.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Outline (run ``t4``)
+     - Revision A
+     - Revision B
+   * - Core
+     - 1,735.68 um by 2,169.72 um (3,616 sites by 574 rows)
+     - 1,648.80 um by 2,169.72 um
+   * - Die
+     - 1,737.60 um by 2,177.28 um (3.783 mm\ :sup:`2`)
+     - 1,650.72 um by 2,177.28 um (3.594 mm\ :sup:`2`)
+   * - Utilisation, placed
+     - 60.98%
+     - 64.18%
+   * - Channel between the partitions
+     - 128.52 um
+     - 128.52 um
+   * - Column, core edge to partition
+     - 285.60 um
+     - 198.72 um
+
+Revision B's die is 86.88 um (181 sites) narrower, one twentieth of revision A's die width rounded
+up to the site grid.
+
 The derivative's partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1577,8 +1609,9 @@ column routes.
      - data check bits, 12 um, data memory (1,033.28 um)
      - MX, pins facing north, against the south edge
    * - Island, east part of the band
-     - checkpoint memory (784.48 um by 118.78 um)
-     - R0, pins facing south toward the data memory
+     - checkpoint memory (784.48 um by 118.78 um), 58.14 um above the data memory and 77.6 um from
+       the east edge
+     - MX, pins facing north
 
 No row can hold a 784.48 um macro beside the 1,033.28 um of a data macro and its check bits. Each
 data macro keeps its check-bit macro beside it, because both take the same address in the same
@@ -1590,10 +1623,18 @@ its capture flops and a routing margin between it and the pin edge of each row. 
 at the east end, as in release 1.3, and leaves the south-west corner to the load port and the bus
 port. The partition's pins stay on its west edge, facing the uncore column.
 
-The island's place and orientation are judged at placement and global route against at least one
-other place or orientation: the congestion map, and the worst paths at the slow corner with scan
-flops, clock gates, OCV and uncertainty in. The choice is made from those figures, and the run
-record gives why.
+The island's place and orientation were judged at placement and global route against eleven other
+places, orientations and margins: the congestion map, and the worst paths at the slow corner with
+scan flops, clock gates, OCV and uncertainty in (runs ``p2c-1`` to ``p2c-12``, Two-core partition
+floorplan). The plan's first island, midway in the band and facing the data memory, split the two
+execute copies to either side of it, and their buses overflowed global routing round its ends by
+3,115 tracks. Low over the data memory and facing it, both memories' buses crowded out of the west
+end of the channel between them (167 tracks). The island facing north, 58.14 um over the data
+memory, leaves that channel to the data memory's buses alone and gave the least overflow (74
+tracks, against 159 for release 1.3's partition) with a placed setup slack of +0.525 ns, so it was
+chosen. The die is 1,450.08 um by 1,020.60 um, and the clock pin and root gate sit on the west edge
+at 510.30 um. The placeable area (core less SRAMs) is 983,040 um\ :sup:`2`, 1.034 times release
+1.3's, and not the 1.16 times that the plan estimated.
 
 The derivative's top
 ~~~~~~~~~~~~~~~~~~~~
