@@ -28,7 +28,10 @@ set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 set spare [expr {$core_y1 - $core_y0 - $count * $height}]
 set channel [expr {floor($spare / ($count - 1) / $row + 1e-6) * $row}]
-set x [expr {$core_x1 - $width}]
+# A level may hold its partitions back from the east edge by
+# PARTITION_EAST_GAP um.
+set east_gap [expr {[info exists ::env(PARTITION_EAST_GAP)] ? $::env(PARTITION_EAST_GAP) : 0.0}]
+set x [expr {$core_x1 - $width - $east_gap}]
 set y $core_y0
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact

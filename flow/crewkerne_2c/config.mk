@@ -15,3 +15,9 @@ override PARTITION_VIEWS := $(R14_PARTITION_VIEWS)
 
 include $(TOP_2C_DIR)/floorplan.mk
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_2C_DIR)/pins.tcl
+
+# Place the top's cells at a target density of 0.45. At 0.60 the uncore's
+# cluster beside the south partition's upper pins packed its cells, and the
+# load and scan buses that turn there onto the pins of both partitions took
+# every upright track of the column's full gcells.
+export PLACE_DENSITY = 0.45

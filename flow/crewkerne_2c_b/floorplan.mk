@@ -5,3 +5,4 @@
 # The partitions stay flush with the core's east edge.
 export DIE_AREA = 0 0 1650.72 2177.28
 export CORE_AREA = 0.96 3.78 1649.76 2173.50
+export PARTITION_EAST_GAP = 0.0
