@@ -4,16 +4,19 @@ REVISION_2C_B_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(REVISION_2C_B_DIR)/../crewkerne_2c/config.mk
 export DESIGN_NICKNAME = crewkerne_2c_b
 
-# Revision B lays out revision A's netlist.
-override SYNTH_NETLIST_FILES := $(WORK_HOME)/../crewkerne_2c/synth/netlist.v
-
 include $(REVISION_2C_B_DIR)/floorplan.mk
 
 # pins
 # Every signal pin is placed where revision A's placed layout has it, with
-# the east pins moved onto the new east edge. They are placed after the
-# first global placement, which the scan stitching reads and which the flow
-# skips once every pin is placed.
+# the east pins moved onto the new east edge, after the first global
+# placement, which the flow skips once every pin is placed.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL =
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/crewkerne_b/pins.tcl
 export REVISION_A_PINS ?= $(WORK_HOME)/../crewkerne_2c/judge/3_6_place_repair_timing.def
+
+# netlist
+# Revision A's final netlist brings its scan chains and lockup latches, which
+# are kept as they are, and the repairs swap no pins, so that revision B
+# differs from it only in sizes, buffers and spares.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export SKIP_PIN_SWAP = 1
