@@ -76,6 +76,9 @@
   "inc": [
    "tb"
   ],
+  "defines": [
+   "CREW_TWO_CORES"
+  ],
   "data": [
    "tests/cases"
   ],

@@ -93,6 +93,9 @@
   "inc": [
    "tb"
   ],
+  "defines": [
+   "CREW_TWO_CORES"
+  ],
   "data": [
    "tests/cases"
   ],
