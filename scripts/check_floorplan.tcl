@@ -25,6 +25,7 @@ set top_pin_sides {
   mon_* north
 }
 set partition_pin_sides {* west}
+set partition_module crew_core
 
 set check_name floorplan
 set key_prefix floorplan/$level
@@ -118,7 +119,37 @@ foreach inst [$block getInsts] {
   }
 }
 note "[llength $cells] cells, [llength $macros] macros, $spacers fill cells left out"
+
+# role
+# A top is the level whose layout holds partitions. CHECK_ROLE states the
+# role that the caller expects, and a layout of the other role stops the
+# check, since it would be held to the wrong rules.
+set partitions_placed 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq $partition_module} {
+    incr partitions_placed
+  }
+}
+set role [expr {$partitions_placed ? "top" : "partition"}]
+if {[info exists ::env(CHECK_ROLE)] && $::env(CHECK_ROLE) ne ""} {
+  if {$::env(CHECK_ROLE) ni {top partition}} {
+    stop "CHECK_ROLE is $::env(CHECK_ROLE), not top or partition"
+  }
+  if {$::env(CHECK_ROLE) ne $role} {
+    stop "$def_file holds $partitions_placed instances of $partition_module, so it is a $role, not a $::env(CHECK_ROLE)"
+  }
+}
+note [expr {$role eq "top" ? "judged as a top of $partitions_placed partitions" : "judged as a partition"}]
 header
+
+# Judge the number of partitions where the caller gives the core count.
+if {$role eq "top" && [info exists ::env(CHECK_CORES)] && $::env(CHECK_CORES) ne ""} {
+  if {![string is integer -strict $::env(CHECK_CORES)]} {
+    stop "CHECK_CORES is $::env(CHECK_CORES), not a number"
+  }
+  judge partitions "$partitions_placed instances of $partition_module" $::env(CHECK_CORES) \
+    [expr {$partitions_placed == $::env(CHECK_CORES)}]
+}
 
 # settings: outline
 proc same_box {setting box} {
@@ -204,8 +235,11 @@ judge settings_grid "$chip_lines lines name [join $chip_layers ,]" "none" \
 # Revision B keeps revision A's height and south-west corner and gives up the
 # east twentieth of its width, rounded up to the site.
 set revision_b [expr {[info exists ::env(CHECK_REVISION)] && $::env(CHECK_REVISION) eq "revision_b"}]
-if {$level eq "crewkerne" && $revision_b} {
+if {$role eq "top" && $revision_b} {
   set config_a flow/crewkerne/config.mk
+  if {[info exists ::env(FLOORPLAN_REVISION_A_CONFIG)] && $::env(FLOORPLAN_REVISION_A_CONFIG) ne ""} {
+    set config_a $::env(FLOORPLAN_REVISION_A_CONFIG)
+  }
   if {[catch {exec make -s --no-print-directory -f $::env(FLOW_HOME)/Makefile \
       DESIGN_CONFIG=[file normalize $config_a] WORK_HOME=/tmp print-DIE_AREA 2>@1} printed] || \
       ![regexp {DIE_AREA: ?(\S+) (\S+) (\S+) (\S+)} $printed -> a0 b0 a1 b1]} {
@@ -219,7 +253,7 @@ if {$level eq "crewkerne" && $revision_b} {
     [format "%.2f x %.2f" $wanted_width [expr {$b1 - $b0}]] \
     [expr {abs($width - $wanted_width) < 0.01 && abs($height - ($b1 - $b0)) < 0.01 && \
            abs([microns [$die xMin]] - $a0) < 0.01 && abs([microns [$die yMin]] - $b0) < 0.01}]
-} elseif {$level eq "crewkerne"} {
+} elseif {$role eq "top"} {
   set die_ratio [expr {double([$die dy]) / [$die dx]}]
   set core_ratio [expr {double([$core dy]) / [$core dx]}]
   judge outline_ratio [format "die %.4f, core %.4f" $die_ratio $core_ratio] \
@@ -265,7 +299,7 @@ set macro_area 0.0
 set partitions 0
 foreach inst $macros {
   set master [$inst getMaster]
-  if {[$master getName] eq "crew_core"} {
+  if {[$master getName] eq $partition_module} {
     if {$partition_def eq ""} {
       stop "the top's utilisation needs the partition's placed DEF"
     }
@@ -285,9 +319,9 @@ foreach inst $macros {
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilisation_text [format "%.2f%% (%.0f of %.0f um2)" $utilisation \
   [expr {$cell_area + $macro_area}] $core_area]
-if {$level eq "crewkerne" && $revision_b} {
+if {$role eq "top" && $revision_b} {
   report_only utilisation $utilisation_text
-} elseif {$level eq "crewkerne"} {
+} elseif {$role eq "top"} {
   judge utilisation $utilisation_text \
     [format "%.1f +- %.1f%%" $utilisation_target $utilisation_tolerance] \
     [expr {abs($utilisation - $utilisation_target) <= $utilisation_tolerance}]
@@ -459,7 +493,7 @@ proc side_of {box} {
   if {$b1 - $y1 < 0.01} { lappend sides north }
   return $sides
 }
-set rules [expr {$level eq "crewkerne" ? $top_pin_sides : $partition_pin_sides}]
+set rules [expr {$role eq "top" ? $top_pin_sides : $partition_pin_sides}]
 set wrong {}
 set in_strip {}
 set high_pins {}
@@ -498,7 +532,7 @@ foreach bterm [$block getBTerms] {
     } elseif {$wanted ni $sides} {
       lappend wrong "$name on [expr {[llength $sides] ? [join $sides /] : {no edge}}], not $wanted"
     }
-    if {$level eq "crewkerne" && [llength [lsearch -all -inline -regexp $sides {south|north}]] \
+    if {$role eq "top" && [llength [lsearch -all -inline -regexp $sides {south|north}]] \
         && [lindex $box 2] > $strip_start} {
       lappend in_strip [format "%s at x %.2f" $name [lindex $box 0]]
     }
@@ -509,14 +543,14 @@ judge pin_sides "[llength $wrong] of $signal_pins misplaced" "floorplan's edges"
 foreach entry [lrange $wrong 0 9] {
   note "  misplaced: $entry"
 }
-if {$level eq "crewkerne" && !$revision_b} {
+if {$role eq "top" && !$revision_b} {
   judge pin_east_strip "[llength $in_strip] north or south pins" \
     [format "none east of x %.2f" $strip_start] [expr {[llength $in_strip] == 0}]
   foreach entry [lrange $in_strip 0 9] {
     note "  in the strip: $entry"
   }
 }
-if {$level eq "crewkerne"} {
+if {$role eq "top"} {
   set clock_pin [$block findBTerm core_clk]
   if {$clock_pin ne "NULL" && [llength [$clock_pin getBPins]]} {
     lassign [box_of [lindex [[lindex [$clock_pin getBPins] 0] getBoxes] 0]] -> low -> high

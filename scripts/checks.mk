@@ -24,6 +24,14 @@ CHECK_CELL_MODELS = $(CHECK_KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(CHECK_KIT_VIEWS)/sg13g2_stdcell/verilog/sg13g2_udp.v
 CHECK_NETLISTS = $(call check_netlist,crewkerne) $(call check_netlist,crew_core)
 
+# design under check
+# The simulated benches take the top module and its core count from these,
+# and the workload bench its own defines.
+CHECK_TOP = crewkerne
+CHECK_CORES = 3
+CHECK_BENCH_DEFINES =
+CHECK_DEFINES = -DCHECK_TOP=$(CHECK_TOP) -DCHECK_CORES=$(CHECK_CORES)
+
 # Write a simulation file list: $(1) list, $(2) files.
 define check_file_list
 @mkdir -p $(dir $(1))
@@ -41,22 +49,23 @@ check-floorplan: check-floorplan-crew_core check-floorplan-crewkerne
 
 check-floorplan-crew_core: $(PD_BUILD)/crew_core/judge/3_6_place_repair_timing.figures
 	@mkdir -p $(CHECKS_BUILD)/crew_core
-	set -o pipefail; scripts/check_floorplan crew_core $(call check_placed_def,crew_core) \
+	set -o pipefail; CHECK_ROLE=partition scripts/check_floorplan crew_core $(call check_placed_def,crew_core) \
 	  2>&1 | tee $(CHECKS_BUILD)/crew_core/floorplan.log
 
 check-floorplan-crewkerne: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.figures
 	@mkdir -p $(CHECKS_BUILD)/crewkerne
-	set -o pipefail; scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) \
+	set -o pipefail; CHECK_ROLE=top scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) \
 	  $(call check_placed_def,crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne/floorplan.log
 
 # revision B's placed levels, under their own flow settings
 check-floorplan-b: $(PD_BUILD)/crewkerne_b/crew_core/judge/3_6_place_repair_timing.figures \
   $(PD_BUILD)/crewkerne_b/judge/3_6_place_repair_timing.figures
 	@mkdir -p $(CHECKS_BUILD)/crewkerne_b
-	set -o pipefail; CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	set -o pipefail; CHECK_ROLE=partition CHECK_REVISION=revision_b \
+	  FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
 	  scripts/check_floorplan crew_core $(call check_placed_def,crewkerne_b/crew_core) \
 	  2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/floorplan_core.log
-	set -o pipefail; CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	set -o pipefail; CHECK_ROLE=top CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
 	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b \
 	  scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne_b) \
 	  $(call check_placed_def,crewkerne_b/crew_core) 2>&1 | tee $(CHECKS_BUILD)/crewkerne_b/floorplan.log
@@ -96,12 +105,13 @@ check-pins-b: $(PD_BUILD)/crewkerne/judge/3_6_place_repair_timing.figures \
 check-reset-x:
 	$(call check_file_list,$(CHECKS_BUILD)/reset_x/rtl.f,$(RTL_FILES) tb/cells/sg13g2_slgcp_1.v \
 	  $(CHECK_SRAM_MODELS) scripts/reset_x_tb.sv)
-	$(call simulate_four_state,reset_x_tb,$(CHECKS_BUILD)/reset_x/rtl.f,$(CHECKS_BUILD)/reset_x/rtl.log)
+	$(call simulate_four_state,reset_x_tb,$(CHECKS_BUILD)/reset_x/rtl.f,$(CHECKS_BUILD)/reset_x/rtl.log,$(CHECK_DEFINES))
 
 check-reset-x-netlist:
 	$(call check_file_list,$(CHECKS_BUILD)/reset_x/netlist.f,$(CHECK_NETLISTS) $(CHECK_CELL_MODELS) \
 	  $(CHECK_SRAM_MODELS) scripts/reset_x_tb.sv)
-	$(call simulate_netlist,reset_x_tb,$(CHECKS_BUILD)/reset_x/netlist.f,$(CHECKS_BUILD)/reset_x/netlist.log)
+	$(call simulate_netlist,reset_x_tb,$(CHECKS_BUILD)/reset_x/netlist.f,$(CHECKS_BUILD)/reset_x/netlist.log,\
+	  $(CHECK_DEFINES))
 
 # scan shift through every chain of the final netlists, the partition alone
 # and the top with its partitions
@@ -111,7 +121,8 @@ check-scan-shift:
 	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crew_core.f,$(CHECKS_BUILD)/scan/crew_core.log,-DSCAN_PARTITION)
 	$(call check_file_list,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECK_NETLISTS) \
 	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) scripts/scan_shift_tb.sv)
-	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECKS_BUILD)/scan/crewkerne.log)
+	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECKS_BUILD)/scan/crewkerne.log,\
+	  $(CHECK_DEFINES))
 
 # flat timing in every mode and corner, insertion delay and port skew
 check-flat-timing:
@@ -136,12 +147,13 @@ check-power-dump:
 	$(call check_file_list,$(CHECKS_BUILD)/power/rtl.f,$(RTL_FILES) tb/cells/sg13g2_slgcp_1.v \
 	  $(CHECK_SRAM_MODELS))
 	@cat tb/files.f >>$(CHECKS_BUILD)/power/rtl.f
-	$(call simulate_four_state,crewkerne_tb,$(CHECKS_BUILD)/power/rtl.f,$(CHECKS_BUILD)/power/rtl.log,+test=workload)
+	$(call simulate_four_state,crewkerne_tb,$(CHECKS_BUILD)/power/rtl.f,$(CHECKS_BUILD)/power/rtl.log,\
+	  $(CHECK_BENCH_DEFINES) +test=workload)
 	$(call check_file_list,$(CHECKS_BUILD)/power/netlist.f,$(CHECK_NETLISTS) $(CHECK_CELL_MODELS) \
 	  $(CHECK_SRAM_MODELS) scripts/power_dump.sv)
 	@cat tb/files.f >>$(CHECKS_BUILD)/power/netlist.f
 	$(call simulate_netlist,crewkerne_tb,$(CHECKS_BUILD)/power/netlist.f,$(CHECKS_BUILD)/power/netlist.log,\
-	  --top power_dump +test=workload +dump=$(CHECKS_BUILD)/power/windows.vcd \
+	  $(CHECK_BENCH_DEFINES) --top power_dump +test=workload +dump=$(CHECKS_BUILD)/power/windows.vcd \
 	  $$(grep -E '^FIGURE (full_load|idle)_' $(CHECKS_BUILD)/power/rtl.log | awk '{print "+" $$2 "=" $$3}'))
 
 # Revision B's netlist, flat and power checks, on its own sign-off outputs
@@ -190,14 +202,14 @@ check-release-1.1: $(foreach level,crew_core crewkerne crewkerne_b/crew_core cre
 	env CHECK_REVISION=revision_b $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset \
 	  check-flat-timing check-clock-latency check-clock-offset check-idle-power RTL_FILES="$(RTL_1_1_FILES)" \
 	  CHECK_SIGNOFF=$(CHECKS_R11)/revision_b/signoff CHECKS_BUILD=$(CHECKS_R11)/revision_b || status=1; \
-	scripts/check_floorplan crew_core $(call r11_final_def,crew_core) \
+	CHECK_ROLE=partition scripts/check_floorplan crew_core $(call r11_final_def,crew_core) \
 	  >$(CHECKS_R11)/revision_a/floorplan_core.log 2>&1 || status=1; \
-	scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) $(call check_placed_def,crew_core) \
+	CHECK_ROLE=top scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) $(call check_placed_def,crew_core) \
 	  >$(CHECKS_R11)/revision_a/floorplan.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	CHECK_ROLE=partition CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
 	  scripts/check_floorplan crew_core $(call r11_final_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R11)/revision_b/floorplan_core.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	CHECK_ROLE=top CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
 	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b scripts/check_floorplan crewkerne \
 	  $(call check_placed_def,crewkerne_b) $(call check_placed_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R11)/revision_b/floorplan.log 2>&1 || status=1; \

@@ -41,29 +41,44 @@ foreach sram $srams {
   read_liberty [need $sram_views/lib/${sram}_$sram_corner.lib]
 }
 
+# top module
+# The top is the one module of the top's netlist besides any stand-in of the
+# partition, so the same session times either core count.
+set handle [open [need $::env(FLAT_TOP_NETLIST)]]
+set top_text [read $handle]
+close $handle
+set top_modules {}
+foreach {-> name} [regexp -all -inline -line {^\s*module\s+\\?([^\s(;]+)} $top_text] {
+  if {$name ne $partition_cell} {
+    lappend top_modules $name
+  }
+}
+if {[llength $top_modules] != 1} {
+  stop "$::env(FLAT_TOP_NETLIST) holds [llength $top_modules] modules besides $partition_cell: $top_modules"
+}
+set top_module [lindex $top_modules 0]
+
 # netlists
 # Read the partition's netlist last, so that its module replaces any empty
 # stand-in of it in the top's netlist.
 note "reading the netlists of both levels"
-read_verilog [need $::env(FLAT_TOP_NETLIST)]
+read_verilog $::env(FLAT_TOP_NETLIST)
 read_verilog [need $::env(FLAT_PARTITION_NETLIST)]
 # A timer with a layout database flattens the partitions unless told not to,
 # and then cannot read their parasitics by instance.
 if {[llength [info commands read_lef]]} {
-  link_design -hier crewkerne
+  link_design -hier $top_module
 } else {
-  link_design crewkerne
+  link_design $top_module
 }
 
 # partitions
 # The partitions' instance names come from the top's netlist, since linking
 # flattens them into prefixes of their cells' names.
-set handle [open $::env(FLAT_TOP_NETLIST)]
 set partitions {}
-foreach {-> name} [regexp -all -inline -line "^\\s*$partition_cell\\s+\\\\?(\\S+)\\s*\\(" [read $handle]] {
+foreach {-> name} [regexp -all -inline -line "^\\s*$partition_cell\\s+\\\\?(\\S+)\\s*\\(" $top_text] {
   lappend partitions $name
 }
-close $handle
 if {![llength $partitions]} {
   stop "no instance of $partition_cell in $::env(FLAT_TOP_NETLIST)"
 }

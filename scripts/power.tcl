@@ -14,10 +14,14 @@ set cell_groups {Sequential Combinational Clock}
 # Release 1.2's figures in mW, priced by this check on the 1.2 layouts of
 # run signoff-5 (commit 151e34c): full load is cells and SRAMs, with the
 # SRAMs priced by their edges, over the full-load window, and idle is cells
-# over the all-WFI window.
+# over the all-WFI window. They are three-core figures, so a design with
+# another core count has its figures printed and only idle against full
+# load judged.
 set baselines {
-  revision_a {full 114.057 idle 2.904}
-  revision_b {full 112.680 idle 2.496}
+  3 {
+    revision_a {full 114.057 idle 2.904}
+    revision_b {full 112.680 idle 2.496}
+  }
 }
 set baseline_run "run power-1 on the 1.2 sign-off outputs of run signoff-5"
 set revision revision_a
@@ -195,8 +199,8 @@ dict for {wrapper role} $sram_roles {
       }
     }
   }
-  if {$macros != 3} {
-    stop "$macros macros of $wrapper found, against one in each of three cores"
+  if {$macros != [llength $partitions]} {
+    stop "$macros macros of $wrapper found, against one in each of [llength $partitions] cores"
   }
   puts [format "  %-32s %6d %12.3f %12.3f %12.3f %12.3f" $role $macros [dict get $sums full] \
     [dict get $sums full_timer] [dict get $sums idle] [dict get $sums idle_timer]]
@@ -209,14 +213,20 @@ if {abs([dict get $sram_sum full] - [dict get $full SRAMs]) > 0.001 * [dict get 
 }
 
 # bars
-if {![dict exists $baselines $revision]} {
-  stop "no release 1.2 baseline for $revision"
+set cores [llength $partitions]
+if {[dict exists $baselines $cores]} {
+  if {![dict exists $baselines $cores $revision]} {
+    stop "no release 1.2 baseline for $revision"
+  }
+  set baseline [dict get $baselines $cores $revision]
+  set full_bar [expr {$full_limit / 100.0 * [dict get $baseline full]}]
+  set idle_bar [dict get $baseline idle]
+  note "release 1.2 baseline of $revision: full load [dict get $baseline full] mW (cells and SRAMs),\
+    idle [dict get $baseline idle] mW (cells), from $baseline_run"
+} else {
+  set baseline {}
+  note "no release 1.2 baseline for $cores cores: full load and idle cells are printed, not barred"
 }
-set baseline [dict get $baselines $revision]
-set full_bar [expr {$full_limit / 100.0 * [dict get $baseline full]}]
-set idle_bar [dict get $baseline idle]
-note "release 1.2 baseline of $revision: full load [dict get $baseline full] mW (cells and SRAMs),\
-  idle [dict get $baseline idle] mW (cells), from $baseline_run"
 header
 foreach window {full idle} {
   set share [dict get [set $window] share]
@@ -230,12 +240,17 @@ proc microwatts {milliwatts} {
   return [expr {round(1000.0 * $milliwatts)}]
 }
 set full_total [dict get $full total]
-judge full_load [format "%.3f mW (%.1f%% of 1.2)" $full_total [expr {100.0 * $full_total / [dict get $baseline full]}]] \
-  [format "<= %.3f mW (%.0f%% of %.3f)" $full_bar $full_limit [dict get $baseline full]] \
-  [expr {[microwatts $full_total] <= [microwatts $full_bar]}]
 set idle_cells [dict get $idle cells]
-judge idle_cells [format "%.3f mW" $idle_cells] [format "<= %.3f mW (1.2)" $idle_bar] \
-  [expr {[microwatts $idle_cells] <= [microwatts $idle_bar]}]
+if {[llength $baseline]} {
+  judge full_load [format "%.3f mW (%.1f%% of 1.2)" $full_total [expr {100.0 * $full_total / [dict get $baseline full]}]] \
+    [format "<= %.3f mW (%.0f%% of %.3f)" $full_bar $full_limit [dict get $baseline full]] \
+    [expr {[microwatts $full_total] <= [microwatts $full_bar]}]
+  judge idle_cells [format "%.3f mW" $idle_cells] [format "<= %.3f mW (1.2)" $idle_bar] \
+    [expr {[microwatts $idle_cells] <= [microwatts $idle_bar]}]
+} else {
+  report_only full_load [format "%.3f mW, cells and SRAMs" $full_total]
+  report_only idle_cells [format "%.3f mW" $idle_cells]
+}
 set full_cells [dict get $full cells]
 if {$full_cells <= 0} {
   stop "the full-load window shows no standard-cell power"

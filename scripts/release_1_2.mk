@@ -43,14 +43,14 @@ check-release-1.2: $(foreach level,crew_core crewkerne crewkerne_b/crew_core cre
 	env CHECK_REVISION=revision_b $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset \
 	  check-flat-timing check-clock-latency check-clock-offset check-idle-power RTL_FILES="$(RTL_1_1_FILES)" \
 	  CHECK_SIGNOFF=$(CHECKS_R12)/revision_b/signoff CHECKS_BUILD=$(CHECKS_R12)/revision_b || status=1; \
-	scripts/check_floorplan crew_core $(call r12_final_def,crew_core) \
+	CHECK_ROLE=partition scripts/check_floorplan crew_core $(call r12_final_def,crew_core) \
 	  >$(CHECKS_R12)/revision_a/floorplan_core.log 2>&1 || status=1; \
-	scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) $(call check_placed_def,crew_core) \
+	CHECK_ROLE=top scripts/check_floorplan crewkerne $(call check_placed_def,crewkerne) $(call check_placed_def,crew_core) \
 	  >$(CHECKS_R12)/revision_a/floorplan.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	CHECK_ROLE=partition CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
 	  scripts/check_floorplan crew_core $(call r12_final_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R12)/revision_b/floorplan_core.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	CHECK_ROLE=top CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
 	  FLOORPLAN_WORK_HOME=$(PD_BUILD)/crewkerne_b scripts/check_floorplan crewkerne \
 	  $(call check_placed_def,crewkerne_b) $(call check_placed_def,crewkerne_b/crew_core) \
 	  >$(CHECKS_R12)/revision_b/floorplan.log 2>&1 || status=1; \

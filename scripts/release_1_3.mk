@@ -28,15 +28,15 @@ check-release-1.3: release-1.3-layouts
 	$(MAKE) -k check-reset-x RTL_FILES="$(RTL_1_3_FILES)" CHECKS_BUILD=$(CHECKS_R13)/revision_a || status=1; \
 	$(call r13_revision,revision_a) \
 	env CHECK_REVISION=revision_b $(call r13_revision,revision_b) \
-	scripts/check_floorplan crew_core $(call r13_level,crew_core) \
+	CHECK_ROLE=partition scripts/check_floorplan crew_core $(call r13_level,crew_core) \
 	  >$(CHECKS_R13)/revision_a/floorplan_core.log 2>&1 || status=1; \
 	PARTITION_VIEWS=$(R13_BUILD)/crew_core/results/ihp-sg13g2/crew_core/base \
-	  scripts/check_floorplan crewkerne $(call r13_placed,crewkerne) $(call r13_placed,crew_core) \
+	  CHECK_ROLE=top scripts/check_floorplan crewkerne $(call r13_placed,crewkerne) $(call r13_placed,crew_core) \
 	  >$(CHECKS_R13)/revision_a/floorplan.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
+	CHECK_ROLE=partition CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/crew_core/config.mk \
 	  scripts/check_floorplan crew_core $(call r13_level,crewkerne_b/crew_core) \
 	  >$(CHECKS_R13)/revision_b/floorplan_core.log 2>&1 || status=1; \
-	CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
+	CHECK_ROLE=top CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_b/config.mk \
 	  FLOORPLAN_WORK_HOME=$(R13_BUILD)/crewkerne_b scripts/check_floorplan crewkerne \
 	  $(call r13_placed,crewkerne_b) $(call r13_placed,crewkerne_b/crew_core) \
 	  >$(CHECKS_R13)/revision_b/floorplan.log 2>&1 || status=1; \

@@ -2,7 +2,18 @@
 
 `timescale 1ns / 1ps
 
+// The top module and its core count are the three-core top's unless the
+// make rule names another design.
+`ifndef CHECK_TOP
+`define CHECK_TOP crewkerne
+`endif
+`ifndef CHECK_CORES
+`define CHECK_CORES 3
+`endif
+
 module reset_x_tb;
+
+  localparam int CORES = `CHECK_CORES;
 
   localparam real CORE_PERIOD = 7.843;
   localparam real WAKE_PERIOD = 30517.578;
@@ -46,19 +57,19 @@ module reset_x_tb;
   logic        stim_valid;
   logic        stim_ready = 1'b0;
   logic [7:0]  irq_src = '0;
-  logic [2:0]  mon_fatal;
-  logic [2:0]  mon_halted;
-  logic [2:0]  mon_sleep;
-  logic [2:0]  mon_rollback;
-  logic [2:0]  mon_replay;
-  logic [2:0]  mon_corrected;
+  logic [CORES-1:0] mon_fatal;
+  logic [CORES-1:0] mon_halted;
+  logic [CORES-1:0] mon_sleep;
+  logic [CORES-1:0] mon_rollback;
+  logic [CORES-1:0] mon_replay;
+  logic [CORES-1:0] mon_corrected;
   logic        mon_bus_error;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
 
-  crewkerne dut (.*);
+  `CHECK_TOP dut (.*);
 
   always #(CORE_PERIOD / 2) core_clk = !core_clk;
   always #(WAKE_PERIOD / 2) wake_clk = !wake_clk;
@@ -66,20 +77,30 @@ module reset_x_tb;
   // control outputs
   // The handshakes, the clock phase and every monitor output must be known
   // in every cycle once the resets have been held for their minimum length.
-  localparam int CONTROL_BITS = 28;
+  localparam int CONTROL_BITS = 10 + 6 * CORES;
   logic [CONTROL_BITS-1:0] control;
   assign control = {axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid, ctl_phase,
                     ahb_htrans, stim_valid, mon_fatal, mon_halted, mon_sleep, mon_rollback,
                     mon_replay, mon_corrected, mon_bus_error};
-  string control_names [CONTROL_BITS] = '{
-    "axi_awready", "axi_wready", "axi_bvalid", "axi_arready", "axi_rvalid", "ctl_phase",
-    "ahb_htrans[1]", "ahb_htrans[0]", "stim_valid",
-    "mon_fatal[2]", "mon_fatal[1]", "mon_fatal[0]",
-    "mon_halted[2]", "mon_halted[1]", "mon_halted[0]",
-    "mon_sleep[2]", "mon_sleep[1]", "mon_sleep[0]",
-    "mon_rollback[2]", "mon_rollback[1]", "mon_rollback[0]",
-    "mon_replay[2]", "mon_replay[1]", "mon_replay[0]",
-    "mon_corrected[2]", "mon_corrected[1]", "mon_corrected[0]", "mon_bus_error"};
+  string control_names [CONTROL_BITS];
+
+  // Name the control bits from the most significant down, each monitor
+  // output from its highest core.
+  initial begin
+    static string monitors [6] = '{"mon_fatal", "mon_halted", "mon_sleep", "mon_rollback", "mon_replay",
+                                   "mon_corrected"};
+    int bit_index;
+    control_names[0:8] = '{"axi_awready", "axi_wready", "axi_bvalid", "axi_arready", "axi_rvalid",
+                           "ctl_phase", "ahb_htrans[1]", "ahb_htrans[0]", "stim_valid"};
+    bit_index = 9;
+    foreach (monitors[monitor]) begin
+      for (int core = CORES - 1; core >= 0; core--) begin
+        control_names[bit_index] = $sformatf("%s[%0d]", monitors[monitor], core);
+        bit_index++;
+      end
+    end
+    control_names[bit_index] = "mon_bus_error";
+  end
 
   bit watching = 1'b0;
   int unsigned cycles_watched = 0;
@@ -142,6 +163,13 @@ module reset_x_tb;
   logic [1:0] response;
 
   initial begin
+    // Stop on a design whose monitor outputs are not one bit per core.
+    if ($bits(dut.mon_sleep) != CORES) begin
+      $display("reset_x: dut has %0d bits of mon_sleep, not one for each of the %0d cores given",
+               $bits(dut.mon_sleep), CORES);
+      $display("RESET X FAIL");
+      $fatal(1, "reset_x: the core count does not match the design");
+    end
     $display("reset_x: resets low, every register and memory unknown");
 
     // core and control resets together, at their minimum length

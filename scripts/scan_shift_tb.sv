@@ -2,6 +2,11 @@
 
 `timescale 1ns / 1ps
 
+// The top module is the three-core top's unless the make rule names another.
+`ifndef CHECK_TOP
+`define CHECK_TOP crewkerne
+`endif
+
 module scan_shift_tb;
 
   localparam real SCAN_PERIOD = 40.0;
@@ -59,7 +64,7 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 `else
-  crewkerne dut (
+  `CHECK_TOP dut (
     .core_clk     (clock),
     .core_rst_n   (1'b1),
     .ctl_rst_n    (1'b1),

@@ -270,6 +270,9 @@ def main():
     parser.add_argument("--table", help="write the spare table to this file")
     parser.add_argument("--region", type=parse_region, action=RegionAction, metavar="X0,Y0,X1,Y1")
     parser.add_argument("--max-reach", type=float, action=BarAction, metavar="UM")
+    parser.add_argument("--column-reach", type=float, metavar="UM",
+                        help="bar the top's column, from the die's west edge to its westmost partition")
+    parser.add_argument("--partition", default="crew_core", help="partition module (default: crew_core)")
     parser.set_defaults(regions=[], max_reach=None)
     args = parser.parse_args()
     for region in args.regions:
@@ -293,12 +296,15 @@ def main():
     cells = []
     left_out = {"fill": 0, "tap": 0, "diode": 0, "tie": 0}
     macros = {}
+    partition_edges = []
     for name, master, x, y, orientation in components:
         spare = name.startswith("spare_")
         if master not in masters or masters[master][0].split()[0] in ("BLOCK", "PAD", "RING"):
             if spare:
                 failures.append(f"spare {name} is a macro ({master})")
             macros[master] = macros.get(master, 0) + 1
+            if master == args.partition and x is not None:
+                partition_edges.append(x / units)
             continue
         lef_class, width, height = masters[master]
         if x is None:
@@ -345,6 +351,14 @@ def main():
     for region in args.regions:
         scopes.append(("region " + ",".join(f"{value:g}" for value in region["box"]), region["box"],
                        region["bar"]))
+
+    # The column's east edge is the partitions' west edge, read from the layout.
+    if args.column_reach is not None:
+        if not partition_edges:
+            print(f"SPARE MAP FAIL: {design} holds no placed {args.partition}, so it has no column")
+            return 1
+        box = (die[0] / units, die[1] / units, min(partition_edges), die[3] / units)
+        scopes.append(("column " + ",".join(f"{value:g}" for value in box), box, args.column_reach))
     for label, box, bar in scopes:
         if box:
             inside = lambda x, y: box[0] <= x <= box[2] and box[1] <= y <= box[3]
@@ -384,7 +398,8 @@ def main():
         print(f"SPARE MAP FAIL: {faults} on {design}, first: {failures[0]}")
         return 1
     print(f"SPARE MAP PASS: {len(spares)} spares of {len(KINDS)} kinds on {design}"
-          + ("" if args.max_reach is not None or args.regions else ", no reach bar given"))
+          + ("" if args.max_reach is not None or args.regions or args.column_reach is not None
+             else ", no reach bar given"))
     return 0
 
 
