@@ -1,0 +1,83 @@
+# Release 1.4: the own checks of both revisions on the two-core derivative
+
+# The checks read the sign-off outputs of the 1.4 levels under the names
+# that they expect, and the 1.4 RTL where they simulate it. Both revisions
+# share the partition crew_core_2c, whose floorplan is judged once, on its
+# final layout, and each top's on its placed layout, as for release 1.3. The simulations take the top module and the bench's defines
+# from the derivative's design file, and every check that counts cores is
+# held to two.
+CHECKS_R14 = $(CHECKS_BUILD)/release_1_4
+R14_DESIGN = designs/crewkerne_2c.json
+R14_CORES = 2
+R14_TOP = $(shell python3 scripts/design_info.py $(R14_DESIGN) top)
+R14_BENCH_DEFINES = $(shell python3 scripts/design_info.py $(R14_DESIGN) bench-defines)
+R14_REACH_TOP = --max-reach 300 --column-reach 220
+
+# Each level's final layout is the one that its sign-off configuration reads:
+# the partition's base variant and the tops' spare variant.
+R14_FINAL_crew_core_2c = base
+R14_FINAL_crewkerne_2c = r14
+R14_FINAL_crewkerne_2c_b = r14
+r14_level = $(R14_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(R14_FINAL_$(1))/6_final.def
+r14_placed = $(R14_BUILD)/$(1)/judge/3_6_place_repair_timing.def
+r14_spare_map = python3 scripts/spare_map.py $(call r14_level,$(1)) --table $(CHECKS_R14)/spares_$(1).txt $(2) \
+  >$(CHECKS_R14)/spare_map_$(1).log 2>&1 || status=1; tail -n 3 $(CHECKS_R14)/spare_map_$(1).log;
+
+# Floorplan checks of both revisions: $(1) the partition's DEF, $(2) the
+# folder of the logs. Each top counts the partition's placed cells.
+r14_floorplans = \
+  CHECK_ROLE=partition FLOORPLAN_CONFIG=flow/crew_core_2c/config.mk \
+  FLOORPLAN_WORK_HOME=$(R14_BUILD)/crew_core_2c scripts/check_floorplan crew_core $(1) \
+  >$(2)/floorplan_core.log 2>&1 || status=1; \
+  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) FLOORPLAN_CONFIG=flow/crewkerne_2c/config.mk \
+  FLOORPLAN_WORK_HOME=$(R14_BUILD)/crewkerne_2c scripts/check_floorplan $(R14_TOP) \
+  $(call r14_placed,crewkerne_2c) $(call r14_placed,crew_core_2c) >$(2)/floorplan.log 2>&1 || status=1; \
+  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_2c_b/config.mk \
+  FLOORPLAN_WORK_HOME=$(R14_BUILD)/crewkerne_2c_b FLOORPLAN_REVISION_A_CONFIG=flow/crewkerne_2c/config.mk \
+  scripts/check_floorplan $(R14_TOP) $(call r14_placed,crewkerne_2c_b) $(call r14_placed,crew_core_2c) \
+  >$(2)/floorplan_b.log 2>&1 || status=1; \
+  tail -n 1 $(2)/floorplan_core.log $(2)/floorplan.log $(2)/floorplan_b.log;
+
+# simulation, timing and power checks of one revision: $(1) its folder
+r14_revision = $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
+  check-clock-latency check-clock-offset check-idle-power check-power RTL_FILES="$(RTL_1_4_FILES)" \
+  CHECK_TOP=$(R14_TOP) CHECK_CORES=$(R14_CORES) CHECK_BENCH_DEFINES="$(R14_BENCH_DEFINES)" \
+  CHECK_SIGNOFF=$(CHECKS_R14)/$(1)/signoff CHECKS_BUILD=$(CHECKS_R14)/$(1) || status=1;
+
+.PHONY: check-release-1.4 check-reset-x-1.4 check-floorplan-1.4
+check-release-1.4:
+	@mkdir -p $(CHECKS_R14)/revision_a/signoff $(CHECKS_R14)/revision_b/signoff
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_2c $(CHECKS_R14)/revision_a/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crew_core_2c $(CHECKS_R14)/revision_a/signoff/crew_core
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_2c_b $(CHECKS_R14)/revision_b/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crew_core_2c $(CHECKS_R14)/revision_b/signoff/crew_core
+	status=0; \
+	if [ -z "$(R14_TOP)" ] || [ -z "$(R14_BENCH_DEFINES)" ]; then \
+	  echo "release 1.4: $(R14_DESIGN) gives no top module or no bench defines"; status=1; \
+	fi; \
+	$(MAKE) -k check-reset-x-1.4 CHECKS_BUILD=$(CHECKS_R14)/revision_a || status=1; \
+	$(call r14_revision,revision_a) \
+	env CHECK_REVISION=revision_b $(call r14_revision,revision_b) \
+	$(call r14_floorplans,$(call r14_level,crew_core_2c),$(CHECKS_R14)) \
+	scripts/check_pins_b $(call r14_level,crewkerne_2c) $(call r14_level,crewkerne_2c_b) \
+	  >$(CHECKS_R14)/pins_final.log 2>&1 || status=1; \
+	tail -n 1 $(CHECKS_R14)/pins_final.log; \
+	$(call r14_spare_map,crew_core_2c,--max-reach $(R12_REACH_PARTITION)) \
+	$(call r14_spare_map,crewkerne_2c,$(R14_REACH_TOP)) \
+	$(call r14_spare_map,crewkerne_2c_b,$(R14_REACH_TOP)) \
+	exit $$status
+
+# four-state reset check of the derivative's RTL
+check-reset-x-1.4:
+	$(MAKE) check-reset-x RTL_FILES="$(RTL_1_4_FILES)" CHECK_TOP=$(R14_TOP) CHECK_CORES=$(R14_CORES)
+
+# Floorplan checks of the placed layouts, the partition's included, and
+# revision B's pins against revision A's, before routing.
+check-floorplan-1.4:
+	@mkdir -p $(CHECKS_R14)/placed
+	status=0; \
+	$(call r14_floorplans,$(call r14_placed,crew_core_2c),$(CHECKS_R14)/placed) \
+	scripts/check_pins_b $(call r14_placed,crewkerne_2c) $(call r14_placed,crewkerne_2c_b) \
+	  >$(CHECKS_R14)/placed/pins.log 2>&1 || status=1; \
+	tail -n 1 $(CHECKS_R14)/placed/pins.log; \
+	exit $$status
