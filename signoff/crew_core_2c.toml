@@ -7,11 +7,16 @@ design = "designs/crew_core_2c.json"
 
 [vars]
 pd = "build/pd/release_1_4"
+def = "results/ihp-sg13g2/crew_core_2c/r14/6_final.def"
 
+# The final layout is the spare stage's (variant r14). The flow's own
+# extractions give -D def with the routed layout before the repair
+# (judge/5_3_fillcell.def), the base layout before the spares, and the
+# spare stage before its margin repair.
 [files]
 synth = "$pd/crew_core_2c/synth/netlist.v"
-def = "$pd/crew_core_2c/results/ihp-sg13g2/crew_core_2c/base/6_final.def"
-gds = "$pd/crew_core_2c/results/ihp-sg13g2/crew_core_2c/base/6_final.gds"
+def = "$pd/crew_core_2c/$def"
+gds = "$pd/crew_core_2c/results/ihp-sg13g2/crew_core_2c/r14/6_final.gds"
 
 # Feed each rail where the chip's TopMetal2 straps cross the TopMetal1 straps,
 # one strap a rail in every 300 um of height, as for release 1.3's partition.

@@ -23,3 +23,12 @@ export MACRO_PLACEMENT_TCL = $(DERIVATIVE_DIR)/macros.tcl
 export CKPT_ISLAND ?= east_mx
 export CKPT_ISLAND_GAP ?= 60
 export CKPT_ISLAND_ENDS ?=
+
+# power grid
+# C2_GRID_STACK shapes the rails' via stacks to the TopMetal1 straps: full
+# as in release 1.3, narrow with Metal2 to Metal4 at their minimum width, or
+# staggered, narrow and with each rail joined to every second strap of its
+# net (pdn.tcl, stagger.tcl).
+export PDN_TCL = $(DERIVATIVE_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DERIVATIVE_DIR)/stagger.tcl
+export C2_GRID_STACK ?= staggered
