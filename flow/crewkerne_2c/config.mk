@@ -9,9 +9,11 @@ export DESIGN_NICKNAME = crewkerne_2c
 export LAYOUT_SDC = $(FLOW_DIR)/sdc/crewkerne_layout.sdc
 
 # The partition's views come from its own build beside this one, unless
-# R14_PARTITION_VIEWS names others.
+# R14_PARTITION_VIEWS names others, and its GDS from R14_PARTITION_GDS.
 R14_PARTITION_VIEWS ?= $(WORK_HOME)/../crew_core_2c/results/ihp-sg13g2/crew_core_2c/base
 override PARTITION_VIEWS := $(R14_PARTITION_VIEWS)
+R14_PARTITION_GDS ?= $(PARTITION_VIEWS)/6_final.gds
+export ADDITIONAL_GDS := $(filter-out $(PARTITION_VIEWS)/6_final.gds,$(ADDITIONAL_GDS)) $(R14_PARTITION_GDS)
 
 include $(TOP_2C_DIR)/floorplan.mk
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_2C_DIR)/pins.tcl

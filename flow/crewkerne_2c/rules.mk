@@ -2,11 +2,16 @@
 
 # partition views
 # The tops are synthesized and laid out with the partition's views from its
-# own rules in this tree. R14_PARTITION_VIEWS may name another folder of
-# views for a trial, and each top's flow settings read it from the
+# own rules in this tree (C2_VIEWS). R14_PARTITION_VIEWS may name another
+# folder of views for a trial, and each top's flow settings read it from the
 # environment.
-R14_PARTITION_VIEWS ?= $(call pd_results,crew_core_2c)
+R14_PARTITION_VIEWS ?= $(C2_VIEWS)
 export R14_PARTITION_VIEWS
+
+# The tops' GDS takes in the partition's final GDS, which stays beside its
+# final layout.
+R14_PARTITION_GDS ?= $(C2_FINAL)/6_final.gds
+export R14_PARTITION_GDS
 r14_views = $(foreach view,crew_core.lef crew_core_slow.lib crew_core_fast.lib crew_core_typ.lib,\
   $(R14_PARTITION_VIEWS)/$(view))
 r14_top_b = crewkerne_2c_b
@@ -157,7 +162,7 @@ $(call r14_final,$(1))/$(2).odb: $(PD_BUILD)/$(1)/stamps/$(R14_VARIANT)_6_1_spar
 $(call r14_final,$(1))/6_final.odb: $(call r14_final,$(1))/6_1_fill.odb
 	$$(call pd_orfs,$(1),do-6_final.sdc do-6_report FLOW_VARIANT=$(R14_VARIANT))
 
-$(call r14_final,$(1))/6_final.gds: $(call r14_final,$(1))/6_final.odb $(R14_PARTITION_VIEWS)/6_final.gds
+$(call r14_final,$(1))/6_final.gds: $(call r14_final,$(1))/6_final.odb $(R14_PARTITION_GDS)
 	$$(call pd_orfs,$(1),do-gds FLOW_VARIANT=$(R14_VARIANT))
 
 $(PD_BUILD)/$(1)/judge/$(R14_VARIANT)_final.png: $(call r14_final,$(1))/6_final.odb
