@@ -161,16 +161,21 @@ C2_VIEW_FILES = $(C2_VIEWS)/crew_core.lef $(foreach corner,slow fast typ,$(C2_VI
 C2_PLACED_DEF = $(C2_JUDGE)/3_6_place_repair_timing.def
 C2_PLACED_FIGURES = $(C2_JUDGE)/3_6_place_repair_timing.figures
 
+# The views are written again when their source changes.
+C2_VIEW_STAMP = $(PD_BUILD)/crew_core_2c/stamps/views
+$(C2_VIEW_STAMP): FORCE
+	@$(PD_STAMP) $@ "$(C2_VIEW_SOURCE)"
+
 ifeq ($(C2_VIEW_SOURCE),final)
 $(C2_VIEW_FILES) &: $(C2_FINAL)/crew_core.lef $(C2_FINAL)/crew_core_slow.lib $(C2_FINAL)/crew_core_fast.lib \
-  $(C2_FINAL)/crew_core_typ.lib
+  $(C2_FINAL)/crew_core_typ.lib $(C2_VIEW_STAMP)
 	cp $(C2_FINAL)/crew_core.lef $(foreach corner,slow fast typ,$(C2_FINAL)/crew_core_$(corner).lib) $(C2_VIEWS)
 else
 $(C2_VIEWS)/3_6_place_repair_timing.sdc: $(c2_results)/3_6_place_repair_timing.odb
 	cp $(c2_results)/3_place.sdc $@
 
 $(C2_VIEWS)/crew_core_%.lib: $(c2_results)/$(C2_VIEW_SOURCE).odb $(C2_VIEWS)/$(C2_VIEW_SOURCE).sdc \
-  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS) $(C2_VIEW_STAMP)
 	$(call pd_orfs,crew_core_2c,run RUN_SCRIPT=$(PD_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_SOURCE=$(C2_VIEW_SOURCE) CORNERS=$*)
 
