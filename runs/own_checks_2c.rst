@@ -74,8 +74,20 @@ dump again.
    * - floorplan, top B (placed)
      - outline strip met, chains 151 to 152, 20 items pass
      - equal, one note added
+   * - reset, final netlists
+     - 28 control outputs, 0 unknown samples in 9,787 cycles
+     - log equal
+   * - scan shift, partition and top
+     - chains of 528 to 529 and of 1,735 to 1,739 flops, no bit wrong
+     - logs equal
+   * - asynchronous reset
+     - partition and top pass, no reset pin reached from a sequential output
+     - log equal
    * - flat timing (four sessions), insertion delay, clock offset (three corners)
      - every item as in ``signoff-7``
+     - judged lines equal
+   * - idle power, revision A
+     - cells 2.159 of 55.800 mW, 3.9%
      - judged lines equal
    * - power, revision A
      - full load 90.878 mW (79.7% of 1.2), idle cells 2.157 mW, 3.9% of full load
@@ -84,10 +96,10 @@ dump again.
      - ``--column-reach 220`` measures the column 0 to 232.32 um, reach 159.3 um
      - the cells and reach of ``--region 0,0,232.32,2646``
 
-The added note is the role, such as ``floorplan: judged as a top of 3 partitions``. The scan
-shift, netlist reset, asynchronous reset and idle power checks of release 1.3 were not run again,
-and releases 1.0 to 1.2 were not run at all. Their scripts changed only in the top module's name
-and the core count, whose defaults are the three-core top's.
+The added note is the role, such as ``floorplan: judged as a top of 3 partitions``. Revision B's
+simulations, flat checks and power checks and the spare maps of the other three levels were not
+run again, nor any check of releases 1.0 to 1.2. Their rules changed only in ``CHECK_ROLE`` and in
+settings whose defaults are the three-core top's.
 
 Derivative
 ----------
