@@ -65,6 +65,28 @@ crew_core_1_3,setup_slack_ns,0.197725
 crew_core_1_3,synth_cells,35235
 crew_core_1_3,timed_endpoints,20046
 crew_core_1_3,wire_length_um,2.22495e+06
+crew_core_2c,bench_bus_write_ahb_cycles,23
+crew_core_2c,bench_bus_write_cycles,51
+crew_core_2c,bench_bus_write_stim_cycles,30
+crew_core_2c,bench_cycles,17963
+crew_core_2c,bench_full_load_end_ns,123927
+crew_core_2c,bench_full_load_start_ns,47809
+crew_core_2c,bench_idle_end_ns,140240
+crew_core_2c,bench_idle_start_ns,124552
+crew_core_2c,bench_kernel_stall_cycles,0
+crew_core_2c,bench_replay_return_cycles,3
+crew_core_2c,cell_area_um2,645783
+crew_core_2c,core_area_um2,1.46704e+06
+crew_core_2c,die_area_um2,1.47995e+06
+crew_core_2c,excepted_endpoints,0
+crew_core_2c,exceptions,5
+crew_core_2c,hold_slack_ns,0.140457
+crew_core_2c,period_ns,7.843
+crew_core_2c,power_mw,17.1613
+crew_core_2c,setup_slack_ns,0.194386
+crew_core_2c,synth_cells,35235
+crew_core_2c,timed_endpoints,20046
+crew_core_2c,wire_length_um,2.31887e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
