@@ -258,8 +258,14 @@ every pin was wanted on the west edge.
 Not run yet
 -----------
 
-``make check-release-1.4`` has not run, because the derivative has no sign-off outputs. So the
-own checks have not yet judged its final netlists, its sign-off parasitics with the top's port
+``make check-release-1.4`` has not run on sign-off outputs, because the derivative has none yet.
+Run ``checks14-4`` ran it once on stand-ins, with ``checks14-3``'s netlists and estimated wires in
+place of both tops' and the partition's sign-off folders and the placed layouts in place of the
+final ones, to see every step of both revisions run (27 minutes on one CPU). The reset, scan
+shift and asynchronous reset checks passed, the floorplan checks and revision B's pins passed, the
+flat, idle power and power checks failed on the missing ``timing/func/.../effective.sdc`` of the
+top's sign-off, and the spare maps failed for want of spares. So the own checks have not yet
+judged its final netlists, its sign-off parasitics with the top's port
 budgets, its final partition layout or its spares. The spare map has failed only on a layout
 without spares, and the power check's bars against release 1.2 do not apply to two cores. The
 Makefile does not include ``scripts/release_1_4.mk`` yet, so the 1.4 targets ran with ``make
