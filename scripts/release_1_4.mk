@@ -13,12 +13,10 @@ R14_TOP = $(shell python3 scripts/design_info.py $(R14_DESIGN) top)
 R14_BENCH_DEFINES = $(shell python3 scripts/design_info.py $(R14_DESIGN) bench-defines)
 R14_REACH_TOP = --max-reach 300 --column-reach 220
 
-# Each level's final layout is the one that its sign-off configuration reads:
-# the partition's base variant and the tops' spare variant.
-R14_FINAL_crew_core_2c = base
-R14_FINAL_crewkerne_2c = r14
-R14_FINAL_crewkerne_2c_b = r14
-r14_level = $(R14_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(R14_FINAL_$(1))/6_final.def
+# Each level's final layout is its spare variant, which its sign-off
+# configuration reads.
+R14_FINAL = r14
+r14_level = $(R14_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(R14_FINAL)/6_final.def
 r14_placed = $(R14_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 r14_spare_map = python3 scripts/spare_map.py $(call r14_level,$(1)) --table $(CHECKS_R14)/spares_$(1).txt $(2) \
   >$(CHECKS_R14)/spare_map_$(1).log 2>&1 || status=1; tail -n 3 $(CHECKS_R14)/spare_map_$(1).log;
