@@ -165,6 +165,39 @@ budgets, which only sign-off writes. These are working figures, not the release'
 The workload ran with ``kernel_stall_cycles`` 0 on the RTL and on the netlists, with full load from
 47,856 to 123,974 ns and all cores in WFI from 124,599 to 140,287 ns.
 
+Run ``checks14-5`` read the first final layouts, each in its spare variant ``r14``: the
+partition's, which sign-off run ``c2so-2`` passed, with that run's netlist, and both tops' from
+their working build, laid out against the partition's placed views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - Check and input
+     - Figure (``checks14-5``)
+     - Verdict
+   * - floorplan, partition final
+     - 77.01%, 48 spare flops tied off, chains 528 to 529, 42,310 nets routed, none above Metal5
+     - pass, 17 items
+   * - scan shift, partition's sign-off netlist
+     - 528 to 529 flops, no bit wrong
+     - pass
+   * - asynchronous reset, partition's sign-off netlist
+     - 4,276 reset pins, none from a sequential output
+     - pass
+   * - spare map, partition final
+     - 1,104 spares, reach 145.4 um against 150 um
+     - pass
+   * - spare map, top A final
+     - 322 spares, reach 252.5 um against 300 um, column 0 to 280.80 um 177.9 um against 220 um
+     - pass
+   * - spare map, top B final
+     - 322 spares, reach 258.8 um against 300 um, column 0 to 199.68 um 129.4 um against 220 um
+     - pass
+   * - pins B, final
+     - 297 signal pins, 13 north, 30 south, 220 west, 34 east
+     - pass
+
 Flat hold at the fast corner in func misses at 137 ends. 117 are output ports, which read short
 because without the sign-off port budgets each output's budget counts from a mean arrival that
 takes in the partitions' registers, about 0.52 ns later than the top's own. The other 20 are
@@ -246,10 +279,10 @@ placed layouts, ``P`` the folder of the workload runs and ``R14`` the 1.4 RTL li
    * - the same logs
      - ``scripts/check_power ...`` on the same inputs
      - ``idle_ratio 101.1% (41.016 of 40.588 mW) 15% or less FAIL``
-   * - top A's placed layout, which has no spares before its spare stage
-     - ``python3 scripts/spare_map.py $W/crewkerne_2c/judge/3_6_place_repair_timing.def
-       --max-reach 300 --column-reach 220``
-     - ``spare map: ERROR: column 0,0,286.56,2177.28: no spare of kind inv``
+   * - the 28 spare inverters left out of top A's final layout
+     - ``python3 scripts/spare_map.py $S/top_a_no_spare_inv.def --max-reach 300 --column-reach
+       220``
+     - ``spare map: ERROR: column 0,0,280.8,2177.28: no spare of kind inv``
 
 Before the change the floorplan check judged top A of run ``t4`` by the partition's rules: no
 aspect bar, utilisation only reported, no east strip rule, and 77 of 297 pins misplaced because
@@ -258,15 +291,16 @@ every pin was wanted on the west edge.
 Not run yet
 -----------
 
-``make check-release-1.4`` has not run on sign-off outputs, because the derivative has none yet.
+``make check-release-1.4`` has not run on sign-off outputs, because only the partition has them
+yet, and the tops' have not been written.
 Run ``checks14-4`` ran it once on stand-ins, with ``checks14-3``'s netlists and estimated wires in
 place of both tops' and the partition's sign-off folders and the placed layouts in place of the
 final ones, to see every step of both revisions run (27 minutes on one CPU). The reset, scan
 shift and asynchronous reset checks passed, the floorplan checks and revision B's pins passed, the
 flat, idle power and power checks failed on the missing ``timing/func/.../effective.sdc`` of the
-top's sign-off, and the spare maps failed for want of spares. So the own checks have not yet
-judged its final netlists, its sign-off parasitics with the top's port
-budgets, its final partition layout or its spares. The spare map has failed only on a layout
-without spares, and the power check's bars against release 1.2 do not apply to two cores. The
+top's sign-off, and the spare maps failed because those placed layouts have no spares. So the
+own checks have not yet judged the tops' final netlists, the reset and flat checks across both
+levels' final netlists, the sign-off parasitics with the top's port budgets, or the power of the
+final layouts. The power check's bars against release 1.2 do not apply to two cores. The
 Makefile does not include ``scripts/release_1_4.mk`` yet, so the 1.4 targets ran with ``make
 --eval 'include scripts/release_1_4.mk'``.
