@@ -92,14 +92,15 @@ $(eval $(call handoff_level,crewkerne_b_1.1,crewkerne_b,crewkerne,crewkerne_b_ec
 
 # release 1.2, with the spare map of each level
 # A top's views of a spare variant: $(1) level, $(2) how its settings find
-# its partition's views, $(3) variant.
+# its partition's views, $(3) variant, $(4) design name if not crewkerne,
+# $(5) folder of sign-off's parasitics for the views, if any.
 define handoff_r12_top_views
-$(call r12_results,$(1),$(3))/crewkerne_%.lib: $(call r12_results,$(1),$(3))/6_final.gds \
-  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS)
+$(call r12_results,$(1),$(3))/$(or $(4),crewkerne)_%.lib: $(call r12_results,$(1),$(3))/6_final.gds \
+  $(PD_FLOW)/views.tcl $(LAYOUT_SETTINGS) $(if $(5),$(5)/slow_1p08V_125C.spef)
 	$$(call pd_orfs,$(1),run RUN_SCRIPT=$(PD_FLOW)/views.tcl FLOW_VARIANT=$(3) $(2) \
-	  VIEW_SOURCE=6_final CORNERS=$$*)
+	  VIEW_SOURCE=6_final CORNERS=$$*$(if $(5), VIEW_PARASITICS=$(5)))
 
-$(call r12_results,$(1),$(3))/crewkerne.lef: $(call r12_results,$(1),$(3))/crewkerne_slow.lib
+$(call r12_results,$(1),$(3))/$(or $(4),crewkerne).lef: $(call r12_results,$(1),$(3))/$(or $(4),crewkerne)_slow.lib
 endef
 ifndef RELEASE_1_3_TREE
 $(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,r12),r12))
@@ -116,14 +117,14 @@ $(eval $(call handoff_level,crewkerne_b_1.2,crewkerne_b,crewkerne,crewkerne_b_1_
   $(call r12_results,crewkerne_b/crew_core,r12),revision B release 1.2,$(call r12_results,crewkerne_b,r12)))
 
 # Add each level's spare map to its views and to their digests: $(1)
-# release, $(2) its variant. The map names its layout from the project's
-# root.
+# release, $(2) its variant, $(3) its levels if not HANDOFF_SPARE_LEVELS.
+# The map names its layout from the project's root.
 HANDOFF_SPARE_LEVELS = crew_core:crew_core crewkerne:crewkerne crewkerne_b_core:crewkerne_b/crew_core \
   crewkerne_b:crewkerne_b
 define handoff_spares
 .PHONY: handoff-spares-$(1)
-handoff-spares-$(1): $(foreach entry,$(HANDOFF_SPARE_LEVELS),handoff-$(firstword $(subst :, ,$(entry)))_$(1))
-	$(foreach entry,$(HANDOFF_SPARE_LEVELS),\
+handoff-spares-$(1): $(foreach entry,$(or $(3),$(HANDOFF_SPARE_LEVELS)),handoff-$(firstword $(subst :, ,$(entry)))_$(1))
+	$(foreach entry,$(or $(3),$(HANDOFF_SPARE_LEVELS)),\
 	  cd $(PD_ROOT) && python3 scripts/spare_map.py \
 	    $(patsubst $(PD_ROOT)/%,%,$(call r12_results,$(lastword $(subst :, ,$(entry))),$(2)))/6_final.def \
 	    --table $(HANDOFF)/$(firstword $(subst :, ,$(entry)))_$(1)/spares.txt && \
@@ -147,7 +148,15 @@ handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc
 handoff-1.3:
 	@$(call release_1_3_tree,handoff-1.3-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
 
-handoff: handoff-1.3
+# Release 1.4's views are written in the derivative's build.
+.PHONY: handoff-1.4 handoff-sdc-1.4
+handoff-1.4:
+	@$(call release_1_4_tree,handoff-1.4-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
+
+handoff-sdc-1.4:
+	@$(call release_1_4_tree,handoff-sdc-1.4-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
+
+handoff: handoff-1.3 handoff-1.4
 handoff-sdc: handoff-sdc-1.2
 
 # metal density of both revisions' final layouts, partitions merged: $(1)
@@ -186,4 +195,30 @@ $(eval $(call handoff_density,handoff-density-1.3,$(call r12_results,crewkerne,$
 
 .PHONY: handoff-1.3-tree
 handoff-1.3-tree: handoff-spares-1.3 handoff-density-1.3
+endif
+
+# release 1.4, from the derivative's build: its partition, shared by both
+# revisions, and its two tops
+# The tops' views take sign-off's parasitics of their final layouts, as the
+# partition's views do. Both tops carry the module crewkerne_2c and read the
+# three-core top's constraints.
+ifdef RELEASE_1_4_TREE
+$(foreach level,crewkerne_2c $(r14_top_b),\
+  $(eval $(call handoff_r12_top_views,$(level),,$(R14_VARIANT),crewkerne_2c,$(HANDOFF_SIGNOFF)/$(level)/parasitics)))
+$(eval $(call handoff_level,crew_core_2c_1.4,crew_core_2c,crew_core,crew_core_2c,,\
+  revisions A and B release 1.4,$(C2_FINAL)))
+$(eval $(call handoff_level,crewkerne_2c_1.4,crewkerne_2c,crewkerne_2c,crewkerne_2c,$(C2_FINAL),\
+  revision A release 1.4,$(call r14_final,crewkerne_2c)))
+$(eval $(call handoff_level,crewkerne_2c_b_1.4,$(r14_top_b),crewkerne_2c,$(r14_top_b),$(C2_FINAL),\
+  revision B release 1.4,$(call r14_final,$(r14_top_b))))
+HANDOFF_SDC_ENV_crewkerne_2c_1.4 += HANDOFF_SDC_NAME=crewkerne
+HANDOFF_SDC_ENV_crewkerne_2c_b_1.4 += HANDOFF_SDC_NAME=crewkerne
+$(eval $(call handoff_spares,1.4,$(R14_VARIANT),crew_core_2c:crew_core_2c crewkerne_2c:crewkerne_2c \
+  crewkerne_2c_b:$(r14_top_b)))
+$(eval $(call handoff_density,handoff-density-1.4,$(call r14_final,crewkerne_2c)/6_final.gds,\
+  $(call r14_final,$(r14_top_b))/6_final.gds,$(HANDOFF)/metal_density_1.4.csv))
+
+.PHONY: handoff-1.4-tree handoff-sdc-1.4-tree
+handoff-1.4-tree: handoff-spares-1.4 handoff-density-1.4
+handoff-sdc-1.4-tree: handoff-sdc-crew_core_2c_1.4 handoff-sdc-crewkerne_2c_1.4 handoff-sdc-crewkerne_2c_b_1.4
 endif
