@@ -11,7 +11,8 @@ Views
 
 ``make signoff`` builds release 1.3 (releases 1.0 to 1.2 again, then every 1.3 level) and then
 ``make handoff`` collects the views of each level into ``build/handoff/LEVEL_1.3/``, with a
-``SHA256SUMS`` file. ``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
+``SHA256SUMS`` file. ``make handoff`` also collects the two-core derivative's views (section
+Two-core derivative). ``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
 ``make signoff-1.1`` with ``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with
 ``make handoff-1.0`` (folders ``LEVEL``) build and collect the earlier releases from the current
 checkout, so each constraint file's header names the current commit. A release itself is named by
@@ -498,6 +499,209 @@ to Metal5 and TopMetal1. TopMetal1 holds only the block's supply straps, two 2.2
 75.6 um, which cover about 6% against the 25% minimum, and the block does not fill that layer
 itself. TopMetal2 is the chip's. The block's parasitics and timing views were extracted without
 fill, so fill over the block adds capacitance that they do not include.
+
+Two-core derivative
+-------------------
+
+Release 1.4 adds a two-core derivative of the block: the top ``crewkerne_2c`` with two ``crew_core``
+partitions, ``u_core0`` at the south and ``u_core1`` at the north. It is delivered in both outlines
+from one netlist, revision A as the level ``crewkerne_2c`` and revision B as ``crewkerne_2c_b``.
+Both revisions hold the same partition layout, the level ``crew_core_2c``, so one set of partition
+views serves both. Everything above holds for the derivative except what this section gives. Its
+ports and registers are described in Crewkerne interface, section Two-core derivative.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views beside release 1.3's, into
+``build/handoff/crew_core_2c_1.4/``, ``crewkerne_2c_1.4/`` and ``crewkerne_2c_b_1.4/``, from the final
+layouts of the derivative's build and the sign-off runs ``build/signoff/crew_core_2c``,
+``build/signoff/crewkerne_2c`` and ``build/signoff/crewkerne_2c_b``. ``make handoff-1.4`` writes them
+alone, and ``make handoff-sdc-1.4`` only the constraint files. Each folder holds the files of the
+table in section Views, with the spare map and ``SHA256SUMS``. Both tops' files carry the module's
+name, so revision B's folder also holds ``crewkerne_2c.gds``, ``crewkerne_2c.lef``,
+``crewkerne_2c_func_slow.sdc`` and so on. The partition's files carry ``crew_core``. The metal
+density of both revisions goes into ``build/handoff/metal_density_1.4.csv``.
+
+The constraint files are written from the three-core top's constraints, which the derivative's
+sign-off reads as well, so the port budgets are the same. Unlike release 1.3's tops, the
+derivative's tops take their timing models from sign-off's parasitics of the final layout, as the
+partitions do.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The two partitions (1,450.08 um by 1,020.60 um each, unrotated) are stacked on the east side of the
+core area with one channel between them, and the uncore fills a column along the west edge. The
+figures below were read from the final DEF of each level. They are set by the floorplan (Two-core
+tops: floorplan and outline, run ``t4``), except that revision A's partitions have since moved
+5.76 um west of the core's east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item (um)
+     - Revision A
+     - Revision B
+   * - Die
+     - 1,737.60 x 2,177.28 (3.783 mm\ :sup:`2`)
+     - 1,650.72 x 2,177.28 (3.594 mm\ :sup:`2`)
+   * - Core area
+     - 1,735.68 x 2,169.72
+     - 1,648.80 x 2,169.72
+   * - ``u_core0``, lower-left corner
+     - (280.80, 3.78)
+     - (199.68, 3.78)
+   * - ``u_core1``, lower-left corner
+     - (280.80, 1,152.90)
+     - (199.68, 1,152.90)
+   * - Uncore column, core edge to partitions
+     - 279.84
+     - 198.72
+   * - Channel between the partitions
+     - 128.52 (y = 1,024.38 to 1,152.90)
+     - the same
+   * - Partitions to the core's east edge
+     - 5.76
+     - 0
+
+The pins keep the three-core block's edges and layers, Metal3 on the west and east edges and Metal2
+on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Edge
+     - Pins
+     - Place
+   * - West
+     - 220
+     - ``axi_*``, ``ahb_*`` and ``ctl_phase`` from y = 779.94 um to 1,152.06 um, and ``core_clk`` at
+       y = 1,088.64 um, level with the middle of the channel
+   * - East
+     - 34
+     - ``stim_*`` from y = 1,070.58 um to 1,098.30 um, within the channel
+   * - South
+     - 30
+     - x = 10.08 um to 172.32 um
+   * - North
+     - 13
+     - ``mon_*`` from x = 160.80 um to 172.32 um
+
+Revision B's 263 north, south and west pins lie at revision A's coordinates, and its 34 east pins
+keep their order, layer and height on its own east edge, at x = 1,650.72 um. Every north and south
+pin lies over the part of the column that revision B keeps. The strip that revision B cedes is
+86.88 um wide, one twentieth of revision A's die width rounded up to the 0.48 um site.
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clocks, resets, modes and port budgets are the three-core block's. ``core_clk`` enters level
+with the channel, between the partitions' clock pins, which lie on their west edges at y = 514.08 um
+(``u_core0``) and 1,663.20 um (``u_core1``). ``core_rst_n`` clears the two cores and the core side
+of the uncore. Scan chain ``k`` runs from ``scan_in[k]`` through the uncore's segment ``k``, then
+chain ``k`` of ``u_core0`` and of ``u_core1``, to ``scan_out[k]``.
+
+Power
+~~~~~
+
+The grid is the three-core block's, on Metal5 and TopMetal1, and TopMetal2 is left to the chip. The
+supply pins are TopMetal1 straps 2.2 um wide, one VDD and one VSS strap in every 75.6 um, which run
+over the whole height of the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Straps (x of the centre line)
+     - Revision A
+     - Revision B
+   * - VSS
+     - 3.36 + 75.6 k um, k = 0 to 22
+     - 73.44 + 75.6 k um, k = 0 to 20
+   * - VDD
+     - 41.16 + 75.6 k um, k = 0 to 22
+     - 35.64 + 75.6 k um, k = 0 to 21
+
+The last 19 straps of each rail lie on the partitions' own TopMetal1 straps, which are the
+partition's supply pins. In the partition's coordinates these are 19 straps of each rail over its
+whole height, VSS at x = 24.96 + 75.6 k um and VDD at x = 62.76 + 75.6 k um. The other straps run
+over the uncore column. Connect all of them from TopMetal2 straps running east to west, with
+TopVia2 at the crossings.
+
+Note that the top's abstract gives as pins only the straps over the column and the pieces of the
+other straps that cross the channel (y = 1,024.10 um to 1,153.18 um). Over the partitions the straps
+are drawn in the GDS but are not pins of the abstract, as in the three-core block's abstract. Place
+the TopVia2 over the partitions from the GDS or from the coordinates above, because a tool that
+connects to the abstract's pins alone feeds the partitions only at the channel.
+
+The partition's share of the IR-drop limit (1.5%) is judged with the supply ideal where TopMetal2
+straps cross its TopMetal1 straps: one VDD row at y = 300, 600 and 900 um and one VSS row at
+y = 171.12, 471.12 and 771.12 um in the partition's coordinates. That is one strap of each rail in
+every 300 um of height, placed where the partition's south edge lies 300 um from the nearer VDD row,
+the least favourable phase of that pitch. So your TopMetal2 grid must cross every TopMetal1 strap
+with at least one VDD and one VSS strap in every 300 um of height, at any phase, as for the
+three-core block. Inside the partition, each Metal1 rail is joined to every second TopMetal1 strap
+of its net by a via stack, where release 1.3's partition joins every strap, so a rail is fed at
+least every 151.2 um along its length. With those feeds sign-off measured a worst static drop of
+0.281% (3.37 mV) in the partition, against its 1.5% (run ``c2so-2``).
+
+What differs from the three-core block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - ``crewkerne`` (release 1.3)
+     - ``crewkerne_2c`` (release 1.4)
+   * - Cores
+     - three, ``u_core0`` to ``u_core2``
+     - two, ``u_core0`` and ``u_core1``
+   * - Per-core ``mon_`` outputs
+     - three bits each
+     - two bits each, bit ``k`` for core ``k`` (``mon_bus_error`` stays one bit)
+   * - Signal pins
+     - 303, of which 19 on the north edge
+     - 297, of which 13 on the north edge
+   * - Die, revision A
+     - 2,113.92 um x 2,646.00 um (5.593 mm\ :sup:`2`)
+     - 1,737.60 um x 2,177.28 um (3.783 mm\ :sup:`2`)
+   * - Die, revision B
+     - 2,007.84 um x 2,646.00 um (5.313 mm\ :sup:`2`)
+     - 1,650.72 um x 2,177.28 um (3.594 mm\ :sup:`2`)
+   * - Partition
+     - 1,880.64 um x 771.12 um, laid out again for revision B
+     - 1,450.08 um x 1,020.60 um, the same layout in both revisions
+   * - Channels between partitions
+     - two of 162.54 um
+     - one of 128.52 um
+   * - ``core_clk`` pin
+     - west edge, y = 1,323.00 um
+     - west edge, y = 1,088.64 um
+   * - ``stim_*`` pins
+     - east edge, y = 852.18 um to 926.94 um
+     - east edge, y = 1,070.58 um to 1,098.30 um
+
+The register map is the three-core block's, and its fields of core 2 act on no core. ``RUN`` bit 2,
+``STATUS`` byte 2 and the counters ``REPLAYS_2`` to ``CHECKPOINTS_2`` read 0, and a write to a
+counter gets SLVERR. A ``LOAD_HI`` write while ``LOAD_ADDR`` names core 2 is refused with SLVERR and
+writes nothing. ``INJ_EXEC`` and ``INJ_ECC`` naming core 2 are held and read back, but no flip is
+made. ``ID`` is the same on both tops, and firmware can tell them apart by ``STATUS`` bit 17 after a
+core reset, which reads 1 on ``crewkerne`` and 0 on the derivative. Both arbiters serve the two
+cores in turn. Crewkerne interface, section Two-core derivative, gives every field and outcome.
+
+Figures not given yet
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition passed sign-off in run ``c2so-2``, but the two tops have not passed it yet. So the
+tops' timing, insertion delay, port slack, clock arrivals at the port registers, scan chain lengths,
+clock gate counts and static IR drop, and the metal density of both revisions, are left out here.
+Until the tops pass, the views that ``make handoff`` writes for them come from layouts that are not
+signed off.
 
 What is not signed off
 ----------------------
