@@ -327,12 +327,11 @@ of the original with sign-off's Verilator command (``probe-1``):
 Open and unchecked
 ------------------
 
-* The interface document does not yet state what the derivative's register map answers for
-  core 2. The bench expects what the RTL of the shared units does, read from their source: the
-  ``RUN`` bit and ``STATUS`` byte read 0, the counters read 0 with OKAY, a load is refused with
-  SLVERR and ``LOAD_ADDR`` keeps the core and word written. ``INJ_EXEC`` and ``INJ_ECC`` keep the
-  absent core's number as written, and the ``INJ_ECC`` arm bit stays set, since no core applies
-  the flip. The last three are the bench's choice, since no document states them.
+* The absent core's answers that the bench checks are those of Crewkerne interface, section
+  Two-core derivative: the ``RUN`` bit and ``STATUS`` byte read 0, the counters read 0 with OKAY, a
+  load is refused with SLVERR and ``LOAD_ADDR`` keeps the core and word written, and ``INJ_EXEC``
+  and ``INJ_ECC`` read back as written, with the arm bit still set after a run. No run writes a
+  counter of core 2 (SLVERR) or reads the core field of ``BUS_ERR`` with two cores.
 * ``test=irq_wfi`` was not searched over other starts with two cores. It passes at starts 40 and
   172, each with a rollback on both cores.
 * ``restore`` runs only in the derivative's bench, because the three-core bench must stay as
