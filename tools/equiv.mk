@@ -64,3 +64,30 @@ equiv-crew_core equiv-crewkerne: equiv-%: $(PD_BUILD)/%/judge/6_final.figures
 equiv-crew_core-1.1: $(call r11_results,crew_core)/6_final.odb $(R11_BUILD)/crew_core/synth/netlist.v
 	$(call equiv_run,$(EQUIV_BUILD)/crew_core_1.1,crew_core,$(call r11_results,crew_core)/6_final.v,\
 	  $(RTL_1_1_FILES),$(R11_BUILD)/crew_core/synth)
+
+# release 1.4: the two-core derivative's final netlists in its build tree,
+# the partition against release 1.3's RTL with the hints of the 1.3
+# synthesis that it shares, and both tops against the derivative's RTL with
+# the hints of their one synthesis
+equiv_boxes_crewkerne_2c = crew_core
+equiv_clocks_crewkerne_2c = core_clk, wake_clk
+EQUIV_1_4_LEVELS = crew_core_2c crewkerne_2c crewkerne_2c_b
+.PHONY: equiv-1.4 $(addprefix equiv-1.4-,$(EQUIV_1_4_LEVELS))
+equiv-1.4: $(addprefix equiv-1.4-,$(EQUIV_1_4_LEVELS))
+$(addprefix equiv-1.4-,$(EQUIV_1_4_LEVELS)): equiv-1.4-%:
+	@$(call release_1_4_tree,equiv-1.4-tree-$* EQUIV_BUILD=$(EQUIV_BUILD)/release_1_4)
+
+ifdef RELEASE_1_4_TREE
+equiv_1_4_top = $(call r14_final,$(1))/6_final.v
+.PHONY: equiv-1.4-tree-crew_core_2c equiv-1.4-tree-crewkerne_2c equiv-1.4-tree-crewkerne_2c_b
+equiv-1.4-tree-crew_core_2c: $(C2_FINAL)/6_final.odb
+	$(call equiv_run,$(EQUIV_BUILD)/crew_core_2c,crew_core,$(C2_FINAL)/6_final.v,\
+	  $(filter-out $(PD_ROOT)/rtl_1_4/%,$(RTL_FILES)),$(R13_TREE_BUILD)/crew_core/synth)
+
+define equiv_1_4_top_rule
+equiv-1.4-tree-$(1): $(call r14_final,$(1))/6_final.odb
+	$$(call equiv_run,$(EQUIV_BUILD)/$(1),crewkerne_2c,$(call equiv_1_4_top,$(1)),$(RTL_FILES),\
+	  $(PD_BUILD)/crewkerne_2c/synth)
+endef
+$(foreach level,crewkerne_2c crewkerne_2c_b,$(eval $(call equiv_1_4_top_rule,$(level))))
+endif
