@@ -37,14 +37,18 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench, design, coverage and mutants of every level of releases 1.3 and
-# 1.1, and release 1.0's bench, which stands open on its erratum
+# bench, design, coverage and mutants of every level of releases 1.4, 1.3
+# and 1.1, and release 1.0's bench, which stands open on its erratum
 SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
 	signoff run signoff/crewkerne_1_3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench_1.3
 	signoff run signoff/crew_core_1_3.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_core_design_1.3
+	signoff run signoff/crewkerne_2c.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1.4
+	signoff run signoff/crew_core_2c.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_core_design_1.4
 	signoff run signoff/crewkerne_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench
 	signoff run signoff/crew_core_eco1.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
@@ -68,7 +72,26 @@ check-early: check-flow
 	signoff run signoff/crew_core.toml --early $(call placed_def,crew_core) --out $(SIGNOFF_OUT)/ci_core_early
 	signoff run signoff/crewkerne.toml --early $(call placed_def,crewkerne) --out $(SIGNOFF_OUT)/ci_top_early
 
-check: check-bench check-flow check-routed check-early check-equiv check-floorplan
+# the two-core derivative's levels through global routing, on the CPUs that
+# the three-core flow leaves free, with the partition's views taken from its
+# placement so that the tops need not wait for a routed partition
+R14_CI_CPUS ?= 8-14
+R14_CI_THREADS ?= 7
+R14_CI_LOG = $(PD_BUILD)/check_flow_1_4.log
+.PHONY: check-flow-1.4 check-flow-all
+check-flow-1.4:
+	$(MAKE) release-1.4-crew_core_2c-grt release-1.4-crewkerne_2c-grt release-1.4-crewkerne_2c_b-grt \
+	  PD_CPUS=$(R14_CI_CPUS) PD_THREADS=$(R14_CI_THREADS) C2_VIEW_SOURCE=3_6_place_repair_timing
+
+check-flow-all:
+	@mkdir -p $(PD_BUILD)
+	status=0; \
+	$(MAKE) check-flow-1.4 >$(R14_CI_LOG) 2>&1 & derivative=$$!; \
+	$(MAKE) check-flow || status=1; \
+	wait $$derivative || { status=1; tail -n 40 $(R14_CI_LOG); }; \
+	exit $$status
+
+check: check-bench check-flow-all check-routed check-early check-equiv check-floorplan
 
 # Release 1.0: every level of both revisions to GDS, then sign-off of each
 # partition and top, the own checks of the final layouts, and the hand-off
