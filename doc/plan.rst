@@ -1578,11 +1578,18 @@ SRAMs). Sign-off counts 3,941 logic cells in the top, against the estimate of 4,
      - 128.52 um
      - 128.52 um
    * - Column, core edge to partition
-     - 285.60 um
+     - 279.84 um
      - 198.72 um
 
 Revision B's die is 86.88 um (181 sites) narrower, one twentieth of revision A's die width rounded
 up to the site grid.
+
+In revision A the partitions stand 5.76 um back from the core's east edge, so that their pin edge
+lies on the global router's 7.2 um grid. Flush with the edge, the gcells beside every partition pin
+kept only two thirds of their upright tracks, and revision A overflowed global routing by one track
+at the channel's west mouth. Its top is also placed at a density of 0.45, so that the uncore's cells
+beside the south partition's upper pins no longer fill the column's upright tracks. Revision B's
+partitions stay flush (Two-core tops: floorplan and outline).
 
 The derivative's partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1639,7 +1646,7 @@ at 510.30 um. The placeable area (core less SRAMs) is 983,040 um\ :sup:`2`, 1.03
 The derivative's top
 ~~~~~~~~~~~~~~~~~~~~
 
-The two partitions are stacked from south to north, flush with the east edge of the core area, with
+The two partitions are stacked from south to north against the east edge of the core area, with
 one channel between them. The uncore fills a column along the west edge, with the interrupt and
 wake logic at its south end and the monitor registers at its north end. The ``core_clk`` pin is on
 the west edge at the channel, so that the trunk to both partitions' clock pins is short. The
