@@ -59,6 +59,11 @@ the grid's share without the placer's own variation of about 15 tracks from run 
      - 44 / 27
      - not run
      - +0.506
+   * - ``c2g-5``
+     - as ``c2g-3``, the island 18.9 um further west, its corner between two straps (trial)
+     - 44 / 31
+     - not run
+     - +0.560
 
 Narrow stacks (``c2g-1``) keep Metal2 to Metal4 at one cut and minimum width, with the pads that the
 grid adds for minimum area, instead of pads as wide as the 2.2 um strap. They free five or six
@@ -90,6 +95,15 @@ of it, and 15 in one column of gcells from 367 um to 439 um up, between 583.2 um
 across, where the island's north-west corner (587.04 um) meets the VDD strap at 591.96 um. The 4
 vertical tracks lie in that column's lowest gcell, over the island's corner. The bar of zero
 overflow is not met. Detailed routing cleared the rest (below).
+
+A fourth change moved the island west by half a strap spacing (``c2g-5``, its west end at
+567.84 um instead of 587.04 um, midway between the VSS strap at 554.16 um and the VDD strap at
+591.96 um), so that its corner no longer meets a strap's gcell column. It ran from a scratch
+checkout whose macro script took the island's east margin as a setting, in the folder
+``/var/cache/crewkerne/wt_island_build`` at 4 threads, through global routing only. The overflow
+left the corner but gathered at the island's south-west end and in the 12 um gap between the data
+check bits and the data memory, where both memories' buses meet the channel under the island, and
+rose to 31 tracks. The setting was not kept.
 
 .. image:: partition_2c_congestion_staggered.png
 
