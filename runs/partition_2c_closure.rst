@@ -64,6 +64,16 @@ the grid's share without the placer's own variation of about 15 tracks from run 
      - 44 / 31
      - not run
      - +0.560
+   * - ``c2g-6``
+     - as ``c2g-3``, no rail stack within 70 um over the island's pin edge (trial)
+     - not read / 26
+     - not run
+     - not read
+   * - ``c2g-7``
+     - as ``c2g-3``, placement at 50% density over the island's north-west corner (trial)
+     - not read / 36
+     - not run
+     - not read
 
 Narrow stacks (``c2g-1``) keep Metal2 to Metal4 at one cut and minimum width, with the pads that the
 grid adds for minimum area, instead of pads as wide as the 2.2 um strap. They free five or six
@@ -104,6 +114,16 @@ checkout whose macro script took the island's east margin as a setting, in the f
 left the corner but gathered at the island's south-west end and in the 12 um gap between the data
 check bits and the data memory, where both memories' buses meet the channel under the island, and
 rose to 31 tracks. The setting was not kept.
+
+Two more trials from the same scratch checkout, each at 4 threads through global routing, aimed at
+the corner itself. The same checkout with both trial settings off gave ``c2g-3``'s 22 tracks
+exactly, so the figures compare. Taking every rail stack out of a band 70 um deep over the island's
+pin edge (``c2g-6``, 74 fewer stacks of each net, every rail still joined) left the corner's
+overflow where it was and gave 26 tracks, so the stacks there are not its cause. A placement
+blockage at 50% density over the corner, 100 um wide and 40 um deep (``c2g-7``), gave 36. The
+overflow at the corner comes from the island's own pin escape, whose wires turn west round its
+north-west end, and neither change is kept. With these, seven changes have been judged and the bar
+of zero overflow is still missed by 22 tracks, all of which detailed routing cleared.
 
 .. image:: partition_2c_congestion_staggered.png
 
