@@ -3,8 +3,9 @@ Own checks of the two-core derivative
 
 The project's own checks now judge a level by its role and take the core count from the design,
 so that release 1.3's checks run unchanged on the two-core derivative. This record gives what
-changed, the run that shows release 1.3's verdicts and figures unchanged, the run on the
-derivative's current layouts, and the bad inputs on which each check was seen to fail.
+changed, the run that shows release 1.3's verdicts and figures unchanged, the runs on the
+derivative's working and first final layouts, and the bad inputs on which each check was seen to
+fail.
 
 Once the derivative's levels are signed off, you run every check of both revisions with
 ``make check-release-1.4``. Before that, ``make check-reset-x-1.4`` judges the derivative's RTL and
@@ -198,15 +199,64 @@ their working build, laid out against the partition's placed views.
      - 297 signal pins, 13 north, 30 south, 220 west, 34 east
      - pass
 
-Flat hold at the fast corner in func misses at 137 ends. 117 are output ports, which read short
+Run ``checks14-6`` then ran ``make check-release-1.4`` whole on the first sign-off outputs: the
+partition's from ``c2so-2`` and each top's from a partial sign-off run (its timing, layout and logic
+groups) on its first final layout, written at 04:51 and 04:53, with those final layouts and the
+tops' current placed layouts. Every check of both revisions passed, in 29 minutes on one CPU.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - reset, RTL and final netlists
+     - 22 control outputs, 0 unknown samples
+     - the same
+   * - scan shift
+     - partition 528 to 529 flops, top 1,188 to 1,191, no bit wrong
+     - the same
+   * - asynchronous reset
+     - partition 4,276 reset pins, top 1,107, none from a sequential output
+     - the same
+   * - flat timing, func (slow, fast)
+     - setup +0.195 and +2.628 ns, hold +0.259 and +0.083 ns
+     - setup +0.195 and +2.702 ns, hold +0.244 and +0.063 ns
+   * - flat timing, shift (slow, fast)
+     - setup +17.137 and +18.722 ns, hold +0.259 and +0.079 ns
+     - setup +17.279 and +18.781 ns, hold +0.251 and +0.067 ns
+   * - insertion delay
+     - 2.230 ns (2.341 ns derated), port registers 25 to 93 ps about their means
+     - 2.240 ns (2.352 ns derated), 35 to 155 ps
+   * - clock offset (slow, typical, fast)
+     - +0.030, -0.011, -0.040 ns against 0.272 to 0.289 ns
+     - +0.188, +0.078, +0.004 ns against 0.263 to 0.285 ns
+   * - idle power
+     - cells 1.980 of 38.200 mW, 5.2%
+     - cells 2.036 of 38.300 mW, 5.3%
+   * - power
+     - full load 61.568 mW, idle cells 1.985 mW, 5.2%
+     - full load 61.623 mW, idle cells 2.040 mW, 5.3%
+   * - floorplan, top placed
+     - 60.99%, aspect 1.2530 and 1.2501, chains 132 to 133, 23 items
+     - outline strip met, 64.18%, chains 132 to 133, 21 items
+   * - floorplan, partition final; pins B, final
+     - 77.01%, chains 528 to 529, 17 items; 297 pins in place
+     - shared
+   * - spare map, final
+     - partition 145.4 um against 150 um, top 177.9 um in the column (220 um)
+     - top 129.4 um in the column (220 um)
+
+Flat hold at the fast corner in func misses at 137 ends on the working layouts of ``checks14-3``. 117 are output ports, which read short
 because without the sign-off port budgets each output's budget counts from a mean arrival that
 takes in the partitions' registers, about 0.52 ns later than the top's own. The other 20 are
 register ends, up to -0.029 ns: 18 paths from the top's load and bus registers into
 ``u_core0``'s load and bus ports and into ``u_core1``'s fault injection register, and one path
 inside each partition (``u_wake.run_request`` to ``u_exec_a``'s scan input). The tops of run
 ``t4`` were laid out against the partition's placed views, whose clocks are ideal, so the tops'
-hold repair could not see the partitions' insertion delay. Judge these paths again on the final
-layouts.
+hold repair could not see the partitions' insertion delay. On the final layouts of
+``checks14-6``, with the sign-off port budgets, flat hold holds by +0.063 ns or more.
 
 Bad inputs
 ----------
@@ -291,16 +341,12 @@ every pin was wanted on the west edge.
 Not run yet
 -----------
 
-``make check-release-1.4`` has not run on sign-off outputs, because only the partition has them
-yet, and the tops' have not been written.
-Run ``checks14-4`` ran it once on stand-ins, with ``checks14-3``'s netlists and estimated wires in
-place of both tops' and the partition's sign-off folders and the placed layouts in place of the
-final ones, to see every step of both revisions run (27 minutes on one CPU). The reset, scan
-shift and asynchronous reset checks passed, the floorplan checks and revision B's pins passed, the
-flat, idle power and power checks failed on the missing ``timing/func/.../effective.sdc`` of the
-top's sign-off, and the spare maps failed because those placed layouts have no spares. So the
-own checks have not yet judged the tops' final netlists, the reset and flat checks across both
-levels' final netlists, the sign-off parasitics with the top's port budgets, or the power of the
-final layouts. The power check's bars against release 1.2 do not apply to two cores. The
-Makefile does not include ``scripts/release_1_4.mk`` yet, so the 1.4 targets ran with ``make
---eval 'include scripts/release_1_4.mk'``.
+The tops' full sign-off runs with ``--record`` had not been written when these runs ended, so
+``make check-release-1.4`` judged the tops only from their partial sign-off runs (``checks14-6``).
+It must run again on the outputs that the release records. An earlier run of the whole target on
+stand-ins (``checks14-4``: ``checks14-3``'s netlists and estimated wires in place of the sign-off
+folders, 27 minutes on one CPU) failed, as it should, where the top's sign-off port budgets and
+the spares were missing. The power check's bars against release 1.2 do not apply to two cores, so
+the derivative's full load is printed and not barred. The Makefile does not include
+``scripts/release_1_4.mk`` yet, so the 1.4 targets ran with ``make --eval 'include
+scripts/release_1_4.mk'``.
