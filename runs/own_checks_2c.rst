@@ -105,13 +105,13 @@ settings whose defaults are the three-core top's.
 Derivative
 ----------
 
-No level of the derivative is signed off yet, so run ``checks14-3`` read its current layouts: the
-partition's chosen floorplan (run ``p2c-8``, placed and globally routed) and both tops of run
-``t4`` (placed, and revision A globally routed), with the flow settings of this record's commit.
-The netlist checks read netlists written from the
-placed DEFs. The flat and power checks read netlists written from the globally routed DEFs, with
-the placement's estimate of their wires at every corner, and without the top's sign-off port
-budgets, which only sign-off writes. These are working figures, not the release's.
+Run ``checks14-3`` read the working layouts, before any level was signed off: the partition's
+chosen floorplan (run ``p2c-8``, placed and globally routed) and both tops of run ``t4`` (placed,
+and revision A globally routed), with the flow settings of this record's commit. The netlist
+checks read netlists written from the placed DEFs. The flat and power checks read netlists written
+from the globally routed DEFs, with the placement's estimate of their wires at every corner, and
+without the top's sign-off port budgets, which only sign-off writes. These are working figures,
+not the release's.
 
 .. list-table::
    :header-rows: 1
