@@ -33,6 +33,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``routing_first.rst``
      - scan chains, clock trees with the SRAM clocks 0.3 ns early and the control clock balanced,
        both levels routed to GDS
+   * - ``own_checks.rst``
+     - the own checks' first runs (floorplan and scan targets, scan shift, the four-state reset,
+       flat timing, insertion delay and idle power), what they found, and their bad inputs
    * - ``scan_checks.rst``
      - synchronisers cleared from the reset pins in test mode: every chain of both levels shifts,
        and only ports reach a reset pin in shift mode
@@ -101,6 +104,24 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``top_clock_tree_1_3.rst``
      - revision B's deep 1.3 top clock tree and its idle power, the bus-output hold step, and the
        tops' scan balance: causes, clock-tree trials and the working layouts
+   * - ``partition_2c_floorplan.rst``
+     - release 1.4: the two-core partition's floorplan, twelve places, orientations and margins of
+       the checkpoint island judged at placement and global route (runs ``p2c-1`` to ``p2c-12``)
+   * - ``top_2c_floorplan.rst``
+     - release 1.4: the two-core tops' synthesis, the uncore column's global route with the
+       partition's abstract, the outline from the placed area, and both tops placed (runs ``t1`` to
+       ``t4``)
+   * - ``bench_2c.rst``
+     - release 1.4: the bench's core-count define, the three-core figures against release 1.3's, and
+       the derivative's runs, coverage and mutants
+   * - ``own_checks_2c.rst``
+     - release 1.4: the own checks keyed on each level's role and core count, release 1.3's verdicts
+       kept, each check failing on a bad derivative input, and the 1.4 gate on the working layouts
+   * - ``partition_2c_closure.rst``
+     - release 1.4: the two-core partition from global route to SIGNOFF PASS, the global-route
+       overflow attempts, spares and the sign-off runs
+   * - ``top_2c_closure.rst``
+     - release 1.4: both two-core tops from global route to sign-off
 
 Releases
 --------
