@@ -45,8 +45,15 @@ used sign-off's Verilator command line with a file list of their own.
    * - ``bench2c-4``
      - the files of ``1e0ca92``
      - ``signoff run signoff/crew_core_2c.toml --only lock,design,coverage,mutants``
+   * - ``bench2c-5``
+     - the files of ``50229a8``
+     - as ``bench2c-3``, then ``signoff run signoff/crew_core_2c.toml --only lock,design,bench``
+   * - ``bench2c-6``
+     - the files of ``50229a8``
+     - as ``bench2c-1`` for ``crewkerne_1_3`` and ``crew_core_1_3``
    * - ``probe-1``
-     - ``b1eab93`` and ``1e0ca92``, with one file of RTL changed in a copy outside the repository
+     - ``b1eab93``, ``1e0ca92`` and ``50229a8``, with one file of RTL changed in a copy outside the
+       repository
      - the derivative's ``test=load``, ``test=fatal`` and ``test=rollback`` built with sign-off's
        Verilator command, to see each new check fail once
 
@@ -56,7 +63,8 @@ Three cores
 The bench at ``66a4c89`` and the changed bench give the same figures at both 1.3 levels, and those
 of release 1.3's record (``runs/signoff.csv``). Beyond the figures, the logs of all 24 runs of
 ``bench2c-1`` at the 1.3 levels equal those of ``bench2c-0`` line for line, apart from Verilator's
-closing statistics and the source line of ``$finish``.
+closing statistics and the source line of ``$finish``. The same holds for ``bench2c-6``, after the
+derivative's later changes, which passed all 24 runs with the same figures in 19.9 and 19.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +301,10 @@ unchanged, and 109 stays listed with the three older survivors:
      - 11, 102, 103, 109
 
 Four mutants of each draw were set aside by rule or proved equivalent and redrawn, the same in both
-runs: 3 and 7 (all) and 93 and 101 (control) set aside, 28 and 110 proved equivalent.
+runs: 3 and 7 (all) and 93 and 101 (control) set aside, 28 and 110 proved equivalent. ``bench2c-5``,
+with the counter write of the absent core checked as well, gave the same coverage, the same 29 of
+30 and 17 of 20 and the same survivors, and ``crew_core_2c``'s bench passed its twelve runs with the
+figures above.
 
 The partition level draws from ``crew_core`` alone and is tested through both cores of the
 derivative. In ``bench2c-4`` it reached 98.46% of lines (1,086 of 1,103) and 97.88% of branches (554
@@ -323,6 +334,8 @@ of the original with sign-off's Verilator command (``probe-1``):
      - ``test=rollback``: ``AHB-Lite write at 8000000c data 00000080``, expected ``00000000``
    * - ``crew_ckpt``: ``reserved`` set to 4 after a checkpoint or rollback
      - ``test=rollback``: ``a kernel of 88 stores after a bus write stalled 23 cycles``
+   * - ``crew_regs``: the counters writable
+     - ``test=load``: ``write of a counter of the absent core answered 0``
 
 Open and unchecked
 ------------------
@@ -330,8 +343,9 @@ Open and unchecked
 * The absent core's answers that the bench checks are those of Crewkerne interface, section
   Two-core derivative: the ``RUN`` bit and ``STATUS`` byte read 0, the counters read 0 with OKAY, a
   load is refused with SLVERR and ``LOAD_ADDR`` keeps the core and word written, and ``INJ_EXEC``
-  and ``INJ_ECC`` read back as written, with the arm bit still set after a run. No run writes a
-  counter of core 2 (SLVERR) or reads the core field of ``BUS_ERR`` with two cores.
+  and ``INJ_ECC`` read back as written, with the arm bit still set after a run, and a write of a
+  counter of core 2 is refused with SLVERR (since ``50229a8``). The core field of ``BUS_ERR`` is
+  read only with core 1's failed writes in ``test=bus``.
 * ``test=irq_wfi`` was not searched over other starts with two cores. It passes at starts 40 and
   172, each with a rollback on both cores.
 * ``restore`` runs only in the derivative's bench, because the three-core bench must stay as
