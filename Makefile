@@ -15,17 +15,19 @@ include scripts/checks.mk
 include tools/equiv.mk
 include scripts/release_1_2.mk
 include scripts/release_1_3.mk
+include scripts/release_1_4.mk
 include scripts/power.mk
 
 SIGNOFF_OUT = build/signoff
 placed_def = $(PD_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 
 .PHONY: help setup check check-bench check-early check-flow check-equiv signoff signoff-layouts \
-  signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 release-1.2-all release-1.3-all
+  signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 release-1.2-all release-1.3-all
 help:
 	@echo "make setup      install the Debian packages that the project uses"
 	@echo "make check      continuous integration: bench, constraints, flow, equivalence, floorplan"
-	@echo "make signoff    release 1.3: releases 1.0 to 1.2 rebuilt, release 1.3, then sign-off and the own checks"
+	@echo "make signoff    release 1.4: releases 1.0 to 1.3 rebuilt, the two-core derivative, then sign-off and the own checks"
+	@echo "make signoff-1.3  release 1.3: releases 1.0 to 1.2 rebuilt, release 1.3, then sign-off and the own checks"
 	@echo "make signoff-1.2  release 1.2: releases 1.0 and 1.1, the spares and the trial, then sign-off and the own checks"
 	@echo "make signoff-1.1  release 1.1: release 1.0's layouts, the ECO, then sign-off and the own checks"
 	@echo "make signoff-1.0  release 1.0: every level to GDS, then sign-off and the own checks"
@@ -183,4 +185,27 @@ signoff-1.3: release-1.3-all
 	$(MAKE) handoff-1.3 || status=1; \
 	exit $$status
 
-signoff: signoff-1.3
+# Release 1.4: releases 1.0 to 1.3 rebuilt, then the derivative's layouts,
+# sign-off of its partition and then of both tops side by side, the layouts
+# of releases 1.0 to 1.3 held to their digests, equivalence of the
+# derivative's final netlists, the own checks of both revisions on the
+# derivative's layouts and the 1.4 hand-off views. The tops' levels check
+# reads the partition's sign-off, so the partition goes first.
+R14_SIGNOFF_THREADS ?= 7
+signoff-1.4: release-1.3-all
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) release-1.4-all || status=1; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_2c,$(R14_SIGNOFF_THREADS)) ) || status=1; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crewkerne_2c,$(R14_SIGNOFF_THREADS)) ) & side_a=$$!; \
+	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_2c_b,$(R14_SIGNOFF_THREADS)) ) & side_b=$$!; \
+	wait $$side_a || status=1; \
+	wait $$side_b || status=1; \
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) >$(PD_BUILD)/layout_digests.log 2>&1 || status=1; \
+	tail -n 1 $(PD_BUILD)/layout_digests.log; \
+	$(MAKE) equiv-1.4 || status=1; \
+	$(MAKE) check-release-1.4 || status=1; \
+	$(MAKE) handoff-1.4 || status=1; \
+	exit $$status
+
+signoff: signoff-1.4
