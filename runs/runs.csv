@@ -69,3 +69,9 @@ work14-1,crewkerne_b (release 1.3),eba5ff5 RTL with flow 6d6e9e0 settings tried 
 work14-2,crewkerne_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow 9a1deec,6_final with spares; sign-off without --record beside the own checks (DRC ended by the kernel for memory),+0.453 / not read (sign-off),0.000,+0.071 / not read (sign-off); flat +0.071 / +0.100,not run,not judged,144406 / not read,0.807 / 0.850,top_clock_tree_1_3.rst
 signoff-7,crew_core_1_3 / crewkerne_1_3,eba5ff5 RTL with flow 6d6e9e0,6_final with spares and sign-off (revision A release 1.3),+0.198 / +0.453 (sign-off),0.000,+0.140 / +0.071 (sign-off),not run,0 (sign-off drc),644047 / 144406,0.786 / 0.807,release_1_3.rst
 signoff-7,crewkerne_b_core_1_3 / crewkerne_b_1_3,eba5ff5 RTL with flow 6d6e9e0,6_final with spares and sign-off (revision B release 1.3),+0.028 / +0.618 (sign-off),0.000,+0.122 / +0.100 (sign-off),not run,0 (sign-off drc),642777 / 147353,0.934 / 0.850,release_1_3.rst
+p2c-8,crew_core_2c,d350f17 (release 1.3 partition netlist) with flow 3bfed7f,placement and global route (checkpoint island facing north; chosen of p2c-1 to p2c-12),+0.525 placed / +0.495 global route,0.000,not read,100 / 74 tracks (first route / after repairs),not run,611259,0.747,partition_2c_floorplan.rst
+c2g-3,crew_core_2c,d350f17 with flow ca1b002,global route (staggered rail stacks; best of c2g-1 to c2g-7),+0.566 global route,0.000,not read,30 / 22 tracks,not run,,,partition_2c_closure.rst
+c2so-2,crew_core_2c,d350f17 with flow ca1b002,6_final with spares and sign-off (SIGNOFF PASS with --record),+0.194 (sign-off),0.000,+0.140 (sign-off),30 / 22 tracks at global route,0 (sign-off drc),645783,0.770,partition_2c_closure.rst
+t4,crewkerne_2c / crewkerne_2c_b,d350f17 with flow a8e9c85,placement and global route on the partition's placed views (outline fixed from run t3),+1.550 / +1.486 placed; +0.825 / +0.739 global route,0.000,+0.102 / +0.100 (fast; global route),0 / 1 and 0 / 0 tracks,not run,105769 (top's own cells),0.610 / 0.642,top_2c_floorplan.rst
+o3,crewkerne_2c,d350f17 with flow f78013d,global route on the partition's placed views (partitions 5.76 um back; density 0.45),+0.797 global route,0.000,not read,0 / 0 tracks,not run,,,top_2c_closure.rst
+run1,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 033216d,6_final with spares on the partition's final views; sign-off so-a1 (A) and b-all1 (B) stopped in drc,+1.008 / +1.200 (sign-off),0.000,+0.082 / +0.095 (sign-off),0 and 5 tracks after repairs,0 router violations; sign-off drc not finished,,0.610 / 0.642,top_2c_closure.rst
