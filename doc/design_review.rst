@@ -320,9 +320,8 @@ Release 1.4 plan
 
 The plan for release 1.4, a two-core derivative of release 1.3 in both revisions, was reviewed in
 the same way. Rows 27 to 31 are its findings. The review gave them no severity, so the column grades
-them here: high where a requirement or a release would fail, medium where a bar would be missed. The
-runs that close them are still to come, so each row names the check that will close it, and every
-row is open.
+them here: high where a requirement or a release would fail, medium where a bar would be missed.
+Each row names the run that closed it, or the check that will close it where it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +341,10 @@ row is open.
      - The column is about 180 um and the partition about 1,450 um wide. The partition's width is
        fixed only after a global route of revision B's top with the partition's abstract shows the
        column routes.
-     - global route of both derivative tops with the partition's abstract, before the partition's
-       width is fixed: overflow and congestion map. Open.
+     - run ``t1``: both tops globally routed with the partition's abstract before its width was
+       fixed, revision A with no track over and revision B one at the first route in a column 95%
+       full, so the width was kept; runs ``t4`` and ``o3`` then ended with no track over in the
+       fixed outline (``runs/top_2c_floorplan.rst``, ``runs/top_2c_closure.rst``). Closed.
    * - 28
      - The plan delivered the derivative in revision A alone, although the requirements deliver both
        revisions because the sequencer grows east whatever the core count. At revision B's width of
@@ -352,8 +353,8 @@ row is open.
      - Both revisions are delivered (``crewkerne_2c`` and ``crewkerne_2c_b``). The partition is sized
        so that revision B reuses it unchanged, and no north or south pin lies in the east twentieth
        of revision A's width.
-     - sign-off of ``crewkerne_2c_b``, and the floorplan check's revision B pin positions on the
-       derivative. Open.
+     - the floorplan check's revision B pin positions pass on the derivative (run ``checks14-6``,
+       ``runs/own_checks_2c.rst``); sign-off of ``crewkerne_2c_b`` has not yet passed. Open.
    * - 29
      - Sign-off builds the bench with its default parameters and the design file's defines and names
        the design ``dut``. A core-count parameter defaulting to 3 would build the three-core bench
@@ -363,8 +364,8 @@ row is open.
        default, and the instance stays ``dut``. Everything in the bench that counts cores follows
        it, the monitor's idle window included.
      - ``signoff run --only lock,design,bench`` at the derivative's and the 1.3 levels: the
-       three-core ``bench_*`` figures equal to release 1.3's, and the derivative's workload with
-       ``kernel_stall_cycles`` 0. Open.
+       three-core ``bench_*`` figures and logs equal to release 1.3's, and the derivative's
+       workload with ``kernel_stall_cycles`` 0 (``runs/bench_2c.rst``). Closed.
    * - 30
      - The plan's release gate for 1.4 left out the four-state reset checks on RTL and netlist and
        the asynchronous reset check, which release 1.3's gate runs, though the derivative's top is
@@ -374,15 +375,18 @@ row is open.
      - Every own check of release 1.3 runs on the derivative, each chosen by the level's role
        rather than its name.
      - each own check seen to fail once on a derivative input (for example an unknown ``mon_`` bit
-       after reset, or a north pin in the east twentieth) and to pass on the derivative's layouts.
-       Open.
+       after reset, or a north pin in the east twentieth) and to pass on the derivative's layouts:
+       run ``checks14-6`` and the bad inputs of ``runs/own_checks_2c.rst``, on the first sign-off
+       outputs. Closed, to be run again on the closing run's outputs.
    * - 31
      - With release 1.2's cluster count, spare reach would miss its 150 um bar. Release 1.3's
        partition reached 148.1 um (run ``signoff-7``) with 950,531 um\ :sup:`2` placeable, and the new partition has
        about 1.16 times that, which gives about 159 um before the island's holes.
      - medium
      - Each level's cluster count is set for its placeable area, as a setting of release 1.4.
-     - the spare map check's reach at each derivative level. Open.
+     - the spare map check's reach: 145.4 um in the partition with 48 clusters (run ``c2so-2``),
+       177.9 um and 129.4 um in the tops' columns and 252.5 um and 258.8 um over the tops
+       (``runs/partition_2c_closure.rst``, ``runs/top_2c_closure.rst``). Closed.
 
 The review also checked the following by hand and found it sound: a die of about 3.77 mm\ :sup:`2`
 under the 3.9 mm\ :sup:`2` limit with an aspect of 1.253 including the rim, the cell ceilings (about
