@@ -31,6 +31,9 @@ CHECK_TOP = crewkerne
 CHECK_CORES = 3
 CHECK_BENCH_DEFINES =
 CHECK_DEFINES = -DCHECK_TOP=$(CHECK_TOP) -DCHECK_CORES=$(CHECK_CORES)
+# Release 1.4 judges whole scan chains, scan_in to scan_out, within one flop
+# of each other; earlier releases judged each level's own segments.
+CHECK_SCAN_DEFINES ?=
 
 # Write a simulation file list: $(1) list, $(2) files.
 define check_file_list
@@ -118,11 +121,12 @@ check-reset-x-netlist:
 check-scan-shift:
 	$(call check_file_list,$(CHECKS_BUILD)/scan/crew_core.f,$(call check_netlist,crew_core) \
 	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) scripts/scan_shift_tb.sv)
-	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crew_core.f,$(CHECKS_BUILD)/scan/crew_core.log,-DSCAN_PARTITION)
+	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crew_core.f,$(CHECKS_BUILD)/scan/crew_core.log,\
+	  -DSCAN_PARTITION $(CHECK_SCAN_DEFINES))
 	$(call check_file_list,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECK_NETLISTS) \
 	  $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) scripts/scan_shift_tb.sv)
 	$(call simulate_netlist,scan_shift_tb,$(CHECKS_BUILD)/scan/crewkerne.f,$(CHECKS_BUILD)/scan/crewkerne.log,\
-	  $(CHECK_DEFINES))
+	  $(CHECK_DEFINES) $(CHECK_SCAN_DEFINES))
 
 # flat timing in every mode and corner, insertion delay and port skew
 check-flat-timing:

@@ -39,7 +39,7 @@ r14_floorplans = \
 # simulation, timing and power checks of one revision: $(1) its folder
 r14_revision = $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-reset check-flat-timing \
   check-clock-latency check-clock-offset check-idle-power check-power RTL_FILES="$(RTL_1_4_FILES)" \
-  CHECK_TOP=$(R14_TOP) CHECK_CORES=$(R14_CORES) CHECK_BENCH_DEFINES="$(R14_BENCH_DEFINES)" \
+  CHECK_TOP=$(R14_TOP) CHECK_CORES=$(R14_CORES) CHECK_BENCH_DEFINES="$(R14_BENCH_DEFINES)" CHECK_SCAN_DEFINES=-DSCAN_BALANCE \
   CHECK_SIGNOFF=$(CHECKS_R14)/$(1)/signoff CHECKS_BUILD=$(CHECKS_R14)/$(1) || status=1;
 
 .PHONY: check-release-1.4 check-reset-x-1.4 check-floorplan-1.4

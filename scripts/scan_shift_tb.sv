@@ -204,6 +204,25 @@ module scan_shift_tb;
       end
     end
 
+`ifdef SCAN_BALANCE
+    // Judge whole chains, scan_in to scan_out, within one flop of each other.
+    begin
+      int shortest;
+      int longest;
+      shortest = length[0];
+      longest = length[0];
+      for (int k = 1; k < CHAINS; k++) begin
+        shortest = length[k] < shortest ? length[k] : shortest;
+        longest = length[k] > longest ? length[k] : longest;
+      end
+      $display("scan_shift: chains %0d to %0d flops long, balance within one flop %s", shortest, longest,
+               longest - shortest <= 1 ? "met" : "missed");
+      if (longest - shortest > 1) begin
+        $error("scan_shift: chains differ by %0d flops", longest - shortest);
+        errors++;
+      end
+    end
+`endif
     if (errors == 0) begin
       $display("SCAN SHIFT PASS");
     end else begin
