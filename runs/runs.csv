@@ -75,3 +75,5 @@ c2so-2,crew_core_2c,d350f17 with flow ca1b002,6_final with spares and sign-off (
 t4,crewkerne_2c / crewkerne_2c_b,d350f17 with flow a8e9c85,placement and global route on the partition's placed views (outline fixed from run t3),+1.550 / +1.486 placed; +0.825 / +0.739 global route,0.000,+0.102 / +0.100 (fast; global route),0 / 1 and 0 / 0 tracks,not run,105769 (top's own cells),0.610 / 0.642,top_2c_floorplan.rst
 o3,crewkerne_2c,d350f17 with flow f78013d,global route on the partition's placed views (partitions 5.76 um back; density 0.45),+0.797 global route,0.000,not read,0 / 0 tracks,not run,,,top_2c_closure.rst
 run1,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 033216d,6_final with spares on the partition's final views; sign-off so-a1 (A) and b-all1 (B) stopped in drc,+1.008 / +1.200 (sign-off),0.000,+0.082 / +0.095 (sign-off),0 and 5 tracks after repairs,0 router violations; sign-off drc not finished,,0.610 / 0.642,top_2c_closure.rst
+work15-1,crew_core_2c,d350f17 with flow 85690e6 (sign-off at dde45b4),6_final with spares in the repository's build (release-1.4-all); sign-off with --record,+0.194 (sign-off),0.000,+0.140 (sign-off),30 / 22 tracks at global route,0 (sign-off drc),645783,0.770,release_1_4.rst
+work15-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 85690e6 (sign-off at dde45b4),6_final with spares in the repository's build; sign-off with --record; own checks checks15-2 at 099c68f,+1.008 / +1.200 (sign-off); flat +0.195 / +0.195,0.000,+0.082 / +0.091 (sign-off); flat +0.079 / +0.063,0 / 5 tracks after repairs,0 (sign-off drc),119780 / 120350,0.610 / 0.642,release_1_4.rst
