@@ -353,8 +353,9 @@ Each row names the run that closed it, or the check that will close it where it 
      - Both revisions are delivered (``crewkerne_2c`` and ``crewkerne_2c_b``). The partition is sized
        so that revision B reuses it unchanged, and no north or south pin lies in the east twentieth
        of revision A's width.
-     - the floorplan check's revision B pin positions pass on the derivative (run ``checks14-6``,
-       ``runs/own_checks_2c.rst``); sign-off of ``crewkerne_2c_b`` has not yet passed. Open.
+     - the floorplan check's revision B pin positions pass on the derivative (runs ``checks14-6``
+       and ``checks15-2``), and ``crewkerne_2c_b`` gives SIGNOFF PASS in the working build (run
+       ``work15-2``, ``runs/release_1_4.rst``). Closed, to be repeated by the closing run.
    * - 29
      - Sign-off builds the bench with its default parameters and the design file's defines and names
        the design ``dut``. A core-count parameter defaulting to 3 would build the three-core bench

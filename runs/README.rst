@@ -122,6 +122,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
        overflow attempts, spares and the sign-off runs
    * - ``top_2c_closure.rst``
      - release 1.4: both two-core tops from global route to sign-off
+   * - ``release_1_4.rst``
+     - release 1.4's working sign-off: all three levels at SIGNOFF PASS in the repository's build,
+       equivalence, the own checks of both revisions and the hand-off views, before any closing run
 
 Releases
 --------
