@@ -82,6 +82,28 @@ The worst paths at the slow corner, as sign-off gives them:
    crewkerne_2c_b  setup +1.200  u_core0/scan_out[2] to scan_lockup_2_3/D
                    hold  +0.255  u_regs.reply_data[27]/Q to u_axi.axi_rdata[27]/D
 
+Layouts
+-------
+
+The pictures are of the closure builds' final layouts, whose DEFs equal the working build's.
+
+.. image:: top_2c_routed_a.png
+   :width: 320
+
+*Revision A's top, final: both partitions stacked against the east edge with one channel, the
+uncore column along the west edge.*
+
+.. image:: top_2c_routed_b.png
+   :width: 300
+
+*Revision B's top, final, 86.88 um narrower.*
+
+.. image:: partition_2c_routed.png
+   :width: 480
+
+*The partition, final: the instruction memories in the north row, the data memories in the south
+row, the checkpoint island over the data memory.*
+
 Own checks
 ----------
 
