@@ -23,3 +23,10 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_2C_DIR)/pins.tcl
 # load and scan buses that turn there onto the pins of both partitions took
 # every upright track of the column's full gcells.
 export PLACE_DENSITY = 0.45
+
+# Balance the whole scan chains through both partitions. The stitch of every
+# level runs first, and scan_whole.tcl then gives the top's core_clk
+# segments the complement of the partition chains, which it reads from
+# SCAN_PARTITION_CHAINS.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_2C_DIR)/scan_whole.tcl
+export SCAN_WHOLE ?= split

@@ -105,6 +105,16 @@ $(1)-route: $(call pd_results,$(1))/5_3_fillcell.odb
 $(1)-base: $(PD_BUILD)/$(1)/judge/6_final.figures
 endef
 
+# whole scan chains
+# Revision A's stitch reads the partition's chain lengths, traced from the
+# partition's final netlist.
+r14_chains = $(PD_BUILD)/crewkerne_2c/partition_chains.txt
+$(r14_chains): $(C2_FINAL)/6_final.v $(PD_FLOW)/crewkerne_2c/partition_chains.py
+	mkdir -p $(@D)
+	python3 $(PD_FLOW)/crewkerne_2c/partition_chains.py $< $@
+$(PD_BUILD)/crewkerne_2c/stamps/3_1_place_gp_skip_io: $(r14_chains)
+$(call pd_results,crewkerne_2c)/3_1_place_gp_skip_io.odb: export SCAN_PARTITION_CHAINS = $(r14_chains)
+
 # Revision A lays out the synthesized netlist. Revision B starts from
 # revision A's final netlist without its buffers, trees and fill, keeps its
 # scan chains, swaps no pins and rebuilds no logic, as in release 1.3, and
@@ -112,7 +122,8 @@ endef
 # placed and judged first.
 r14_pins = $(PD_BUILD)/crewkerne_2c/judge/3_6_place_repair_timing.def
 r14_start_b = $(PD_BUILD)/$(r14_top_b)/synth/netlist.v
-$(eval $(call r14_top,crewkerne_2c,$(PD_FLOW)/crewkerne_2c/pins.tcl,$(r14_netlist)))
+$(eval $(call r14_top,crewkerne_2c,$(PD_FLOW)/crewkerne_2c/pins.tcl $(PD_FLOW)/crewkerne_2c/scan_whole.tcl \
+  $(r14_chains),$(r14_netlist)))
 $(eval $(call r14_top,$(r14_top_b),$(PD_FLOW)/crewkerne_b/pins.tcl $(r14_pins),$(r14_start_b),$(revb_place_repair)))
 $(r14_pins): $(PD_BUILD)/crewkerne_2c/judge/3_6_place_repair_timing.figures
 $(foreach stage,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
