@@ -748,9 +748,28 @@ proc is_buffer {master} {
 
 # chains
 # Each chain is traced back from its scan output, through buffers, scan flops,
-# lockup latches and the partitions' own chains, to its scan input.
+# lockup latches and the partitions' own chains, to its scan input. Where
+# CHECK_PARTITION_CHAINS gives the partition's chain lengths, the balance is
+# judged on the whole chains, the partitions' flops included.
+set partition_chains {}
+if {[info exists ::env(CHECK_PARTITION_CHAINS)] && $::env(CHECK_PARTITION_CHAINS) ne ""} {
+  if {[catch {open $::env(CHECK_PARTITION_CHAINS)} handle]} {
+    stop "cannot read the partition's chain lengths: $handle"
+  }
+  foreach line [split [string trim [read $handle]] \n] {
+    if {![regexp {^chain ([0-9]+) ([0-9]+)$} $line -> index length] || $index != [llength $partition_chains]} {
+      stop "unparsed line '$line' in $::env(CHECK_PARTITION_CHAINS)"
+    }
+    lappend partition_chains $length
+  }
+  close $handle
+  if {[llength $partition_chains] != $chains} {
+    stop "[llength $partition_chains] partition chains in $::env(CHECK_PARTITION_CHAINS), expected $chains"
+  }
+}
 set on_chain [dict create]
 set lengths {}
+set whole_lengths {}
 set broken {}
 set missing_lockups 0
 set lockups_checked 0
@@ -764,6 +783,7 @@ for {set k 0} {$k < $chains} {incr k} {
   }
   set net [$out getNet]
   set length 0
+  set whole 0
   set seen [dict create]
   set entering_partition 0
   while {1} {
@@ -781,6 +801,7 @@ for {set k 0} {$k < $chains} {incr k} {
         lappend broken "chain $k: reaches port [$driver getName], not $input_name"
       } else {
         lappend lengths $length
+        lappend whole_lengths [expr {$length + $whole}]
       }
       break
     }
@@ -798,6 +819,9 @@ for {set k 0} {$k < $chains} {incr k} {
         break
       }
       incr partition_visits
+      if {[llength $partition_chains]} {
+        incr whole [lindex $partition_chains $index]
+      }
       set net [[$inst findITerm "scan_in\[$k\]"] getNet]
       set entering_partition 1
     } elseif {[is_scan_flop $master]} {
@@ -869,7 +893,13 @@ judge scan_coverage "[llength $off_chain] of [llength $functional_flops] functio
 foreach name [lrange $off_chain 0 9] {
   note "  on no chain: $name"
 }
-if {[llength $lengths]} {
+if {[llength $lengths] && [llength $partition_chains]} {
+  set longest [tcl::mathfunc::max {*}$whole_lengths]
+  set shortest [tcl::mathfunc::min {*}$whole_lengths]
+  note "  this level's segments: $lengths; whole chains: $whole_lengths"
+  judge scan_balance "whole chains $shortest..$longest" "within 1 flop" \
+    [expr {$longest - $shortest <= 1}]
+} elseif {[llength $lengths]} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
   judge scan_balance "lengths $shortest..$longest" "within 1 flop" \

@@ -22,15 +22,19 @@ r14_spare_map = python3 scripts/spare_map.py $(call r14_level,$(1)) --table $(CH
   >$(CHECKS_R14)/spare_map_$(1).log 2>&1 || status=1; tail -n 3 $(CHECKS_R14)/spare_map_$(1).log;
 
 # Floorplan checks of both revisions: $(1) the partition's DEF, $(2) the
-# folder of the logs. Each top counts the partition's placed cells.
+# folder of the logs. Each top counts the partition's placed cells, and
+# judges its whole scan chains with the partition's chain lengths that its
+# stitch read.
+r14_checked_chains = $(R14_BUILD)/crewkerne_2c/partition_chains.txt
 r14_floorplans = \
   CHECK_ROLE=partition FLOORPLAN_CONFIG=flow/crew_core_2c/config.mk \
   FLOORPLAN_WORK_HOME=$(R14_BUILD)/crew_core_2c scripts/check_floorplan crew_core $(1) \
   >$(2)/floorplan_core.log 2>&1 || status=1; \
-  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) FLOORPLAN_CONFIG=flow/crewkerne_2c/config.mk \
+  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) CHECK_PARTITION_CHAINS=$(r14_checked_chains) FLOORPLAN_CONFIG=flow/crewkerne_2c/config.mk \
   FLOORPLAN_WORK_HOME=$(R14_BUILD)/crewkerne_2c scripts/check_floorplan $(R14_TOP) \
   $(call r14_placed,crewkerne_2c) $(call r14_placed,crew_core_2c) >$(2)/floorplan.log 2>&1 || status=1; \
-  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) CHECK_REVISION=revision_b FLOORPLAN_CONFIG=flow/crewkerne_2c_b/config.mk \
+  CHECK_ROLE=top CHECK_CORES=$(R14_CORES) CHECK_PARTITION_CHAINS=$(r14_checked_chains) CHECK_REVISION=revision_b \
+  FLOORPLAN_CONFIG=flow/crewkerne_2c_b/config.mk \
   FLOORPLAN_WORK_HOME=$(R14_BUILD)/crewkerne_2c_b FLOORPLAN_REVISION_A_CONFIG=flow/crewkerne_2c/config.mk \
   scripts/check_floorplan $(R14_TOP) $(call r14_placed,crewkerne_2c_b) $(call r14_placed,crew_core_2c) \
   >$(2)/floorplan_b.log 2>&1 || status=1; \
@@ -78,4 +82,39 @@ check-floorplan-1.4:
 	scripts/check_pins_b $(call r14_placed,crewkerne_2c) $(call r14_placed,crewkerne_2c_b) \
 	  >$(CHECKS_R14)/placed/pins.log 2>&1 || status=1; \
 	tail -n 1 $(CHECKS_R14)/placed/pins.log; \
+	exit $$status
+
+# Whole scan chains of releases 1.0 to 1.3's tops, measured by the scan
+# shift simulation on each level's final netlist in this build. Those
+# releases judged each level's own segments, so the target lists the whole
+# chains and fails only where a chain cannot be traced. Release 1.1's tops
+# are release 1.0's.
+WHOLE_CHAINS = $(CHECKS_BUILD)/whole_chains
+whole_chain_releases = 1.0:base: 1.1:eco1: 1.2:r12: 1.3:r13:release_1_3/
+.PHONY: measure-whole-chains
+measure-whole-chains:
+	@mkdir -p $(WHOLE_CHAINS)
+	status=0; \
+	for entry in $(whole_chain_releases); do \
+	  IFS=: read release variant tree <<<"$$entry"; \
+	  for revision in a:crewkerne:crew_core b:crewkerne_b:crewkerne_b/crew_core; do \
+	    IFS=: read side top core <<<"$$revision"; \
+	    folder=$(WHOLE_CHAINS)/$${release}_$$side; \
+	    top_variant=$$variant; [ $$variant = eco1 ] && top_variant=base; \
+	    mkdir -p $$folder/signoff/crewkerne/layout $$folder/signoff/crew_core/layout; \
+	    ln -sfn $(PD_BUILD)/$$tree$$top/results/ihp-sg13g2/$$top/$$top_variant/6_final.v \
+	      $$folder/signoff/crewkerne/layout/final.v; \
+	    ln -sfn $(PD_BUILD)/$$tree$$core/results/ihp-sg13g2/$$core/$$variant/6_final.v \
+	      $$folder/signoff/crew_core/layout/final.v; \
+	    $(MAKE) --no-print-directory -k check-scan-shift CHECK_SIGNOFF=$$folder/signoff CHECKS_BUILD=$$folder \
+	      CHECK_SCAN_DEFINES=-DSCAN_BALANCE >$$folder/scan.log 2>&1; \
+	    lengths=$$(grep -o "scan_shift: chain [0-7]: [0-9]* flops" $$folder/scan/crewkerne.log | awk '{print $$4}'); \
+	    if [ $$(echo $$lengths | wc -w) -ne 8 ]; then \
+	      echo "whole chains: release $$release revision $$side: no eight chain lengths in $$folder/scan/crewkerne.log"; \
+	      status=1; \
+	    else \
+	      echo "whole chains: release $$release revision $$side:" $$lengths; \
+	    fi; \
+	  done; \
+	done; \
 	exit $$status
