@@ -17,9 +17,12 @@ R12_GRID_crewkerne = --grid 0,0,232.32,2646:11 --grid rest:6 --trunk '^clock_(tr
 R12_GRID_$(revb_top) = --grid 0,0,180.48,2646:11 --grid rest:6 --trunk '^clock_(trunk|channel)_'
 
 define r12_plan_rule
-$(call r12_plan,$(1)): $(2) $(PD_ROOT)/scripts/spare_plan.py
+$(R12_BUILD)/$(1)/stamps/spare_plan: FORCE
+	@$(PD_STAMP) $$@ "$$(R12_GRID_$(1))"
+
+$(call r12_plan,$(1)): $(2) $(PD_ROOT)/scripts/spare_plan.py $(R12_BUILD)/$(1)/stamps/spare_plan
 	mkdir -p $$(@D)
-	python3 $(PD_ROOT)/scripts/spare_plan.py $(addprefix --def ,$(2)) --lef $(R12_LEF) $(R12_GRID_$(1)) \
+	python3 $(PD_ROOT)/scripts/spare_plan.py $(addprefix --def ,$(2)) --lef $(R12_LEF) $$(R12_GRID_$(1)) \
 	  --tcl $$@ --summary $$(@D)/spares.txt
 endef
 

@@ -134,12 +134,6 @@ R12_MARGIN_$(C2_VARIANT) = 0.020
 R12_GRID_crew_core_2c = --grid rest:48 --flop-reach --pin-band 5
 $(eval $(call r12_plan_rule,crew_core_2c,$(c2_results)/6_final.def))
 
-# Plan the spares again when their settings change.
-C2_PLAN_STAMP = $(PD_BUILD)/crew_core_2c/stamps/spare_plan
-$(C2_PLAN_STAMP): FORCE
-	@$(PD_STAMP) $@ "$(R12_GRID_crew_core_2c)"
-$(call r12_plan,crew_core_2c): $(C2_PLAN_STAMP)
-
 $(eval $(call r12_partition,crew_core_2c,$(C2_VARIANT),$(c2_results),$(call c2_parasitics,view),crew_core_2c))
 $(c2_results)/6_final.def: $(c2_results)/6_final.odb
 
