@@ -185,24 +185,27 @@ signoff-1.3: release-1.3-all
 	$(MAKE) handoff-1.3 || status=1; \
 	exit $$status
 
-# Release 1.4: releases 1.0 to 1.3 rebuilt, then the derivative's layouts,
-# sign-off of its partition and then of both tops side by side, the layouts
-# of releases 1.0 to 1.3 held to their digests, equivalence of the
-# derivative's final netlists, the own checks of both revisions on the
-# derivative's layouts and the 1.4 hand-off views. The tops' levels check
-# reads the partition's sign-off, so the partition goes first.
+# Release 1.4: releases 1.0 to 1.3 rebuilt and held to their digests at
+# once, so that a mismatch stops the run before any sign-off, then the
+# derivative's layouts, sign-off of its partition and then of both tops side
+# by side, equivalence of the derivative's final netlists, the own checks of
+# both revisions on the derivative's layouts and the 1.4 hand-off views. The
+# tops' levels check reads the partition's sign-off, so the partition goes
+# first.
 R14_SIGNOFF_THREADS ?= 7
 signoff-1.4: release-1.3-all
 	@mkdir -p $(SIGNOFF_OUT)
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.0 1.1 1.2 1.3 >$(PD_BUILD)/layout_digests.log 2>&1; \
+	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests.log; exit $$status
+	$(MAKE) release-1.4-all
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.4 >$(PD_BUILD)/layout_digests_1.4.log 2>&1; \
+	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests_1.4.log; exit $$status
 	status=0; \
-	$(MAKE) release-1.4-all || status=1; \
 	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_2c,$(R14_SIGNOFF_THREADS)) ) || status=1; \
 	( $(call signoff_series,$(SIGNOFF_A_CPUS),crewkerne_2c,$(R14_SIGNOFF_THREADS)) ) & side_a=$$!; \
 	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_2c_b,$(R14_SIGNOFF_THREADS)) ) & side_b=$$!; \
 	wait $$side_a || status=1; \
 	wait $$side_b || status=1; \
-	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) >$(PD_BUILD)/layout_digests.log 2>&1 || status=1; \
-	tail -n 1 $(PD_BUILD)/layout_digests.log; \
 	$(MAKE) equiv-1.4 || status=1; \
 	$(MAKE) check-release-1.4 || status=1; \
 	$(MAKE) handoff-1.4 || status=1; \

@@ -56,7 +56,7 @@ check-release-1.2: $(foreach level,crew_core crewkerne crewkerne_b/crew_core cre
 	  >$(CHECKS_R12)/revision_b/floorplan.log 2>&1 || status=1; \
 	scripts/check_pins_b $(call r12_final_def,crewkerne) $(call r12_final_def,crewkerne_b) \
 	  >$(CHECKS_R12)/revision_b/pins_final.log 2>&1 || status=1; \
-	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) >$(CHECKS_R12)/layout_digests.log 2>&1 || status=1; \
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.0 1.1 1.2 >$(CHECKS_R12)/layout_digests.log 2>&1 || status=1; \
 	$(MAKE) check-spare-maps || status=1; \
 	tail -n 1 $(CHECKS_R12)/revision_a/floorplan_core.log $(CHECKS_R12)/revision_a/floorplan.log \
 	  $(CHECKS_R12)/revision_b/floorplan_core.log $(CHECKS_R12)/revision_b/floorplan.log \

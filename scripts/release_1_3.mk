@@ -42,7 +42,7 @@ check-release-1.3: release-1.3-layouts
 	  >$(CHECKS_R13)/revision_b/floorplan.log 2>&1 || status=1; \
 	scripts/check_pins_b $(call r13_level,crewkerne) $(call r13_level,crewkerne_b) \
 	  >$(CHECKS_R13)/revision_b/pins_final.log 2>&1 || status=1; \
-	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) >$(CHECKS_R13)/layout_digests.log 2>&1 || status=1; \
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.0 1.1 1.2 1.3 >$(CHECKS_R13)/layout_digests.log 2>&1 || status=1; \
 	$(call r13_spare_map,crew_core,crew_core,--max-reach $(R12_REACH_PARTITION)) \
 	$(call r13_spare_map,crewkerne_b/crew_core,crewkerne_b_core,--max-reach $(R12_REACH_PARTITION)) \
 	$(call r13_spare_map,crewkerne,crewkerne,$(R12_REACH_crewkerne)) \
