@@ -75,6 +75,16 @@ The digests name this build alone. A build of the same scripts at 8 threads (run
 and ``colvias-b``) gave the same flow and sign-off timing figures at both tops, but GDS files that
 differ in bytes, so a rebuild is compared by its figures and by sign-off, not by digest.
 
+Whole scan chains
+-----------------
+
+This release's checks judged each level's own chain segments. Measured afterwards on the final
+netlists of its layouts, rebuilt to their digests in the repository's build, by the scan shift
+simulation (``make measure-whole-chains``), the whole chains from ``scan_in[k]`` through the top's
+segment and chain k of each partition to ``scan_out[k]`` are 1,739, 1,739, 1,739, 1,736, 1,736, 1,736, 1,736 and 1,735 flops in both
+revisions, four flops apart, where release 1.4 judges one. Every chain shifted without a wrong
+bit. The release is not rebuilt for this.
+
 What stays open
 ---------------
 

@@ -200,6 +200,16 @@ SPEF at each corner, the plain constraints of each mode and corner and a ``SHA25
 ``metal_density_1.1.csv``. Its first pass stopped at revision B's top, whose constraints rule got
 its partition folder with a leading space; commit ``7dffbd8`` strips it and the target ran again.
 
+Whole scan chains
+-----------------
+
+This release's checks judged each level's own chain segments. Measured afterwards on the final
+netlists of its layouts, rebuilt to their digests in the repository's build, by the scan shift
+simulation (``make measure-whole-chains``), the whole chains from ``scan_in[k]`` through the top's
+segment and chain k of each partition to ``scan_out[k]`` are 1,739, 1,739, 1,739, 1,736, 1,736, 1,736, 1,736 and 1,735 flops in both
+revisions, four flops apart, where release 1.4 judges one. Every chain shifted without a wrong
+bit. Release 1.1's tops are release 1.0's. The release is not rebuilt for this.
+
 What stays open
 ---------------
 

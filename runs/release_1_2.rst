@@ -363,6 +363,16 @@ of that build had not passed a whole run of its own yet (the levels rule); in ru
 the partitions were signed off first. The whole own checks and the hand-off of release 1.2 passed
 there before the clone was made.
 
+Whole scan chains
+-----------------
+
+This release's checks judged each level's own chain segments. Measured afterwards on the final
+netlists of its layouts, rebuilt to their digests in the repository's build, by the scan shift
+simulation (``make measure-whole-chains``), the whole chains from ``scan_in[k]`` through the top's
+segment and chain k of each partition to ``scan_out[k]`` are 1,739, 1,739, 1,739, 1,736, 1,736, 1,736, 1,736 and 1,735 flops in both
+revisions, four flops apart, where release 1.4 judges one. Every chain shifted without a wrong
+bit. The release is not rebuilt for this.
+
 What stays open
 ---------------
 

@@ -429,6 +429,16 @@ They stand in ``layout_digests.txt`` as comment lines, because the digest check 
 releases 1.0 to 1.2 from the main build and not the 1.3 build. A later release's check can read
 them once it knows the 1.3 build's folders.
 
+Whole scan chains
+-----------------
+
+This release's checks judged each level's own chain segments. Measured afterwards on the final
+netlists of its layouts, rebuilt to their digests in the repository's build, by the scan shift
+simulation (``make measure-whole-chains``), the whole chains from ``scan_in[k]`` through the top's
+segment and chain k of each partition to ``scan_out[k]`` are 1,739, 1,739, 1,739, 1,739, 1,736, 1,736, 1,736 and 1,735 flops in both
+revisions, four flops apart, where release 1.4 judges one. Every chain shifted without a wrong
+bit. The release is not rebuilt for this.
+
 What was not run or stays open
 ------------------------------
 
