@@ -218,7 +218,37 @@ $(eval $(call handoff_spares,1.4,$(R14_VARIANT),crew_core_2c:crew_core_2c crewke
 $(eval $(call handoff_density,handoff-density-1.4,$(call r14_final,crewkerne_2c)/6_final.gds,\
   $(call r14_final,$(r14_top_b))/6_final.gds,$(HANDOFF)/metal_density_1.4.csv))
 
+# Give every TopMetal1 strap of VDD and VSS over its whole length as a pin of
+# the top's hand-off abstract, from the final DEF, and hold each pin to its
+# strap in the final GDS: $(1) hand-off folder, $(2) level. The abstract
+# writer gives only the column's straps and the pieces in the channel, and
+# its own file in the results stays as written.
+define handoff_supply_pins
+.PHONY: handoff-supply-pins-$(1) check-supply-pins-$(1)
+$(call r14_final,$(2))/6_final.def: $(call r14_final,$(2))/6_final.odb
+
+handoff-supply-pins-$(1): handoff-$(1) $(call r14_final,$(2))/6_final.def $(call r14_final,$(2))/crewkerne_2c.lef
+	python3 $(PD_ROOT)/scripts/supply_pins.py $(call r14_final,$(2))/6_final.def \
+	  $(call r14_final,$(2))/crewkerne_2c.lef $(HANDOFF)/$(1)/crewkerne_2c.lef
+	$(MAKE) --no-print-directory check-supply-pins-$(1)
+	cd $(HANDOFF)/$(1) && sha256sum $$$$(ls | grep -v SHA256SUMS) >SHA256SUMS
+
+check-supply-pins-$(1):
+	$(HANDOFF_PYTHON) $(PD_ROOT)/scripts/check_supply_pins $(HANDOFF)/$(1)/crewkerne_2c.lef \
+	  $(HANDOFF)/$(1)/crewkerne_2c.gds $(call r14_final,$(2))/6_final.def
+endef
+$(eval $(call handoff_supply_pins,crewkerne_2c_1.4,crewkerne_2c))
+$(eval $(call handoff_supply_pins,crewkerne_2c_b_1.4,$(r14_top_b)))
+
+# The spare maps' digests are written last, so they take in the new abstracts.
+handoff-spares-1.4: handoff-supply-pins-crewkerne_2c_1.4 handoff-supply-pins-crewkerne_2c_b_1.4
+
 .PHONY: handoff-1.4-tree handoff-sdc-1.4-tree
 handoff-1.4-tree: handoff-spares-1.4 handoff-density-1.4
 handoff-sdc-1.4-tree: handoff-sdc-crew_core_2c_1.4 handoff-sdc-crewkerne_2c_1.4 handoff-sdc-crewkerne_2c_b_1.4
 endif
+
+# Check both derivative tops' supply pins in their hand-off folders.
+.PHONY: check-supply-pins-1.4
+check-supply-pins-1.4:
+	@$(call release_1_4_tree,-k check-supply-pins-crewkerne_2c_1.4 check-supply-pins-crewkerne_2c_b_1.4)
