@@ -406,12 +406,89 @@ Power
 -----
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its grid. TopMetal2 belongs
-to the chip, and the block draws nothing on it. The block's supply pins are TopMetal1 straps, 2.2 um
-wide, that run north to south over the whole height of the core area, one VDD and one VSS strap in
-every 75.6 um. In revision A the VSS straps are centred at x = 257.28 + 75.6 k um and the VDD straps
-at x = 295.08 + 75.6 k um, over the partitions and the uncore column alike. Revision B's straps keep the pitch and follow its
-own partitions, which are laid out again narrower, so take their places from its abstract. Connect them from
-TopMetal2 straps running east to west, with TopVia2 at the crossings.
+to the chip, and the block draws nothing on it. The block is supplied through TopMetal1 straps,
+2.2 um wide, that run north to south over the whole height of the core area, one VDD and one VSS
+strap in every 75.6 um, over the partitions and the uncore column alike. Connect them from TopMetal2
+straps running east to west, with TopVia2 at the crossings.
+
+Release 1.3's abstract does not give every strap as a pin, so its straps are listed here as a
+correction. Its VDD and VSS pins are the straps over the uncore column, over their whole length, and
+only those pieces of the other straps that cross the two channels between the partitions (y = 774.62
+um to 937.72 um and 1,708.28 um to 1,871.38 um in revision A, 797.30 um to 926.38 um and 1,719.62 um
+to 1,848.70 um in revision B). Over the partitions the straps are drawn in the GDS but are not pins.
+A tool that connects to the abstract's pins alone would therefore feed each partition only at its
+channels, while the block's IR-drop figure assumes that TopMetal2 feeds the straps over the whole
+area. Place the TopVia2 from the table or from the GDS. Release 1.3's views are not written again,
+so its ``crewkerne.lef`` stays as delivered.
+
+The table gives every strap of release 1.3, read from the special nets of each revision's final
+layout (the DEF whose digest is the release's) and checked against the delivered GDS (run record
+Supply pins of release 1.4, run ``supply14-3``). All straps are 2.2 um wide. The straps over the
+partitions end at the core area's south and north edges, and those over the column reach a little
+beyond them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 12 42 8 20
+
+   * - Revision
+     - Rail
+     - Over
+     - x of the centre line (um)
+     - Straps
+     - y (um)
+   * - A
+     - VDD
+     - column
+     - 68.28, 143.88, 219.48
+     - 3
+     - 3.56 to 2,642.44
+   * - A
+     - VDD
+     - partitions
+     - 295.08 + 75.6 k, k = 0 to 24 (the last at 2,109.48)
+     - 25
+     - 3.78 to 2,642.22
+   * - A
+     - VSS
+     - column
+     - 30.48, 106.08, 181.68
+     - 3
+     - 3.15 to 2,642.85
+   * - A
+     - VSS
+     - partitions
+     - 257.28 + 75.6 k, k = 0 to 24 (the last at 2,071.68)
+     - 25
+     - 3.78 to 2,642.22
+   * - B
+     - VDD
+     - column
+     - 16.44, 92.04, 167.64
+     - 3
+     - 3.56 to 2,642.44
+   * - B
+     - VDD
+     - partitions
+     - 243.24 + 75.6 k, k = 0 to 23 (the last at 1,982.04)
+     - 24
+     - 3.78 to 2,642.22
+   * - B
+     - VSS
+     - column
+     - 54.24, 129.84
+     - 2
+     - 3.15 to 2,642.85
+   * - B
+     - VSS
+     - partitions
+     - 205.44 + 75.6 k, k = 0 to 23 (the last at 1,944.24)
+     - 24
+     - 3.78 to 2,642.22
+
+The straps over the partitions lie on the partitions' own TopMetal1 straps, which are the
+partitions' supply pins. Revision B's straps keep the pitch but follow its own partitions, which are
+laid out again narrower.
 
 The kit requires 5 um between TopMetal2 lines where one is wider than 5 um and they run side by side
 for more than 50 um, power straps and rings included.
@@ -609,33 +686,57 @@ Power
 
 The grid is the three-core block's, on Metal5 and TopMetal1, and TopMetal2 is left to the chip. The
 supply pins are TopMetal1 straps 2.2 um wide, one VDD and one VSS strap in every 75.6 um, which run
-over the whole height of the core area.
+over the whole height of the core area. Every strap is a pin of the hand-off abstract over its whole
+length, over the partitions as well as over the column. Connect all of them from TopMetal2 straps
+running east to west, with TopVia2 at the crossings.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 22 28 28 22
 
-   * - Straps (x of the centre line)
+   * - Straps (x of the centre line, um)
      - Revision A
      - Revision B
-   * - VSS
-     - 3.36 + 75.6 k um, k = 0 to 22
-     - 73.44 + 75.6 k um, k = 0 to 20
-   * - VDD
-     - 41.16 + 75.6 k um, k = 0 to 22
-     - 35.64 + 75.6 k um, k = 0 to 21
+     - y (um)
+   * - VSS over the column
+     - 3.36 + 75.6 k, k = 0 to 3
+     - 73.44 and 149.04
+     - 3.15 to 2,174.13
+   * - VSS over the partitions
+     - 305.76 + 75.6 k, k = 0 to 18
+     - 224.64 + 75.6 k, k = 0 to 18
+     - 3.78 to 2,173.50
+   * - VDD over the column
+     - 41.16 + 75.6 k, k = 0 to 3
+     - 35.64 + 75.6 k, k = 0 to 2
+     - 3.56 to 2,173.72
+   * - VDD over the partitions
+     - 343.56 + 75.6 k, k = 0 to 18
+     - 262.44 + 75.6 k, k = 0 to 18
+     - 3.78 to 2,173.50
+   * - Pins of the abstract
+     - 23 VDD and 23 VSS
+     - 22 VDD and 21 VSS
+     -
 
-The last 19 straps of each rail lie on the partitions' own TopMetal1 straps, which are the
+The straps over the partitions lie on the partitions' own TopMetal1 straps, which are the
 partition's supply pins. In the partition's coordinates these are 19 straps of each rail over its
-whole height, VSS at x = 24.96 + 75.6 k um and VDD at x = 62.76 + 75.6 k um. The other straps run
-over the uncore column. Connect all of them from TopMetal2 straps running east to west, with
-TopVia2 at the crossings.
+whole height, VSS at x = 24.96 + 75.6 k um and VDD at x = 62.76 + 75.6 k um.
 
-Note that the top's abstract gives as pins only the straps over the column and the pieces of the
-other straps that cross the channel (y = 1,024.10 um to 1,153.18 um). Over the partitions the straps
-are drawn in the GDS but are not pins of the abstract, as in the three-core block's abstract. Place
-the TopVia2 over the partitions from the GDS or from the coordinates above, because a tool that
-connects to the abstract's pins alone feeds the partitions only at the channel.
+The abstract that the layout tool writes gives as pins only the straps over the column and the
+pieces of the other straps that cross the channel (y = 1,024.10 um to 1,153.18 um), as release 1.3's
+abstract does. So ``make handoff-1.4`` writes the hand-off folder's ``crewkerne_2c.lef`` again, with
+every TopMetal1 strap of VDD and VSS as a pin over its whole length, taken from the special nets of
+the final DEF by ``scripts/supply_pins.py``. It then checks that file against the final GDS with
+``scripts/check_supply_pins`` before the digests are written. The check traces the nets of the
+TopMetal1 shapes in the GDS down through the via stacks to the Metal1 rails, names them by their
+labels, and fails where a strap has no pin of its net, a pin has no strap, their x, width or y
+extent differ, a strap does not span the core area, or a line of the abstract or a layer of the GDS
+cannot be read. ``make check-supply-pins-1.4`` runs the check alone on both hand-off folders. The
+abstract in each top's results folder and the partition's views, from which both tops are laid out,
+are not changed. The figures above come from the final DEFs of the working build, and the step and
+the check were run on copies of its hand-off folders (run record Supply pins of release 1.4, runs
+``supply14-1`` and ``supply14-2``).
 
 The partition's share of the IR-drop limit (1.5%) is judged with the supply ideal where TopMetal2
 straps cross its TopMetal1 straps: one VDD row at y = 300, 600 and 900 um and one VSS row at
