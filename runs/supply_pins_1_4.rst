@@ -5,8 +5,7 @@ Each derivative top is supplied through TopMetal1 straps over its whole core hei
 partition's IR-drop figure assumes that TopMetal2 feeds them over the whole area. The hand-off
 abstract gave as pins only the straps over the uncore column and the pieces of the other straps
 that cross the channel, so a tool that connects to the abstract's pins would feed each partition
-only at the channel. This record gives the cause, the step that now writes every strap as a pin,
-the check that holds those pins to the GDS, and its runs on both revisions.
+only at the channel.
 
 Cause
 -----
@@ -14,9 +13,10 @@ Cause
 The top's power grid makes pins of the TopMetal1 straps that it draws (``-pins TopMetal1``), and it
 stops each strap at a partition's edge, since the partition holds TopMetal1. The grid hook
 ``flow/crewkerne/partition_straps.tcl`` then draws each strap that lands on a partition strap again
-over the whole core height, as a special wire without a pin. The abstract writer gives the block's
-pins, so over the partitions the straps stayed out of the abstract, in both revisions and in
-release 1.3's tops as well. Giving the hook's straps pins would change the layouts, and with them
+over the whole core height, as a special wire without a pin. The abstract's supply pins are exactly
+the block's pin shapes (the final DEF's ``PINS``, drawn on TopMetal1's pin layer in the GDS), so over
+the partitions the straps stayed out of the abstract, in both revisions and in release 1.3's tops
+as well. Giving the hook's straps pins would change the layouts, and with them
 the partition's views from which both tops are laid out and the digests of the earlier releases, so
 the change is made in the hand-off instead.
 
