@@ -93,23 +93,56 @@ that pin. Read each file with the netlist and parasitics of the same corner. It 
 propagated. The numbers belong to one layout, so take the constraints together with the layout that
 they name.
 
-``make handoff`` checks every file in two steps. First it refuses a header without a commit id, and
-each statement that is not an SDC
-constraint command with SDC's own options, numbers and object queries of literal names, so a
-variable, an ``if`` block, ``delete_from_list``, ``all_inputs`` or a wildcard fails the file. Then it
-reads the file into the open timer with any ``source`` refused, checks that each port has the same
-delays (clock and side) as with the helper, and compares the worst slack of all paths, of the paths
-from the inputs and of the paths to the outputs, clock by clock, within 1 ps. ``make handoff-sdc``
-writes and checks the constraint files alone, from the sign-off folders of a finished build.
+``make handoff`` checks every file against the block's own constraints on the same final netlist
+and parasitics, in two sessions of the open timer. The first session reads the block's constraints
+as sign-off does, with the helper picking each clock's reference register, and measures again the
+arrival of each clock that the file's header states, at the pin that the header names. The second
+reads the file alone, with any ``source`` refused, and the check holds it to these rules:
+
+* The header names a commit, and every statement is an SDC constraint command with SDC's own
+  options, numbers and object queries of literal names, so a variable, an ``if`` block,
+  ``delete_from_list``, ``all_inputs`` or a wildcard fails the file.
+* Every statement other than a port delay has its match among the block's constraints, and every
+  one of those among the file's. This covers clocks and their waveforms, uncertainty, latency,
+  propagated clocks, derates, driving cells, loads, case analysis, design rules and every exception
+  (false paths, multicycle paths, maximum and minimum delays, path groups and clock groups). Both
+  sides are compared as the timer holds them, written back by ``write_sdc`` one object to a
+  statement where the timer keeps them by object, so a statement missing on either side, another
+  value or another object list fails.
+* Each port delay, with its clock's stated arrival taken out, equals the budget of the block's
+  constraints within 1 ps. The late arrival goes with a maximum delay and the early one with a
+  minimum delay, and it is subtracted from an input delay and added to an output delay. The header
+  must name the register that the helper picks for that clock.
+* Each stated arrival equals the measured one within 1 ps.
+* As a cross-check, the worst slack of all paths, of the paths from the inputs and of the paths to
+  the outputs, clock by clock, is within 1 ps of the slack with the block's constraints.
+
+The slack tolerance is 1 ps because a correct file differs from the block's constraints only by its
+delays' rounding to 0.1 ps, which moves a path's slack by 0.05 ps at most, and a wrong budget is
+already found port by port. The cross-check is there for delays whose arithmetic holds but which the
+timer applies otherwise than the arrivals assume, such as an early arrival on the maximum side. Such
+a fault moves slack by the gap between the early and late arrival, which is over 60 ps even at the
+fast corner. A statement that the check cannot parse, a missing file and a missing part of the
+timer's reports fail the check. ``make handoff-sdc`` writes and checks the constraint files alone,
+from the sign-off folders of a finished build. ``make check-handoff-sdc-LEVEL`` checks the files of
+one folder of releases 1.0 to 1.2 and ``make release-1.4-check-handoff-sdc-LEVEL`` one of the
+derivative, with the sessions' logs in ``HANDOFF_WORK``.
+
+All 18 files of release 1.4 pass the check (run ``hsdc-1``), and so do all 24 of release 1.3 as
+delivered (run ``hsdc-2``). In both, every budget agrees to 0.001 ps, and every stated arrival and
+every slack to 0.05 ps. The check fails on copies of a 1.4 file in which one bit of
+``stim_data`` has a budget 0.1 ns short, a stated arrival is 0.1 ns off, or one exception is left
+out (Hand-off constraint check, statement by statement).
 
 The files that run ``signoff-3`` (commit 2d66e5f) first delivered held the resolved numbers but
-still some Tcl of the block's own constraints, and failed the first step: 35 statements in each
-functional file of the top and 8 in each shift file. ``make handoff-sdc`` wrote all 24 files again
-from that run's sign-off folders. Their delays and clock arrivals are the same as before in every
-file, and all 24 pass both steps, with at most 0.05 ps between the helper's slack and the file's in
-168 comparisons. The table gives the worst port slack of the top in functional mode from that check.
-Sign-off's own session picks its reference registers from its own delays, a few picoseconds apart
-from the open timer's, so its port slack can differ from these figures by a few picoseconds.
+still some Tcl of the block's own constraints, and failed the rule on plain SDC: 35 statements in
+each functional file of the top and 8 in each shift file. ``make handoff-sdc`` wrote all 24 files
+again from that run's sign-off folders. Their delays and clock arrivals are the same as before in
+every file, and all 24 passed the check as it then stood (plain SDC, the same delays on every port,
+and slack), with at most 0.05 ps between the helper's slack and the file's in 168 comparisons. The
+table gives the worst port slack of the top in functional mode from that check. Sign-off's own
+session picks its reference registers from its own delays, a few picoseconds apart from the open
+timer's, so its port slack can differ from these figures by a few picoseconds.
 
 .. list-table::
    :header-rows: 1

@@ -171,8 +171,8 @@ check-revision-b:
 	  check-flat-timing check-clock-latency check-clock-offset check-idle-power \
 	  CHECK_SIGNOFF=$(CHECKS_REVB)/signoff CHECKS_BUILD=$(CHECKS_REVB)
 
-# hand-off constraints of one level, read back without the sign-off helper
-# and timed against the sign-off constraints on the same layout
+# hand-off constraints of one level, statement by statement against the
+# level's own constraints as sign-off reads them on the same layout
 check-handoff-sdc-%:
 	$(HANDOFF_SDC_ENV_$*) $(ROOT)/scripts/handoff_sdc check $(HANDOFF)/$*
 

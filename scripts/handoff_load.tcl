@@ -48,12 +48,15 @@ read_spef $parasitics
 
 # Apply the constraints with on-chip variation and every check that sign-off
 # makes, then read the parasitics again, because a load that the constraints
-# set is timed wrongly until then.
-proc constrain {sdc} {
+# set is timed wrongly until then. Sign-off propagates every clock, while a
+# hand-off file must do so itself, so the check reads one with propagate 0.
+proc constrain {sdc {propagate 1}} {
   set ::clock_tree_built 1
   uplevel #0 [list read_sdc $sdc]
-  foreach clock [all_clocks] {
-    set_propagated_clock $clock
+  if {$propagate} {
+    foreach clock [all_clocks] {
+      set_propagated_clock $clock
+    }
   }
   set_operating_conditions -analysis_type on_chip_variation
   sta::set_recovery_removal_checks_enabled 1
