@@ -46,7 +46,7 @@ r14_revision = $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-res
   CHECK_TOP=$(R14_TOP) CHECK_CORES=$(R14_CORES) CHECK_BENCH_DEFINES="$(R14_BENCH_DEFINES)" CHECK_SCAN_DEFINES=-DSCAN_BALANCE \
   CHECK_SIGNOFF=$(CHECKS_R14)/$(1)/signoff CHECKS_BUILD=$(CHECKS_R14)/$(1) || status=1;
 
-.PHONY: check-release-1.4 check-reset-x-1.4 check-floorplan-1.4
+.PHONY: check-release-1.4 check-reset-x-1.4 check-floorplan-1.4 check-rail-current-1.4
 check-release-1.4:
 	@mkdir -p $(CHECKS_R14)/revision_a/signoff $(CHECKS_R14)/revision_b/signoff
 	ln -sfn $(CHECK_SIGNOFF)/crewkerne_2c $(CHECKS_R14)/revision_a/signoff/crewkerne
@@ -67,6 +67,7 @@ check-release-1.4:
 	$(call r14_spare_map,crew_core_2c,--max-reach $(R12_REACH_PARTITION)) \
 	$(call r14_spare_map,crewkerne_2c,$(R14_REACH_TOP)) \
 	$(call r14_spare_map,crewkerne_2c_b,$(R14_REACH_TOP)) \
+	$(MAKE) check-rail-current-1.4 || status=1; \
 	exit $$status
 
 # four-state reset check of the derivative's RTL
@@ -118,3 +119,17 @@ measure-whole-chains:
 	  done; \
 	done; \
 	exit $$status
+
+# Current in the partition's rails and via stacks
+# Sign-off's grid analysis loads the grid with the whole workload at the
+# typical corner (1.2 V). These factors take its currents to the full-load
+# window at the fast corner (1.32 V, -40 C): for the cells, the worst ratio
+# of any 75.6 um tile, and for the SRAMs, their power priced by edges
+# (run rail-1 of the record "Rail current of the two-core partition", on
+# sign-off run work15-1).
+R14_RAIL_SCALE = --scale-rails 1.92 --scale-srams 7.55
+
+check-rail-current-1.4:
+	@mkdir -p $(CHECKS_R14)
+	scripts/check_rail_current $(CHECK_SIGNOFF)/crew_core_2c $(R14_RAIL_SCALE) >$(CHECKS_R14)/rail_current.log 2>&1; \
+	status=$$?; cat $(CHECKS_R14)/rail_current.log; exit $$status
