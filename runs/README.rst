@@ -125,6 +125,18 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``release_1_4.rst``
      - release 1.4's working sign-off: all three levels at SIGNOFF PASS in the repository's build,
        equivalence, the own checks of both revisions and the hand-off views, before any closing run
+   * - ``top_2c_scan_chains.rst``
+     - release 1.4: the tops' whole scan chains balanced by a split that counts the partition's
+       chains, chosen over pairing the partitions' chains by both tops' global routes; releases 1.0
+       to 1.3's whole chains measured
+   * - ``supply_pins_1_4.rst``
+     - release 1.4: every TopMetal1 strap as a supply pin of the tops' hand-off abstracts, and the
+       check that holds the pins to the GDS
+   * - ``handoff_sdc_check.rst``
+     - the hand-off constraint check comparing every statement with the source constraints, each
+       budget and each stated arrival, with slack as a cross-check
+   * - ``rail_current_1_4.rst``
+     - release 1.4: current in the partition's rail feeds against the kit's current rules
 
 Releases
 --------
