@@ -189,7 +189,8 @@ signoff-1.3: release-1.3-all
 # once, so that a mismatch stops the run before any sign-off, then the
 # derivative's layouts, sign-off of its partition and then of both tops side
 # by side, equivalence of the derivative's final netlists, the own checks of
-# both revisions on the derivative's layouts and the 1.4 hand-off views. The
+# both revisions on the derivative's layouts, the current in the partition's
+# rail feeds and the 1.4 hand-off views. The
 # tops' levels check reads the partition's sign-off, so the partition goes
 # first.
 R14_SIGNOFF_THREADS ?= 7
@@ -208,6 +209,7 @@ signoff-1.4: release-1.3-all
 	wait $$side_b || status=1; \
 	$(MAKE) equiv-1.4 || status=1; \
 	$(MAKE) check-release-1.4 || status=1; \
+	$(MAKE) check-rail-current-1.4 || status=1; \
 	$(MAKE) handoff-1.4 || status=1; \
 	exit $$status
 
