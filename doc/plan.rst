@@ -1702,3 +1702,31 @@ asynchronous reset check, the floorplan check (utilisation, aspect, pin edges, r
 positions and scan), scan shift and balance, spare reach, and idle against full load. Each level's
 final netlist is proved equivalent to its RTL, and releases 1.0 to 1.3 must still rebuild to their
 committed digests.
+
+Finishing release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+A tester shifts chain ``k`` from ``scan_in[k]`` through the uncore's segment and chain ``k`` of both
+partitions to ``scan_out[k]``, so scan balance is judged on these whole chains. The partition's
+chains are 529 flops (0 to 3) and 528 flops (4 to 7). After the common stitch, revision A's top
+splits its ``core_clk`` flops again so that each segment takes the complement of both partitions'
+chains, which a trace of the partition's final netlist gives (``flow/crewkerne_2c/scan_whole.tcl``).
+Every whole chain is then 1,189 or 1,190 flops, and revision B takes the chains with revision A's
+netlist. The stitch that every other level places with is unchanged, so the partition and releases
+1.0 to 1.3 keep their layouts. The split was chosen over pairing each long chain of one partition
+with a short chain of the other from both tops' global routes (Whole scan chains of the two-core
+tops).
+
+The derivative tops' hand-off abstracts give every TopMetal1 strap of VDD and VSS as a pin over its
+whole length, written after the abstract from the final DEF and held to the GDS by a check. The
+views that the tops are laid out from do not change, and release 1.3's delivered views stay as they
+are (Crewkerne integration notes, section Power).
+
+The hand-off constraint check compares every statement that is not a port delay with the source
+constraints, holds each port delay less its stated arrival to the source budget within 1 ps, and
+measures each stated arrival again on the final layout.
+
+The partition's rails join every second TopMetal1 strap through single-cut stacks. Their current in
+the full-load window at 1.32 V is held against the kit's maximum current densities, which the kit
+gives for 11 years at 105 C only (SG13G2 Process Specification, section 2.15). At 125 C the kit
+gives no rule, so that judgement is not made and stays listed as open.
