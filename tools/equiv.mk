@@ -91,3 +91,39 @@ equiv-1.4-tree-$(1): $(call r14_final,$(1))/6_final.odb
 endef
 $(foreach level,crewkerne_2c crewkerne_2c_b,$(eval $(call equiv_1_4_top_rule,$(level))))
 endif
+
+# Mutants of the two-core top that no program reaches, each proved to leave
+# every output unchanged from reset. Mutant 11 makes core 0's bus port see
+# the end of every AHB-Lite transfer, whichever core owns it: the master with
+# that port, the other core's request free, against the same with the mutant.
+MUTANT_11_FILES = $(addprefix $(ROOT)/,rtl/crew_ahb_master.sv rtl/crew_rr_arbiter.sv rtl/crew_clk_gate.sv \
+  rtl/crew_local_regs.sv tb/proofs/crew_ahb_port_pair.sv)
+
+.PHONY: equiv-mutants equiv-mutant-11
+equiv-mutants: equiv-mutant-11
+
+equiv-mutant-11:
+	@rm -rf $(EQUIV_BUILD)/mutant_11 && mkdir -p $(EQUIV_BUILD)/mutant_11/in
+	taskset -c $(PD_CPUS) gatesyn ref --top crew_ahb_port_pair --lib $(firstword $(EQUIV_LIBS)) \
+	  -G DONE_ANY_OWNER=0 -o $(EQUIV_BUILD)/mutant_11/in/ref.v $(MUTANT_11_FILES) >$(EQUIV_BUILD)/mutant_11/ref.log 2>&1
+	taskset -c $(PD_CPUS) gatesyn --top crew_ahb_port_pair --lib $(firstword $(EQUIV_LIBS)) --same-polarity \
+	  -G DONE_ANY_OWNER=1 -o $(EQUIV_BUILD)/mutant_11/in/net.v $(MUTANT_11_FILES) >$(EQUIV_BUILD)/mutant_11/net.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'crew_ahb_port_pair'" \
+	  "verilog_design2_top: 'crew_ahb_port_pair'" \
+	  "liberty_files: ['$(firstword $(EQUIV_LIBS))']" \
+	  "mode: reset" \
+	  "reset: {core_rst_n: 0}" \
+	  "reset_cycles: 2" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk]" \
+	  "constants: {test_mode: 0}" \
+	  "threads: $(PD_THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" \
+	  "log_file: equiv.log" >$(EQUIV_BUILD)/mutant_11/job.yaml
+	cd $(EQUIV_BUILD)/mutant_11 && taskset -c $(PD_CPUS) eqcheck --config job.yaml
