@@ -1101,16 +1101,19 @@ together take under 40 seconds in Verilator. Each run is selected by the plusarg
        ``mon_fatal``
    * - ``test=bus``
      - the AHB-Lite error response with a double-bit error in the handler, failed local accesses, a bus
-       read behind a mismatching multiply, the bus write costs
+       read behind a mismatching multiply, a multiply that mismatches in WB right behind a replayed
+       bus write, the bus write costs
    * - ``test=load``
-     - firmware load into halted, running, initialising and sleeping cores; AXI4-Lite ordering and
-       SLVERR
+     - firmware load into halted, running, initialising and sleeping cores, a core resumed in the
+       word on the instruction macros' outputs after the load port rewrote it; AXI4-Lite ordering
+       and SLVERR
    * - ``test=irq_wfi``
      - interrupts, WFI and wake, the wake timer, a halt in WFI, an interrupt cleared before a rollback
    * - ``test=resets``
      - each reset alone at its minimum length in mid-traffic, an access in the first cycle after each
        reset ends, the core reset at each cycle of a fetch, each reset in each cycle of a transfer
-       between clocks
+       between clocks, a timer compare of 0 across a wake reset and the lag of ``TIME`` on odd and
+       even counts
    * - ``test=reset_random``
      - a random start state and random memory contents, the resets together at their minimum lengths,
        then a boot that clears its data area
