@@ -77,3 +77,14 @@ o3,crewkerne_2c,d350f17 with flow f78013d,global route on the partition's placed
 run1,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 033216d,6_final with spares on the partition's final views; sign-off so-a1 (A) and b-all1 (B) stopped in drc,+1.008 / +1.200 (sign-off),0.000,+0.082 / +0.095 (sign-off),0 and 5 tracks after repairs,0 router violations; sign-off drc not finished,,0.610 / 0.642,top_2c_closure.rst
 work15-1,crew_core_2c,d350f17 with flow 85690e6 (sign-off at dde45b4),6_final with spares in the repository's build (release-1.4-all); sign-off with --record,+0.194 (sign-off),0.000,+0.140 (sign-off),30 / 22 tracks at global route,0 (sign-off drc),645783,0.770,release_1_4.rst
 work15-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 85690e6 (sign-off at dde45b4),6_final with spares in the repository's build; sign-off with --record; own checks checks15-2 at 099c68f,+1.008 / +1.200 (sign-off); flat +0.195 / +0.195,0.000,+0.082 / +0.091 (sign-off); flat +0.079 / +0.063,0 / 5 tracks after repairs,0 (sign-off drc),119780 / 120350,0.610 / 0.642,release_1_4.rst
+benchgap-1,crewkerne_1_3,07166bc,RTL bench (12 of 12; release 1.3 figures),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-2,crew_core_1_3,07166bc,RTL bench (12 of 12; release 1.3 figures),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-3,crewkerne_2c,07166bc,"RTL bench, coverage 98.42%/96.15%, mutants 29/30 and 19/20",,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-4,crew_core_2c,07166bc,"RTL bench, coverage 98.46%/97.88%, mutants 30/30 and 20/20",,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-5,crewkerne_2c_b,07166bc,RTL bench (12 of 12),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-6,crewkerne_2c / crewkerne_2c_b / crew_core_2c,07166bc,gate-level bench on the 1.4 netlists (24 of 24 each),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-7,crewkerne,07166bc,RTL bench (open on the release 1.0 erratum only),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-8,crewkerne_eco1,07166bc,RTL bench (12 of 12),,,,not run,not run,,,bench_gaps_1_4.rst
+benchgap-9,crewkerne_1_3 / crew_core_1_3,07166bc,"coverage and mutants (top 26/30, 18/20; one branch lost)",,,,not run,not run,,,bench_gaps_1_4.rst
+sc-1,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 09b5b25,"whole-chain split (SCAN_WHOLE split): A to 6_final, B to global route, 3 threads",B +1.151 global route,0.000,B +0.099 (fast; global route),1 / 0 and 1 / 3 tracks,0 router violations (A),,,top_2c_scan_chains.rst
+sc-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 09b5b25,"partition chains paired (SCAN_WHOLE pair): A to 6_final, B to global route, 3 threads",B +1.031 global route,0.000,B +0.100 (fast; global route),0 / 1 and 3 / 5 tracks,0 router violations (A),,,top_2c_scan_chains.rst

@@ -210,19 +210,19 @@ crewkerne_2c,bench_idle_end_ns,140240
 crewkerne_2c,bench_idle_start_ns,124552
 crewkerne_2c,bench_kernel_stall_cycles,0
 crewkerne_2c,bench_replay_return_cycles,3
-crewkerne_2c,cell_area_um2,119783
+crewkerne_2c,cell_area_um2,118792
 crewkerne_2c,core_area_um2,3.76594e+06
 crewkerne_2c,die_area_um2,3.78324e+06
 crewkerne_2c,excepted_endpoints,126
 crewkerne_2c,exceptions,11
-crewkerne_2c,hold_slack_ns,0.082475
+crewkerne_2c,hold_slack_ns,0.081084
 crewkerne_2c,max_delays_ns,7.843
 crewkerne_2c,period_ns,7.843
-crewkerne_2c,power_mw,36.5105
-crewkerne_2c,setup_slack_ns,1.00793
+crewkerne_2c,power_mw,36.5471
+crewkerne_2c,setup_slack_ns,1.12708
 crewkerne_2c,synth_cells,4191
 crewkerne_2c,timed_endpoints,6052
-crewkerne_2c,wire_length_um,809842
+crewkerne_2c,wire_length_um,801326
 crewkerne_2c_b,bench_bus_write_ahb_cycles,23
 crewkerne_2c_b,bench_bus_write_cycles,51
 crewkerne_2c_b,bench_bus_write_stim_cycles,30
@@ -233,19 +233,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,120353
+crewkerne_2c_b,cell_area_um2,119574
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
 crewkerne_2c_b,excepted_endpoints,126
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.091486
+crewkerne_2c_b,hold_slack_ns,0.064974
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,36.5651
-crewkerne_2c_b,setup_slack_ns,1.19984
+crewkerne_2c_b,power_mw,36.5918
+crewkerne_2c_b,setup_slack_ns,1.07195
 crewkerne_2c_b,synth_cells,4191
 crewkerne_2c_b,timed_endpoints,6052
-crewkerne_2c_b,wire_length_um,835929
+crewkerne_2c_b,wire_length_um,818506
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
