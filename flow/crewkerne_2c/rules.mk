@@ -125,6 +125,7 @@ r14_start_b = $(PD_BUILD)/$(r14_top_b)/synth/netlist.v
 $(eval $(call r14_top,crewkerne_2c,$(PD_FLOW)/crewkerne_2c/pins.tcl $(PD_FLOW)/crewkerne_2c/scan_whole.tcl \
   $(r14_chains),$(r14_netlist)))
 $(eval $(call r14_top,$(r14_top_b),$(PD_FLOW)/crewkerne_b/pins.tcl $(r14_pins),$(r14_start_b),$(revb_place_repair)))
+pd_cts_$(r14_top_b) += $(PD_FLOW)/crewkerne_2c/post_cts.tcl
 $(r14_pins): $(PD_BUILD)/crewkerne_2c/judge/3_6_place_repair_timing.figures
 $(foreach stage,3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
   3_6_place_repair_timing,$(PD_BUILD)/$(r14_top_b)/stamps/$(stage)): $(r14_pins)

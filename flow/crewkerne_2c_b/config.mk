@@ -20,3 +20,9 @@ export REVISION_A_PINS ?= $(WORK_HOME)/../crewkerne_2c/judge/3_6_place_repair_ti
 # differs from it only in sizes, buffers and spares.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL =
 export SKIP_PIN_SWAP = 1
+
+# clock tree
+# The builder left the top's core_clk registers 0.34 ns before ctl_clk on
+# the re-stitched layout, which delay cells on the divider's side cannot
+# mend, so the register roots are delayed first.
+export POST_CTS_TCL = $(REVISION_2C_B_DIR)/../crewkerne_2c/post_cts.tcl
