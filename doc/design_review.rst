@@ -398,3 +398,78 @@ units' core-count parameters (a load to an absent core refused, its counters rea
 between two cores), 220 west pins over about 2,166 um, and insertion delay and IR drop from release
 1.3's figures. It also noted that CI's last run took 32 minutes for four levels, and that two more
 levels would add to it.
+
+Finishing release 1.4
+---------------------
+
+The plan's section on finishing release 1.4 was reviewed the same way, after the first working
+build had passed sign-off. Rows 32 to 36 are its findings, graded as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 34 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - The closing run would have been the first build of the re-stitched tops. The new stitching
+       rewires both tops after the commit that the first working build proved, while revision A's
+       last global-route track cleared only after the partitions moved by 5.76 um and revision B
+       still ended 5 tracks over, with the partition-to-partition scan net as its worst setup path.
+     - high
+     - A second working build at one commit lays out, signs off, proves and checks both tops with
+       the new stitching, which is chosen from both tops' global routes, and only that commit goes to
+       the closing run.
+     - the second working build at one commit: layouts of runs ``sc-1`` (chosen) and ``sc-2``
+       compared at global route (``runs/top_2c_scan_chains.rst``), then runs ``work16-1`` and
+       ``work16-2`` and the own checks ``checks16-1`` (``runs/release_1_4.rst``). The closing run
+       is still to be made from that commit.
+   * - 33
+     - Editing ``flow/scan_stitch.tcl``, which every level places with and which enters each
+       placement stamp, would lay out the signed-off partition and releases 1.0 to 1.3 again, and
+       ``make signoff`` compared the earlier digests only after hours of sign-off.
+     - high
+     - The whole-chain split is a step that only the derivative's revision A top runs, reading the
+       partition's chain lengths from its netlist. ``make signoff`` checks the sixteen earlier
+       digests right after the rebuild and the partition's after the 1.4 layout.
+     - the partition's final DEF equal to its digest and releases 1.0 to 1.3's sixteen equal to
+       theirs on the second working build (``runs/release_1_4.rst``); the order in the closing
+       run's log is still to be seen.
+   * - 34
+     - Writing release 1.3's views again would need its sign-off extraction and carry a new commit,
+       while the integration notes name ``8334ded``, and the abstract writer also writes the
+       partition's views that every top is laid out from.
+     - medium
+     - The strap pins are a step after the derivative tops' abstract only, into the hand-off folder.
+       Release 1.3's views stay, and the integration notes give its strap coordinates as a
+       correction.
+     - the supply pin check fails on the abstracts as written (38 faults in each revision, run
+       ``supply14-1``) and passes after the step (``supply14-2``, and in ``make handoff-1.4`` of
+       the second working build); ``runs/supply_pins_1_4.rst``.
+   * - 35
+     - Compared literally, every port of the hand-off constraints differs from sign-off's, since
+       each budget is resolved with its reference register's arrival and every clock is propagated,
+       and a 1 ps tolerance against sign-off's own reference registers, a few ps apart, fails.
+     - medium
+     - Every statement but the port delays is compared one by one, each port delay less its stated
+       arrival is held to the source budget within 1 ps, each stated arrival is measured again, and
+       slack is only a cross-check with a stated tolerance.
+     - the check fails on a budget off the worst path moved by 0.1 ns (``stim_data``), an arrival
+       moved by 0.1 ns and a missing exception, and passes on the 1.4 views and release 1.3's
+       (runs ``hsdc-1`` to ``hsdc-9``, ``runs/handoff_sdc_check.rst``).
+   * - 36
+     - A new bench test that fails on a shared, locked unit (the wake timer of ``rtl/``, the fetch of
+       ``rtl_1_3/``) fails the bench at ``crew_core_2c`` and ``crewkerne_2c`` too, since the
+       partition is release 1.3's netlist, and tests written last would first run at gate level in
+       the closing run.
+     - high
+     - The tests come first, inside the twelve runs and 40 seconds, on every level's RTL and the 1.4
+       netlists before layout. A failure is listed as pending at each level, and release 1.4 waits
+       for a functional change.
+     - runs ``benchgap-1`` to ``benchgap-9`` (``runs/bench_gaps_1_4.rst``): the new checks pass
+       at every level and on the 1.4 netlists and each fails on its faulty copy, so no row is
+       pending; mutants 102 and 109 are caught, 11 is proved equivalent and 103 stays a survivor
+       with its proof undecided.

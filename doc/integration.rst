@@ -831,11 +831,11 @@ cores in turn. Crewkerne interface, section Two-core derivative, gives every fie
 Figures not given yet
 ~~~~~~~~~~~~~~~~~~~~~
 
-The partition passed sign-off in run ``c2so-2``, but the two tops have not passed it yet. So the
-tops' timing, insertion delay, port slack, clock arrivals at the port registers, scan chain lengths,
-clock gate counts and static IR drop, and the metal density of both revisions, are left out here.
-Until the tops pass, the views that ``make handoff`` writes for them come from layouts that are not
-signed off.
+All three derivative levels pass sign-off in the repository's working build (runs ``work16-1`` and
+``work16-4``), but release 1.4 has had no closing run and no ``--release`` run. So the tops'
+timing, insertion delay, port slack, clock arrivals at the port registers, scan chain lengths,
+clock gate counts and static IR drop, and the metal density of both revisions, are left out here,
+and the views that ``make handoff-1.4`` writes come from layouts that are not released.
 
 What is not signed off
 ----------------------

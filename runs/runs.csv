@@ -88,3 +88,8 @@ benchgap-8,crewkerne_eco1,07166bc,RTL bench (12 of 12),,,,not run,not run,,,benc
 benchgap-9,crewkerne_1_3 / crew_core_1_3,07166bc,"coverage and mutants (top 26/30, 18/20; one branch lost)",,,,not run,not run,,,bench_gaps_1_4.rst
 sc-1,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 09b5b25,"whole-chain split (SCAN_WHOLE split): A to 6_final, B to global route, 3 threads",B +1.151 global route,0.000,B +0.099 (fast; global route),1 / 0 and 1 / 3 tracks,0 router violations (A),,,top_2c_scan_chains.rst
 sc-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 09b5b25,"partition chains paired (SCAN_WHOLE pair): A to 6_final, B to global route, 3 threads",B +1.031 global route,0.000,B +0.100 (fast; global route),0 / 1 and 3 / 5 tracks,0 router violations (A),,,top_2c_scan_chains.rst
+work16-0,crew_core_2c / crewkerne_2c / crewkerne_2c_b,d350f17 with flow 93470e5,"release-1.4-all (partition 4 threads, tops 3): partition's routed repair again on a new extraction, same final DEF; tops re-stitched for whole chains",not timed,,,"22 (partition); 1 / 0 (A), 1 / 3 (B) tracks",0 router violations,,,release_1_4.rst
+work16-1,crew_core_2c,d350f17 with flow 10c4a3a,sign-off with --record (GDS written anew),+0.194 (sign-off),0.000,+0.140 (sign-off),30 / 22 tracks at global route,0 (sign-off drc),645783,0.770,release_1_4.rst
+work16-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 3f57300,sign-off with --record; own checks checks16-1 at d133c19 (B control clock offset +0.399 ns against 0.262),+1.127 / +1.072 (sign-off),0.000,+0.081 / +0.065 (sign-off),1 / 0 and 1 / 3 tracks,0 (sign-off drc),118792 / 119574,0.610 / 0.642,release_1_4.rst
+work16-3,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,release-1.4-all with revision B's register roots delayed; A's final DEF unchanged,not timed,,,"1 / 0 (A), 0 / 4 (B) tracks",0 router violations,,,release_1_4.rst
+work16-4,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,sign-off with --record; own checks checks16-2 all pass,+1.127 / +1.082 (sign-off); flat +0.195 / +0.195,0.000,+0.081 / +0.046 (sign-off); flat +0.081 / +0.049,1 / 0 and 0 / 4 tracks,0 (sign-off drc),118792 / 120171,0.610 / 0.642,release_1_4.rst

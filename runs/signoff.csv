@@ -233,19 +233,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,119574
+crewkerne_2c_b,cell_area_um2,120171
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
 crewkerne_2c_b,excepted_endpoints,126
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.064974
+crewkerne_2c_b,hold_slack_ns,0.045848
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,36.5918
-crewkerne_2c_b,setup_slack_ns,1.07195
+crewkerne_2c_b,power_mw,36.6059
+crewkerne_2c_b,setup_slack_ns,1.08158
 crewkerne_2c_b,synth_cells,4191
 crewkerne_2c_b,timed_endpoints,6052
-crewkerne_2c_b,wire_length_um,818506
+crewkerne_2c_b,wire_length_um,816550
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
