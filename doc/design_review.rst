@@ -425,8 +425,8 @@ build had passed sign-off. Rows 32 to 36 are its findings, graded as above.
        the closing run.
      - the second working build at one commit: layouts of runs ``sc-1`` (chosen) and ``sc-2``
        compared at global route (``runs/top_2c_scan_chains.rst``), then runs ``work16-1`` and
-       ``work16-2`` and the own checks ``checks16-1`` (``runs/release_1_4.rst``). The closing run
-       is still to be made from that commit.
+       ``work16-4`` and the own checks ``checks16-2`` at commit ``de08067``, all passing
+       (``runs/release_1_4.rst``). The closing run is still to be made from that commit.
    * - 33
      - Editing ``flow/scan_stitch.tcl``, which every level places with and which enters each
        placement stamp, would lay out the signed-off partition and releases 1.0 to 1.3 again, and
