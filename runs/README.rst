@@ -137,6 +137,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
        budget and each stated arrival, with slack as a cross-check
    * - ``rail_current_1_4.rst``
      - release 1.4: current in the partition's rail feeds against the kit's current rules
+   * - ``bench_gaps_1_4.rst``
+     - release 1.4: the bench's checks of the timer across a wake reset, the fetch of a rewritten
+       word and the multiply behind a replayed bus write, and the survivors at ``crewkerne_2c``
 
 Releases
 --------
