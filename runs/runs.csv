@@ -93,3 +93,4 @@ work16-1,crew_core_2c,d350f17 with flow 10c4a3a,sign-off with --record (GDS writ
 work16-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 3f57300,sign-off with --record; own checks checks16-1 at d133c19 (B control clock offset +0.399 ns against 0.262),+1.127 / +1.072 (sign-off),0.000,+0.081 / +0.065 (sign-off),1 / 0 and 1 / 3 tracks,0 (sign-off drc),118792 / 119574,0.610 / 0.642,release_1_4.rst
 work16-3,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,release-1.4-all with revision B's register roots delayed; A's final DEF unchanged,not timed,,,"1 / 0 (A), 0 / 4 (B) tracks",0 router violations,,,release_1_4.rst
 work16-4,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,sign-off with --record; own checks checks16-2 all pass,+1.127 / +1.082 (sign-off); flat +0.195 / +0.195,0.000,+0.081 / +0.046 (sign-off); flat +0.081 / +0.049,1 / 0 and 0 / 4 tracks,0 (sign-off drc),118792 / 120171,0.610 / 0.642,release_1_4.rst
+rebuild-16,releases 1.0 to 1.3 (16 levels),flow de08067,"make release-1.3-all in the working build: changed stages redone, all 16 final DEFs equal to their digests",,,,not run,not run,,,release_1_4.rst
