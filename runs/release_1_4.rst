@@ -88,6 +88,12 @@ which does not run the script, kept its final DEF.
 Sign-off
 --------
 
+.. code-block:: text
+
+   SIGNOFF PASS crew_core_2c: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS crewkerne_2c: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS crewkerne_2c_b: 31 passed; not applicable: rebuilt, faults, record
+
 .. list-table::
    :header-rows: 1
    :widths: 22 26 26 26
