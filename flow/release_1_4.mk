@@ -27,4 +27,9 @@ release-1.4-%:
 ifdef RELEASE_1_4_TREE
 include $(PD_FLOW)/crew_core_2c/rules.mk
 include $(PD_FLOW)/crewkerne_2c/rules.mk
+
+# The partition's final netlist, which the tops' stitch reads for the chain
+# lengths, is written with its final database, also where the tops take
+# their views from an earlier stage.
+$(C2_FINAL)/6_final.v: $(C2_FINAL)/6_final.odb
 endif
