@@ -76,7 +76,8 @@ check-early: check-flow
 
 # the two-core derivative's levels through global routing, on the CPUs that
 # the three-core flow leaves free, with the partition's views taken from its
-# placement so that the tops need not wait for a routed partition
+# placement. The tops' stitch still reads the partition's chain lengths from
+# its final netlist, so the partition is laid out to its final stage too.
 R14_CI_CPUS ?= 8-14
 R14_CI_THREADS ?= 7
 R14_CI_LOG = $(PD_BUILD)/check_flow_1_4.log
