@@ -7,14 +7,14 @@
   "rtl/crew_ckpt.sv",
   "rtl/crew_clk_gate.sv",
   "rtl/crew_commit.sv",
-  "rtl_1_1/crew_control.sv",
-  "rtl_1_1/crew_core.sv",
+  "rtl_1_4/crew_control.sv",
+  "rtl_1_4/crew_core.sv",
   "rtl/crew_csa_tree.sv",
   "rtl/crew_csr.sv",
-  "rtl/crew_decode.sv",
+  "rtl_1_4/crew_decode.sv",
   "rtl/crew_div.sv",
   "rtl_1_3/crew_exec.sv",
-  "rtl_1_3/crew_fetch.sv",
+  "rtl_1_4/crew_fetch.sv",
   "rtl/crew_hazard.sv",
   "rtl/crew_load_port.sv",
   "rtl/crew_lsu.sv",
@@ -46,8 +46,8 @@
  "bench": {
   "top": "crewkerne_tb",
   "files": [
-   "rtl/crew_ahb_master.sv",
-   "rtl/crew_axi_slave.sv",
+   "rtl_1_4/crew_ahb_master.sv",
+   "rtl_1_4/crew_axi_slave.sv",
    "rtl/crew_bus_error.sv",
    "rtl/crew_clk_div.sv",
    "rtl/crew_clk_mux.sv",
@@ -56,9 +56,9 @@
    "rtl/crew_irq.sv",
    "rtl/crew_local_regs.sv",
    "rtl/crew_monitor.sv",
-   "rtl/crew_regs.sv",
+   "rtl_1_4/crew_regs.sv",
    "rtl/crew_reset_sync.sv",
-   "rtl/crew_resets.sv",
+   "rtl_1_4/crew_resets.sv",
    "rtl/crew_rr_arbiter.sv",
    "rtl/crew_stim.sv",
    "rtl/crew_sync.sv",

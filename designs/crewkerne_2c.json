@@ -2,9 +2,9 @@
  "top": "crewkerne_2c",
  "files": [
   "rtl/crew_pkg.sv",
-  "rtl/crew_ahb_master.sv",
+  "rtl_1_4/crew_ahb_master.sv",
   "rtl/crew_alu.sv",
-  "rtl/crew_axi_slave.sv",
+  "rtl_1_4/crew_axi_slave.sv",
   "rtl/crew_bus_error.sv",
   "rtl/crew_bus_port.sv",
   "rtl/crew_ckpt.sv",
@@ -13,15 +13,15 @@
   "rtl/crew_clk_mux.sv",
   "rtl/crew_clocks.sv",
   "rtl/crew_commit.sv",
-  "rtl_1_1/crew_control.sv",
-  "rtl_1_1/crew_core.sv",
+  "rtl_1_4/crew_control.sv",
+  "rtl_1_4/crew_core.sv",
   "rtl/crew_csa_tree.sv",
   "rtl/crew_csr.sv",
-  "rtl/crew_decode.sv",
+  "rtl_1_4/crew_decode.sv",
   "rtl/crew_div.sv",
   "rtl/crew_event_counters.sv",
   "rtl_1_3/crew_exec.sv",
-  "rtl_1_3/crew_fetch.sv",
+  "rtl_1_4/crew_fetch.sv",
   "rtl/crew_hazard.sv",
   "rtl/crew_irq.sv",
   "rtl/crew_load_port.sv",
@@ -32,10 +32,10 @@
   "rtl/crew_mul_csa.sv",
   "rtl/crew_mul_reduce.sv",
   "rtl/crew_regfile.sv",
-  "rtl/crew_regs.sv",
+  "rtl_1_4/crew_regs.sv",
   "rtl/crew_reset_seen.sv",
   "rtl/crew_reset_sync.sv",
-  "rtl/crew_resets.sv",
+  "rtl_1_4/crew_resets.sv",
   "rtl/crew_rr_arbiter.sv",
   "rtl/crew_secded_dec.sv",
   "rtl/crew_secded_enc.sv",
