@@ -182,6 +182,7 @@ check-layout-own: check-floorplan check-floorplan-b check-pins-b check-scan-shif
   check-idle-power check-revision-b
 
 include $(ROOT)/scripts/async_reset.mk
+include $(ROOT)/scripts/reset_crossing.mk
 
 # Release 1.1: the own checks of both revisions on the sign-off outputs of
 # the 1.1 levels, under the names that the checks read, with the 1.1 RTL for
