@@ -39,22 +39,22 @@ setup:
 	apt-get update -qq
 	apt-get install -y -qq make python3 rumur >/dev/null
 
-# bench, design, coverage and mutants of every level of releases 1.4, 1.3
-# and 1.1, and release 1.0's bench, which stands open on its erratum
+# bench, design, coverage and mutants of every level of release 1.4, and the
+# bench of releases 1.3, 1.1 and 1.0, which stand open on their errata
 SIGNOFF_CORES ?= $(shell nproc)
 check-bench:
-	signoff run signoff/crewkerne_1_3.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_bench_1.3
-	signoff run signoff/crew_core_1_3.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_core_design_1.3
+	signoff run signoff/crewkerne_1_4.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1.4c
+	signoff run signoff/crew_core_1_4.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_core_design_1.4c
 	signoff run signoff/crewkerne_2c.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench_1.4
 	signoff run signoff/crew_core_2c.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_core_design_1.4
-	signoff run signoff/crewkerne_eco1.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/crewkerne_1_3.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_bench_1.3
+	signoff run signoff/crewkerne_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench
-	signoff run signoff/crew_core_eco1.toml --only lock,design,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out $(SIGNOFF_OUT)/ci_core_design
 	signoff run signoff/crewkerne.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_bench_1.0
 
