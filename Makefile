@@ -187,28 +187,50 @@ signoff-1.3: release-1.3-all
 	exit $$status
 
 # Release 1.4: releases 1.0 to 1.3 rebuilt and held to their digests at
-# once, so that a mismatch stops the run before any sign-off, then the
-# derivative's layouts, sign-off of its partition and then of both tops side
-# by side, equivalence of the derivative's final netlists, the own checks of
-# both revisions on the derivative's layouts, the current in the partition's
-# rail feeds and the 1.4 hand-off views. The
-# tops' levels check reads the partition's sign-off, so the partition goes
+# once, so that a mismatch stops the run before any sign-off; then the 1.4
+# layouts, the three-core block's beside the derivative's after the one
+# synthesis of the partition that they share; then sign-off of the four
+# three-core levels with the revisions side by side, of the derivative's
+# partition and of its tops side by side, equivalence of the derivative's
+# final netlists, the reset-domain crossings of both tops, the own checks of
+# both revisions of the three-core block and of the derivative, the current
+# in the derivative partition's rail feeds and the 1.4 hand-off views. A
+# top's levels check reads its partition's sign-off, so each partition goes
 # first.
 R14_SIGNOFF_THREADS ?= 7
+R14C_THREADS ?= 8
+R14C_CPUS ?= 0-7
+R14_TREE_CPUS ?= 8-14
+.PHONY: release-1.4-layouts
+release-1.4-layouts:
+	@mkdir -p $(PD_BUILD)
+	$(MAKE) release-1.4c-release-1.3-synth PD_CPUS=$(R14C_CPUS) PD_THREADS=$(R14C_THREADS)
+	status=0; \
+	taskset -c $(R14_TREE_CPUS) $(MAKE) release-1.4-all PD_CPUS=$(R14_TREE_CPUS) \
+	  >$(PD_BUILD)/release_1_4_derivative.log 2>&1 & derivative=$$!; \
+	taskset -c $(R14C_CPUS) $(MAKE) release-1.4c-release-1.3-layouts PD_CPUS=$(R14C_CPUS) \
+	  PD_THREADS=$(R14C_THREADS) || status=1; \
+	wait $$derivative || { status=1; tail -n 20 $(PD_BUILD)/release_1_4_derivative.log; }; \
+	exit $$status
+
 signoff-1.4: release-1.3-all
 	@mkdir -p $(SIGNOFF_OUT)
 	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.0 1.1 1.2 1.3 >$(PD_BUILD)/layout_digests.log 2>&1; \
 	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests.log; exit $$status
-	$(MAKE) release-1.4-all
-	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.4 >$(PD_BUILD)/layout_digests_1.4.log 2>&1; \
-	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests_1.4.log; exit $$status
+	$(MAKE) release-1.4-layouts
 	status=0; \
+	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_4 crewkerne_1_4,$(R14_SIGNOFF_THREADS)) ) & side_a=$$!; \
+	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_4 crewkerne_b_1_4,$(R14_SIGNOFF_THREADS)) ) & side_b=$$!; \
+	wait $$side_a || status=1; \
+	wait $$side_b || status=1; \
 	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_2c,$(R14_SIGNOFF_THREADS)) ) || status=1; \
 	( $(call signoff_series,$(SIGNOFF_A_CPUS),crewkerne_2c,$(R14_SIGNOFF_THREADS)) ) & side_a=$$!; \
 	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_2c_b,$(R14_SIGNOFF_THREADS)) ) & side_b=$$!; \
 	wait $$side_a || status=1; \
 	wait $$side_b || status=1; \
 	$(MAKE) equiv-1.4 || status=1; \
+	$(MAKE) check-reset-crossing-1.4 || status=1; \
+	$(MAKE) check-release-1.4c || status=1; \
 	$(MAKE) check-release-1.4 || status=1; \
 	$(MAKE) check-rail-current-1.4 || status=1; \
 	$(MAKE) handoff-1.4 || status=1; \

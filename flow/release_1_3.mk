@@ -22,6 +22,11 @@ release-1.3-layouts:
 release-1.3-partitions:
 	@$(call release_1_3_tree,release-1.3-partition-tree)
 
+# The partition's synthesis alone, which another tree may share.
+.PHONY: release-1.3-synth
+release-1.3-synth:
+	@$(call release_1_3_tree,crew_core-synth)
+
 .PHONY: release-1.3-cts-views
 release-1.3-cts-views:
 	@$(call release_1_3_tree,release-1.3-cts-views-tree)

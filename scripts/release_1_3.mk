@@ -7,6 +7,8 @@
 # against release 1.2's figures, and the layouts of releases 1.0 to 1.2 are
 # held to their recorded digests.
 CHECKS_R13 = $(CHECKS_BUILD)/release_1_3
+# the sign-off levels' suffix, 1_4 where release 1.4's three-core levels use these checks
+R13_NAME = 1_3
 r13_level = $(R13_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(R13_VARIANT)/6_final.def
 r13_placed = $(R13_BUILD)/$(1)/judge/3_6_place_repair_timing.def
 r13_spare_map = python3 scripts/spare_map.py $(call r13_level,$(1)) --table $(CHECKS_R13)/spares_$(2).txt $(3) \
@@ -20,10 +22,10 @@ r13_revision = $(MAKE) -k check-scan-shift check-reset-x-netlist check-async-res
 .PHONY: check-release-1.3
 check-release-1.3: release-1.3-layouts
 	@mkdir -p $(CHECKS_R13)/revision_a/signoff $(CHECKS_R13)/revision_b/signoff
-	ln -sfn $(CHECK_SIGNOFF)/crewkerne_1_3 $(CHECKS_R13)/revision_a/signoff/crewkerne
-	ln -sfn $(CHECK_SIGNOFF)/crew_core_1_3 $(CHECKS_R13)/revision_a/signoff/crew_core
-	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_1_3 $(CHECKS_R13)/revision_b/signoff/crewkerne
-	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core_1_3 $(CHECKS_R13)/revision_b/signoff/crew_core
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_$(R13_NAME) $(CHECKS_R13)/revision_a/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crew_core_$(R13_NAME) $(CHECKS_R13)/revision_a/signoff/crew_core
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_$(R13_NAME) $(CHECKS_R13)/revision_b/signoff/crewkerne
+	ln -sfn $(CHECK_SIGNOFF)/crewkerne_b_core_$(R13_NAME) $(CHECKS_R13)/revision_b/signoff/crew_core
 	status=0; \
 	$(MAKE) -k check-reset-x RTL_FILES="$(RTL_1_3_FILES)" CHECKS_BUILD=$(CHECKS_R13)/revision_a || status=1; \
 	$(call r13_revision,revision_a) \

@@ -177,3 +177,21 @@ check-rail-current-1.4: $(R14_RAIL_SCALES)
 	scripts/check_rail_current $(CHECK_SIGNOFF)/$(R14_RAIL_PARTITION) --scales $(R14_RAIL_SCALES) \
 	  >$(R14_RAIL)/rail_current.log 2>&1; \
 	status=$$?; cat $(R14_RAIL)/rail_current.log; exit $$status
+
+# The own checks of both revisions of the three-core block on its 1.4
+# layouts, by release 1.3's rules.
+.PHONY: check-release-1.4c
+check-release-1.4c:
+	@$(call release_1_4c,check-release-1.3)
+
+# Reset-domain crossings of both 1.4 tops' synthesized netlists, each with
+# its partition's timing model
+R14_C2_SLOW_LIB = $(R14_BUILD)/crew_core_2c/results/ihp-sg13g2/crew_core_2c/base/crew_core_slow.lib
+.PHONY: check-reset-crossing-1.4
+check-reset-crossing-1.4:
+	status=0; \
+	$(MAKE) check-reset-crossing RESET_CROSSING_BUILD=$(R14C_BUILD) || status=1; \
+	$(MAKE) check-reset-crossing RESET_CROSSING_BUILD=$(R14_BUILD) \
+	  RESET_CROSSING_NETLIST=$(R14_BUILD)/crewkerne_2c/synth/netlist.v \
+	  RESET_CROSSING_LIBS="$(SYNTH_LIBS) $(R14_C2_SLOW_LIB)" || status=1; \
+	exit $$status

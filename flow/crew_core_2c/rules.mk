@@ -8,13 +8,13 @@ crew_core_2c_LEFS = $(crew_core_LEFS)
 crew_core_2c_PICTURE_PIXELS = 320.0
 
 # netlist
-# The netlist is release 1.3's partition synthesis, made in the 1.3 tree
-# beside this one with the 1.3 RTL, so both releases share one synthesis.
+# The netlist is the three-core 1.4 partition's synthesis, made in that
+# tree beside this one with the same RTL, so both share one synthesis.
 C2_SOURCE_NETLIST = $(R13_TREE_BUILD)/crew_core/synth/netlist.v
 $(C2_SOURCE_NETLIST): FORCE
 	@$(MAKE) --no-print-directory $@ PD_BUILD=$(R13_TREE_BUILD) \
-	  RTL_FILES="$(filter-out $(PD_ROOT)/rtl_1_4/%,$(RTL_FILES))" RELEASE_1_4_TREE= RELEASE_1_3_TREE=1 \
-	  R13_PINS_BUILD=$(patsubst %/release_1_3,%,$(R13_TREE_BUILD))
+	  RTL_FILES="$(filter-out %/crewkerne_2c.sv,$(RTL_FILES))" RELEASE_1_4_TREE= RELEASE_1_3_TREE=1 \
+	  R13_PINS_BUILD=$(R13_TREE_PINS) R13_VARIANT=$(R13_TREE_VARIANT)
 
 $(PD_BUILD)/crew_core_2c/synth/netlist.v: $(C2_SOURCE_NETLIST)
 	mkdir -p $(@D)
