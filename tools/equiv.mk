@@ -66,7 +66,7 @@ equiv-crew_core-1.1: $(call r11_results,crew_core)/6_final.odb $(R11_BUILD)/crew
 	  $(RTL_1_1_FILES),$(R11_BUILD)/crew_core/synth)
 
 # release 1.4: the two-core derivative's final netlists in its build tree,
-# the partition against release 1.3's RTL with the hints of the 1.3
+# the partition against the 1.4 RTL with the hints of the three-core 1.4
 # synthesis that it shares, and both tops against the derivative's RTL with
 # the hints of their one synthesis
 equiv_boxes_crewkerne_2c = crew_core
@@ -82,7 +82,7 @@ equiv_1_4_top = $(call r14_final,$(1))/6_final.v
 .PHONY: equiv-1.4-tree-crew_core_2c equiv-1.4-tree-crewkerne_2c equiv-1.4-tree-crewkerne_2c_b
 equiv-1.4-tree-crew_core_2c: $(C2_FINAL)/6_final.odb
 	$(call equiv_run,$(EQUIV_BUILD)/crew_core_2c,crew_core,$(C2_FINAL)/6_final.v,\
-	  $(filter-out $(PD_ROOT)/rtl_1_4/%,$(RTL_FILES)),$(R13_TREE_BUILD)/crew_core/synth)
+	  $(filter-out %/crewkerne_2c.sv,$(RTL_FILES)),$(R13_TREE_BUILD)/crew_core/synth)
 
 define equiv_1_4_top_rule
 equiv-1.4-tree-$(1): $(call r14_final,$(1))/6_final.odb
