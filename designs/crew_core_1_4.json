@@ -16,7 +16,7 @@
   "rtl_1_3/crew_exec.sv",
   "rtl_1_4/crew_fetch.sv",
   "rtl/crew_hazard.sv",
-  "rtl/crew_load_port.sv",
+  "rtl_1_4/crew_load_port.sv",
   "rtl/crew_lsu.sv",
   "rtl/crew_mem_init.sv",
   "rtl/crew_mul_csa.sv",
@@ -62,8 +62,8 @@
    "rtl/crew_rr_arbiter.sv",
    "rtl/crew_stim.sv",
    "rtl/crew_sync.sv",
-   "rtl/crew_wake_timer.sv",
-   "rtl/crewkerne.sv",
+   "rtl_1_4/crew_wake_timer.sv",
+   "rtl_1_4/crewkerne.sv",
    "tb/crew_tb_pkg.sv",
    "tb/crew_tb_axi_master.sv",
    "tb/crew_tb_axi_checker.sv",

@@ -16,7 +16,7 @@
   "rtl_1_3/crew_exec.sv",
   "rtl_1_4/crew_fetch.sv",
   "rtl/crew_hazard.sv",
-  "rtl/crew_load_port.sv",
+  "rtl_1_4/crew_load_port.sv",
   "rtl/crew_lsu.sv",
   "rtl/crew_mem_init.sv",
   "rtl/crew_mul_csa.sv",
@@ -62,7 +62,7 @@
    "rtl/crew_rr_arbiter.sv",
    "rtl/crew_stim.sv",
    "rtl/crew_sync.sv",
-   "rtl/crew_wake_timer.sv",
+   "rtl_1_4/crew_wake_timer.sv",
    "rtl_1_4/crewkerne_2c.sv",
    "tb/crew_tb_pkg.sv",
    "tb/crew_tb_axi_master.sv",

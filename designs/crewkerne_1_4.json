@@ -24,7 +24,7 @@
   "rtl_1_4/crew_fetch.sv",
   "rtl/crew_hazard.sv",
   "rtl/crew_irq.sv",
-  "rtl/crew_load_port.sv",
+  "rtl_1_4/crew_load_port.sv",
   "rtl/crew_local_regs.sv",
   "rtl/crew_lsu.sv",
   "rtl/crew_mem_init.sv",
@@ -45,8 +45,8 @@
   "rtl/crew_stim.sv",
   "rtl/crew_sync.sv",
   "rtl/crew_wake.sv",
-  "rtl/crew_wake_timer.sv",
-  "rtl/crewkerne.sv"
+  "rtl_1_4/crew_wake_timer.sv",
+  "rtl_1_4/crewkerne.sv"
  ],
  "inc": [],
  "clocks": [

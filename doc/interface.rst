@@ -298,17 +298,22 @@ transfer for the logic behind it.
        nothing. ``mon_halted`` is high for every present core, and the other ``mon_`` outputs are
        low. After the release, each
        core clears its data memory (``init_done`` low in ``STATUS``) and then waits halted with ``RUN``
-       at 0. The first AHB-Lite address phase after the release waits for a cycle with ``ahb_hready``
-       high, so a data phase that the reset cut short is let finish. ``ctl_phase`` and the control clock
-       keep running.
+       at 0. After the release the master drives no AHB-Lite address phase until it has sampled
+       ``ahb_hready`` high, so a data phase that the reset cut short is let finish, with ``ahb_haddr``,
+       ``ahb_hwrite``, ``ahb_hsize`` and ``ahb_hwdata`` held until it ends. ``ctl_phase`` and the
+       control clock keep running.
    * - ``ctl_rst_n``
-     - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. An
-       access that was accepted but not answered is dropped without a response, and its write, if it
-       had not yet taken effect, is lost. A firmware word already handed to a core's load port is
+     - The pin is sampled on control clock edges: the slave goes into reset just after the second
+       control edge after ``ctl_rst_n`` falls, and from then on ``axi_awready``, ``axi_wready``,
+       ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low. While ``core_rst_n`` is low too,
+       the control clock stops, and the slave goes into reset within two ``core_clk`` edges of the
+       later of the two falls. An access accepted before the slave goes into reset but not answered is
+       dropped without a response, and its write, if it had not yet taken effect, is lost. A firmware word already handed to a core's load port is
        written. The cores, the registers and the other ports carry on. ``ctl_phase`` and the control
        clock keep running.
    * - ``wake_rst_n``
-     - The wake counter clears to 0. ``TIME`` reads 0 or its value before the reset until the counter
+     - The wake counter clears to 0 on the second or third ``wake_clk`` edge after ``wake_rst_n``
+       falls. ``TIME`` reads 0 or its value before the reset until the counter
        resumes, and then counts from 0. No timer interrupt is raised while the wake domain is in reset.
        Every other port carries on.
 
@@ -337,7 +342,8 @@ An access completes with SLVERR, with read data 0 and no effect, when:
 * the address is not in the map below, or its bits 1:0 are not 0;
 * ``axi_wstrb`` is not ``4'hF``;
 * a write targets a read-only register;
-* the core domain is in reset, unless it is a read of ``ID``;
+* the core domain is in reset, unless it is a read of ``ID`` or a ``LOAD_HI`` whose word the core
+  wrote before the reset, which completes with OKAY;
 * it is a ``LOAD_HI`` write that the core refuses.
 
 Write-only registers read as 0 with OKAY. Unused bits read 0 and ignore writes.

@@ -117,18 +117,22 @@ Each clock domain has its own reset input, asserted low.
        counters and the ``mon_`` registers. The cores then clear their data memories and wait halted.
        The instruction memories keep their contents, and the control clock keeps running.
    * - ``ctl_rst_n``
-     - asynchronous assertion, release on ``ctl_clk``
+     - assertion and release on ``ctl_clk`` edges
      - Resets the AXI4-Lite slave's handshake state. The cores, the registers and the control clock
        carry on.
    * - ``wake_rst_n``
-     - asynchronous assertion, release on ``wake_clk``
+     - assertion and release on ``wake_clk`` edges; ``TIME`` as the cores see it drops at once
      - Clears the wake counter, and with it ``TIME`` as the cores see it. Nothing else changes.
 
 The core reset's assertion is synchronised too, so the flops that drive the SRAM address, enable and
 data pins change only just after a ``core_clk`` edge and meet the macros' setup and hold. An
 asynchronous assertion could select two rows or start a false write in the instruction memory, whose
 contents must survive the reset. The core reset reaches the core flops as a signal from a flop, and
-is timed as recovery and removal at their clear pins. What each reset shows at the ports is given in
+is timed as recovery and removal at their clear pins. The control and wake resets, and the
+divider's reset from both pins, are asserted on edges of their clocks for the same reason: every flop
+that they clear feeds flops of another reset domain, which must never see it change between edges.
+The divider's reset is synchronised to ``core_clk``, and while it stops ``ctl_clk`` the control
+synchroniser is cleared from it. What each reset shows at the ports is given in
 Crewkerne interface, section Resets at the ports.
 
 Each minimum length below covers every clock, pipeline and handshake that the reset has to clear. The
@@ -149,14 +153,15 @@ testbench drives each reset at exactly this length.
        synchronisers are flushed before the release.
    * - ``ctl_rst_n``
      - 2 ``ctl_clk`` periods (4 ``core_clk`` periods, 31.4 ns)
-     - The slave is cleared at once. The reset is held across the two stages of its release
-       synchroniser. ``ctl_clk`` keeps running, because only both resets together stop the divider
+     - The pin is sampled on ``ctl_clk`` edges, so two periods hold it low across at least one edge, and
+       the slave is cleared just after the second edge after the fall for at least one period. ``ctl_clk`` keeps running, because only both resets together stop the divider
        (Design review, row S5).
    * - ``wake_rst_n``
      - 2 ``wake_clk`` periods (61.0 us)
-     - The wake domain is cleared at once. The reset is held across the two stages of its release
-       synchroniser, and the core side, which samples the wake reset through a synchroniser of its own
-       within three ``core_clk`` cycles, sees it long before it ends.
+     - The pin is sampled on ``wake_clk`` edges, so two periods hold it low across at least one edge,
+       and the counter is cleared on the second or third edge after the fall. The core side samples the
+       wake reset through a synchroniser of its own within three ``core_clk`` cycles, and sees it long
+       before it ends.
 
 At power-up, hold ``core_rst_n`` and ``ctl_rst_n`` low together for at least 8 ``core_clk`` periods
 with ``core_clk`` running. That resets the divider, whose release then follows the first of the two
@@ -224,7 +229,10 @@ A skipped read is safe because the macros' read data holds while they are not en
 write (section Memories). What lies on the outputs is therefore the last word read, and the skip
 asks for that same word. A write may change that very word in the array, so the edge after a write
 reads again (``read_again``). The write-back of a corrected word takes the same free cycles as in
-release 1.2, a cycle in which fetch is stopped or reads the word already on the outputs. The cycle
+release 1.2, a cycle in which fetch is stopped or reads the word already on the outputs. The
+corrected word waits in a write-back register of its own, so the correction of the next word does not
+displace it. When a second corrected word owes its write-back before a free cycle has come, the write
+takes one fetch cycle, and fetch reads the same address again in the next cycle. The cycle
 right after a write-back can still capture the word as it was read before it, as in release 1.2, and
 a word with an error is then corrected once more. The load port writes only while the core is
 halted, and the core reads again when it resumes.
@@ -480,6 +488,10 @@ The runs that measure them are given under Verification.
      - in the RTL
    * - Correctable error in a fetched word
      - 1 stall cycle
+     - in the RTL
+   * - Write-back of a corrected fetched word
+     - 0, or 1 fetch cycle when a second corrected word owes its write-back before a free cycle has
+       written the first
      - in the RTL
    * - Correctable error in a loaded word
      - at most 1 cycle, for the write-back edge
@@ -793,7 +805,8 @@ split given under Port budgets. All partition pins are on its west edge.
    * - ``ld_ack``
      - out
      - 1
-     - One-cycle pulse that ends a load-port request.
+     - One-cycle pulse that ends a load-port request. Its flop has no reset, so a word written on the
+       edge that ``rst_n`` takes is still answered.
    * - ``ld_err``
      - out
      - 1
@@ -861,7 +874,9 @@ split given under Port budgets. All partition pins are on its west edge.
    * - ``inj_ecc_done``
      - out
      - 1
-     - One-cycle pulse when the armed flip has been applied. The uncore then clears the arm.
+     - One-cycle pulse when the armed flip has been applied. The uncore then clears the arm, unless
+       ``INJ_ECC`` was written in the two cycles before the pulse, and the core takes no arm in the two
+       cycles that start with the pulse.
    * - ``halted``
      - out
      - 1

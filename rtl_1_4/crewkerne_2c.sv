@@ -73,6 +73,7 @@ module crewkerne_2c (
   logic                            core_domain_rst_n;
   logic                            ctl_domain_rst_n;
   logic                            wake_domain_rst_n;
+  logic                            time_rst_n;
   /* verilator lint_on SYNCASYNCNET */
   logic                            divider_rst_n;
 
@@ -181,6 +182,7 @@ module crewkerne_2c (
     .core_domain_rst_n(core_domain_rst_n),
     .ctl_domain_rst_n (ctl_domain_rst_n),
     .wake_domain_rst_n(wake_domain_rst_n),
+    .time_rst_n       (time_rst_n),
     .divider_rst_n    (divider_rst_n)
   );
 
@@ -386,6 +388,7 @@ module crewkerne_2c (
   crew_wake_timer u_wake (
     .wake_clk  (wake_timer_clk),
     .wake_rst_n(wake_domain_rst_n),
+    .time_rst_n(time_rst_n),
     .core_clk  (core_clk),
     .test_mode (test_mode),
     .time_count(time_count),
