@@ -218,6 +218,8 @@ signoff-1.4: release-1.3-all
 	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.0 1.1 1.2 1.3 >$(PD_BUILD)/layout_digests.log 2>&1; \
 	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests.log; exit $$status
 	$(MAKE) release-1.4-layouts
+	scripts/check_layout_digests runs/layout_digests.txt $(PD_BUILD) 1.4 >$(PD_BUILD)/layout_digests_1.4.log 2>&1; \
+	  status=$$?; tail -n 1 $(PD_BUILD)/layout_digests_1.4.log; exit $$status
 	status=0; \
 	( $(call signoff_series,$(SIGNOFF_A_CPUS),crew_core_1_4 crewkerne_1_4,$(R14_SIGNOFF_THREADS)) ) & side_a=$$!; \
 	( $(call signoff_series,$(SIGNOFF_B_CPUS),crewkerne_b_core_1_4 crewkerne_b_1_4,$(R14_SIGNOFF_THREADS)) ) & side_b=$$!; \
