@@ -60,30 +60,6 @@ stages = 2
 reason = "the core reset is asserted and released on core_clk edges: the pin feeds the first of two stages at its data input"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ctl_rst_n"]
-to = ["u_resets.u_divider_sync.stage"]
-modes = ["func"]
-stages = 2
-reason = "the divider is reset while both pins are low, at once, and released on core_clk through two stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["ctl_rst_n"]
-to = ["u_resets.u_ctl_sync.stage"]
-modes = ["func"]
-stages = 2
-reason = "the control reset is asserted at once and released on ctl_clk through two stages"
-
-[[crossing]]
-scheme = "reset"
-from = ["wake_rst_n"]
-to = ["u_resets.u_wake_sync.stage"]
-modes = ["func"]
-stages = 2
-reason = "the wake reset is asserted at once and released on wake_clk through two stages"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_resets.u_wake_sync.stage[1]"]
 to = ["u_wake.u_running_sync.meta"]

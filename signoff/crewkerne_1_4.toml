@@ -1,7 +1,7 @@
 # Top-level sign-off, revision A, release 1.4: the top laid out again on
 # release 1.2's floorplan around the 1.4 partition, with spare cells
 
-include = "signoff/crewkerne.common.toml"
+include = "signoff/crewkerne_1_4.common.toml"
 
 design = "designs/crewkerne_1_4.json"
 

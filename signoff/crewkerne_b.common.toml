@@ -1,19 +1,4 @@
-# Sign-off settings of crewkerne_b shared by its releases: those of
+# Sign-off settings of crewkerne_b shared by its releases 1.0 to 1.3: those of
 # revision A, and its own outline
 
-include = "signoff/crewkerne.common.toml"
-
-# outline: revision A's 2,113.92 um by 2,646.0 um less the east twentieth of
-# its width, rounded to the 0.48 um site
-[[goal]]
-figure = "die_width_um"
-max = 2008.22
-
-[[goal]]
-figure = "die_height_um"
-min = 2646.0
-max = 2646.0
-
-[[goal]]
-figure = "die_area_um2"
-max = 5312745
+include = ["signoff/crewkerne.common.toml", "signoff/crewkerne_b.outline.toml"]

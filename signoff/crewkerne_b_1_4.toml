@@ -1,7 +1,7 @@
 # Top-level sign-off, revision B, release 1.4: the narrower top laid out
 # again on release 1.3's floorplan around the 1.4 partition, with spares
 
-include = "signoff/crewkerne_b.common.toml"
+include = ["signoff/crewkerne_1_4.common.toml", "signoff/crewkerne_b.outline.toml"]
 
 design = "designs/crewkerne_1_4.json"
 
