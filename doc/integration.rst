@@ -190,9 +190,10 @@ The block's AXI4-Lite budgets count from that edge, with the same clock referenc
 ``core_clk`` ports.
 
 The insertion delay from the ``core_clk`` pin to the block's registers and SRAMs is at most 3.0 ns at
-the slow corner. Revision A measures 2.27 ns to the latest register, and about 2.1 ns to the mean of
-the port registers, which is where the port budgets below count from (flat check on run
-``route-4``). Balance the chip's clock to the block's pin with that figure. In shift mode
+the slow corner. The flat check measures 2.322 ns (revision A) and 2.365 ns (revision B) to the latest
+register of release 1.3 (run ``signoff-7``); the mean at its port registers, which is where the port
+budgets count from, was not recorded. Balance the chip's clock to the block's pin with the mean of the
+layout that you place. In shift mode
 ``core_clk`` carries the 25 MHz scan clock, and ``wake_clk`` and the control clock are replaced by it
 inside the block.
 

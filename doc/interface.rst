@@ -65,6 +65,8 @@ is a rising edge of ``core_clk`` that ends a cycle in which ``ctl_phase`` is hig
      - ``core_clk``
      - west
      - High in the ``core_clk`` cycle that ends on a rising edge of the internal control clock.
+       While both resets hold the divider, until two ``core_clk`` edges after the first of them
+       rises, it stays high and marks no control edge.
    * - ``axi_awaddr``
      - in
      - 16
@@ -226,7 +228,7 @@ is a rising edge of ``core_clk`` that ends a cycle in which ``ctl_phase`` is hig
      - 3
      - ``core_clk``
      - north
-     - One-cycle pulse for each rollback of core ``k``.
+     - One-cycle pulse for each rollback of core ``k``, as the rollback completes.
    * - ``mon_replay``
      - out
      - 3
@@ -276,7 +278,8 @@ each passes one register in the core and one in the uncore. The exception is ``m
 that fall in the same cycle are queued, and each pulse comes one cycle later for every correction of
 that core still waiting ahead of it. A correctable fetched word is counted once, when its corrected
 word is written back to the instruction memory. A correctable word fetched on a wrong path is neither
-written back nor counted.
+written back nor counted. A data word read again before its corrected write-back lands is corrected
+and counted again.
 
 Resets at the ports
 -------------------
@@ -327,11 +330,12 @@ AXI4-Lite slave
 ---------------
 
 The slave serves one access at a time. It raises ``axi_awready`` and ``axi_wready`` together, only
-while both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` only while ``axi_arvalid`` is
-high. It accepts at most one access on each control edge and accepts no new access until the
-response of the last one has been taken. When a read and a write are waiting together, they take
-turns, and the write goes first after a reset. Every access therefore takes effect in the order of
-acceptance, and a read returns the value left by every write accepted before it.
+while both ``axi_awvalid`` and ``axi_wvalid`` are high, and ``axi_arready`` only while ``axi_arvalid``
+is high. It accepts at most one access on each control edge and accepts no new access until the
+response of the last one has been taken. When a read and a write are waiting together, the kind of
+access not accepted last goes first, and the write goes first after a reset. Every access therefore
+takes effect in the order of acceptance, and a read returns the value left by every write accepted
+before it.
 
 Ready is given within two control cycles of valid while the slave is idle. The response follows
 acceptance within two control cycles, except for a write of ``LOAD_HI``, whose response follows the
@@ -499,8 +503,8 @@ core back. Held, the flip makes every instruction mismatch, so the core rolls ba
 with the mask. The arm bit clears itself once the flip has been applied. One mask bit gives a
 correctable error when the word is next read, and two give an uncorrectable one. A mask equal to the
 check-bit column of a data bit makes the decoder take that data bit as the one in error, so the
-corrected read flips it. A store that follows writes the flipped bit back with fresh check bits, which
-is how a test damages stored data from the ports.
+corrected read flips it. A later store that reads the word from the memory writes the flipped bit
+back with fresh check bits, which is how a test damages stored data from the ports.
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +539,9 @@ four times, a halfword twice), so the lanes that the address selects carry it. A
 to the size.
 
 The three cores share the master. When more than one core has an access waiting, the master grants
-them in round-robin order, starting after the core that was granted last. The order between cores is
-therefore free. Each core has at most one bus access outstanding, so its own accesses reach the
-master in program order.
+them in round-robin order, starting after the core that was granted last, and with core 0 after a core
+reset. The order between cores is therefore free. Each core has at most one bus access outstanding, so
+its own accesses reach the master in program order.
 
 An ERROR response ends the transfer as AHB-Lite specifies. For a read, the core takes a load access
 fault (``mcause`` 5). For a write, the core carries on as if the write had succeeded, and the uncore
@@ -562,10 +566,12 @@ nothing until it has been low. A pending bit is shared by the cores, and each co
 ``IRQ_ENABLE`` mask. A core's external interrupt (``mip.MEIP``) is high while ``IRQ_PENDING`` and its
 ``IRQ_ENABLE`` share a set bit.
 
-The wake counter counts ``wake_clk`` periods and wraps at 32 bits. ``TIME`` shows it to the host and
-the cores, at most two ``wake_clk`` periods and three ``core_clk`` cycles late. Each core has its own
-``TIMECMP``. A core's timer interrupt (``mip.MTIP``) is set when ``TIME`` equals its ``TIMECMP``, and is
-cleared by a write to that ``TIMECMP``.
+The wake counter counts ``wake_clk`` periods and wraps at 32 bits. The counter reads 1 on the first
+``wake_clk`` edge after the wake logic leaves reset. ``TIME`` shows it to the host and the cores, at
+most two ``wake_clk`` periods and three ``core_clk`` cycles late. Each core has its own ``TIMECMP``. A
+core's timer interrupt (``mip.MTIP``) is set when ``TIME`` equals its ``TIMECMP``, and is cleared by a
+write to that ``TIMECMP``. The compare is made in every cycle, so a ``TIMECMP`` write of the value
+that ``TIME`` shows sets MTIP at once, and MTIP then stays set until ``TIMECMP`` is written.
 
 What each core sees
 -------------------
@@ -661,9 +667,9 @@ The local registers sit at ``0x40000000`` plus the offset. Each core reaches its
      - 0
      - The same register as the host's ``BUS_ERR_ADDR``.
 
-A read of an offset outside this table, or a byte or halfword access, is a failed bus access. A failed
-read takes a load access fault. A failed write, a write to a read-only offset included, changes
-nothing and is latched as a bus error.
+A read of a write-only offset returns 0. A read of an offset outside this table, or a byte or halfword
+access, is a failed bus access. A failed read takes a load access fault. A failed write, a write to a
+read-only offset included, changes nothing and is latched as a bus error.
 
 Every local register belongs to the core domain except ``TIME``.
 
@@ -690,8 +696,11 @@ Crewkerne specification, section Penalties, plus the access:
    * - Other local register
      - checkpoint, plus the local access
 
-The access times without wait states are measured by the bench run ``test=bus`` and entered here; they
-are not yet measured.
+Without wait states and with no other core granted first, one core's AHB-Lite writes in a row follow
+each other every 23 cycles and its ``STIM_CMD`` writes every 30 (bench run ``test=bus``, figures
+``bus_write_ahb_cycles`` and ``bus_write_stim_cycles``, run ``work17-2``). Each interval holds the
+next write's checkpoint and the instructions between the writes: the bench does not time the access
+alone, nor a write of another local register.
 
 Bus reads
 ~~~~~~~~~
@@ -709,7 +718,8 @@ Bus errors
 A failed bus write (an AHB-Lite ERROR response to a write, or a failed local write) sets ``BUS_ERR``
 bit 0, records the core and the address, sets ``IRQ_PENDING`` bit 8 and raises ``mon_bus_error``. No
 rollback restores ``BUS_ERR``. While bit 0 is set, later failures are not recorded, so the register
-keeps the first. A failure that arrives in the same cycle as a clear is recorded.
+keeps the first. Of failures in one cycle, an AHB-Lite write failure is recorded, and otherwise that
+of the lowest-numbered core. A failure that arrives in the same cycle as a clear is recorded.
 
 CSRs and traps
 ~~~~~~~~~~~~~~
@@ -747,9 +757,15 @@ read-only CSR number, is an illegal instruction. ``fence`` executes as a no-op.
      - ``0x8000000B``
 
 An interrupt is taken at an instruction boundary when ``mstatus.MIE`` and its enable bit are set. The
-external interrupt goes before the timer interrupt. WFI stops the core's clock once the pipeline and
-the bus port are empty. The clock starts again on a pending interrupt whose ``mie`` bit is set,
-whatever ``mstatus.MIE`` holds, on a halt request and on a word sent to the load port.
+external interrupt goes before the timer interrupt. The instruction in MEM takes the interrupt and
+does not commit. In the design, the handler's first instruction reaches EX at most 5 ``core_clk``
+cycles after the edge that samples an ``irq_src`` rise, or after the edge from which ``TIME`` equals
+``TIMECMP``, while the core runs without a stall, and at most 12 cycles from WFI. Each cycle
+in which MEM then holds no instruction adds one, which is up to 32 behind a divide, and a bus access,
+a checkpoint or a rollback in progress puts the handler's first instruction 8 cycles after its end. No
+bench run measures these figures. WFI stops the core's clock once the pipeline and the bus port are
+empty. The clock starts again on a pending interrupt whose ``mie`` bit is set, whatever
+``mstatus.MIE`` holds, on a halt request and on a word sent to the load port.
 
 After a reset the registers ``x1`` to ``x31``, ``mstatus``, ``mie``, ``mepc``, ``mcause`` and
 ``mscratch`` read 0.
@@ -773,6 +789,8 @@ Where requests meet
      - Every bit written with 1 is cleared.
    * - An ``irq_src`` edge and a clear of its bit in one cycle
      - The bit stays set.
+   * - A ``TIMECMP`` write in the cycle in which ``TIME`` reaches the old value
+     - The write wins, and MTIP stays clear.
    * - A bus failure and a clear of ``BUS_ERR`` in one cycle
      - The failure is recorded.
    * - A second bus failure while ``BUS_ERR`` bit 0 is set

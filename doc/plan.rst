@@ -268,13 +268,13 @@ included, have passed. A replay therefore never repeats a bus read.
 Errors in fetched words act only when the instruction commits, so a fetch down a wrong path raises
 nothing. A fetched word with an error issues one cycle later from a corrected-word register, so the
 syndrome never reaches the next fetch address. A correctable fetched word therefore costs one stall,
-and is written back corrected when the instruction commits. An uncorrectable one issues as a no-op
-that carries its error to commit. A correctable loaded word is corrected in WB and
-written back in a free data-memory edge. The register file holds 32 bits and one even parity bit per
-register. The parity of loaded data is formed from the raw bytes beside the syndrome and corrected
-with them, which keeps it off the WB path. A parity error on an operand that an instruction uses, or
-an uncorrectable error in its fetched word or loaded data, rolls the core back when the instruction
-commits.
+and is written back corrected when the instruction commits. An instruction that takes a trap does not
+commit, so a word whose instructions all trap is not written back. An uncorrectable one issues as a
+no-op that carries its error to commit. A correctable loaded word is corrected in WB and written back
+in a free data-memory edge. The register file holds 32 bits and one even parity bit per register. The
+parity of loaded data is formed from the raw bytes beside the syndrome and corrected with them, which
+keeps it off the WB path. A parity error on an operand that an instruction uses, or an uncorrectable
+error in its fetched word or loaded data, rolls the core back when the instruction commits.
 
 Stores and forwarding
 ---------------------
@@ -347,7 +347,7 @@ A checkpoint is taken:
 * when a core starts, once its data memory is cleared, and again each time it starts after a halt;
 * when ``CKPT_INTERVAL`` core cycles in the run state have passed since the first instruction that
   retired after the last checkpoint completed, unless the interval is 0;
-* when the undo log is full, before the next store commits;
+* when the undo log is full, before the next store commits, a bus store included;
 * before every bus write (every store through the bus port, to the local registers as well as to
   AHB-Lite).
 
@@ -444,16 +444,16 @@ The SRAMs power up with random contents, and a random 72-bit word is uncorrectab
 time. After each core reset, each core therefore writes zero data with valid check bits into all 512
 data-memory words, one per cycle, and writes both checkpoint headers invalid in parallel. Until this
 is done, ``init_done`` is low, the core does not run and its load port refuses every word. The clear
-takes 512 ``core_clk`` cycles from the release of the core reset. The instruction memory keeps its
-contents across a reset: the load port writes only whole words with their check bits, and a bad
-fetched word acts only when its instruction commits.
+takes 512 ``core_clk`` cycles from the edge on which the core domain leaves reset. The instruction
+memory keeps its contents across a reset: the load port writes only whole words with their check bits,
+and a bad fetched word acts only when its instruction commits.
 
 Penalties
 ---------
 
 The table gives every cost that a program sees. The last column shows whether the RTL holds the
-value, or which part of it the RTL has yet to fix. No value has been measured by a bench run yet.
-The runs that measure them are given under Verification.
+value, and the bench run that measured it where one did. The runs that measure them are given under
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -495,17 +495,17 @@ The runs that measure them are given under Verification.
      - in the RTL
    * - Correctable error in a loaded word
      - at most 1 cycle, for the write-back edge
-     - awaits the RTL
+     - in the RTL
    * - Replay
      - back in EX 3 cycles after the mismatch
-     - in the RTL
+     - in the RTL, measured by ``test=faults`` (``replay_return_cycles``, run ``signoff-7``)
    * - Checkpoint
      - ``f + d + 9`` cycles, after up to 3 cycles of drain, and 4 cycles more to the next
        instruction in EX
      - counted from the RTL
    * - Bus write
      - a checkpoint plus the access (Crewkerne interface, section Bus writes)
-     - access awaits the RTL
+     - in the RTL; ``test=bus`` measures writes in a row, checkpoint included (run ``work17-2``)
    * - Rollback
      - ``f + 2n + 45`` cycles, and 4 cycles more to the next instruction in EX
      - counted from the RTL
@@ -513,11 +513,12 @@ The runs that measure them are given under Verification.
      - 512 cycles
      - in the RTL
 
-In these formulas ``f`` is the number of log words waiting in the FIFO when the checkpoint or rollback
-starts, ``d`` the number of registers whose dirty bit is set for the copy being written (0 to 31),
-and ``n`` the number of stores in the log (0 to 88). A checkpoint writes ``d`` registers, the
-program counter, six CSRs and the header. A rollback reads the two headers, two log words per store
-and 38 state words.
+For a load or a multiply followed by a dependent instruction, the stall cycles count from the
+producer, so each instruction between the two saves one. In these formulas ``f`` is the number of log
+words waiting in the FIFO when the checkpoint or rollback starts, ``d`` the number of registers whose
+dirty bit is set for the copy being written (0 to 31), and ``n`` the number of stores in the log (0 to
+88). A checkpoint writes ``d`` registers, the program counter, six CSRs and the header. A rollback
+reads the two headers, two log words per store and 38 state words.
 
 A halt request waits for the current instruction, checkpoint or rollback. A held ``INJ_EXEC`` flip
 raises ``mon_fatal`` within two replays and two rollbacks of the first mismatch.
@@ -637,8 +638,8 @@ that hold (section The pipeline). The SRAM clocks are not gated, because a gate 
 SRAM clock pins that are tapped early for the 512x64 read path.
 
 The code is a Hsiao (72,64) code. Columns 0 to 55 of its check matrix are the 56
-bytes of weight three in ascending order, columns 56 to 63 are the eight rotations of ``8'h1F``, and
-the check bits are the unit columns.
+bytes of weight three in ascending order, column 56 + i is ``8'h1F`` rotated left by i, and the check
+bits are the unit columns.
 
 Floorplan
 ---------
