@@ -125,6 +125,10 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``release_1_4.rst``
      - release 1.4's working sign-off: all three levels at SIGNOFF PASS in the repository's build,
        equivalence, the own checks of both revisions and the hand-off views, before any closing run
+   * - ``repairs_1_4.rst``
+     - release 1.4: eight port faults repaired in the units of ``rtl_1_4/``, their bench checks and the
+       reset-domain crossing check, and every three-core and derivative level laid out and signed
+       off again from the repaired RTL
    * - ``top_2c_scan_chains.rst``
      - release 1.4: the tops' whole scan chains balanced by a split that counts the partition's
        chains, chosen over pairing the partitions' chains by both tops' global routes; releases 1.0

@@ -3,8 +3,10 @@ Release 1.4: working sign-off
 
 Release 1.4 has not been released. No closing run from a clean clone has been made, and no level
 has been run with ``--release``. This record gives the derivative's sign-off and own checks in the
-repository's second working build, which the closing run is to repeat from one commit, beside the
-figures of the first working build where they changed.
+repository's second working build, beside the figures of the first working build where they changed.
+Both were built from release 1.3's units. Release 1.4 now carries the repairs of eight port faults
+and lays out the three-core levels too, so these layouts no longer stand: ``repairs_1_4.rst`` gives
+the layouts and sign-off of the repaired RTL at every level.
 
 The second working build
 ------------------------

@@ -94,3 +94,12 @@ work16-2,crewkerne_2c / crewkerne_2c_b,d350f17 with flow 3f57300,sign-off with -
 work16-3,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,release-1.4-all with revision B's register roots delayed; A's final DEF unchanged,not timed,,,"1 / 0 (A), 0 / 4 (B) tracks",0 router violations,,,release_1_4.rst
 work16-4,crewkerne_2c / crewkerne_2c_b,d350f17 with flow de08067,sign-off with --record; own checks checks16-2 all pass,+1.127 / +1.082 (sign-off); flat +0.195 / +0.195,0.000,+0.081 / +0.046 (sign-off); flat +0.081 / +0.049,1 / 0 and 0 / 4 tracks,0 (sign-off drc),118792 / 120171,0.610 / 0.642,release_1_4.rst
 rebuild-16,releases 1.0 to 1.3 (16 levels),flow de08067,"make release-1.3-all in the working build: changed stages redone, all 16 final DEFs equal to their digests",,,,not run,not run,,,release_1_4.rst
+rebuild-17,releases 1.0 to 1.3 (16 levels),flow 2db5448,"make release-1.3-all PD_THREADS=8 in an empty build: all 16 final DEFs equal to their digests, 40 minutes",,,,not run,not run,,,repairs_1_4.rst
+benchfix-1,crewkerne / crewkerne_eco1 / crewkerne_1_3,fc28626,"RTL bench before the pending rows: runs isa, faults, rollback, bus, load and resets fail on the new checks (release 1.0 also interval)",,,,not run,not run,,,repairs_1_4.rst
+benchfix-2,crewkerne_1_4 / crewkerne_2c,c014e5c,RTL bench on the repaired units: 12 of 12 runs pass with every FIGURE unchanged,,,,not run,not run,,,repairs_1_4.rst
+benchfix-3,crewkerne / crewkerne_eco1 / crewkerne_1_3,fc28626,"RTL bench with the errata listed in signoff/pending: SIGNOFF PARTIAL, bench open",,,,not run,not run,,,repairs_1_4.rst
+work17-0,release 1.4 (7 levels),c014e5c with flow abec259,"make release-1.4-layouts equivalent, in the repository's build: three-core levels 8 threads, derivative partition 4 and tops 3",not timed,,,not judged,0 router violations,,,repairs_1_4.rst
+work17-1,crew_core_1_4 / crewkerne_b_core_1_4,c014e5c with flow abec259,sign-off with --record (SIGNOFF PASS),+0.111 / +0.353 (sign-off),0.000,+0.142 / +0.139 (sign-off),not judged,0 (sign-off drc),649715 / 650582,0.790 / 0.940,repairs_1_4.rst
+work17-1,crew_core_2c,c014e5c with flow abec259,sign-off with --record (SIGNOFF PASS),+0.048 (sign-off),0.000,+0.134 (sign-off),not judged,0 (sign-off drc),652226,0.775,repairs_1_4.rst
+work17-2,crewkerne_2c / crewkerne_2c_b,c014e5c with flow abec259 and sign-off configuration 87643fb,sign-off with --record (SIGNOFF PASS; an earlier run failed only its crossings on release 1.3's entries),+0.856 / +1.287 (sign-off),0.000,+0.066 / +0.087 (sign-off),not judged,0 (sign-off drc),118682 / 121207,,repairs_1_4.rst
+work17-2,crewkerne_1_4 / crewkerne_b_1_4,c014e5c with flow abec259 and sign-off configuration 87643fb,sign-off with --record (SIGNOFF PASS),+0.949 / +0.345 (sign-off),0.000,+0.086 / +0.121 (sign-off),not judged,0 (sign-off drc),147017 / 147386,,repairs_1_4.rst

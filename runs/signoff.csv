@@ -65,6 +65,28 @@ crew_core_1_3,setup_slack_ns,0.197725
 crew_core_1_3,synth_cells,35235
 crew_core_1_3,timed_endpoints,20046
 crew_core_1_3,wire_length_um,2.22495e+06
+crew_core_1_4,bench_bus_write_ahb_cycles,23
+crew_core_1_4,bench_bus_write_cycles,51
+crew_core_1_4,bench_bus_write_stim_cycles,30
+crew_core_1_4,bench_cycles,20561
+crew_core_1_4,bench_full_load_end_ns,143326
+crew_core_1_4,bench_full_load_start_ns,66666
+crew_core_1_4,bench_idle_end_ns,160226
+crew_core_1_4,bench_idle_start_ns,144538
+crew_core_1_4,bench_kernel_stall_cycles,0
+crew_core_1_4,bench_replay_return_cycles,3
+crew_core_1_4,cell_area_um2,649715
+crew_core_1_4,core_area_um2,1.43452e+06
+crew_core_1_4,die_area_um2,1.4502e+06
+crew_core_1_4,excepted_endpoints,0
+crew_core_1_4,exceptions,5
+crew_core_1_4,hold_slack_ns,0.141679
+crew_core_1_4,period_ns,7.843
+crew_core_1_4,power_mw,15.823
+crew_core_1_4,setup_slack_ns,0.11099
+crew_core_1_4,synth_cells,35464
+crew_core_1_4,timed_endpoints,20391
+crew_core_1_4,wire_length_um,2.20217e+06
 crew_core_2c,bench_bus_write_ahb_cycles,23
 crew_core_2c,bench_bus_write_cycles,51
 crew_core_2c,bench_bus_write_stim_cycles,30
@@ -75,18 +97,18 @@ crew_core_2c,bench_idle_end_ns,140240
 crew_core_2c,bench_idle_start_ns,124552
 crew_core_2c,bench_kernel_stall_cycles,0
 crew_core_2c,bench_replay_return_cycles,3
-crew_core_2c,cell_area_um2,645783
+crew_core_2c,cell_area_um2,652226
 crew_core_2c,core_area_um2,1.46704e+06
 crew_core_2c,die_area_um2,1.47995e+06
 crew_core_2c,excepted_endpoints,0
 crew_core_2c,exceptions,5
-crew_core_2c,hold_slack_ns,0.140457
+crew_core_2c,hold_slack_ns,0.133614
 crew_core_2c,period_ns,7.843
-crew_core_2c,power_mw,17.1613
-crew_core_2c,setup_slack_ns,0.194386
-crew_core_2c,synth_cells,35235
-crew_core_2c,timed_endpoints,20046
-crew_core_2c,wire_length_um,2.31887e+06
+crew_core_2c,power_mw,17.4385
+crew_core_2c,setup_slack_ns,0.048378
+crew_core_2c,synth_cells,35464
+crew_core_2c,timed_endpoints,20391
+crew_core_2c,wire_length_um,2.34215e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
@@ -200,6 +222,29 @@ crewkerne_1_3,setup_slack_ns,0.453038
 crewkerne_1_3,synth_cells,5271
 crewkerne_1_3,timed_endpoints,7170
 crewkerne_1_3,wire_length_um,1.03158e+06
+crewkerne_1_4,bench_bus_write_ahb_cycles,23
+crewkerne_1_4,bench_bus_write_cycles,51
+crewkerne_1_4,bench_bus_write_stim_cycles,30
+crewkerne_1_4,bench_cycles,20561
+crewkerne_1_4,bench_full_load_end_ns,143326
+crewkerne_1_4,bench_full_load_start_ns,66666
+crewkerne_1_4,bench_idle_end_ns,160226
+crewkerne_1_4,bench_idle_start_ns,144538
+crewkerne_1_4,bench_kernel_stall_cycles,0
+crewkerne_1_4,bench_replay_return_cycles,3
+crewkerne_1_4,cell_area_um2,147017
+crewkerne_1_4,core_area_um2,5.57239e+06
+crewkerne_1_4,die_area_um2,5.59343e+06
+crewkerne_1_4,excepted_endpoints,124
+crewkerne_1_4,exceptions,11
+crewkerne_1_4,hold_slack_ns,0.085933
+crewkerne_1_4,max_delays_ns,7.843
+crewkerne_1_4,period_ns,7.843
+crewkerne_1_4,power_mw,49.95
+crewkerne_1_4,setup_slack_ns,0.94908
+crewkerne_1_4,synth_cells,5333
+crewkerne_1_4,timed_endpoints,7120
+crewkerne_1_4,wire_length_um,1.05226e+06
 crewkerne_2c,bench_bus_write_ahb_cycles,23
 crewkerne_2c,bench_bus_write_cycles,51
 crewkerne_2c,bench_bus_write_stim_cycles,30
@@ -210,19 +255,19 @@ crewkerne_2c,bench_idle_end_ns,140240
 crewkerne_2c,bench_idle_start_ns,124552
 crewkerne_2c,bench_kernel_stall_cycles,0
 crewkerne_2c,bench_replay_return_cycles,3
-crewkerne_2c,cell_area_um2,118792
+crewkerne_2c,cell_area_um2,118682
 crewkerne_2c,core_area_um2,3.76594e+06
 crewkerne_2c,die_area_um2,3.78324e+06
-crewkerne_2c,excepted_endpoints,126
+crewkerne_2c,excepted_endpoints,124
 crewkerne_2c,exceptions,11
-crewkerne_2c,hold_slack_ns,0.081084
+crewkerne_2c,hold_slack_ns,0.066198
 crewkerne_2c,max_delays_ns,7.843
 crewkerne_2c,period_ns,7.843
-crewkerne_2c,power_mw,36.5471
-crewkerne_2c,setup_slack_ns,1.12708
-crewkerne_2c,synth_cells,4191
-crewkerne_2c,timed_endpoints,6052
-crewkerne_2c,wire_length_um,801326
+crewkerne_2c,power_mw,37.0358
+crewkerne_2c,setup_slack_ns,0.855627
+crewkerne_2c,synth_cells,4198
+crewkerne_2c,timed_endpoints,6001
+crewkerne_2c,wire_length_um,817061
 crewkerne_2c_b,bench_bus_write_ahb_cycles,23
 crewkerne_2c_b,bench_bus_write_cycles,51
 crewkerne_2c_b,bench_bus_write_stim_cycles,30
@@ -233,19 +278,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,120171
+crewkerne_2c_b,cell_area_um2,121207
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
-crewkerne_2c_b,excepted_endpoints,126
+crewkerne_2c_b,excepted_endpoints,124
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.045848
+crewkerne_2c_b,hold_slack_ns,0.087411
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,36.6059
-crewkerne_2c_b,setup_slack_ns,1.08158
-crewkerne_2c_b,synth_cells,4191
-crewkerne_2c_b,timed_endpoints,6052
-crewkerne_2c_b,wire_length_um,816550
+crewkerne_2c_b,power_mw,37.046
+crewkerne_2c_b,setup_slack_ns,1.28686
+crewkerne_2c_b,synth_cells,4198
+crewkerne_2c_b,timed_endpoints,6001
+crewkerne_2c_b,wire_length_um,850466
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -315,6 +360,29 @@ crewkerne_b_1_3,setup_slack_ns,0.617739
 crewkerne_b_1_3,synth_cells,5271
 crewkerne_b_1_3,timed_endpoints,7170
 crewkerne_b_1_3,wire_length_um,1.09705e+06
+crewkerne_b_1_4,bench_bus_write_ahb_cycles,23
+crewkerne_b_1_4,bench_bus_write_cycles,51
+crewkerne_b_1_4,bench_bus_write_stim_cycles,30
+crewkerne_b_1_4,bench_cycles,20561
+crewkerne_b_1_4,bench_full_load_end_ns,143326
+crewkerne_b_1_4,bench_full_load_start_ns,66666
+crewkerne_b_1_4,bench_idle_end_ns,160226
+crewkerne_b_1_4,bench_idle_start_ns,144538
+crewkerne_b_1_4,bench_kernel_stall_cycles,0
+crewkerne_b_1_4,bench_replay_return_cycles,3
+crewkerne_b_1_4,cell_area_um2,147386
+crewkerne_b_1_4,core_area_um2,5.2925e+06
+crewkerne_b_1_4,die_area_um2,5.31274e+06
+crewkerne_b_1_4,excepted_endpoints,124
+crewkerne_b_1_4,exceptions,11
+crewkerne_b_1_4,hold_slack_ns,0.121161
+crewkerne_b_1_4,max_delays_ns,7.843
+crewkerne_b_1_4,period_ns,7.843
+crewkerne_b_1_4,power_mw,51.6471
+crewkerne_b_1_4,setup_slack_ns,0.345093
+crewkerne_b_1_4,synth_cells,5333
+crewkerne_b_1_4,timed_endpoints,7120
+crewkerne_b_1_4,wire_length_um,1.10764e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30
@@ -381,6 +449,28 @@ crewkerne_b_core_1_3,setup_slack_ns,0.028255
 crewkerne_b_core_1_3,synth_cells,35235
 crewkerne_b_core_1_3,timed_endpoints,20046
 crewkerne_b_core_1_3,wire_length_um,2.21496e+06
+crewkerne_b_core_1_4,bench_bus_write_ahb_cycles,23
+crewkerne_b_core_1_4,bench_bus_write_cycles,51
+crewkerne_b_core_1_4,bench_bus_write_stim_cycles,30
+crewkerne_b_core_1_4,bench_cycles,20561
+crewkerne_b_core_1_4,bench_full_load_end_ns,143326
+crewkerne_b_core_1_4,bench_full_load_start_ns,66666
+crewkerne_b_core_1_4,bench_idle_end_ns,160226
+crewkerne_b_core_1_4,bench_idle_start_ns,144538
+crewkerne_b_core_1_4,bench_kernel_stall_cycles,0
+crewkerne_b_core_1_4,bench_replay_return_cycles,3
+crewkerne_b_core_1_4,cell_area_um2,650582
+crewkerne_b_core_1_4,core_area_um2,1.20689e+06
+crewkerne_b_core_1_4,die_area_um2,1.4498e+06
+crewkerne_b_core_1_4,excepted_endpoints,0
+crewkerne_b_core_1_4,exceptions,5
+crewkerne_b_core_1_4,hold_slack_ns,0.13905
+crewkerne_b_core_1_4,period_ns,7.843
+crewkerne_b_core_1_4,power_mw,16.3751
+crewkerne_b_core_1_4,setup_slack_ns,0.353287
+crewkerne_b_core_1_4,synth_cells,35464
+crewkerne_b_core_1_4,timed_endpoints,20391
+crewkerne_b_core_1_4,wire_length_um,2.27578e+06
 crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_core_eco1,bench_bus_write_cycles,51
 crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
