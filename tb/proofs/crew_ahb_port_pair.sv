@@ -1,6 +1,7 @@
 // AHB-Lite master with core 0's bus port
 
 module crew_ahb_port_pair #(
+  parameter int NUM_CORES = 2,
   // Let core 0's port see the end of every transfer, whichever core owns it
   parameter bit DONE_ANY_OWNER = 1'b0
 ) (
@@ -18,14 +19,14 @@ module crew_ahb_port_pair #(
   output logic [31:0] bus_rdata,
   output logic        bus_err,
 
-  // Core 1's request to the master
-  input  logic        other_request,
-  input  logic        other_write,
-  input  logic [31:0] other_address,
-  input  logic [1:0]  other_size,
-  input  logic [31:0] other_data,
-  output logic        other_grant,
-  output logic        other_done,
+  // The other cores' requests to the master
+  input  logic [NUM_CORES-2:0]       other_request,
+  input  logic [NUM_CORES-2:0]       other_write,
+  input  logic [NUM_CORES-2:0][31:0] other_address,
+  input  logic [NUM_CORES-2:0][1:0]  other_size,
+  input  logic [NUM_CORES-2:0][31:0] other_data,
+  output logic [NUM_CORES-2:0]       other_grant,
+  output logic [NUM_CORES-2:0]       other_done,
 
   // Shared state read by the port
   output logic        stim_push,
@@ -61,15 +62,15 @@ module crew_ahb_port_pair #(
   input  logic        ahb_hresp
 );
 
-  logic [1:0] request;
-  logic [1:0] grant;
-  logic [1:0] done;
-  logic       port_request;
-  logic       port_done;
+  logic [NUM_CORES-1:0] request;
+  logic [NUM_CORES-1:0] grant;
+  logic [NUM_CORES-1:0] done;
+  logic                 port_request;
+  logic                 port_done;
 
   assign request = {other_request, port_request};
-  assign other_grant = grant[1];
-  assign other_done = done[1];
+  assign other_grant = grant[NUM_CORES-1:1];
+  assign other_done = done[NUM_CORES-1:1];
   assign port_done = DONE_ANY_OWNER ? |done : done[0];
 
   crew_local_regs #(
@@ -108,7 +109,7 @@ module crew_ahb_port_pair #(
   );
 
   crew_ahb_master #(
-    .NUM_CORES(2)
+    .NUM_CORES(NUM_CORES)
   ) u_ahb (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
