@@ -92,25 +92,36 @@ endef
 $(foreach level,crewkerne_2c crewkerne_2c_b,$(eval $(call equiv_1_4_top_rule,$(level))))
 endif
 
-# Mutants of the two-core top that no program reaches, each proved to leave
-# every output unchanged from reset. Mutant 11 makes core 0's bus port see
-# the end of every AHB-Lite transfer, whichever core owns it: the master with
-# that port, the other core's request free, against the same with the mutant.
-MUTANT_11_FILES = $(addprefix $(ROOT)/,rtl/crew_ahb_master.sv rtl/crew_rr_arbiter.sv rtl/crew_clk_gate.sv \
+# Mutants of release 1.4's tops that no program reaches, each proved to leave
+# every output unchanged from reset. Mutant 11 of the two-core top's draw and
+# mutant 12 of the three-core top's make core 0's bus port see the end of
+# every AHB-Lite transfer, whichever core owns it: the master with that port,
+# the other cores' requests free, against the same with the mutant. Both
+# sides are synthesized netlists, and their payload registers, which have no
+# reset since release 1.4, power up alike (unset_registers: coupled). Against
+# the reference model the mutant's netlist fails on ahb_hsize[2], whose
+# register synthesis drops as constant while the model's powers up free.
+MUTANT_DONE_FILES = $(addprefix $(ROOT)/,rtl_1_4/crew_ahb_master.sv rtl/crew_rr_arbiter.sv rtl/crew_clk_gate.sv \
   rtl/crew_local_regs.sv tb/proofs/crew_ahb_port_pair.sv)
 
-.PHONY: equiv-mutants equiv-mutant-11
-equiv-mutants: equiv-mutant-11
-
-equiv-mutant-11:
-	@rm -rf $(EQUIV_BUILD)/mutant_11 && mkdir -p $(EQUIV_BUILD)/mutant_11/in
+# Prove one such mutant: $(1) its number, $(2) the number of cores.
+define equiv_mutant_done
+.PHONY: equiv-mutant-$(1)
+equiv-mutants: equiv-mutant-$(1)
+equiv-mutant-$(1):
+	@rm -rf $(EQUIV_BUILD)/mutant_$(1) && mkdir -p $(EQUIV_BUILD)/mutant_$(1)/in
 	taskset -c $(PD_CPUS) gatesyn ref --top crew_ahb_port_pair --lib $(firstword $(EQUIV_LIBS)) \
-	  -G DONE_ANY_OWNER=0 -o $(EQUIV_BUILD)/mutant_11/in/ref.v $(MUTANT_11_FILES) >$(EQUIV_BUILD)/mutant_11/ref.log 2>&1
+	  -G NUM_CORES=$(2) -G DONE_ANY_OWNER=0 -o $(EQUIV_BUILD)/mutant_$(1)/in/ref.v $(MUTANT_DONE_FILES) \
+	  >$(EQUIV_BUILD)/mutant_$(1)/ref.log 2>&1
 	taskset -c $(PD_CPUS) gatesyn --top crew_ahb_port_pair --lib $(firstword $(EQUIV_LIBS)) --same-polarity \
-	  -G DONE_ANY_OWNER=1 -o $(EQUIV_BUILD)/mutant_11/in/net.v $(MUTANT_11_FILES) >$(EQUIV_BUILD)/mutant_11/net.log 2>&1
+	  -G NUM_CORES=$(2) -G DONE_ANY_OWNER=0 -o $(EQUIV_BUILD)/mutant_$(1)/in/gold.v $(MUTANT_DONE_FILES) \
+	  >$(EQUIV_BUILD)/mutant_$(1)/gold.log 2>&1
+	taskset -c $(PD_CPUS) gatesyn --top crew_ahb_port_pair --lib $(firstword $(EQUIV_LIBS)) --same-polarity \
+	  -G NUM_CORES=$(2) -G DONE_ANY_OWNER=1 -o $(EQUIV_BUILD)/mutant_$(1)/in/net.v $(MUTANT_DONE_FILES) \
+	  >$(EQUIV_BUILD)/mutant_$(1)/net.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/gold.v', 'in/ref.v.boxes']" \
 	  "  - ['in/net.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: 'crew_ahb_port_pair'" \
 	  "verilog_design2_top: 'crew_ahb_port_pair'" \
@@ -119,11 +130,17 @@ equiv-mutant-11:
 	  "reset: {core_rst_n: 0}" \
 	  "reset_cycles: 2" \
 	  "golden_x: free" \
-	  "coarse_cells: true" \
+	  "unset_registers: coupled" \
+	  "coarse_cells: false" \
 	  "clock: [core_clk]" \
 	  "constants: {test_mode: 0}" \
 	  "threads: $(PD_THREADS)" \
 	  "budget_wall_s: $(EQUIV_WALL_S)" \
 	  "report_json: report.json" \
-	  "log_file: equiv.log" >$(EQUIV_BUILD)/mutant_11/job.yaml
-	cd $(EQUIV_BUILD)/mutant_11 && taskset -c $(PD_CPUS) eqcheck --config job.yaml
+	  "log_file: equiv.log" >$(EQUIV_BUILD)/mutant_$(1)/job.yaml
+	cd $(EQUIV_BUILD)/mutant_$(1) && taskset -c $(PD_CPUS) eqcheck --config job.yaml
+endef
+
+.PHONY: equiv-mutants
+$(eval $(call equiv_mutant_done,11,2))
+$(eval $(call equiv_mutant_done,12,3))
