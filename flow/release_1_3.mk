@@ -45,6 +45,17 @@ R12_MARGIN_$(R13_VARIANT) = 0.020
 R12_GRID_crew_core += --flop-reach
 R12_GRID_$(revb_core) += --flop-reach
 
+# Release 1.4's revision A partition takes 48 clusters, as the derivative's
+# partition does. With 40 on its layout a clock buffer lay 151.2 um from the
+# nearest mux2 spare, over the 150 um bar. The plan judges reach from each
+# cluster's flop, and the gates around it lie up to 32 um further out, so a
+# plan within 140 um (44 clusters) still left a cell 150.7 um from an a21oi.
+# At 48 the farthest cell, beside the checkpoint memory, is 148.9 um from a
+# nor3, as with 40.
+ifeq ($(R13_VARIANT),r14)
+R12_GRID_crew_core = --grid rest:48 --flop-reach
+endif
+
 # Each level's pins are placed where its release 1.2 final layout has them,
 # by revision B's pin script, since the pin placer orders them by where the
 # new logic lies.
