@@ -235,6 +235,7 @@ signoff-1.4: release-1.3-all
 	$(MAKE) check-release-1.4c || status=1; \
 	$(MAKE) check-release-1.4 || status=1; \
 	$(MAKE) check-rail-current-1.4 || status=1; \
+	$(MAKE) handoff-1.4c || status=1; \
 	$(MAKE) handoff-1.4 || status=1; \
 	exit $$status
 

@@ -9,10 +9,13 @@ Crewkerne interface, and the design in the Crewkerne specification.
 Views
 -----
 
-``make signoff`` builds release 1.3 (releases 1.0 to 1.2 again, then every 1.3 level) and then
-``make handoff`` collects the views of each level into ``build/handoff/LEVEL_1.3/``, with a
-``SHA256SUMS`` file. ``make handoff`` also collects the two-core derivative's views (section
-Two-core derivative). ``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
+``make signoff`` builds release 1.4 (releases 1.0 to 1.3 again, then every 1.4 level) and collects
+the views of each 1.4 level into ``build/handoff/LEVEL_1.4/``, with a ``SHA256SUMS`` file: ``make
+handoff-1.4c`` writes those of the three-core levels (``crew_core_1.4``, ``crewkerne_1.4``,
+``crewkerne_b_core_1.4`` and ``crewkerne_b_1.4``), with the metal density of both revisions in
+``build/handoff/metal_density_1.4.csv``, and ``make handoff-1.4`` the two-core derivative's (section
+Two-core derivative). ``make signoff-1.3`` with ``make handoff-1.3`` (folders ``LEVEL_1.3``),
+``make signoff-1.2`` with ``make handoff-1.2`` (folders ``LEVEL_1.2``),
 ``make signoff-1.1`` with ``make handoff-1.1`` (folders ``LEVEL_1.1``) and ``make signoff-1.0`` with
 ``make handoff-1.0`` (folders ``LEVEL``) build and collect the earlier releases from the current
 checkout, so each constraint file's header names the current commit. A release itself is named by
@@ -627,7 +630,7 @@ ports and registers are described in Crewkerne interface, section Two-core deriv
 Views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` writes the derivative's views beside release 1.3's, into
+``make handoff`` writes the derivative's views beside the three-core levels', into
 ``build/handoff/crew_core_2c_1.4/``, ``crewkerne_2c_1.4/`` and ``crewkerne_2c_b_1.4/``, from the final
 layouts of the derivative's build and the sign-off runs ``build/signoff/crew_core_2c``,
 ``build/signoff/crewkerne_2c`` and ``build/signoff/crewkerne_2c_b``. ``make handoff-1.4`` writes them
@@ -635,7 +638,7 @@ alone, and ``make handoff-sdc-1.4`` only the constraint files. Each folder holds
 table in section Views, with the spare map and ``SHA256SUMS``. Both tops' files carry the module's
 name, so revision B's folder also holds ``crewkerne_2c.gds``, ``crewkerne_2c.lef``,
 ``crewkerne_2c_func_slow.sdc`` and so on. The partition's files carry ``crew_core``. The metal
-density of both revisions goes into ``build/handoff/metal_density_1.4.csv``.
+density of both revisions goes into ``build/handoff/metal_density_2c_1.4.csv``.
 
 The constraint files are written from the three-core top's constraints, which the derivative's
 sign-off reads as well, so the port budgets are the same. Unlike release 1.3's tops, the

@@ -148,15 +148,19 @@ handoff-sdc-1.1: handoff-sdc-crew_core_1.1 handoff-sdc-crewkerne_1.1 handoff-sdc
 handoff-1.3:
 	@$(call release_1_3_tree,handoff-1.3-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
 
-# Release 1.4's views are written in the derivative's build.
-.PHONY: handoff-1.4 handoff-sdc-1.4
+# Release 1.4's views are written in the derivative's build, and those of
+# its three-core levels in theirs, by release 1.3's rules.
+.PHONY: handoff-1.4 handoff-1.4c handoff-sdc-1.4
 handoff-1.4:
 	@$(call release_1_4_tree,handoff-1.4-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
+
+handoff-1.4c:
+	@$(call release_1_4c,handoff-1.3 HANDOFF_COMMIT=$(HANDOFF_COMMIT))
 
 handoff-sdc-1.4:
 	@$(call release_1_4_tree,handoff-sdc-1.4-tree HANDOFF_COMMIT=$(HANDOFF_COMMIT))
 
-handoff: handoff-1.3 handoff-1.4
+handoff: handoff-1.3 handoff-1.4c handoff-1.4
 handoff-sdc: handoff-sdc-1.2
 
 # metal density of both revisions' final layouts, partitions merged: $(1)
@@ -176,25 +180,29 @@ $(eval $(call handoff_density,handoff-density-1.2,$(call r12_results,crewkerne,r
   $(call r12_results,crewkerne_b,r12)/6_final.gds,$(HANDOFF)/metal_density_1.2.csv))
 
 # release 1.3, from its own build, where make runs itself with the levels'
-# 1.3 layouts under the usual names
+# 1.3 layouts under the usual names. Release 1.4's three-core levels are
+# written by the same rules in their own build (R13_NAME 1_4), each folder
+# named for its release.
 ifdef RELEASE_1_3_TREE
+r13_release = $(subst _,.,$(R13_NAME))
 $(eval $(call handoff_r12_top_views,crewkerne,PARTITION_VIEWS=$(call r12_results,crew_core,$(R13_VARIANT)),$(R13_VARIANT)))
 $(eval $(call handoff_r12_top_views,$(revb_top),PARTITION_VARIANT=$(R13_VARIANT),$(R13_VARIANT)))
-$(eval $(call handoff_level,crew_core_1.3,crew_core,crew_core,crew_core_1_3,,revision A release 1.3,\
-  $(call r12_results,crew_core,$(R13_VARIANT))))
-$(eval $(call handoff_level,crewkerne_1.3,crewkerne,crewkerne,crewkerne_1_3,\
-  $(call r12_results,crew_core,$(R13_VARIANT)),revision A release 1.3,$(call r12_results,crewkerne,$(R13_VARIANT))))
-$(eval $(call handoff_level,crewkerne_b_core_1.3,crewkerne_b/crew_core,crew_core,crewkerne_b_core_1_3,,\
-  revision B release 1.3,$(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT))))
-$(eval $(call handoff_level,crewkerne_b_1.3,crewkerne_b,crewkerne,crewkerne_b_1_3,\
-  $(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT)),revision B release 1.3,\
+$(eval $(call handoff_level,crew_core_$(r13_release),crew_core,crew_core,crew_core_$(R13_NAME),,\
+  revision A release $(r13_release),$(call r12_results,crew_core,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_$(r13_release),crewkerne,crewkerne,crewkerne_$(R13_NAME),\
+  $(call r12_results,crew_core,$(R13_VARIANT)),revision A release $(r13_release),\
+  $(call r12_results,crewkerne,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_b_core_$(r13_release),crewkerne_b/crew_core,crew_core,crewkerne_b_core_$(R13_NAME),,\
+  revision B release $(r13_release),$(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT))))
+$(eval $(call handoff_level,crewkerne_b_$(r13_release),crewkerne_b,crewkerne,crewkerne_b_$(R13_NAME),\
+  $(call r12_results,crewkerne_b/crew_core,$(R13_VARIANT)),revision B release $(r13_release),\
   $(call r12_results,crewkerne_b,$(R13_VARIANT))))
-$(eval $(call handoff_spares,1.3,$(R13_VARIANT)))
-$(eval $(call handoff_density,handoff-density-1.3,$(call r12_results,crewkerne,$(R13_VARIANT))/6_final.gds,\
-  $(call r12_results,crewkerne_b,$(R13_VARIANT))/6_final.gds,$(HANDOFF)/metal_density_1.3.csv))
+$(eval $(call handoff_spares,$(r13_release),$(R13_VARIANT)))
+$(eval $(call handoff_density,handoff-density-$(r13_release),$(call r12_results,crewkerne,$(R13_VARIANT))/6_final.gds,\
+  $(call r12_results,crewkerne_b,$(R13_VARIANT))/6_final.gds,$(HANDOFF)/metal_density_$(r13_release).csv))
 
 .PHONY: handoff-1.3-tree
-handoff-1.3-tree: handoff-spares-1.3 handoff-density-1.3
+handoff-1.3-tree: handoff-spares-$(r13_release) handoff-density-$(r13_release)
 endif
 
 # release 1.4, from the derivative's build: its partition, shared by both
@@ -216,7 +224,7 @@ HANDOFF_SDC_ENV_crewkerne_2c_b_1.4 += HANDOFF_SDC_NAME=crewkerne
 $(eval $(call handoff_spares,1.4,$(R14_VARIANT),crew_core_2c:crew_core_2c crewkerne_2c:crewkerne_2c \
   crewkerne_2c_b:$(r14_top_b)))
 $(eval $(call handoff_density,handoff-density-1.4,$(call r14_final,crewkerne_2c)/6_final.gds,\
-  $(call r14_final,$(r14_top_b))/6_final.gds,$(HANDOFF)/metal_density_1.4.csv))
+  $(call r14_final,$(r14_top_b))/6_final.gds,$(HANDOFF)/metal_density_2c_1.4.csv))
 
 # Give every TopMetal1 strap of VDD and VSS over its whole length as a pin of
 # the top's hand-off abstract, from the final DEF, and hold each pin to its
