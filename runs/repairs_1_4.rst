@@ -96,13 +96,41 @@ Runs
      - sign-off with ``--record`` of ``crewkerne_1_4``, ``crewkerne_b_1_4``, ``crewkerne_2c`` and
        ``crewkerne_2c_b``
    * - ``checks17-1``
-     - ``make check-release-1.4c`` and ``make check-release-1.4`` on those outputs
+     - ``make check-release-1.4c`` and ``make check-release-1.4`` on those outputs, stopped before
+       they finished
+   * - ``work18-0``
+     - revision B's two-core top laid out again from its clock tree (commit ``d760497``, 3 threads,
+       5 minutes), and the three-core revision A partition from its spares with 48 clusters
+       (commit ``2110a6d``, 8 threads, 4 minutes), with that partition's top through its spare stage
+   * - ``work18-1``
+     - sign-off with ``--record`` of ``crewkerne_2c_b``, ``crew_core_1_4`` and ``crewkerne_1_4``
+   * - ``checks18-1``
+     - ``make check-release-1.4c`` and ``make check-release-1.4`` to the end
+   * - ``checks18-2``
+     - the three-core revision A checks again on the partition with 48 clusters
+   * - ``proof18-1``
+     - ``make equiv-mutant-11 equiv-mutant-12``, and the same job on a faulty pair outside the
+       repository
+   * - ``bench18-1``
+     - ``--only lock,design,bench`` at ``crewkerne_2c`` and ``crewkerne_1_4`` with program
+       ``fetch_fix``, and the bench alone at releases 1.3, 1.1 and 1.0
+   * - ``mutants18-1``
+     - ``--only lock,design,bench,coverage,mutants`` at ``crewkerne_2c`` and ``crewkerne_1_4``
+   * - ``ci18-1``
+     - CI's ``check-floorplan``, ``check-routed``, ``check-early`` and ``check-equiv`` on the
+       repository's build, and CI's ``make check-flow-1.4`` in a clean clone of ``6db4806`` with an
+       empty ``HOME``
+   * - ``rail18-1``
+     - ``make equiv-1.4`` and ``make check-rail-current-1.4`` on the derivative's layouts
+   * - ``handoff18-1``
+     - ``make handoff-1.4c``: the four three-core folders and their 24 constraint files, each
+       checked against sign-off
 
 Sign-off
 --------
 
 All seven levels give SIGNOFF PASS with ``--record`` in the repository's build (runs ``work17-1`` and
-``work17-2``; ``--only`` was not used):
+``work17-2``, and ``work18-1`` for the three levels laid out again; ``--only`` was not used):
 
 .. code-block:: text
 
@@ -142,7 +170,7 @@ release 1.3's control reset synchroniser and lacked the new ones. Commit ``87643
      - ``ex_rs2_bypass_b[0]`` to ``u_exec_b/mem_sub_sum[112]``
    * - ``crewkerne_1_4``
      - +0.949
-     - +0.086
+     - +0.085
      - 5,017
      - 0.202%
      - ``ahb_hready`` to ``g_port[0].u_local.bus_rdata[8]``
@@ -165,24 +193,130 @@ release 1.3's control reset synchroniser and lacked the new ones. Commit ``87643
      - 0.313%
      - ``u_core1/bus_addr[6]`` to ``u_bus_error.address[9]``
    * - ``crewkerne_2c_b``
-     - +1.287
-     - +0.087
+     - +1.130
+     - +0.090
      - 3,931
      - 0.313%
-     - ``u_resets.u_core_sync.stage[1]`` to ``u_core0/rst_n``
+     - ``stim_ready`` to ``u_stim.stim_data[11]``
 
 Worst hold: ``crewkerne_2c``'s ``mon_replay[0]`` output at the fast corner (+0.066 ns); the partitions'
 between ``ex_csr_address`` and ``mem_csr_address`` or at the load port's inputs. The three-core
 blocks come to 107,692 cells and the derivative to 72,381. Detailed routing left no violation and
 sign-off's DRC and LVS found none at any level. Global-route overflow was not judged in this build.
 
-Mutants at the tops: ``crewkerne_1_4`` caught 26 of 30 and 17 of 20 (survivors 3, 10, 12 and 20, and
-94, 98 and 108 in control logic); ``crewkerne_2c`` 28 of 30 and 18 of 20 (survivors 7, 11, 103 and
-111). Both meet the bars. Survivors 10 and 7 (``state == CTRL_ROLLBACK`` stuck in ``crew_control``'s
-bus request), 98 and 111 (the fetch's new write-back credit and fetch-cycle logic) are new with the
-repairs and have no better test yet; 12 and 11 are the AHB-Lite done to core 0 that a proof on release
-1.3's master had shown equivalent, which ``make equiv-mutant-11`` still runs on that master.
-Both partitions caught every mutant.
+Mutants at the tops, in the sign-off runs: ``crewkerne_1_4`` caught 26 of 30 and 17 of 20 (survivors
+3, 10, 12 and 20, and 94, 98 and 108 in control logic); ``crewkerne_2c`` 28 of 30 and 18 of 20
+(survivors 7, 11, 103 and 111). Four were new with the repairs. Program ``fetch_fix`` in
+``test=faults`` now times a corrected word in straight code and counts damaged words that never
+commit, and run ``mutants18-1`` with it caught 26 of 30 and 18 of 20 at ``crewkerne_1_4`` (98 caught)
+and 28 of 30 and 19 of 20 at ``crewkerne_2c`` (111 caught), with lines and branches at 98.77% and
+96.76% and at 98.77% and 96.63%. The mutants' replays fail with:
+
+.. code-block:: text
+
+   BENCH FAIL a correctable fetched word that never commits is neither written back nor counted (Crewkerne specification, Commit and replay): core 2: mon_corrected 3 and CORRECTED 3 for one committed and two uncommitted damaged words, 1 expected
+   BENCH FAIL a correctable fetched word costs one stall and its write-back none (Crewkerne specification, Penalties): core 0: the block took 23 cycles with a corrected word and 21 without, 22 and 21 expected
+
+Survivors 10 and 7 (``state == CTRL_ROLLBACK`` stuck in the term that clears ``crew_control``'s bus
+request) stay: by a reading of the RTL no rollback can begin while a bus access waits, and no proof was
+made. Survivors 12 and 11 (the AHB-Lite done to core 0's port) are proved to change no output on the
+1.4 master with three and two cores (run ``proof18-1``), where the earlier proof used release 1.3's
+master with two. Both partitions caught every mutant, ``crew_core_2c`` again with the new program
+(30 of 30 and 20 of 20).
+
+Own checks
+----------
+
+Run ``checks17-1`` was stopped before it finished. Run ``checks18-1`` ran ``make check-release-1.4c``
+and ``make check-release-1.4`` to the end and found three misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Check and level
+     - Before
+     - Cause
+     - After
+   * - Flat clock latency, ``crewkerne_2c_b``
+     - ``core_clk`` port registers 303 ps about their mean of 2.077 ns, against 300 ps
+     - the tree builder left the leaf of four stimulation counters 318 ps early at the tree stage
+     - a delay cell on that leaf in revision B's hook after the tree (commit ``d760497``): 149 ps
+       about 2.081 ns (``checks18-1``)
+   * - Spare reach, ``crew_core_1_4``
+     - 151.2 um, a clock buffer to the nearest mux2 spare, against 150 um
+     - 40 clusters left little margin: five kinds reached 145 um or more
+     - 48 clusters, as the derivative's partition has (commit ``2110a6d``): 148.9 um
+   * - Spare reach, ``crew_core_2c``
+     - 169.4 um (buf) and 162.7 um (flop), against 150 um
+     - the nearest run of fill that holds the 16.8 um spare flop lies 162.6 um from the logic at the
+       east edge, x 1,437 to 1,440 um and y 720 to 735 um, so no plan with its flops on fill
+       reaches that logic
+     - not mended; needs a layout of the partition that keeps room for spares
+
+The plan of the derivative partition already gives ``every cell within 162.7 um of a centre``, and a
+trial that moves the least needed centre onto the farthest cell moved one centre and left 162.6 um,
+the distance to the nearest flop site, so more clusters or another draw cannot reach the bar on this
+layout. The trial was not kept.
+
+.. code-block:: text
+
+   spare map: level: reach 148.9 um, at u_ckpt.header_valid\[1\]$_DFFE_PP_ to nor3 spare_c31_nor3_0 against 150 um, met
+   SPARE MAP PASS: 1104 spares of 14 kinds on crew_core
+   spare map: ERROR: level: reach 169.4 um over 150 um at u_exec_b/_12774_ (buf)
+   SPARE MAP FAIL: 1 fault on crew_core, first: level: reach 169.4 um over 150 um at u_exec_b/_12774_ (buf)
+   top_ports_core_clk       249 registers, mean 2.081 ns, 149 ps off 300 ps about the mean      pass
+
+With both mends in place, ``make check-release-1.4c`` passes in full on the new three-core layouts
+(run ``checks18-2``), and ``make check-release-1.4`` passes everything but the derivative
+partition's spare reach (``checks18-1``):
+
+.. list-table:: Own checks (flat figures over both modes, slow and fast)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check
+     - Three cores, A
+     - Three cores, B
+     - Two cores, A
+     - Two cores, B
+   * - Flat setup / hold, ns
+     - +0.110 / +0.075
+     - +0.344 / +0.108
+     - +0.048 / +0.008
+     - +0.048 / +0.074
+   * - Insertion delay, ns; port registers about their mean, ps
+     - 2.287; 88
+     - 2.450; 92
+     - 2.207; 199
+     - 2.226; 149
+   * - Control clock offset, worst corner, ns
+     - +0.041
+     - -0.064
+     - -0.054
+     - +0.030
+   * - Idle standard cells against full load
+     - 3.9%
+     - 3.7%
+     - 5.1%
+     - 5.2%
+   * - Spare reach, partition / top's column, um
+     - 148.9 / 194.5
+     - 149.1 / 170.8
+     - 169.4 (misses) / 160.4
+     - 169.4 (misses) / 147.5
+   * - Reset X, scan shift, asynchronous reset, floorplan, pins
+     - pass
+     - pass
+     - pass
+     - pass
+
+CI's flow for the derivative (``make check-flow-1.4``, with the partition's views from its placement)
+stopped in revision B's hook after the tree. Its tree left ``ctl_clk`` 0.281 ns after ``core_clk``,
+so the hook put a second delay cell ahead of the first, whose input it had already marked as not to
+be touched. The hook now marks the chain once it is whole; the clean clone of run ``ci18-1`` put in
+two cells (offset -0.037 ns slow, -0.029 ns fast) and reached global routing with setup +0.561 ns
+and hold +0.102 ns.
 
 Open and weaknesses
 -------------------
@@ -199,5 +333,13 @@ Open and weaknesses
   word's write-back, and a load-port write clears a waiting one, as before.
 * A word corrected again while its own write-back waits is written and counted twice (the
   specification's case of a word corrected once more).
-* The twelve runs take about 36 s on a quiet machine and up to 46 s while other jobs run, against
-  the bench's 40 s.
+* The derivative partition's spare reach misses its bar (section Own checks), so release 1.4 is not
+  ready for its closing run.
+* No run reaches a write-back that must take a fetch cycle (``scrub_force`` in ``crew_fetch``, a second
+  corrected word owing its write-back before a free cycle has written the first), so that case's
+  cost and the read after it are not measured.
+* With ``fetch_fix`` the twelve runs take 35.4 s at ``crewkerne_2c`` and 43.6 s at ``crewkerne_1_4``
+  (run ``bench18-1``, beside other jobs), against the bench's 40 s.
+* ``make equiv-1.4`` proved the derivative's three final netlists equal to the RTL on run
+  ``work17-0``'s partition and revision A top and on revision B's top of ``work18-0``. The three-core
+  levels' final netlists are proved only by sign-off's own equivalence check.

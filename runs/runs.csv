@@ -103,3 +103,7 @@ work17-1,crew_core_1_4 / crewkerne_b_core_1_4,c014e5c with flow abec259,sign-off
 work17-1,crew_core_2c,c014e5c with flow abec259,sign-off with --record (SIGNOFF PASS),+0.048 (sign-off),0.000,+0.134 (sign-off),not judged,0 (sign-off drc),652226,0.775,repairs_1_4.rst
 work17-2,crewkerne_2c / crewkerne_2c_b,c014e5c with flow abec259 and sign-off configuration 87643fb,sign-off with --record (SIGNOFF PASS; an earlier run failed only its crossings on release 1.3's entries),+0.856 / +1.287 (sign-off),0.000,+0.066 / +0.087 (sign-off),not judged,0 (sign-off drc),118682 / 121207,,repairs_1_4.rst
 work17-2,crewkerne_1_4 / crewkerne_b_1_4,c014e5c with flow abec259 and sign-off configuration 87643fb,sign-off with --record (SIGNOFF PASS),+0.949 / +0.345 (sign-off),0.000,+0.086 / +0.121 (sign-off),not judged,0 (sign-off drc),147017 / 147386,,repairs_1_4.rst
+work18-0,crewkerne_2c_b,c014e5c with flow d760497,layout again from the clock tree with the port register delay (3 threads),+1.351 (flow extraction),0.000,+0.095 (flow extraction),not judged,0 (router),,,repairs_1_4.rst
+work18-0,crew_core_1_4,c014e5c with flow 2110a6d,spares stage again with 48 clusters (8 threads),+0.449 (flow extraction),0.000,+0.110 (flow extraction),not judged,0 (router),,,repairs_1_4.rst
+work18-1,crewkerne_2c_b,c014e5c with flow d760497,sign-off with --record (SIGNOFF PASS),+1.130 (sign-off),0.000,+0.090 (sign-off),not judged,0 (sign-off drc),121822,,repairs_1_4.rst
+work18-1,crew_core_1_4 / crewkerne_1_4,c014e5c with flow 2110a6d,sign-off with --record (SIGNOFF PASS),+0.111 / +0.949 (sign-off),0.000,+0.142 / +0.085 (sign-off),not judged,0 (sign-off drc),651703 / 147017,,repairs_1_4.rst

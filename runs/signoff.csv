@@ -75,18 +75,18 @@ crew_core_1_4,bench_idle_end_ns,160226
 crew_core_1_4,bench_idle_start_ns,144538
 crew_core_1_4,bench_kernel_stall_cycles,0
 crew_core_1_4,bench_replay_return_cycles,3
-crew_core_1_4,cell_area_um2,649715
+crew_core_1_4,cell_area_um2,651703
 crew_core_1_4,core_area_um2,1.43452e+06
 crew_core_1_4,die_area_um2,1.4502e+06
 crew_core_1_4,excepted_endpoints,0
 crew_core_1_4,exceptions,5
-crew_core_1_4,hold_slack_ns,0.141679
+crew_core_1_4,hold_slack_ns,0.141673
 crew_core_1_4,period_ns,7.843
-crew_core_1_4,power_mw,15.823
-crew_core_1_4,setup_slack_ns,0.11099
+crew_core_1_4,power_mw,15.8235
+crew_core_1_4,setup_slack_ns,0.110979
 crew_core_1_4,synth_cells,35464
 crew_core_1_4,timed_endpoints,20391
-crew_core_1_4,wire_length_um,2.20217e+06
+crew_core_1_4,wire_length_um,2.20297e+06
 crew_core_2c,bench_bus_write_ahb_cycles,23
 crew_core_2c,bench_bus_write_cycles,51
 crew_core_2c,bench_bus_write_stim_cycles,30
@@ -237,10 +237,10 @@ crewkerne_1_4,core_area_um2,5.57239e+06
 crewkerne_1_4,die_area_um2,5.59343e+06
 crewkerne_1_4,excepted_endpoints,124
 crewkerne_1_4,exceptions,11
-crewkerne_1_4,hold_slack_ns,0.085933
+crewkerne_1_4,hold_slack_ns,0.085047
 crewkerne_1_4,max_delays_ns,7.843
 crewkerne_1_4,period_ns,7.843
-crewkerne_1_4,power_mw,49.95
+crewkerne_1_4,power_mw,49.9513
 crewkerne_1_4,setup_slack_ns,0.94908
 crewkerne_1_4,synth_cells,5333
 crewkerne_1_4,timed_endpoints,7120
@@ -278,19 +278,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,121207
+crewkerne_2c_b,cell_area_um2,121822
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
 crewkerne_2c_b,excepted_endpoints,124
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.087411
+crewkerne_2c_b,hold_slack_ns,0.090469
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,37.046
-crewkerne_2c_b,setup_slack_ns,1.28686
+crewkerne_2c_b,power_mw,37.0567
+crewkerne_2c_b,setup_slack_ns,1.12953
 crewkerne_2c_b,synth_cells,4198
 crewkerne_2c_b,timed_endpoints,6001
-crewkerne_2c_b,wire_length_um,850466
+crewkerne_2c_b,wire_length_um,855627
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
