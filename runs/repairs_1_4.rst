@@ -202,7 +202,10 @@ release 1.3's control reset synchroniser and lacked the new ones. Commit ``87643
 Worst hold: ``crewkerne_2c``'s ``mon_replay[0]`` output at the fast corner (+0.066 ns); the partitions'
 between ``ex_csr_address`` and ``mem_csr_address`` or at the load port's inputs. The three-core
 blocks come to 107,692 cells and the derivative to 72,381. Detailed routing left no violation and
-sign-off's DRC and LVS found none at any level. Global-route overflow was not judged in this build.
+sign-off's DRC and LVS found none at any level. The flow's final global-route congestion reports
+leave an overflow of 77 and 123 in the three-core partitions (A, B), 0 and 167 in their tops, 131 in
+the derivative's partition and 2 in each derivative top, so every level but the three-core revision A
+top went into detailed routing with overflow left, against the bar of none.
 
 Mutants at the tops, in the sign-off runs: ``crewkerne_1_4`` caught 26 of 30 and 17 of 20 (survivors
 3, 10, 12 and 20, and 94, 98 and 108 in control logic); ``crewkerne_2c`` 28 of 30 and 18 of 20
