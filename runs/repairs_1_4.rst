@@ -126,10 +126,9 @@ Runs
      - ``make handoff-1.4c``: the four three-core folders and their 24 constraint files, each
        checked against sign-off
    * - ``ci18-2``
-     - CI's ``make check`` in a clean clone of ``af703f4`` with an empty ``HOME``: its bench part
-       (``make check-bench``, the bench, coverage and mutants of the four 1.4 levels and the bench
-       of releases 1.3, 1.1 and 1.0) passed in 82 minutes; the flow part had not finished when this
-       record was written
+     - CI's ``make check`` in a clean clone of ``af703f4`` with an empty ``HOME``: passed (exit 0)
+       in 93 minutes, its bench part (the bench, coverage and mutants of the four 1.4 levels and the
+       bench of releases 1.3, 1.1 and 1.0) in the first 82
 
 Sign-off
 --------
