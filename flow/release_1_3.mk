@@ -56,6 +56,19 @@ ifeq ($(R13_VARIANT),r14)
 R12_GRID_crew_core = --grid rest:48 --flop-reach
 endif
 
+# Release 1.4's partitions keep spare sites free from the floorplan to fill,
+# as the derivative's partition does.
+ifeq ($(R13_VARIANT),r14)
+include $(PD_FLOW)/spare_sites.mk
+define r14_spare_sites
+pd_floorplan_$(1) += $(PD_FLOW)/spare_sites.mk $(PD_FLOW)/spare_sites.tcl
+pd_route_$(1) += $(PD_FLOW)/spare_sites.mk $(PD_FLOW)/spare_sites_free.tcl
+$(call pd_results,$(1))/2_3_floorplan_tapcell.odb: export POST_TAPCELL_TCL = $(PD_FLOW)/spare_sites.tcl
+$(call pd_results,$(1))/5_3_fillcell.odb: export PRE_FILLCELL_TCL = $(PD_FLOW)/spare_sites_free.tcl
+endef
+$(foreach level,crew_core $(revb_core),$(eval $(call r14_spare_sites,$(level))))
+endif
+
 # Each level's pins are placed where its release 1.2 final layout has them,
 # by revision B's pin script, since the pin placer orders them by where the
 # new logic lies.

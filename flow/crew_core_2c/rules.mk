@@ -31,11 +31,11 @@ $(C2_ISLAND_STAMP): FORCE
 pd_config_crew_core_2c = $(pd_config_crew_core) $(c2_dir)/config.mk
 pd_floorplan_crew_core_2c = $(pd_floorplan_crew_core) $(c2_dir)/config.mk $(c2_dir)/floorplan.mk \
   $(c2_dir)/macros.tcl $(PD_FLOW)/crew_core/pdn.tcl $(c2_dir)/pdn.tcl $(c2_dir)/stagger.tcl \
-  $(C2_ISLAND_STAMP)
+  $(PD_FLOW)/spare_sites.mk $(PD_FLOW)/spare_sites.tcl $(C2_ISLAND_STAMP)
 pd_place_crew_core_2c = $(pd_config_crew_core_2c) $(PD_FLOW)/place.mk $(PD_FLOW)/crew_core/place.mk \
   $(c2_dir)/place.mk $(c2_dir)/pins.tcl $(PD_FLOW)/bus_groups.tcl $(PD_FLOW)/scan_stitch.tcl
 pd_cts_crew_core_2c = $(pd_cts_crew_core) $(c2_dir)/config.mk
-pd_route_crew_core_2c = $(pd_route_crew_core) $(c2_dir)/config.mk
+pd_route_crew_core_2c = $(pd_route_crew_core) $(c2_dir)/config.mk $(PD_FLOW)/spare_sites.mk $(PD_FLOW)/spare_sites_free.tcl
 
 $(foreach stage,2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn,\
   $(PD_BUILD)/crew_core_2c/stamps/$(stage)): $(C2_ISLAND_STAMP)
