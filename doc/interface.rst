@@ -679,28 +679,41 @@ Bus writes
 A bus write is any store through the bus port: an AHB-Lite write or a write of a local register. Before
 it is released, the core takes a checkpoint that records its state just after the store commits, so
 a rollback never repeats or loses a bus write. The core then waits for the write to complete before
-the next instruction. A bus write therefore costs the checkpoint, whose length is given in the
-Crewkerne specification, section Penalties, plus the access:
+the next instruction.
+
+The store commits in MEM and flushes the instructions behind it. Its checkpoint starts in the third
+cycle after the store was in EX and takes ``f + d + 9`` cycles (Crewkerne specification, section
+Penalties). The core requests the write in the cycle after the checkpoint writes its header. The
+table gives the cycles after that header write and before the next instruction is in EX. A checkpoint
+that no bus write follows has 4 such cycles. The figures are counted from the RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Bus write
-     - Cycles beyond the store itself
+     - Cycles after the header write, before the next instruction is in EX
    * - AHB-Lite write
-     - checkpoint, plus the cycles from the request to the end of the data phase, with each wait state
-       and each transfer of another core granted first
+     - 9, plus 1 for each cycle of the transfer with ``ahb_hready`` low (a wait state, or the first
+       cycle of an ERROR response), plus at most 3 and that transfer's own wait states for each
+       transfer of another core that is granted first or already under way
    * - ``STIM_CMD``
-     - checkpoint, plus the local access, plus the cycles that the FIFO stays full
+     - 7, plus 1 for each cycle in which the FIFO is full and 1 for each command of another core that
+       the FIFO takes first
    * - Other local register
-     - checkpoint, plus the local access
+     - 7
 
-Without wait states and with no other core granted first, one core's AHB-Lite writes in a row follow
-each other every 23 cycles and its ``STIM_CMD`` writes every 30 (bench run ``test=bus``, figures
-``bus_write_ahb_cycles`` and ``bus_write_stim_cycles``, run ``work17-2``). Each interval holds the
-next write's checkpoint and the instructions between the writes: the bench does not time the access
-alone, nor a write of another local register.
+With no wait state and no other core first, an AHB-Lite write therefore holds back the next
+instruction by ``f + d + 20`` cycles beyond the store's own cycle, and a local register write by
+``f + d + 18``.
+
+Bench run ``test=bus`` (run ``work17-2``) measures one core's writes in a row. Its AHB-Lite byte
+writes follow each other every 23 cycles (``bus_write_ahb_cycles``). That is the store's own cycle,
+21 cycles for a write whose checkpoint writes one register (``f`` 0, ``d`` 1), and the one
+instruction between the writes. Its ``STIM_CMD`` writes follow each other every 30 cycles
+(``bus_write_stim_cycles``). That is the store's own cycle, 21 cycles for a write whose checkpoint
+writes three registers, and 8 cycles for the six instructions and the 2 bubbles of the taken branch
+between the writes.
 
 Bus reads
 ~~~~~~~~~

@@ -504,8 +504,11 @@ Verification.
        instruction in EX
      - counted from the RTL
    * - Bus write
-     - a checkpoint plus the access (Crewkerne interface, section Bus writes)
-     - in the RTL; ``test=bus`` measures writes in a row, checkpoint included (run ``work17-2``)
+     - a checkpoint from the third cycle after the store is in EX, and 9 cycles more to the next
+       instruction in EX after an AHB-Lite write or 7 after a local register write, with no wait
+       state and no other core first (Crewkerne interface, section Bus writes)
+     - counted from the RTL; ``test=bus`` measures writes in a row, checkpoint included (run
+       ``work17-2``)
    * - Rollback
      - ``f + 2n + 45`` cycles, and 4 cycles more to the next instruction in EX
      - counted from the RTL
