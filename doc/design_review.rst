@@ -384,13 +384,13 @@ Each row names the run that closed it, or the check that will close it where it 
        partition reached 148.1 um (run ``signoff-7``) with 950,531 um\ :sup:`2` placeable, and the new partition has
        about 1.16 times that, which gives about 159 um before the island's holes.
      - medium
-     - Each level's cluster count is set for its placeable area, as a setting of release 1.4.
-     - the spare map check's reach: 145.4 um in the partition with 48 clusters (run ``c2so-2``),
-       177.9 um and 129.4 um in the tops' columns and 252.5 um and 258.8 um over the tops
-       (``runs/partition_2c_closure.rst``, ``runs/top_2c_closure.rst``). The partition laid out
-       from the repaired units reaches 169.4 um with the same count, because no fill that holds a
-       spare flop lies within 162.6 um of its east-edge logic (run ``checks18-1``,
-       ``runs/repairs_1_4.rst``). Open.
+     - Each level's cluster count is set for its placeable area, as a setting of release 1.4, and
+       each 1.4 partition keeps spare sites free on a 130 um lattice from the floorplan to fill, so
+       that fill that holds a spare flop lies near every cell.
+     - the spare map check's reach on the 1.4 layouts (run ``checks19-1``,
+       ``runs/faults_1_4.rst``): 138.2 um in the derivative's partition with 48 clusters, 156.6 um
+       and 149.2 um in the tops' columns, and 143.6 um and 139.3 um in the three-core partitions.
+       Closed, to be run again on the closing run's outputs.
 
 The review also checked the following by hand and found it sound: a die of about 3.77 mm\ :sup:`2`
 under the 3.9 mm\ :sup:`2` limit with an aspect of 1.253 including the rim, the cell ceilings (about

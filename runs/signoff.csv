@@ -75,18 +75,18 @@ crew_core_1_4,bench_idle_end_ns,160226
 crew_core_1_4,bench_idle_start_ns,144538
 crew_core_1_4,bench_kernel_stall_cycles,0
 crew_core_1_4,bench_replay_return_cycles,3
-crew_core_1_4,cell_area_um2,651703
+crew_core_1_4,cell_area_um2,656680
 crew_core_1_4,core_area_um2,1.43452e+06
 crew_core_1_4,die_area_um2,1.4502e+06
 crew_core_1_4,excepted_endpoints,0
 crew_core_1_4,exceptions,5
-crew_core_1_4,hold_slack_ns,0.141673
+crew_core_1_4,hold_slack_ns,0.137251
 crew_core_1_4,period_ns,7.843
-crew_core_1_4,power_mw,15.8235
-crew_core_1_4,setup_slack_ns,0.110979
-crew_core_1_4,synth_cells,35464
+crew_core_1_4,power_mw,16.0365
+crew_core_1_4,setup_slack_ns,0.024762
+crew_core_1_4,synth_cells,35427
 crew_core_1_4,timed_endpoints,20391
-crew_core_1_4,wire_length_um,2.20297e+06
+crew_core_1_4,wire_length_um,2.21596e+06
 crew_core_2c,bench_bus_write_ahb_cycles,23
 crew_core_2c,bench_bus_write_cycles,51
 crew_core_2c,bench_bus_write_stim_cycles,30
@@ -97,18 +97,18 @@ crew_core_2c,bench_idle_end_ns,140240
 crew_core_2c,bench_idle_start_ns,124552
 crew_core_2c,bench_kernel_stall_cycles,0
 crew_core_2c,bench_replay_return_cycles,3
-crew_core_2c,cell_area_um2,652226
+crew_core_2c,cell_area_um2,656806
 crew_core_2c,core_area_um2,1.46704e+06
 crew_core_2c,die_area_um2,1.47995e+06
 crew_core_2c,excepted_endpoints,0
 crew_core_2c,exceptions,5
-crew_core_2c,hold_slack_ns,0.133614
+crew_core_2c,hold_slack_ns,0.138507
 crew_core_2c,period_ns,7.843
-crew_core_2c,power_mw,17.4385
-crew_core_2c,setup_slack_ns,0.048378
-crew_core_2c,synth_cells,35464
+crew_core_2c,power_mw,17.64
+crew_core_2c,setup_slack_ns,0.243708
+crew_core_2c,synth_cells,35427
 crew_core_2c,timed_endpoints,20391
-crew_core_2c,wire_length_um,2.34215e+06
+crew_core_2c,wire_length_um,2.33299e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
@@ -232,19 +232,19 @@ crewkerne_1_4,bench_idle_end_ns,160226
 crewkerne_1_4,bench_idle_start_ns,144538
 crewkerne_1_4,bench_kernel_stall_cycles,0
 crewkerne_1_4,bench_replay_return_cycles,3
-crewkerne_1_4,cell_area_um2,147017
+crewkerne_1_4,cell_area_um2,144495
 crewkerne_1_4,core_area_um2,5.57239e+06
 crewkerne_1_4,die_area_um2,5.59343e+06
-crewkerne_1_4,excepted_endpoints,124
+crewkerne_1_4,excepted_endpoints,126
 crewkerne_1_4,exceptions,11
-crewkerne_1_4,hold_slack_ns,0.085047
+crewkerne_1_4,hold_slack_ns,0.081333
 crewkerne_1_4,max_delays_ns,7.843
 crewkerne_1_4,period_ns,7.843
-crewkerne_1_4,power_mw,49.9513
-crewkerne_1_4,setup_slack_ns,0.94908
-crewkerne_1_4,synth_cells,5333
-crewkerne_1_4,timed_endpoints,7120
-crewkerne_1_4,wire_length_um,1.05226e+06
+crewkerne_1_4,power_mw,50.5501
+crewkerne_1_4,setup_slack_ns,0.516929
+crewkerne_1_4,synth_cells,5411
+crewkerne_1_4,timed_endpoints,7121
+crewkerne_1_4,wire_length_um,1.06588e+06
 crewkerne_2c,bench_bus_write_ahb_cycles,23
 crewkerne_2c,bench_bus_write_cycles,51
 crewkerne_2c,bench_bus_write_stim_cycles,30
@@ -255,19 +255,19 @@ crewkerne_2c,bench_idle_end_ns,140240
 crewkerne_2c,bench_idle_start_ns,124552
 crewkerne_2c,bench_kernel_stall_cycles,0
 crewkerne_2c,bench_replay_return_cycles,3
-crewkerne_2c,cell_area_um2,118682
+crewkerne_2c,cell_area_um2,120293
 crewkerne_2c,core_area_um2,3.76594e+06
 crewkerne_2c,die_area_um2,3.78324e+06
-crewkerne_2c,excepted_endpoints,124
+crewkerne_2c,excepted_endpoints,126
 crewkerne_2c,exceptions,11
-crewkerne_2c,hold_slack_ns,0.066198
+crewkerne_2c,hold_slack_ns,0.06927
 crewkerne_2c,max_delays_ns,7.843
 crewkerne_2c,period_ns,7.843
-crewkerne_2c,power_mw,37.0358
-crewkerne_2c,setup_slack_ns,0.855627
-crewkerne_2c,synth_cells,4198
-crewkerne_2c,timed_endpoints,6001
-crewkerne_2c,wire_length_um,817061
+crewkerne_2c,power_mw,37.3865
+crewkerne_2c,setup_slack_ns,0.805964
+crewkerne_2c,synth_cells,4190
+crewkerne_2c,timed_endpoints,6002
+crewkerne_2c,wire_length_um,823154
 crewkerne_2c_b,bench_bus_write_ahb_cycles,23
 crewkerne_2c_b,bench_bus_write_cycles,51
 crewkerne_2c_b,bench_bus_write_stim_cycles,30
@@ -278,19 +278,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,121822
+crewkerne_2c_b,cell_area_um2,120189
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
-crewkerne_2c_b,excepted_endpoints,124
+crewkerne_2c_b,excepted_endpoints,126
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.090469
+crewkerne_2c_b,hold_slack_ns,0.085804
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,37.0567
-crewkerne_2c_b,setup_slack_ns,1.12953
-crewkerne_2c_b,synth_cells,4198
-crewkerne_2c_b,timed_endpoints,6001
-crewkerne_2c_b,wire_length_um,855627
+crewkerne_2c_b,power_mw,37.4833
+crewkerne_2c_b,setup_slack_ns,1.09289
+crewkerne_2c_b,synth_cells,4190
+crewkerne_2c_b,timed_endpoints,6002
+crewkerne_2c_b,wire_length_um,838721
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -370,19 +370,19 @@ crewkerne_b_1_4,bench_idle_end_ns,160226
 crewkerne_b_1_4,bench_idle_start_ns,144538
 crewkerne_b_1_4,bench_kernel_stall_cycles,0
 crewkerne_b_1_4,bench_replay_return_cycles,3
-crewkerne_b_1_4,cell_area_um2,147386
+crewkerne_b_1_4,cell_area_um2,147478
 crewkerne_b_1_4,core_area_um2,5.2925e+06
 crewkerne_b_1_4,die_area_um2,5.31274e+06
-crewkerne_b_1_4,excepted_endpoints,124
+crewkerne_b_1_4,excepted_endpoints,126
 crewkerne_b_1_4,exceptions,11
-crewkerne_b_1_4,hold_slack_ns,0.121161
+crewkerne_b_1_4,hold_slack_ns,0.118012
 crewkerne_b_1_4,max_delays_ns,7.843
 crewkerne_b_1_4,period_ns,7.843
-crewkerne_b_1_4,power_mw,51.6471
-crewkerne_b_1_4,setup_slack_ns,0.345093
-crewkerne_b_1_4,synth_cells,5333
-crewkerne_b_1_4,timed_endpoints,7120
-crewkerne_b_1_4,wire_length_um,1.10764e+06
+crewkerne_b_1_4,power_mw,51.0944
+crewkerne_b_1_4,setup_slack_ns,0.499437
+crewkerne_b_1_4,synth_cells,5411
+crewkerne_b_1_4,timed_endpoints,7121
+crewkerne_b_1_4,wire_length_um,1.08689e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30
@@ -459,18 +459,18 @@ crewkerne_b_core_1_4,bench_idle_end_ns,160226
 crewkerne_b_core_1_4,bench_idle_start_ns,144538
 crewkerne_b_core_1_4,bench_kernel_stall_cycles,0
 crewkerne_b_core_1_4,bench_replay_return_cycles,3
-crewkerne_b_core_1_4,cell_area_um2,650582
+crewkerne_b_core_1_4,cell_area_um2,650700
 crewkerne_b_core_1_4,core_area_um2,1.20689e+06
 crewkerne_b_core_1_4,die_area_um2,1.4498e+06
 crewkerne_b_core_1_4,excepted_endpoints,0
 crewkerne_b_core_1_4,exceptions,5
-crewkerne_b_core_1_4,hold_slack_ns,0.13905
+crewkerne_b_core_1_4,hold_slack_ns,0.141616
 crewkerne_b_core_1_4,period_ns,7.843
-crewkerne_b_core_1_4,power_mw,16.3751
-crewkerne_b_core_1_4,setup_slack_ns,0.353287
-crewkerne_b_core_1_4,synth_cells,35464
+crewkerne_b_core_1_4,power_mw,16.2287
+crewkerne_b_core_1_4,setup_slack_ns,0.088232
+crewkerne_b_core_1_4,synth_cells,35427
 crewkerne_b_core_1_4,timed_endpoints,20391
-crewkerne_b_core_1_4,wire_length_um,2.27578e+06
+crewkerne_b_core_1_4,wire_length_um,2.22275e+06
 crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_core_eco1,bench_bus_write_cycles,51
 crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
