@@ -129,6 +129,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
      - release 1.4: eight port faults repaired in the units of ``rtl_1_4/``, their bench checks and the
        reset-domain crossing check, and every three-core and derivative level laid out and signed
        off again from the repaired RTL
+   * - ``faults_1_4.rst``
+     - release 1.4: two faults of the port repairs mended, with their bench tests, spare sites kept
+       free in the partitions, and all seven levels laid out again, signed off and checked
    * - ``top_2c_scan_chains.rst``
      - release 1.4: the tops' whole scan chains balanced by a split that counts the partition's
        chains, chosen over pairing the partitions' chains by both tops' global routes; releases 1.0

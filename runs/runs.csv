@@ -107,3 +107,10 @@ work18-0,crewkerne_2c_b,c014e5c with flow d760497,layout again from the clock tr
 work18-0,crew_core_1_4,c014e5c with flow 2110a6d,spares stage again with 48 clusters (8 threads),+0.449 (flow extraction),0.000,+0.110 (flow extraction),not judged,0 (router),,,repairs_1_4.rst
 work18-1,crewkerne_2c_b,c014e5c with flow d760497,sign-off with --record (SIGNOFF PASS),+1.130 (sign-off),0.000,+0.090 (sign-off),not judged,0 (sign-off drc),121822,,repairs_1_4.rst
 work18-1,crew_core_1_4 / crewkerne_1_4,c014e5c with flow 2110a6d,sign-off with --record (SIGNOFF PASS),+0.111 / +0.949 (sign-off),0.000,+0.142 / +0.085 (sign-off),not judged,0 (sign-off drc),651703 / 147017,,repairs_1_4.rst
+work19-0,release 1.4 (7 levels),d989a84 with flow c5daf8b,"make release-1.4-layouts with spare sites kept free in the partitions: three-core levels 8 threads, derivative partition 4 and tops 3, 45 minutes",partitions +0.031 / +0.088 / +0.243 (sign-off extraction before spares),,,"272 / 167 / 113 (partitions A, B, derivative); 0 / 81 (three-core tops); 1 / 0 (derivative tops), flow's final congestion reports",0 router violations,,,faults_1_4.rst
+work19-1,crew_core_1_4 / crewkerne_b_core_1_4 / crew_core_2c,d989a84 with flow c5daf8b,"sign-off with --record, 5 threads each side by side (SIGNOFF PASS)",+0.025 / +0.088 / +0.244 (sign-off),0.000,+0.137 / +0.142 / +0.139 (sign-off),see work19-0,0 (sign-off drc),656680 / 650700 / 656806,,faults_1_4.rst
+work19-2,crewkerne_1_4 / crewkerne_b_1_4 / crewkerne_2c / crewkerne_2c_b,d989a84 with flow c5daf8b,"sign-off with --record, side by side at 3 to 5 threads (SIGNOFF PASS)",+0.517 / +0.499 / +0.806 / +1.093 (sign-off),0.000,+0.081 / +0.118 / +0.069 / +0.086 (sign-off),see work19-0,0 (sign-off drc),144495 / 147478 / 120293 / 120189,,faults_1_4.rst
+checks19-1,release 1.4 (both blocks),d989a84 with flow c5daf8b,"make check-release-1.4c and make check-release-1.4 (all pass), make equiv-1.4 (3 EQUIVALENT), make check-reset-crossing-1.4 (no path)","flat +0.031 / +0.088 (three cores), +0.243 / +0.243 (two cores)",0.000,"flat +0.072 / +0.118, +0.069 / +0.083",see work19-0,,,,faults_1_4.rst
+rail19-1,crew_core_2c,d989a84 with flow c5daf8b,"make check-rail-current-1.4: within the 105 C rules, Metal1 rails 23.8%; not judged at 125 C",,,,not run,not run,,,faults_1_4.rst
+handoff19-1,release 1.4 (7 levels),d989a84 with flow c5daf8b,make handoff-1.4c and make handoff-1.4,,,,not run,not run,,,faults_1_4.rst
+bench19-1,crewkerne_1_4 / crewkerne_2c / crew_core_1_4 / crew_core_2c,7406ef0,"--only lock,design,bench,coverage,mutants at the tops and lock,design,coverage,mutants at the partitions, with the two new bench tests: tops 98.77% / 96.77% and 98.77% / 96.65%, 26 and 18 and 29 and 19 caught; partitions 30 and 20",,,,not run,not run,,,faults_1_4.rst
