@@ -278,9 +278,9 @@ each passes one register in the core and one in the uncore. The exception is ``m
 that fall in the same cycle are queued, and each pulse comes one cycle later for every correction of
 that core still waiting ahead of it. A correctable fetched word is counted once, when its corrected
 word is written back to the instruction memory. A correctable word fetched on a wrong path is neither
-written back nor counted. An instruction word fetched again while its corrected word waits for its
-write-back behind a later correction is corrected and counted again, and so is a data word read again
-before its corrected write-back lands.
+written back nor counted. A copy of an instruction word read before its write-back is not corrected,
+written back or counted again. A data word read again before its corrected write-back lands is
+corrected and counted again.
 
 Resets at the ports
 -------------------

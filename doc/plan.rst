@@ -232,14 +232,18 @@ reads again (``read_again``). The write-back of a corrected word takes the same 
 release 1.2, a cycle in which fetch is stopped or reads the word already on the outputs. The
 corrected word waits in a write-back register of its own, so the correction of the next word does not
 displace it. When a second corrected word owes its write-back before a free cycle has come, the write
-takes one fetch cycle, and fetch reads the same address again in the next cycle. A free cycle in
-which the word on the outputs is the one being written back is not taken, because that copy was
-read before the write, and fetch would capture it and correct the word again. The write-back then
-waits for the next free cycle, so in a loop over one word it waits until fetch leaves the word or
-stops. While the corrected register holds a later word, decode no longer matches the word in the
-write-back register, and a fetch of that word before its write-back, the capture in a write-back's
-own fetch cycle included, corrects and counts it once more. The load port writes only while the
-core is halted, and the core reads again when it resumes.
+takes one fetch cycle, and fetch reads the same address again in the next cycle. A word that fetch
+captures while its corrected copy waits in the corrected or the write-back register was read before
+the write-back, so the raw register takes the corrected copy instead and marks it clean. A word
+captured in the cycle in which it enters the corrected register is replaced by the corrected copy in
+the next cycle. A clean word in the raw register is never corrected, written back or counted again,
+even after both registers have moved on to later words. In the cycle after a write the outputs
+still hold the read made before it, and both registers have let the written word go. A cycle in which the word on
+the outputs is the one being written back is therefore never free, and a write that takes such a
+cycle from fetch is followed by a read of the same address, as every write that takes a fetch cycle
+is. An unforced write-back then waits for the next free cycle, so in a loop over one word it waits
+until fetch leaves the word or stops. The load port writes only while the core is halted, and the
+core reads again when it resumes.
 
 Commit and replay
 -----------------
