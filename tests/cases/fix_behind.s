@@ -1,4 +1,4 @@
-# Two passes over a word B and the word A right behind it, entered at A, whose branch goes back into B
+# Passes over a word B and the word A right behind it, entered at A, whose branch goes back into B
 
 start:
         jal     hart_window
@@ -21,6 +21,15 @@ start:
         sw      a0, 12(s3)
         sw      t2, 16(s3)
         sw      t3, 20(s3)
+
+        # time the pair of words 48 and 49 over two taken branches into the second instruction of word 48
+        li      t2, 0
+        li      t3, 3
+        csrr    t0, mcycle
+        jal     repeat_entry
+        sw      a0, 24(s3)
+        sw      t2, 28(s3)
+        sw      t3, 32(s3)
         j       finish
 
         # word 16 is B and word 17 is A, entered at its first instruction, so the code runs A, B, A
@@ -43,6 +52,18 @@ upper_target:
 upper_entry:
         addi    t3, t3, -1
         bnez    t3, upper_target
+        csrr    t1, mcycle
+        sub     a0, t1, t0
+        ret
+
+        # word 48 is B and word 49 is A, run A, B, A, B, A, so the second A takes its taken branch
+        .org    0x180
+        addi    t2, t2, 1
+repeat_target:
+        addi    t2, t2, 2
+repeat_entry:
+        addi    t3, t3, -1
+        bnez    t3, repeat_target
         csrr    t1, mcycle
         sub     a0, t1, t0
         ret
