@@ -75,18 +75,18 @@ crew_core_1_4,bench_idle_end_ns,160226
 crew_core_1_4,bench_idle_start_ns,144538
 crew_core_1_4,bench_kernel_stall_cycles,0
 crew_core_1_4,bench_replay_return_cycles,3
-crew_core_1_4,cell_area_um2,656680
+crew_core_1_4,cell_area_um2,663234
 crew_core_1_4,core_area_um2,1.43452e+06
 crew_core_1_4,die_area_um2,1.4502e+06
 crew_core_1_4,excepted_endpoints,0
 crew_core_1_4,exceptions,5
-crew_core_1_4,hold_slack_ns,0.137251
+crew_core_1_4,hold_slack_ns,0.138982
 crew_core_1_4,period_ns,7.843
-crew_core_1_4,power_mw,16.0365
-crew_core_1_4,setup_slack_ns,0.024762
-crew_core_1_4,synth_cells,35427
-crew_core_1_4,timed_endpoints,20391
-crew_core_1_4,wire_length_um,2.21596e+06
+crew_core_1_4,power_mw,17.1151
+crew_core_1_4,setup_slack_ns,0.025386
+crew_core_1_4,synth_cells,35851
+crew_core_1_4,timed_endpoints,20398
+crew_core_1_4,wire_length_um,2.31536e+06
 crew_core_2c,bench_bus_write_ahb_cycles,23
 crew_core_2c,bench_bus_write_cycles,51
 crew_core_2c,bench_bus_write_stim_cycles,30
@@ -97,18 +97,18 @@ crew_core_2c,bench_idle_end_ns,140240
 crew_core_2c,bench_idle_start_ns,124552
 crew_core_2c,bench_kernel_stall_cycles,0
 crew_core_2c,bench_replay_return_cycles,3
-crew_core_2c,cell_area_um2,656806
+crew_core_2c,cell_area_um2,663684
 crew_core_2c,core_area_um2,1.46704e+06
 crew_core_2c,die_area_um2,1.47995e+06
 crew_core_2c,excepted_endpoints,0
 crew_core_2c,exceptions,5
-crew_core_2c,hold_slack_ns,0.138507
+crew_core_2c,hold_slack_ns,0.136287
 crew_core_2c,period_ns,7.843
-crew_core_2c,power_mw,17.64
-crew_core_2c,setup_slack_ns,0.243708
-crew_core_2c,synth_cells,35427
-crew_core_2c,timed_endpoints,20391
-crew_core_2c,wire_length_um,2.33299e+06
+crew_core_2c,power_mw,17.6524
+crew_core_2c,setup_slack_ns,0.056765
+crew_core_2c,synth_cells,35851
+crew_core_2c,timed_endpoints,20398
+crew_core_2c,wire_length_um,2.36449e+06
 crew_core_eco1,bench_bus_write_ahb_cycles,23
 crew_core_eco1,bench_bus_write_cycles,51
 crew_core_eco1,bench_bus_write_stim_cycles,30
@@ -232,19 +232,19 @@ crewkerne_1_4,bench_idle_end_ns,160226
 crewkerne_1_4,bench_idle_start_ns,144538
 crewkerne_1_4,bench_kernel_stall_cycles,0
 crewkerne_1_4,bench_replay_return_cycles,3
-crewkerne_1_4,cell_area_um2,144495
+crewkerne_1_4,cell_area_um2,146380
 crewkerne_1_4,core_area_um2,5.57239e+06
 crewkerne_1_4,die_area_um2,5.59343e+06
 crewkerne_1_4,excepted_endpoints,126
 crewkerne_1_4,exceptions,11
-crewkerne_1_4,hold_slack_ns,0.081333
+crewkerne_1_4,hold_slack_ns,0.09503
 crewkerne_1_4,max_delays_ns,7.843
 crewkerne_1_4,period_ns,7.843
-crewkerne_1_4,power_mw,50.5501
-crewkerne_1_4,setup_slack_ns,0.516929
-crewkerne_1_4,synth_cells,5411
+crewkerne_1_4,power_mw,53.8496
+crewkerne_1_4,setup_slack_ns,0.354442
+crewkerne_1_4,synth_cells,5398
 crewkerne_1_4,timed_endpoints,7121
-crewkerne_1_4,wire_length_um,1.06588e+06
+crewkerne_1_4,wire_length_um,1.06046e+06
 crewkerne_2c,bench_bus_write_ahb_cycles,23
 crewkerne_2c,bench_bus_write_cycles,51
 crewkerne_2c,bench_bus_write_stim_cycles,30
@@ -255,19 +255,19 @@ crewkerne_2c,bench_idle_end_ns,140240
 crewkerne_2c,bench_idle_start_ns,124552
 crewkerne_2c,bench_kernel_stall_cycles,0
 crewkerne_2c,bench_replay_return_cycles,3
-crewkerne_2c,cell_area_um2,120293
+crewkerne_2c,cell_area_um2,120404
 crewkerne_2c,core_area_um2,3.76594e+06
 crewkerne_2c,die_area_um2,3.78324e+06
-crewkerne_2c,excepted_endpoints,126
+crewkerne_2c,excepted_endpoints,124
 crewkerne_2c,exceptions,11
-crewkerne_2c,hold_slack_ns,0.06927
+crewkerne_2c,hold_slack_ns,0.081791
 crewkerne_2c,max_delays_ns,7.843
 crewkerne_2c,period_ns,7.843
-crewkerne_2c,power_mw,37.3865
-crewkerne_2c,setup_slack_ns,0.805964
-crewkerne_2c,synth_cells,4190
-crewkerne_2c,timed_endpoints,6002
-crewkerne_2c,wire_length_um,823154
+crewkerne_2c,power_mw,37.4479
+crewkerne_2c,setup_slack_ns,1.23309
+crewkerne_2c,synth_cells,4193
+crewkerne_2c,timed_endpoints,6001
+crewkerne_2c,wire_length_um,808285
 crewkerne_2c_b,bench_bus_write_ahb_cycles,23
 crewkerne_2c_b,bench_bus_write_cycles,51
 crewkerne_2c_b,bench_bus_write_stim_cycles,30
@@ -278,19 +278,19 @@ crewkerne_2c_b,bench_idle_end_ns,140240
 crewkerne_2c_b,bench_idle_start_ns,124552
 crewkerne_2c_b,bench_kernel_stall_cycles,0
 crewkerne_2c_b,bench_replay_return_cycles,3
-crewkerne_2c_b,cell_area_um2,120189
+crewkerne_2c_b,cell_area_um2,119979
 crewkerne_2c_b,core_area_um2,3.57743e+06
 crewkerne_2c_b,die_area_um2,3.59408e+06
-crewkerne_2c_b,excepted_endpoints,126
+crewkerne_2c_b,excepted_endpoints,124
 crewkerne_2c_b,exceptions,11
-crewkerne_2c_b,hold_slack_ns,0.085804
+crewkerne_2c_b,hold_slack_ns,0.094529
 crewkerne_2c_b,max_delays_ns,7.843
 crewkerne_2c_b,period_ns,7.843
-crewkerne_2c_b,power_mw,37.4833
-crewkerne_2c_b,setup_slack_ns,1.09289
-crewkerne_2c_b,synth_cells,4190
-crewkerne_2c_b,timed_endpoints,6002
-crewkerne_2c_b,wire_length_um,838721
+crewkerne_2c_b,power_mw,37.5567
+crewkerne_2c_b,setup_slack_ns,1.02316
+crewkerne_2c_b,synth_cells,4193
+crewkerne_2c_b,timed_endpoints,6001
+crewkerne_2c_b,wire_length_um,815738
 crewkerne_b,bench_bus_write_ahb_cycles,23
 crewkerne_b,bench_bus_write_cycles,51
 crewkerne_b,bench_bus_write_stim_cycles,30
@@ -370,19 +370,19 @@ crewkerne_b_1_4,bench_idle_end_ns,160226
 crewkerne_b_1_4,bench_idle_start_ns,144538
 crewkerne_b_1_4,bench_kernel_stall_cycles,0
 crewkerne_b_1_4,bench_replay_return_cycles,3
-crewkerne_b_1_4,cell_area_um2,147478
+crewkerne_b_1_4,cell_area_um2,146585
 crewkerne_b_1_4,core_area_um2,5.2925e+06
 crewkerne_b_1_4,die_area_um2,5.31274e+06
 crewkerne_b_1_4,excepted_endpoints,126
 crewkerne_b_1_4,exceptions,11
-crewkerne_b_1_4,hold_slack_ns,0.118012
+crewkerne_b_1_4,hold_slack_ns,0.125959
 crewkerne_b_1_4,max_delays_ns,7.843
 crewkerne_b_1_4,period_ns,7.843
-crewkerne_b_1_4,power_mw,51.0944
-crewkerne_b_1_4,setup_slack_ns,0.499437
-crewkerne_b_1_4,synth_cells,5411
+crewkerne_b_1_4,power_mw,51.4631
+crewkerne_b_1_4,setup_slack_ns,0.641912
+crewkerne_b_1_4,synth_cells,5398
 crewkerne_b_1_4,timed_endpoints,7121
-crewkerne_b_1_4,wire_length_um,1.08689e+06
+crewkerne_b_1_4,wire_length_um,1.10394e+06
 crewkerne_b_core,bench_bus_write_ahb_cycles,23
 crewkerne_b_core,bench_bus_write_cycles,51
 crewkerne_b_core,bench_bus_write_stim_cycles,30
@@ -459,18 +459,18 @@ crewkerne_b_core_1_4,bench_idle_end_ns,160226
 crewkerne_b_core_1_4,bench_idle_start_ns,144538
 crewkerne_b_core_1_4,bench_kernel_stall_cycles,0
 crewkerne_b_core_1_4,bench_replay_return_cycles,3
-crewkerne_b_core_1_4,cell_area_um2,650700
+crewkerne_b_core_1_4,cell_area_um2,653904
 crewkerne_b_core_1_4,core_area_um2,1.20689e+06
 crewkerne_b_core_1_4,die_area_um2,1.4498e+06
 crewkerne_b_core_1_4,excepted_endpoints,0
 crewkerne_b_core_1_4,exceptions,5
-crewkerne_b_core_1_4,hold_slack_ns,0.141616
+crewkerne_b_core_1_4,hold_slack_ns,0.142656
 crewkerne_b_core_1_4,period_ns,7.843
-crewkerne_b_core_1_4,power_mw,16.2287
-crewkerne_b_core_1_4,setup_slack_ns,0.088232
-crewkerne_b_core_1_4,synth_cells,35427
-crewkerne_b_core_1_4,timed_endpoints,20391
-crewkerne_b_core_1_4,wire_length_um,2.22275e+06
+crewkerne_b_core_1_4,power_mw,16.3253
+crewkerne_b_core_1_4,setup_slack_ns,0.028225
+crewkerne_b_core_1_4,synth_cells,35851
+crewkerne_b_core_1_4,timed_endpoints,20398
+crewkerne_b_core_1_4,wire_length_um,2.24203e+06
 crewkerne_b_core_eco1,bench_bus_write_ahb_cycles,23
 crewkerne_b_core_eco1,bench_bus_write_cycles,51
 crewkerne_b_core_eco1,bench_bus_write_stim_cycles,30
