@@ -387,9 +387,9 @@ Each row names the run that closed it, or the check that will close it where it 
      - Each level's cluster count is set for its placeable area, as a setting of release 1.4, and
        each 1.4 partition keeps spare sites free on a 130 um lattice from the floorplan to fill, so
        that fill that holds a spare flop lies near every cell.
-     - the spare map check's reach on the 1.4 layouts (run ``checks19-1``,
-       ``runs/faults_1_4.rst``): 138.2 um in the derivative's partition with 48 clusters, 156.6 um
-       and 149.2 um in the tops' columns, and 143.6 um and 139.3 um in the three-core partitions.
+     - the spare map check's reach on the 1.4 layouts (run ``checks20-1``,
+       ``runs/writeback_1_4.rst``): 132.7 um in the derivative's partition with 48 clusters, 176.7 um
+       and 137.3 um in the tops' columns, and 126.4 um and 136.0 um in the three-core partitions.
        Closed, to be run again on the closing run's outputs.
 
 The review also checked the following by hand and found it sound: a die of about 3.77 mm\ :sup:`2`

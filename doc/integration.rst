@@ -195,10 +195,10 @@ The block's AXI4-Lite budgets count from that edge, with the same clock referenc
 The insertion delay from the ``core_clk`` pin to the block's registers and SRAMs is at most 3.0 ns at
 the slow corner. The flat check measures 2.322 ns (revision A) and 2.365 ns (revision B) to the latest
 register of release 1.3 (run ``signoff-7``); the mean at its port registers, which is where the port
-budgets count from, was not recorded. On release 1.4's working build (run ``checks19-1``) it
-measures 2.324 ns to the latest register and 1.884 ns to the mean of the ``core_clk`` port registers
-for the three-core revision A and 2.331 / 1.493 ns for revision B, and 2.312 / 1.604 ns and
-2.333 / 1.877 ns for the derivative's revisions A and B; these layouts are not released. Balance the chip's clock to the block's pin with the mean of the layout that you place. In
+budgets count from, was not recorded. On release 1.4's working build (run ``checks20-1``) it
+measures 2.501 ns to the latest register and 2.008 ns to the mean of the ``core_clk`` port registers
+for the three-core revision A and 2.325 / 1.627 ns for revision B, and 2.297 / 1.709 ns and
+2.315 / 1.686 ns for the derivative's revisions A and B; these layouts are not released. Balance the chip's clock to the block's pin with the mean of the layout that you place. In
 shift mode
 ``core_clk`` carries the 25 MHz scan clock, and ``wake_clk`` and the control clock are replaced by it
 inside the block.

@@ -132,6 +132,9 @@ You can repeat a placed run from a checkout at its commit with ``make crew_core-
    * - ``faults_1_4.rst``
      - release 1.4: two faults of the port repairs mended, with their bench tests, spare sites kept
        free in the partitions, and all seven levels laid out again, signed off and checked
+   * - ``writeback_1_4.rst``
+     - release 1.4: a copy of an instruction word read before its write-back no longer corrected and
+       counted again, with its bench test, and all seven levels laid out again, signed off and checked
    * - ``top_2c_scan_chains.rst``
      - release 1.4: the tops' whole scan chains balanced by a split that counts the partition's
        chains, chosen over pairing the partitions' chains by both tops' global routes; releases 1.0

@@ -52,11 +52,9 @@ On the mended RTL the twelve runs pass at ``crewkerne_1_4`` and ``crewkerne_2c``
    load_retry: core 1, after the cut LOAD_HI: word 200 gives 111
    load_retry: core 1, after the LOAD_HI sent again: word 200 gives 222
 
-The mend in ``crew_fetch`` covers the same-word slot that the fault took. With two corrected words in
-flight, the older waits in the write-back register and decode no longer matches it, so a fetch of
-it before its write-back, the capture in the cycle of a write-back that takes a fetch cycle
-included, still corrects and counts it again. The specification says so (section The pipeline),
-and no bench run reaches it.
+The mend in ``crew_fetch`` covered the same-word slot that the fault took. With two corrected words
+in flight, a fetch of the older before its write-back still corrected and counted it again. The
+next pass mends that case (``runs/writeback_1_4.rst``).
 
 Spare sites
 -----------

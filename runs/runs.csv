@@ -114,3 +114,10 @@ checks19-1,release 1.4 (both blocks),d989a84 with flow c5daf8b,"make check-relea
 rail19-1,crew_core_2c,d989a84 with flow c5daf8b,"make check-rail-current-1.4: within the 105 C rules, Metal1 rails 23.8%; not judged at 125 C",,,,not run,not run,,,faults_1_4.rst
 handoff19-1,release 1.4 (7 levels),d989a84 with flow c5daf8b,make handoff-1.4c and make handoff-1.4,,,,not run,not run,,,faults_1_4.rst
 bench19-1,crewkerne_1_4 / crewkerne_2c / crew_core_1_4 / crew_core_2c,7406ef0,"--only lock,design,bench,coverage,mutants at the tops and lock,design,coverage,mutants at the partitions, with the two new bench tests: tops 98.77% / 96.77% and 98.77% / 96.65%, 26 and 18 and 29 and 19 caught; partitions 30 and 20",,,,not run,not run,,,faults_1_4.rst
+work20-0,release 1.4 (7 levels),first try of the crew_fetch mend (uncommitted),"make release-1.4-layouts, 23 minutes; superseded, since the new bench test still failed on this RTL",,,,not judged,,,,writeback_1_4.rst
+work20-1,release 1.4 (7 levels),8fe58ce,"make release-1.4-layouts with spare sites kept free in the partitions: three-core levels 8 threads, derivative partition 4 and tops 3, 25 minutes","partitions +0.024 / +0.027 / +0.056 before the margin repair, by sign-off's extraction",,,"84 / 60 / 73 (partitions A, B, derivative); 1 / 112 (three-core tops); 0 / 0 (derivative tops), gcells over capacity in the flow's final congestion reports",0 router violations,,,writeback_1_4.rst
+work20-2,crew_core_1_4 / crewkerne_b_core_1_4 / crew_core_2c,8fe58ce with bench 63b6186,"sign-off with --record, 5 threads each side by side, 75 minutes (SIGNOFF PASS)",+0.025 / +0.028 / +0.057 (sign-off),0.000,+0.139 / +0.143 / +0.136 (sign-off),see work20-1,0 (sign-off drc),663234 / 653904 / 663684,,writeback_1_4.rst
+work20-3,crewkerne_1_4 / crewkerne_b_1_4 / crewkerne_2c / crewkerne_2c_b,8fe58ce with bench 63b6186,"sign-off with --record at 5 and 3 threads: SIGNOFF PASS at the derivative's tops, SIGNOFF FAIL at the three-core tops on mutants (25 of 30, mutant 15 survives)",+0.354 / +0.642 / +1.233 / +1.023 (sign-off),0.000,+0.095 / +0.126 / +0.082 / +0.095 (sign-off),see work20-1,0 (sign-off drc),,,writeback_1_4.rst
+work20-4,crewkerne_1_4 / crewkerne_b_1_4,8fe58ce with bench 6ffd924,"sign-off with --record at 5 threads each, in folders of their own (SIGNOFF PASS, 26 of 30 mutants caught)",+0.354 / +0.642 (sign-off),0.000,+0.095 / +0.126 (sign-off),see work20-1,0 (sign-off drc),,,writeback_1_4.rst
+checks20-1,release 1.4 (both blocks),8fe58ce,"make equiv-1.4 (3 EQUIVALENT), make check-reset-crossing-1.4 (no path), make check-release-1.4c and make check-release-1.4, make check-rail-current-1.4 (Metal1 rails 27.2% of the 105 C rule; not judged at 125 C), make handoff-1.4c and make handoff-1.4","flat +0.025 / +0.027 (three cores), +0.056 / +0.056 (two cores)",0.000,"flat +0.096 / +0.125, +0.053 / +0.095",see work20-1,,,,writeback_1_4.rst
+ci20-1,crewkerne_1_3 / crewkerne_eco1 / crewkerne,bench 63b6186,"--only lock,design,bench: open only on the errata that signoff/pending lists (10, 10 and 9 of 16 items pass)",,,,not run,not run,,,writeback_1_4.rst
